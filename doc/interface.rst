@@ -358,9 +358,12 @@ sources must report them as failed, the fabric must drain such requests before i
 credits, and each flow's next request must carry ``head``.
 
 Hold ``rst_n`` low for at least 4 cycles. The block samples it through a two-stage synchronizer and
-one distribution register, so its logic leaves reset 3 cycles after ``rst_n`` rises. It then clears
-its flow tables in 128 cycles and returns the plane credits after that. ``STATUS`` reads 1 from then
-on. No port accepts a transfer while the logic behind it is in reset:
+one distribution register, so its logic enters reset 3 cycles after ``rst_n`` falls and leaves it
+3 cycles after ``rst_n`` rises. Outputs are registered, so they take their reset values one cycle
+later still, and in the first 3 cycles after ``rst_n`` falls they can still show the state from before
+the reset. The block then clears its flow tables in 128 cycles and returns the plane credits after
+that. ``STATUS`` reads 1 from then on. No port accepts a transfer while the logic behind it is in
+reset:
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +381,8 @@ on. No port accepts a transfer while the logic behind it is in reset:
    * - Channel acknowledgements
      - ignored during reset; after it, one without a request outstanding is dropped and counted
    * - Register port
-     - ``ahb_hreadyout`` is low until 3 cycles after ``rst_n`` rises; a transfer may start in the
-       first cycle in which it is high
+     - ``ahb_hreadyout`` is low from the fourth cycle after ``rst_n`` falls until the fourth cycle
+       after it rises; a transfer may start in the first cycle in which it is high
    * - Responses
      - none is sent during reset or for a request that the reset cancelled
 

@@ -1,0 +1,48 @@
+# Wagga-SB top level with four hardened slices
+include = "signoff/wagga_sb.limits.toml"
+design = "designs/wagga_sb.json"
+patience = 4
+
+[files]
+synth = "build/flow/wagga_sb/synth.v"
+odb = "build/flow/wagga_sb/final.odb"
+gds = "build/flow/wagga_sb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wagga_sb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wagga_sb.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "wsb_slice"
+lef = "build/flow/wsb_slice/views/wsb_slice.lef"
+gds = "build/flow/wsb_slice/final.gds"
+lib = { slow = "build/flow/wsb_slice/views/wsb_slice_slow.lib", fast = "build/flow/wsb_slice/views/wsb_slice_fast.lib" }
+
+# the reset pin is sampled by the two-flop synchronizer alone
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and reaches only the reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
