@@ -1,0 +1,234 @@
+Wagga-SB test plan
+==================
+
+The top-level testbench ``wagga_sb_tb`` checks Wagga-SB at its pins against the Wagga-SB interface
+document. It was written from that document alone, without the RTL. The design stands once as
+``dut``. Around it are the link partners that the interface document describes, and a scoreboard
+that holds the expected outcome of every request of every flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/wagga_sb_tb.sv``
+     - bench top: clock, reset, the design, the sources, traffic generation and the runs
+   * - ``tb/wsb_tb_plane.sv``
+     - plane sender with header and data credits, stalls and timed beats
+   * - ``tb/wsb_tb_channel.sv``
+     - memory channel controller with request credits, late and out-of-order acknowledgements
+   * - ``tb/wsb_tb_ahb.sv``
+     - AHB-Lite master with back-to-back transfers
+   * - ``tb/wsb_tb_scoreboard.sv``
+     - requests and flows of the sources, pin monitors, checks and counts per slice
+   * - ``tb/wsb_tb_pkg.sv``
+     - field layouts, the flow key mix and the register map, typed in from the interface document
+
+Building and running
+--------------------
+
+Build from the repository root, with the package of the design first:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module wagga_sb_tb -Irtl \
+       rtl/wsb_pkg.sv rtl/*.sv rtl/models/*.sv tb/*.sv
+   obj_dir/Vwagga_sb_tb +test=workload +seed=1 +period_ns=1.111
+
+A run ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a line that
+starts with ``ERROR`` and gives the cycle. A run stops early after 50 errors, and a watchdog ends it
+with ``BENCH FAIL`` at cycle 200,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run, from the table of runs below
+   * - ``+seed=N``
+     - seed of the bench's own random generator, so that a run repeats exactly
+   * - ``+period_ns=T``
+     - clock period, 1.111 ns by default
+   * - ``+trace``
+     - print one trace line for every event, for the Python reference model
+   * - ``+cycles=N``
+     - length of the workload traffic, 8000 cycles by default
+   * - ``+watchdog=N``
+     - cycle at which the watchdog ends the run
+
+Checks in every run
+-------------------
+
+The sources follow the rules of the interface document (Normal operation). Each flow starts at a
+random sequence number. A source sets ``head`` when every lower sequence of the flow has been
+answered with commit or error, sends a sequence only within 127 of its oldest unanswered one, and
+resends a retried request with the same sequence and source tag. A source uses each of its 64
+source tags for one unanswered request at a time, so the scoreboard names a request by source and
+source tag. After a reset the sources count every unanswered request as failed and start each flow
+with ``head``.
+
+The scoreboard watches the pins and fails the run when any of these rules is broken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Check
+   * - channel request
+     - the request is outstanding and has not been issued, so no request is issued twice or after a
+       retry; it leaves on the channel of its flow (Flows and their channel); address, opcode, byte
+       enables, source and source tag are as sent; its sequence is the next one of its flow; the flow
+       has no other request at a channel; its channel tag is not outstanding on that channel
+   * - channel data
+     - a write carries beat 0 in the request cycle and beat 1 in the next cycle, with the data the
+       source sent for that write; both beats were on the plane before the request; no data without
+       a write
+   * - acknowledgement
+     - it ends the channel tag; an acknowledgement without an outstanding tag is counted as dropped
+   * - response
+     - one response for every header sent, on the plane of that header; commit only after the
+       acknowledgement; retry only for a request not issued; error only for a request that the
+       bench sent behind its flow's expected sequence, and such a request must get error
+   * - plane credits
+     - a sender never holds more than 8 header or 8 data credits, and the first credit after a reset
+       comes after the table clear (3 + 128 cycles after ``rst_n`` rises)
+   * - channel credits
+     - no channel request without a credit from the controller
+   * - reset
+     - from the fifth cycle of ``rst_n`` low, and in the three cycles after it rises, no response,
+       channel request, plane credit or ``ahb_hreadyout``; ``scan_out`` is 0 in operation
+   * - end of run
+     - every request is answered within the run's time limit; the slice counters ``ARRIVALS``,
+       ``ISSUES``, ``COMMITS``, ``RETRIES``, ``ERRORS`` and ``DROPPED_ACKS`` equal the scoreboard's
+       counts, ``HELD`` reads 0, ``TIMEOUTS`` is at most ``RETRIES`` and ``FLOWS_OPENED`` at most
+       ``ARRIVALS``
+
+The block enters reset through its synchronizer, so the bench does not check or trace the outputs in
+the first four cycles of ``rst_n`` low. Events there belong to the requests that the reset cancels.
+
+Runs
+----
+
+The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``. All ten take about
+4 s of simulation together on the full design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What the run covers
+     - Review findings
+   * - ``+test=workload +seed=1``
+     - Sustained traffic on all four planes: each plane sends its k-th new request to slice
+       (k + plane) mod 4, half of them writes, 80% new flows and 20% repeats of recent flows, so that
+       flows collide across planes. The controllers take 8 credits and acknowledge 16 to 48 cycles
+       after a request, and ``EPOCH`` is 255. The run prints ``FIGURE headers_per_kcycle`` over
+       7000 cycles of steady traffic and fails below 1980. It also gives the activity for power.
+     -
+   * - ``+test=latency``
+     - A lone read and then a lone write from every plane to every channel, with the beats in cycles
+       0 and 1. Each latency from the header on the pins to ``chN_req_valid`` is printed, and the run
+       fails above 9 cycles.
+     - DR3
+   * - ``+test=reorder +seed=3``
+     - Flows of 2 to 6 requests spread over the planes in random order. Two arrivals in one bucket
+       in the same cycle on two planes, or 1, 2 and 3 ops apart on one plane with new flows between
+       them, in five pairings: two new flows, issue then park, park then head, two parks then head,
+       and a park next to a new flow. An acknowledgement from 6 cycles before to 6 cycles after an
+       arrival in the same bucket, for the flow's successor, for another flow and for a successor
+       behind a parked one. Commits in one bucket 1, 2 and 3 cycles apart, each releasing a parked
+       successor. Each case checks ``FLOWS_OPENED``, so that no flow takes two ways. At the end
+       every ``HELD`` reads 0, ``TIMEOUTS`` and retries are 0.
+     - DR1, DR2
+   * - ``+test=head +seed=4``
+     - With ``EPOCH`` 7, a header with ``head`` refused on a full bucket at each of the 8 phases of
+       the epoch. A way then becomes free. In one order the successor arrives first and opens the
+       flow with the expected sequence not known, and the refused header is resent after it. In the
+       other order the refused header is resent first. Both must commit in order, without error.
+     - DR4
+   * - ``+test=full +seed=5``
+     - A full hold buffer in slice 0, with one hot flow of 320 requests whose first is stalled on
+       plane 3, and no error. A hold buffer of slice 1 filled by 16 flows, where a new flow and a known
+       flow get retry and the new flow is not opened. A full bucket in slice 2, with and without
+       ``head``. 60 parked writes from plane 0 in slice 3, where the 61st write gets retry and a read
+       and a write from another plane still park. Every retried header is resent until it commits.
+     - DR5
+   * - ``+test=wrap +seed=6``
+     - Four flows from sequence 138 past 255 to 2. Copies of the request in flight and of sequences
+       1, 5, 100, 128 and 129 behind, and of sequence 250, get error. A header 127 ahead parks until
+       its 127 predecessors commit.
+     -
+   * - ``+test=credits +seed=7``
+     - Controllers that withhold their credits under traffic, ``CHAN_CREDITS`` against the
+       controllers, and a channel holding 255 credits. Writes whose beats come before, with and
+       after their header, and beats that trickle in. A write refused on a full bucket whose beats
+       come after the retry response, while another write arrives on the same plane, resent before or
+       after its first beats; memory must receive each write's own data.
+     -
+   * - ``+test=regs +seed=8``
+     - ``ID``, ``STATUS``, ``EPOCH`` and ``CHAN_CREDITS`` at reset, ``EPOCH`` written and read, writes
+       to read-only registers, unmapped addresses, byte, halfword, doubleword and misaligned
+       transfers with the two-cycle ERROR response, back-to-back transfers with an error inside,
+       counters after a known set of requests with a retry, an error and dropped acknowledgements,
+       and counters cleared by a write.
+     -
+   * - ``+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
+     - Random flop contents and random inputs before the first reset, then a reset of the minimum
+       length (4 cycles). Three resets in mid-traffic with credits in use and channel tags
+       outstanding, two of them at the minimum length. The controllers acknowledge 30 to 90 cycles
+       late and send the acknowledgements of old tags after the reset, which must be dropped and
+       counted. After each reset an AHB transfer waits on the bus and must be taken in the first
+       cycle of ``ahb_hreadyout`` (3 cycles after ``rst_n`` rises), a header waits in every sender
+       and goes out in the cycle after the first credit, and the controllers give their first credit
+       exactly 8 cycles after ``rst_n`` rises, which ``CHAN_CREDITS`` must count.
+     - DR6
+   * - ``+test=timeout +seed=10``
+     - With ``EPOCH`` 63, parked headers of flows that are not known, at 8 phases of the epoch, must
+       get retry 64 to 152 cycles after they arrive, and ``TIMEOUTS`` counts them. A bucket of four
+       idle flows then gets a new flow, which must reuse the way used longest ago. The other three
+       flows keep their expected sequence, and the reused flow's next header without ``head`` gets
+       retry.
+     -
+
+Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
+The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.
+
+Trace
+-----
+
+With ``+trace`` every run prints one line for each event at the pins, in this format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Event
+   * - ``TRACE ARR cycle plane src seq head write stag addr``
+     - header taken on a plane
+   * - ``TRACE ISS cycle chan src stag ctag addr write``
+     - channel request
+   * - ``TRACE ACK cycle chan ctag``
+     - acknowledgement, also one without an outstanding tag
+   * - ``TRACE RSP cycle plane src stag status``
+     - response, with the status as ``commit``, ``retry`` or ``error``
+   * - ``TRACE RST cycle``
+     - first cycle of ``rst_n`` low
+
+Numbers are decimal and addresses hexadecimal without a prefix. The cycle is the one in which the
+event is on the pins.
+
+What is not covered
+-------------------
+
+- A source has 64 source tags, so one flow holds at most 64 unanswered requests. The sequence window
+  of 127 is therefore kept by the sources but never reached at the pins, except by the reserved
+  header 127 ahead in the wrap run. For the same reason no flow reaches the limit of 63 parked
+  headers while it still has a header to send, and the retry at that limit is not tested.
+- A header behind the expected sequence is sent only without ``head``. With ``head`` on an idle flow
+  it is issued, and no run sends one.
+- Counter wrap at 2\ :sup:`32`, ``EPOCH`` values above 65535 cycles and the 2-bit stamp wrap after
+  four epochs are not reached.
+- The scan chains and ``test_mode`` are driven only at random before the first reset. Scan shift has
+  its own simulation script.
+- Write data that reaches memory is compared on the channel pins. Read data does not pass the block.
