@@ -84,4 +84,60 @@ package wsb_pkg;
     key_mix = {upper, key[8:0] ^ upper[8:0] ^ {upper[12:9], upper[12:8]}};
   endfunction
 
+  // slice sizes and credits
+  localparam int ARR_DEPTH     = 4;
+  localparam int ISS_CREDITS   = 4;
+  localparam int RSP_CREDITS   = 4;
+  localparam int PARK_LIMIT    = 60;
+  localparam int TRACK_ENTRIES = 32;
+  localparam int TABLE_ROWS    = 128;
+  localparam int HOLD_ROWS     = 64;
+  localparam int HOLD_IDX_W    = 6;
+  localparam int HELD_W        = 6;
+  localparam int EPOCH_W       = 16;
+  localparam logic [EPOCH_W-1:0] EPOCH_RESET = 16'd1023;
+
+  // flow entry, one way of a bucket row
+  typedef struct packed {
+    logic                valid;
+    logic [TAG_W-1:0]    tag;
+    logic [SEQ_W-1:0]    expected;
+    logic                known;
+    logic                inflight;
+    logic [HELD_W-1:0]   held;
+    logic [1:0]          stamp;
+  } flow_entry_t;
+
+  // parked header as kept in the hold RAMs
+  typedef struct packed {
+    logic [1:0]          plane;
+    logic [ROW_W-1:0]    row;
+    logic                write;
+    logic [STAG_W-1:0]   stag;
+    logic [SRC_W-1:0]    src;
+    logic [BE_W-1:0]     be;
+    logic [ADDR_W-1:0]   addr;
+  } held_header_t;
+
+  localparam int HELD_HDR_W = $bits(held_header_t);
+
+  // tag array entry of a parked header
+  typedef struct packed {
+    logic [BUCKET_W-1:0] bucket;
+    logic [1:0]          way;
+    logic [SEQ_W-1:0]    seq;
+    logic                write;
+    logic [1:0]          plane;
+  } held_tag_t;
+
+  // in-flight tracker entry
+  typedef struct packed {
+    logic [BUCKET_W-1:0] bucket;
+    logic [1:0]          way;
+    logic [SEQ_W-1:0]    next_seq;
+    logic [1:0]          plane;
+    logic [SRC_W-1:0]    src;
+    logic [STAG_W-1:0]   stag;
+  } track_entry_t;
+
 endpackage

@@ -1,0 +1,357 @@
+Top level
+=========
+
+The top level, ``wagga_sb``, connects the four plane links, the four scoreboard slices and the four
+memory channel ports. It holds the write data of every plane in one plane buffer per plane, steers each
+header to the slice that its flow hashes to, carries each issued request to its channel port with its
+data, and routes the slices' responses back to the planes. This document describes the top's own units
+as they are built in ``rtl/``, so that you can find a signal, follow a request cycle by cycle, or check
+a waveform against the intended behaviour. The behaviour at the pins is specified in the interface
+document, and the slice has a document of its own.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit (module)
+     - Instances
+     - Contents
+   * - plane ingress (``wsb_plane_ingress``)
+     - ``plane_unit[p].u_ingress``
+     - header queue and data queue, each with its input register, plane credit return, flow hash, key
+       mix and slice select, row allocation, steering register to the four slices, arrival credit
+       counters for each slice, beat register to the plane buffer
+   * - plane buffer (``wsb_plane_buffer``)
+     - ``plane_unit[p].u_buffer``
+     - ``wsb_ram_plane`` (one ``fakeram7_256x256``), free-row bitmap with two rows kept ready, pending
+       rows in the order of the write headers, row write register, 256 written bits, read arbitration,
+       second-beat register
+   * - data crossbar (``wsb_data_crossbar``)
+     - ``u_crossbar``
+     - one 128-bit 4:1 multiplexer per channel port
+   * - channel port (``wsb_channel_port``)
+     - ``channel_unit[n].u_port``
+     - issue queue with its input register, request credit counter, stage register, channel output
+       registers, acknowledgement registers
+   * - response router (``wsb_response_router``)
+     - ``u_router``
+     - one response queue per slice, one round-robin arbiter per plane, response output registers,
+       row release to the plane buffers
+   * - register block (``wsb_register_block``)
+     - ``u_registers``
+     - AHB-Lite slave, ``EPOCH`` copy, register bus to the slices
+   * - shared parts
+     -
+     - ``wsb_queue`` (credited queue), ``wsb_round_robin`` (arbiter of four), ``wsb_clock_gate``,
+       ``wsb_reset_sync``
+   * - scoreboard slices
+     - ``u_slice0`` to ``u_slice3``
+     - see the slice document
+
+Every queue in the top is a ``wsb_queue``. Its input register is one of its slots, and the others form
+a store that is read through a multiplexer. When the store is empty, the input register is the head, so
+an entry that can leave at once costs no cycle. The input register keeps its entry only while the store
+is full, and then every credit of the queue is spent, so no new entry can arrive in that cycle. The
+store slots and the input register each have their own clock gate.
+
+.. list-table:: Queue sizes
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - Width
+     - Credit
+   * - plane header queue
+     - 8
+     - 96
+     - ``plN_hdr_credit``
+   * - plane data queue
+     - 8
+     - 128
+     - ``plN_dat_credit``
+   * - channel issue queue
+     - 4
+     - 102 (request, plane, row)
+     - ``iss_credit``
+   * - response queue, per slice
+     - 4
+     - 26 (plane, response, write, row)
+     - ``rsp_credit``
+   * - pending rows, per plane buffer
+     - 4
+     - 8 and a discard flag
+     - counted in the ingress
+
+A read and a write
+------------------
+
+Cycle 0 is the cycle in which the header is on the plane pins. A request in sequence that meets no
+contention is on the channel pins in cycle 9. A read and a write take the same path, and the write's
+data reaches the plane buffer on a path of its own while the header is in the slice.
+
+.. list-table:: Header path
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - pins
+     - header into the header queue's input register
+   * - 1
+     - plane ingress
+     - flow hash, key mix and slice select on the queue head, check of the slice's arrival credit and,
+       for a write, of a ready row. The steering register is loaded at the end of the cycle
+   * - 2
+     - wire
+     - steering register to the slice's arrival register
+   * - 3 to 5
+     - slice
+     - arbitration, table read and decision, slice issue register
+   * - 6
+     - wire
+     - slice issue register to the channel port's input register
+   * - 7
+     - channel port and plane buffer
+     - the head of the issue queue needs a request credit. A write asks its plane buffer, which
+       grants one port, checks the row's written bit and presents the read address. The request
+       moves into the stage register
+   * - 8
+     - plane buffer, crossbar, channel port
+     - SRAM read data (218 ps after the edge) passes the plane's beat multiplexer and the crossbar into
+       ``chN_dat``. The upper half goes into the plane's second-beat register. ``chN_req`` is loaded
+       from the stage register
+   * - 9
+     - pins
+     - ``chN_req_valid``, ``chN_req`` and, for a write, ``chN_dat_valid`` with beat 0
+   * - 10
+     - pins
+     - ``chN_dat_valid`` with beat 1 of a write, from the second-beat register
+
+.. list-table:: Write data path, beats on the pins in cycles 0 and 1
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0, 1
+     - pins
+     - beat 0 and beat 1 into the data queue's input register
+   * - 1, 2
+     - plane ingress
+     - each beat leaves for the plane buffer once its write has a row, beat 0 in the same cycle as the
+       header's steering
+   * - 2, 3
+     - plane buffer
+     - beat 0 into the lower half and beat 1 into the upper half of the row write register, with the
+       row at the head of the pending rows
+   * - 4
+     - plane buffer
+     - SRAM write, written bit set at the end of the cycle
+
+The row is written three cycles before the read in cycle 7. A write whose beats come later simply waits
+in the channel port for its written bit, so a late beat shows as extra latency and never as wrong
+data. Beats that come before their header wait in the data queue until the header has its row.
+
+A write whose beats came before its header also leaves in cycle 9, because its beats are paired as
+soon as the header has its row.
+
+Plane ingress
+-------------
+
+The ingress works on the head of its header queue. The head is steered in the cycle in which the
+slice's arrival credit counter is not zero and, for a write, a row is ready and fewer than four earlier
+writes of the plane still wait for beats. Every header is steered in the order of arrival, so a header
+waiting for a credit holds back the headers behind it on the same plane.
+
+The steering register is one bus per plane that reaches the arrival ports of all four slices, with a
+valid bit for each slice. It carries the fields of ``arr_hdr_t``, with the tag and bucket from the key
+mix and the row of a write.
+
+The arrival credit counters start at zero. Each slice returns four credits for each plane once its
+table is clear, and one more each time it takes a header from that plane's arrival queue. The ingress
+registers the credit pulses before it counts them.
+
+The ingress keeps a count of the beats that it owes the plane buffer, two for each steered write, one
+less for each beat sent. A beat is sent while that count is not zero, or in the cycle in which its
+write is steered. Because beats are paired in the order of the write headers, the count is enough to
+tell when the plane buffer has a row for the next beat.
+
+Plane buffer
+------------
+
+Rows
+~~~~
+
+The plane buffer keeps a 256-bit free-row bitmap. A priority encoder finds the lowest free row, and
+two registers (``offer_row`` and ``spare_row``) hold rows that are already taken out of the bitmap. The
+encoder works only from the bitmap register into those two registers, so it never shares a cycle with
+the steering logic. The ingress takes the offered row. In the cycle after a take, the plane buffer has
+not yet seen it, so the ingress takes the spare row instead. A header can therefore be steered in every
+cycle.
+
+The plane buffer learns of a take from the registered ``row_take`` and then moves the offered row into
+its pending rows. These rows wait there, in the order of the write headers, for their beats.
+
+.. list-table:: Row life cycle
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - reset, or one of the frees below
+     - the encoder moves the row into ``offer_row`` or ``spare_row``
+   * - ready
+     - taken from the bitmap
+     - the ingress steers a write with it
+   * - pending
+     - the plane buffer sees ``row_take``
+     - its second beat pairs, and the row moves to the row write register
+   * - being written
+     - row write register loaded
+     - end of the next cycle (SRAM write)
+   * - written
+     - SRAM write, written bit set
+     - the channel port's read is granted, and the row is freed at that edge
+   * - discarded
+     - a retry or error response for the write while the row is pending or being written
+     - its SRAM write, and the row is freed at that edge instead of being marked written
+
+The response router sends a release (row and valid) to the plane buffer when it sends a retry or error
+response for a write. If the row is already written, it is freed at once. If the row still waits for its
+beats, it is marked as discarded and freed only when its beats have been paired and written. This keeps
+a newer write from taking the row while late beats of the refused write are still to come. The write's
+beats still arrive, because the source sends every write's beats whatever the response.
+
+Reads
+~~~~~
+
+A channel port whose head is a write asks the plane buffer of the write's plane, with the row. The
+plane buffer grants at most one read a cycle, round-robin over the four ports, and only when:
+
+- no row write is due in this cycle, because writes go first,
+- it did not grant a read in the previous cycle, and
+- the written bit of the chosen port's row is set.
+
+The round-robin pointer moves past the chosen port even when its row is not yet written, so a port
+that waits for late beats does not hold back the other ports. The plane's 128-bit output to the
+crossbar is the lower half of the SRAM data in the cycle after a read and the second-beat register in
+the cycle after that, which is why two reads never follow each other.
+
+Channel port
+------------
+
+The head of the issue queue leaves (a pop) when the request credit counter is not zero and, for a
+write, the plane buffer grants its read and no write left in the previous cycle. Each pop spends one
+request credit and returns one ``iss_credit`` to the slice. A pop loads the stage register, and the
+next cycle loads the channel output registers, so a read and a write reach the pins in the same cycle.
+A write never follows a write in the next cycle, because ``chN_dat`` then carries beat 1 of the first.
+A read can, so you may see ``chN_req_valid`` of a read together with ``chN_dat_valid`` of the previous
+write's beat 1.
+
+The request credit counter is 8 bits wide and starts at zero. It counts the registered
+``chN_req_credit`` pulses and is held at zero while the port is in reset. ``chN_ack_valid`` and
+``chN_ack_tag`` are registered and passed to the slice's ``cmt_`` port.
+
+Data crossbar
+-------------
+
+Each plane buffer sends one 128-bit beat, and each channel port selects one plane with a 2-bit select
+from its own register, held for the two cycles of a write's data. So 512 wires cross the hub instead of
+1,024. The long path of the top runs from the SRAM clock through the plane's beat multiplexer and the
+crossbar into ``chN_dat``. It is planned at about 640 ps at SS.
+
+Response router
+---------------
+
+Each slice's responses go into a queue of four entries, and a slice may send only while it holds a
+``rsp_credit``. Every plane has an arbiter that takes one response a cycle from the queue heads that
+are addressed to it, round-robin over the slices. A queue head is addressed to one plane only, so the
+four arbiters never pick the same slice. The chosen response is registered onto ``plN_rsp``, and the
+queue returns one credit to its slice. A retry or error response of a write also releases the write's
+row in that plane's buffer (see Rows).
+
+Register block
+--------------
+
+The register block is an AHB-Lite slave. It drives ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``
+from registers, and it samples an address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
+are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Transfer
+     - Data phase
+     - Action
+   * - write, word, aligned
+     - 1 cycle
+     - ``ahb_hwdata`` is taken at the end of the data phase. ``EPOCH`` updates the copy in the top and
+       is written to all four slices (register bus address 63). A slice counter is written to that
+       slice, which clears it
+   * - read of a top register or an unused address
+     - 2 cycles
+     - one wait state, then the data
+   * - read of a slice register
+     - 6 cycles
+     - the register bus read starts one cycle after the address phase. The slice answers two cycles
+       after it samples the read, and the answer passes the top's boundary register before it is
+       loaded into ``ahb_hrdata``
+   * - any other size, or an unaligned address
+     - 2 cycles
+     - ERROR response, nothing changes
+
+The register bus uses one ``cfg_valid`` per slice and shares ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``. A write is sent at the end of its data phase and a following read one cycle later, so
+you always read back what you last wrote. ``STATUS`` bit 0 is set four cycles after the plane links
+open, when the last initial plane credit is on the pins.
+
+Reset and credits
+-----------------
+
+``rst_n`` passes the two-flop synchronizer (``wsb_reset_sync``) and then one register stage, with a
+separate register for each slice and each top unit. If ``rst_n`` is first high in cycle 0, every unit
+is out of reset from cycle 3. A reset is seen the same way, so the outputs stay active for three
+cycles after ``rst_n`` falls, while the link partners are already in reset. The plane links stay
+closed until every slice has cleared its table.
+
+Note that the distribution registers all load the same value, so synthesis must be told to keep them
+apart (a ``keep`` on the cells), or it merges them into one flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - During and after reset
+   * - plane links
+     - no credit until every slice has returned its first arrival credit, which it does after its
+       table clear. Then each ingress returns 8 header and 8 data credits, one of each per cycle
+   * - ``STATUS``
+     - 0 until the four cycles of initial plane credits have passed, then 1
+   * - channel requests
+     - the credit counters start at zero and ignore pulses in reset, so no request leaves before the
+       controller has given a credit
+   * - channel acknowledgements
+     - the acknowledgement registers are cleared in reset
+   * - register port
+     - ``ahb_hreadyout`` follows the synchronizer output, one stage ahead of the register block's own
+       reset. It falls one cycle before the block enters reset and rises at the edge where the block
+       leaves it, so it is high from cycle 3 when ``rst_n`` is first high in cycle 0
+   * - responses
+     - the response queues and output registers are cleared in reset
+
+Scan
+----
+
+The top passes ``scan_in[4+4s +: 4]`` to slice s and its ``scan_out`` to ``scan_out[4+4s +: 4]``.
+``scan_in[3:0]`` and ``scan_out[3:0]`` belong to the top's own four chains, which are stitched in the
+flow, so ``scan_out[3:0]`` is tied low in the RTL. Every clock gate has ``scan_en`` on its test enable.
