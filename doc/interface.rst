@@ -246,8 +246,8 @@ Flow control
 
 Each plane link has header credits and data credits. A sender starts with none after reset and may
 send a header (or a beat) only while it holds a header (or data) credit. Each pulse of
-``plN_hdr_credit`` or ``plN_dat_credit`` returns one credit. After reset the block returns 8 header
-credits and 8 data credits on each plane, one a cycle, once its tables are clear (see Reset). A header
+``plN_hdr_credit`` or ``plN_dat_credit`` returns one credit. After reset the block returns 4 header
+credits and 4 data credits on each plane, one a cycle, once its tables are clear (see Reset). A header
 or beat sent without a credit is a protocol error with an undefined outcome.
 
 A write's two 128-bit beats are sent on the plane's data channel in the order of the write headers

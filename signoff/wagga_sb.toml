@@ -32,7 +32,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "wsb_slice"
 lef = "build/flow/wsb_slice/views/wsb_slice.lef"
 gds = "build/flow/wsb_slice/final.gds"
-lib = { slow = "build/flow/wsb_slice/views/wsb_slice_slow.lib", fast = "build/flow/wsb_slice/views/wsb_slice_fast.lib" }
+lib = { slow = "build/flow/wsb_slice/views/wsb_slice_slow.lib", typical = "build/flow/wsb_slice/views/wsb_slice_typical.lib", fast = "build/flow/wsb_slice/views/wsb_slice_fast.lib" }
 
 # the reset pin is sampled by the two-flop synchronizer alone
 [[crossing]]

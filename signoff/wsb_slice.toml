@@ -29,3 +29,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched after global placement"
+
+# Slice budgets, from the mean clock arrival. The reset fans out to every flop inside the
+# slice, so the top registers it beside the slice pin and gives it the smaller budget.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

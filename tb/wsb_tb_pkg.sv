@@ -30,7 +30,7 @@ package wsb_tb_pkg;
   localparam int          EPOCH_RESET = 1023;
 
   // link constants
-  localparam int PLANE_CREDITS = 8;
+  localparam int PLANE_CREDITS = 4;
   localparam int PARK_LIMIT    = 60;
   localparam int LATENCY_LIMIT = 9;
   localparam int RESET_CYCLES  = 4;

@@ -1,0 +1,473 @@
+Wagga-SB floorplan
+==================
+
+Wagga-SB is built from one hardened slice, ``wsb_slice``, placed four times in an L-shaped top,
+``wagga_sb``. The slice is a rectangle with its four register files inside. The top holds the four
+slices, the four plane buffers and the top's own logic in strips along the edges where its pins are.
+Both levels route signals on their own layers (slice M1 to M5, top M1 to M7), and M8 and M9 carry
+power only.
+
+The figures below come from the trial synthesis with full scan. Timing figures at placement use
+ideal clocks and the register files' and plane buffers' typical-only views with a 10% derate, so
+they are estimates until the clock tree is built.
+
+Sizes
+-----
+
+Every flop becomes an ``SDFHx1`` (0.3645 um2) once scan is inserted, so the outlines are sized from
+the synthesized area with scan, not from the netlist that synthesis writes.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Cell area without scan
+     - Cell area with scan
+     - SRAM area
+   * - ``wsb_slice``
+     - 24,930
+     - 6,328
+     - 116
+     - 3,592 um2
+     - 4,053 um2
+     - 1,030 um2
+   * - ``wagga_sb``, slices aside
+     - 59,817
+     - 16,028
+     - 133
+     - 8,539 um2
+     - 9,708 um2
+     - 11,172 um2
+
+Both levels are well above the plan's first cut (3,200 flops a slice and 5,000 at the top). The
+top's count also exceeds the specification's cell limit for the top level (30,000). The flops sit
+mostly in the ingress data and header queues (7,216), the plane buffers' pairing registers (3,888)
+and the channel ports (2,996).
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is sized for 61% of its core:
+
+.. math::
+
+   A_{core} = (A_{cells,scan} + A_{SRAM}) / 0.61 = (4053 + 1030) / 0.61 = 8333\ \mathrm{um^2}
+
+The core is 1,600 sites by 360 rows (86.4 x 97.2 um, 8,398 um2), which leaves 60.5% at the
+floorplan and 61% after placement. The die adds 1.08 um on every side for the pins, so
+the slice outline is 88.56 x 99.36 um. The aspect ratio (0.89) follows the plan's 74 x 85 um, which
+the trial netlist no longer fits.
+
+Top outline
+~~~~~~~~~~~
+
+The L is sized so that the synthesized area of every level with scan, plus the SRAMs, fills 53% of
+its core:
+
+.. math::
+
+   A_{L} = \frac{4 (A_{slice,scan} + A_{rf}) + A_{top,scan} + 4 A_{ram}}{0.53}
+         = \frac{4 (4053 + 1030) + 9708 + 11172}{0.53} = 77{,}757\ \mathrm{um^2}
+
+The bounding box is 447.12 x 237.6 um with its north-east quarter (223.56 x 118.8 um) notched out,
+so the notch corner is at (223.56, 118.8). With the 1.08 um pin margin the core of the L is
+78,202 um2, which puts the start at 52.7% of all levels (52.5% with the slices' placed area). Counted with the slices as blocks at their
+full outline, the placed top is about 73% full, because each slice outline is itself 61% full.
+
+The box is set by what has to fit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Needed
+     - Available
+   * - north-west arm, width
+     - ingress strip, S0, 12 um channel, S1, ch0 and ch1 strip
+     - 14 + 88.56 + 12 + 88.56 + 12 = 215.1 um
+     - 223.56 um
+   * - north-west arm, height
+     - slice and a branch of the clock tree below it
+     - 99.36 + 3.8 um
+     - 118.8 um
+   * - south band, west of the notch
+     - ingress strip, four plane buffers, the hub
+     - 14 + 4 x 33.25 + 12 + 4 + 12 + 34 = 209 um
+     - 223.56 um
+   * - south band, under the notch
+     - S2, 12 um channel, S3, ch2 and ch3 strip above them
+     - 99.36 + 13.5 um high
+     - 118.8 um
+
+Slice floorplan
+---------------
+
+The slice is shown here in its own orientation (R0). The table register files stand as a facing
+pair, MY then R0, at the top centre, with a 14 um channel between them. Their read data pins face
+the channel, which holds the tag compare across the four ways and the decision register, so the
+single-cycle bucket loop (table read, compare, decision, write) stays within about 20 um. The two
+hold buffer register files stand in a column on the east edge, pins facing west, next to the issue
+corner. Rows stop 2 um short of every register file.
+
+.. list-table:: Register files
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+   * - ``u_pipeline.u_table_high.u_ram``
+     - ``fakeregfile_128x64``
+     - 24.624, 64.656
+     - MY
+   * - ``u_pipeline.u_table_low.u_ram``
+     - ``fakeregfile_128x64``
+     - 46.98, 64.656
+     - R0
+   * - ``u_hold.u_payload_high.u_ram``
+     - ``fakeregfile_64x64``
+     - 79.11, 70.272
+     - R0
+   * - ``u_hold.u_payload_low.u_ram``
+     - ``fakeregfile_64x64``
+     - 79.11, 38.208
+     - R0
+
+The pins face where their nets go in the top. The south-east corner faces the channel strip in
+every orientation that the top uses (R0 for S0 and S1, MX for S2 and S3), so issue and responses
+leave there.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Ports
+   * - west
+     - M4
+     - whole edge
+     - ``arr_valid``, ``arr_hdr``, ``arr_credit``
+   * - south
+     - M5
+     - 2 to 36
+     - ``cfg_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     - M5
+     - 44.268
+     - ``clk``
+   * - south
+     - M5
+     - 52 to 86
+     - ``iss_*`` (but ``iss_credit``), ``rsp_*`` (but ``rsp_credit``)
+   * - east
+     - M4
+     - 2 to 26
+     - ``cmt_valid``, ``cmt_tag``, ``iss_credit``, ``rsp_credit``
+
+Top floorplan
+-------------
+
+This OpenROAD takes a rectilinear die: ``initialize_floorplan -die_area`` accepts the six corners
+of the L, makes rows only inside it and blocks the notch for placement. The top is therefore built
+on a real L, not on a rectangle with the notch blocked.
+
+.. list-table:: Top macros
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Region
+   * - ``u_slice0``
+     - 16.224, 122.592
+     - R0
+     - north-west arm
+   * - ``u_slice1``
+     - 116.784, 122.592
+     - R0
+     - north-west arm
+   * - ``u_slice2``
+     - 237.6, 5.976
+     - MX
+     - band under the notch
+   * - ``u_slice3``
+     - 338.16, 5.976
+     - MX
+     - band under the notch
+   * - plane buffer 0
+     - 16.2, 16.224
+     - MY
+     - south band
+   * - plane buffer 1
+     - 61.452, 16.224
+     - R0
+     - south band
+   * - plane buffer 2
+     - 98.712, 16.224
+     - MY
+     - south band
+   * - plane buffer 3
+     - 143.964, 16.224
+     - R0
+     - south band
+
+The slices are 12 um apart in each pair, and the plane buffers form two facing pairs with a 12 um
+access channel each. S2 and S3 are mirrored about the x axis, so all four slice clock pins face the
+boundary between the arm and the band. Each slice origin lies on the 48 nm track grid of M4 and M5
+(for MX, offset by half a track), so the slice pins land on top-level tracks. Every macro has a
+2 um keep-out for cells.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west
+     - M4
+     - ``pl3_*``, ``pl2_*``, ``pl1_*`` and ``pl0_*``, a quarter of the edge each from the south
+   * - notch, west-facing (x = 223.56)
+     - M4
+     - ``ch0_*`` (south half), ``ch1_*`` (north half)
+   * - notch, south-facing (y = 118.8)
+     - M5
+     - ``ch2_*`` (west half), ``ch3_*`` (east half)
+   * - south, x 150 to 215
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``
+   * - south, x = 223.548
+     - M5
+     - ``clk``
+   * - south, x 229 to 305
+     - M5
+     - ``ahb_*``
+
+Clocking
+--------
+
+The clock pin is on the south edge below the notch corner. The H-tree trunk will run north on M7 to
+the boundary between arm and band, then branch west to the S0 and S1 clock pins (x 60.5 and 161.1,
+y 122.6) and east to the S2 and S3 clock pins (x 281.9 and 382.4, y 105.3). The west branch is
+about 112 um and the east branch about 108 um from the trunk, and the difference is balanced by
+wire and buffer size. Placement runs with ideal clocks.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width, pitch (um)
+     - Role
+   * - slice
+     - M1, M2
+     - 0.018, 0.54
+     - rails on every row
+   * - slice
+     - M5
+     - 0.12, 5.4
+     - straps, the slice's supply pins, crossing the register files' M4 bars
+   * - top
+     - M1, M2
+     - 0.018, 0.54
+     - rails
+   * - top
+     - M5
+     - 0.12, 5.4
+     - straps over the top's rows and the plane buffers
+   * - top
+     - M6
+     - 0.288, 21.6
+     - sparse straps, none between y = 103 and 124 (clock branches), joined to the slice pins
+   * - top
+     - M7
+     - 0.544, 43.2
+     - sparse straps, none within 20 um of the trunk at x = 223.56
+   * - top
+     - M8, M9
+     - 1.6, 21.6
+     - mesh, fed at the bumps
+
+The static IR drop limit of 2% is shared as 0.5% inside the slice and 1.5% at the top. Via
+arrays between M6 and M7 use a 0.34 um cut pitch, and between M8 and M9 a 0.114 um cut pitch,
+because the default arrays break the kit's via spacing rules.
+
+Slice budgets
+-------------
+
+Every slice port is registered inside the slice, and the top registers its side too, so each
+boundary path is one wire between two flops. Port delays count from the mean clock arrival at the
+registers (``at_mean_arrival``), so they hold before and after the clock tree is built. With a
+period of 1111 ps and 35 ps of setup uncertainty, 1076 ps are shared between the two levels.
+
+The top's side of a path crosses up to 300 um of the top on M6 and M7 (ingress strip to S3, or S0 to
+the ch0 strip), which takes about 400 ps at SS with repeaters, plus the flop's clock-to-output and
+the 20 ps that the top's local trees may differ from the slices' trees. The slice's side is one
+edge-to-flop wire of at most 45 um (about 100 ps). The top therefore gets 700 ps and the slice
+376 ps. ``rst_n`` is the exception: the top registers it next to each slice pin, so the top needs
+300 ps, and the slice keeps 776 ps because it fans the reset out to every flop directly.
+
+For hold, the unshared parts of the two clock paths (about 440 ps each) differ by up to 45 ps at SS
+and 25 ps at FF with 5% OCV, and the top's local trees may differ from the slices' trees by 20 ps.
+The boundary hold budget is therefore 65 ps at SS and 45 ps at FF. The top carries it, because hold
+delay for short boundary nets goes on the top's side. The slice's minimum delays are 0, so the slice
+only keeps its own paths clean against an edge at the mean arrival.
+
+.. list-table:: Slice port budgets (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Max
+     - Min
+     - Slice's share
+   * - ``arr_valid``, ``arr_hdr``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``arr_credit``
+     - out
+     - 700
+     - 0
+     - 376
+   * - ``iss_valid``, ``iss_req``, ``iss_plane``, ``iss_row``
+     - out
+     - 700
+     - 0
+     - 376
+   * - ``iss_credit``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``cmt_valid``, ``cmt_tag``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``rsp_valid``, ``rsp_plane``, ``rsp_data``, ``rsp_write``, ``rsp_row``
+     - out
+     - 700
+     - 0
+     - 376
+   * - ``rsp_credit``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 700
+     - 0
+     - 376
+   * - ``rst_n``
+     - in
+     - 300
+     - 0
+     - 776
+   * - ``scan_in``
+     - in
+     - 700
+     - 0
+     - 376
+   * - ``scan_out``
+     - out
+     - 700
+     - 0
+     - 376
+
+At the top, every boundary net must show a minimum arrival at the slice pin of at least 65 ps (SS)
+and 45 ps (FF) above the slice's own hold requirement, and the flat timing across both levels must
+agree with these budgets.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1``. After the floorplan, a database script rebuilds each one
+as the ``SDFH`` flop of the same drive and threshold under its own name, because ``scan_replace``
+crashes on this platform and ``swapMaster`` refuses a master with more pins. ``SDFH`` flops have
+only ``QN``, so the chains invert from flop to flop. The test enable of every scan flop joins
+``scan_en`` at the swap.
+
+After global placement the flops are stitched into four chains per level by location. Chain k takes
+the k-th quarter of the flops sorted by x, runs north through the west half of its column
+and back south through the east half, in bands of 2.16 um, so both of its ends lie near the south
+edge where the scan pins are. The slice's chains use its own ``scan_in[3:0]`` and ``scan_out[3:0]``,
+and the top's use ``scan_in[3:0]`` and ``scan_out[3:0]`` of the top. A chain never ends on the
+first stage of the reset synchronizer.
+
+Flow
+----
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Result under ``build/flow``
+   * - ``slice-synth``, ``top-synth``
+     - ``LEVEL/synth.v`` from ORFS synthesis
+   * - ``slice-floorplan``, ``top-floorplan``
+     - ``LEVEL/floorplan.odb``, with macros, pins, taps, grid and scan flops
+   * - ``slice-place``, ``top-place``
+     - ``LEVEL/place.odb``, placed with chains stitched and a timing report at SS and FF
+   * - ``slice-abstract``
+     - ``wsb_slice/views``: abstract LEF and Liberty for SS and for FF, one session each
+   * - ``slice-check``, ``top-check``
+     - the floorplan and scan check on the placed database
+
+Placement runs timing-driven global placement, stitches the chains, buffers the ports, repairs
+slew, capacitance and fanout, then repairs setup with ideal clocks before legalizing. Most of the
+setup moves are threshold swaps at no area. A stage runs again only when the content of one of its
+inputs changes. The slice flow stops on a
+constraint that matches nothing, an endpoint or port that the SDC leaves untimed, an illegal
+placement and a supply pin that is not connected. ``scripts/check_floorplan.tcl`` then holds the
+placed database to the targets above: utilization, macro orientation and keep-outs, channel widths,
+pin sides and layers, the routing layer ceiling and the scan chains.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+These are estimates from the trial netlists, with ideal clocks, 5% OCV, the locked uncertainty and
+the SRAMs' typical-only views derated by 10%. The top is timed with the slice's placed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Utilization
+     - SLVT
+     - Setup WNS, TNS at SS (ps)
+     - Setup WNS at FF (ps)
+     - Hold WNS at SS, FF (ps)
+   * - ``wsb_slice``
+     - 24,707
+     - 61.0% of the core
+     - 7.7%
+     - +105.0, 0
+     - +259.6
+     - +5.9, -2.4
+   * - ``wagga_sb``
+     - 64,471
+     - 53.6% of all levels
+     - 10.5%
+     - -48.9, -208.4
+     - +261.8
+     - +9.5, -14.1
+
+Hold is repaired after the clock tree is built. Before the setup repair, the top stood at -213 ps
+at SS, on the path from a channel port's issue queue through the plane buffer read arbitration and
+back.

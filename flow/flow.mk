@@ -1,0 +1,113 @@
+# Wagga-SB physical flow
+
+WSB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WSB_BUILD ?= $(WSB_ROOT)/build/flow
+WSB_THREADS ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
+WSB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SLICE := $(WSB_BUILD)/wsb_slice
+TOP := $(WSB_BUILD)/wagga_sb
+SLICE_TIMING := $(SLICE)/views/wsb_slice.lef $(SLICE)/views/wsb_slice_slow.lib $(SLICE)/views/wsb_slice_fast.lib
+SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib
+
+WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
+WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-check
+.PHONY: top-synth top-floorplan top-place top-check flow-clean WSB_FORCE
+
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-place: $(SLICE)/place.odb
+slice-abstract: $(SLICE_VIEWS)
+slice-check: $(SLICE)/place.odb
+	$(call openroad,$(SLICE),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wsb_slice WSB_DB=$<)
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
+top-check: $(TOP)/place.odb
+	$(call openroad,$(TOP),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wagga_sb WSB_DB=$<)
+
+flow-clean:
+	rm -rf $(SLICE) $(TOP)
+
+# Write a stamp whose date moves only when the content of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out WSB_FORCE,$(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Run ORFS for one level
+define orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(WSB_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(WSB_BUILD)/$(1)/orfs NUM_CORES=$(WSB_THREADS) DONT_USE_CELLS='$(WSB_DONT_USE)' \
+	  WSB_RTL_FILES='$(WSB_RTL_FILES)' $(2)
+endef
+
+# Run one of our own stages in openroad with the level's ORFS settings
+define openroad
+	@mkdir -p $(1)/logs $(1)/reports
+	. $(1)/vars.sh && env WSB_ROOT=$(WSB_ROOT) WSB_BUILD=$(1) $(4) \
+	  openroad -exit -no_init -threads $(WSB_THREADS) -log $(1)/logs/$(2).log $(3)
+endef
+
+# Synthesis
+$(SLICE)/synth.hash: WSB_FORCE
+	$(call stamp,$(WSB_RTL_FILES) $(WSB_ROOT)/constraints/wsb_slice.sdc $(WSB_ROOT)/flow/wsb_slice/config.mk,$(WSB_DONT_USE))
+
+$(SLICE)/synth.v: $(SLICE)/synth.hash
+	rm -rf $(SLICE)/orfs
+	$(call orfs,wsb_slice,$(SLICE)/orfs/results/asap7/wsb_slice/base/1_2_yosys.v vars)
+	cp $(SLICE)/orfs/objects/asap7/wsb_slice/base/vars.sh $(SLICE)/vars.sh
+	cp $(SLICE)/orfs/reports/asap7/wsb_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
+	cp $(SLICE)/orfs/results/asap7/wsb_slice/base/1_2_yosys.v $@
+
+$(TOP)/synth.hash: $(SLICE_VIEWS) WSB_FORCE
+	$(call stamp,$(WSB_RTL_FILES) $(SLICE_TIMING) $(WSB_ROOT)/constraints/wagga_sb.sdc $(WSB_ROOT)/flow/wagga_sb/config.mk,$(WSB_DONT_USE))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	rm -rf $(TOP)/orfs
+	$(call orfs,wagga_sb,$(TOP)/orfs/results/asap7/wagga_sb/base/1_2_yosys.v vars)
+	cp $(TOP)/orfs/objects/asap7/wagga_sb/base/vars.sh $(TOP)/vars.sh
+	cp $(TOP)/orfs/reports/asap7/wagga_sb/base/synth_stat.txt $(TOP)/synth_stat.txt
+	cp $(TOP)/orfs/results/asap7/wagga_sb/base/1_2_yosys.v $@
+
+# Floorplan, with scan flops swapped in
+$(SLICE)/floorplan.hash: $(SLICE)/synth.v WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/floorplan.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.hash
+	$(call openroad,$(SLICE),floorplan,$(WSB_ROOT)/flow/wsb_slice/floorplan.tcl)
+
+$(TOP)/floorplan.hash: $(TOP)/synth.v WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/floorplan.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
+	$(call openroad,$(TOP),floorplan,$(WSB_ROOT)/flow/wagga_sb/floorplan.tcl)
+
+# Placement, with scan chains stitched
+$(SLICE)/place.hash: $(SLICE)/floorplan.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/place.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE)/place.odb: $(SLICE)/place.hash
+	$(call openroad,$(SLICE),place,$(WSB_ROOT)/flow/scripts/place.tcl,WSB_LEVEL=wsb_slice)
+
+$(TOP)/place.hash: $(TOP)/floorplan.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/place.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/place.odb: $(TOP)/place.hash
+	$(call openroad,$(TOP),place,$(WSB_ROOT)/flow/scripts/place.tcl,WSB_LEVEL=wagga_sb)
+
+# Slice abstract and timing views, one session for each corner (typical for power)
+$(SLICE)/abstract.hash: $(SLICE)/place.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/abstract.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE_VIEWS) &: $(SLICE)/abstract.hash
+	@mkdir -p $(SLICE)/views
+	$(call openroad,$(SLICE),abstract_slow,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=slow)
+	$(call openroad,$(SLICE),abstract_fast,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=fast)
+	$(call openroad,$(SLICE),abstract_typical,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=typical TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS")

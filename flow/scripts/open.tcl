@@ -1,0 +1,89 @@
+# Common session setup
+
+# Read the libraries of both corners
+proc read_corner_libraries {corners} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    set variable "[string toupper $corner]_LIB_FILES"
+    foreach library $::env($variable) {
+      read_liberty -corner $corner $library
+    }
+  }
+}
+
+# Read the level's SDC for a mode and stop on a constraint that matches nothing.
+# OpenSTA only warns when an object query comes back empty.
+proc read_constraints {level {mode func}} {
+  set ::env(SIGNOFF_MODE) $mode
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::env(WSB_ROOT)/constraints/$level.sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "reading $level.sdc failed: $message"
+  }
+  set misses [regexp -all -line -inline {^.*(?:not found|matches nothing|no .* matched).*$} $text]
+  if {[llength $misses]} {
+    utl::error FLW 2 "$level.sdc names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Stop on any endpoint or port that the SDC leaves untimed, except the listed pins
+proc check_constraints {{known {}}} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+  set text [string trim [utl::teeStringEnd]]
+  set problems {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are*" $line]} continue
+    set listed 0
+    foreach pattern $known {
+      if {[string match $pattern $line]} { set listed 1 }
+    }
+    if {!$listed} { lappend problems $line }
+  }
+  if {[llength $problems] || ($text ne "" && ![llength $known])} {
+    utl::error FLW 3 "check_setup found problems:\n[join $problems \n]"
+  }
+  puts "check_setup: clean[expr {[llength $known] ? " but for $known" : ""}]"
+}
+
+# Stop on a supply net that does not reach every instance
+proc check_supplies {} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating} {
+    utl::error FLW 4 "$floating supply pins are not connected"
+  }
+  puts "supplies: VDD and VSS reach every instance"
+}
+
+# Write setup and hold reports for both corners
+proc report_stage_timing {name} {
+  set file $::env(WSB_BUILD)/reports/$name.timing.rpt
+  file delete -force $file
+  foreach corner {slow fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -digits 1 >> $file
+  }
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack_scene $corner max]
+    set hold [sta::worst_slack_scene $corner min]
+    set tns [sta::total_negative_slack_scene_cmd $corner max]
+    puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name $corner \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+  }
+}

@@ -1,0 +1,59 @@
+# Placement
+
+source $::env(WSB_ROOT)/flow/scripts/open.tcl
+source $::env(WSB_ROOT)/flow/scripts/scan.tcl
+set level $::env(WSB_LEVEL)
+
+read_corner_libraries {slow fast}
+read_db $::env(WSB_BUILD)/floorplan.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_constraints $level
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Global placement
+global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# Stitch scan chains by location
+# rst_n of the slice comes from a register at the top, so only the top has a synchronizer.
+stitch_scan_chains 4 [dict get {wsb_slice {} wagga_sb {rst_n}} $level]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Repair setup with ideal clocks
+# Most moves are threshold swaps, at no area. The deepest paths are left for the RTL to cut.
+repair_timing -setup -setup_margin 0 -max_passes 50
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Checks
+global_connect
+check_supplies
+# The top's issue queues store bit 51 of iss_req, which is a constant inside the slice, so the slice's
+# timing view has no arc to it and those four flops have no timed path.
+set constant_endpoints [dict get {wsb_slice {} wagga_sb {channel_unit*.u_port.u_issue_queue.entry_data?51?$_DFF_P_/D}} $level]
+check_constraints $constant_endpoints
+estimate_parasitics -placement
+report_stage_timing place
+report_design_area
+
+# Count cells by threshold voltage
+set mix {L 0 R 0 SL 0}
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+    dict incr mix $flavor
+    incr total
+  }
+}
+puts [format "threshold mix: LVT %.1f %%, RVT %.1f %%, SLVT %.1f %% of %d cells" \
+  [expr {100.0 * [dict get $mix L] / $total}] [expr {100.0 * [dict get $mix R] / $total}] \
+  [expr {100.0 * [dict get $mix SL] / $total}] $total]
+write_db $::env(WSB_BUILD)/place.odb

@@ -1,0 +1,157 @@
+# Scan flops and chains
+
+# Swap every DFFHQN flop for the scan flop of the same drive and threshold.
+# scan_replace crashes on this platform, and swapMaster refuses masters with more pins, so each flop
+# is rebuilt under its own name with its clock, data and output nets.
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> drive threshold]} continue
+    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+    if {$scan eq "NULL"} {
+      utl::error FLW 10 "no scan twin for $name"
+    }
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set inst_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan $inst_name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+      puts "not scannable: [$inst getName] ([$master getName])"
+      incr left
+    }
+  }
+  if {$left} {
+    utl::error FLW 11 "$left flops have no scan twin"
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+}
+
+# Return the instance that drives a net, looking through buffers
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Remove a tie net and its tie cell once nothing reads it
+proc remove_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# Stitch the scan flops into chains by location: chain k takes the k-th column of flops,
+# runs up its west half and back down its east half, so both of its ends lie on the south side.
+# Flops whose data comes from one of the asynchronous ports are synchronizer first stages.
+proc stitch_scan_chains {chains asynchronous} {
+  set block [ord::get_db_block]
+  set band 2.16
+
+  # Collect flops with their centres in microns
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -real -index 1 $flops]
+  set total [llength $flops]
+  if {$total < 2 * $chains} {
+    utl::error FLW 12 "only $total scan flops for $chains chains"
+  }
+
+  # Find synchronizer first stages, whose data comes straight from an input port
+  set first_stages {}
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    set source [net_source [[$inst findITerm D] getNet]]
+    if {$source ne "NULL" && [string match *dbBTerm* $source] && [$source getName] in $asynchronous} {
+      lappend first_stages [$inst getName]
+    }
+  }
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set column [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $column] / 2}]
+    set up {}
+    foreach entry [lrange $column 0 [expr {$half - 1}]] {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      lappend up [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    }
+    set down {}
+    foreach entry [lrange $column $half end] {
+      lassign $entry inst x y
+      set row [expr {int($y / $band)}]
+      lappend down [list $inst [expr {$row % 2 ? $x : -$x}] $row]
+    }
+    set order {}
+    foreach entry [lsort -integer -increasing -index 2 [lsort -real -index 1 $up]] { lappend order [lindex $entry 0] }
+    foreach entry [lsort -integer -decreasing -index 2 [lsort -real -index 1 $down]] { lappend order [lindex $entry 0] }
+
+    # Keep a synchronizer's first stage off the end of the chain
+    if {[[lindex $order end] getName] in $first_stages} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Drive scan_out from the last flop, through the port buffer where synthesis left one
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set driver NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set pin [[$driver getInst] findITerm A]
+    } else {
+      set pin $port
+    }
+    set tied [$pin getNet]
+    $pin disconnect
+    $pin connect $previous
+    remove_tie $tied
+    puts "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  }
+  puts "scan: $total flops in $chains chains, [llength $first_stages] synchronizer first stages kept off chain ends"
+}

@@ -1,0 +1,202 @@
+# Top floorplan
+
+source $::env(WSB_ROOT)/flow/scripts/open.tcl
+source $::env(WSB_ROOT)/flow/scripts/scan.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_corner_libraries {slow fast}
+read_verilog $::env(WSB_BUILD)/synth.v
+link_design wagga_sb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_constraints wagga_sb
+# Bit 51 of a slice's iss_req is the reserved opcode bit, a constant inside the slice, so the slice's
+# timing view has no arc to it and the issue queue bit that stores it has no timed path.
+set ::constant_endpoints {channel_unit*.u_port.u_issue_queue.entry_data?51?$_DFF_P_/D}
+check_constraints $::constant_endpoints
+
+# Outline
+# The L is the 447.12 x 237.6 um box without its north-east quarter, which the memory
+# controller's command queues take. The notch corner is at (223.56, 118.8).
+set width 447.12
+set height 237.6
+set notch_x 223.56
+set notch_y 118.8
+set margin 1.08
+set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+set inner_x [expr {$notch_x - $margin}]
+set inner_y [expr {$notch_y - $margin}]
+set core [list $margin $margin [expr {$width - $margin}] $margin [expr {$width - $margin}] $inner_y \
+  $inner_x $inner_y $inner_x [expr {$height - $margin}] $margin [expr {$height - $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Slices
+# S0 and S1 stand in the north-west arm, S2 and S3 mirrored in the band under the notch, so that
+# all four clock pins face the boundary between arm and band. Slices are 12 um apart.
+set block [ord::get_db_block]
+# Each origin is on the 48 nm track grid of M4 and M5, so the slice pins land on top-level tracks.
+place_macro -macro_name u_slice0 -location {16.224 122.592} -orientation R0
+place_macro -macro_name u_slice1 -location {116.784 122.592} -orientation R0
+place_macro -macro_name u_slice2 -location {237.6 5.976} -orientation MX
+place_macro -macro_name u_slice3 -location {338.16 5.976} -orientation MX
+
+# Plane buffers
+# Two facing pairs, MY then R0, each pair sharing a 12 um access channel.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    lappend buffers [$inst getName]
+  }
+}
+set buffers [lsort -dictionary $buffers]
+if {[llength $buffers] != 4} {
+  utl::error FLW 30 "expected four fakeram7_256x256, found $buffers"
+}
+set buffer_y 16.224
+foreach name $buffers x {16.2 61.452 98.712 143.964} orientation {MY R0 MY R0} {
+  place_macro -macro_name $name -location [list $x $buffer_y] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Pins
+# Place a group of ports evenly along one edge segment, each on a track of its layer
+proc place_edge_pins {ports layer edge fixed from to} {
+  set count [llength $ports]
+  set pitch [expr {($to - $from) / $count}]
+  set position [expr {$from + $pitch / 2}]
+  foreach port $ports {
+    set track [expr {round(($position - 0.012) / 0.048) * 0.048 + 0.012}]
+    switch $edge {
+      west { place_pin -pin_name $port -layer $layer -location [list [expr {$fixed + 0.042}] $track] -pin_size {0.084 0.024} }
+      east { place_pin -pin_name $port -layer $layer -location [list [expr {$fixed - 0.042}] $track] -pin_size {0.084 0.024} }
+      south { place_pin -pin_name $port -layer $layer -location [list $track [expr {$fixed + 0.042}]] -pin_size {0.024 0.084} }
+      north { place_pin -pin_name $port -layer $layer -location [list $track [expr {$fixed - 0.042}]] -pin_size {0.024 0.084} }
+    }
+    set position [expr {$position + $pitch}]
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# Plane links: a quarter of the west edge each, plane 0 at the north.
+# Planes 2 and 3, whose buffers stand furthest east, take the southern quarters, which keeps the
+# longest pin-to-buffer run near 200 um instead of 290 um.
+set quarter [expr {$height / 4}]
+foreach plane {3 2 1 0} slot {0 1 2 3} {
+  set ports [port_names [list pl${plane}_hdr_valid pl${plane}_hdr\[*\] pl${plane}_hdr_credit \
+    pl${plane}_dat_valid pl${plane}_dat\[*\] pl${plane}_dat_credit pl${plane}_rsp_valid pl${plane}_rsp\[*\]]]
+  place_edge_pins $ports M4 west 0 [expr {$slot * $quarter + 1}] [expr {($slot + 1) * $quarter - 1}]
+}
+
+# Channel ports 0 and 1 on the west-facing notch edge, 2 and 3 on the south-facing one
+foreach port {0 1} from [list [expr {$notch_y + 1}] [expr {$notch_y + ($height - $notch_y) / 2}]] {
+  set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
+    ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
+  place_edge_pins $ports M4 east $notch_x $from [expr {$from + ($height - $notch_y) / 2 - 1}]
+}
+foreach port {2 3} from [list [expr {$notch_x + 1}] [expr {$notch_x + ($width - $notch_x) / 2}]] {
+  set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
+    ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
+  place_edge_pins $ports M5 north $notch_y $from [expr {$from + ($width - $notch_x) / 2 - 1}]
+}
+
+# South edge: test and reset west of the clock, AHB-Lite east of it, below the register block
+place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*] rst_n}] M5 south 0 150 215
+place_pin -pin_name clk -layer M5 -location [list 223.548 0.042] -pin_size {0.024 0.084}
+place_edge_pins [port_names {ahb_*}] M5 south 0 229 305
+
+# Keep-outs
+# Rows stop 2 um short of every macro, and no cell is placed within 2 um of one.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+    [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+}
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# Taps
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 2 -halo_width_y 2
+
+# Power grid
+# M1 and M2 rails, M5 straps over the top's rows and the plane buffers, sparse M6 and M7 straps kept
+# clear of the clock trunk (x near 224) and branches (y 103 to 124), and an M8 and M9 mesh on top.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 16.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 43.2 -offset 29.16
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default M6 to M7 cuts stand closer than the V6 spacing rule allows
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slices -macro -cells wsb_slice -halo {2 2 2 2}
+add_pdn_connect -grid slices -layers {M5 M6}
+define_pdn_grid -name plane_buffers -macro -cells fakeram7_256x256 -halo {2 2 2 2}
+add_pdn_connect -grid plane_buffers -layers {M4 M5}
+pdngen
+
+# Area before and after scan
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+  }
+  return $area
+}
+set plain [cell_area]
+swap_scan_flops
+set scanned [cell_area]
+global_connect
+
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+  }
+}
+set buffer_area [expr {4 * 33.25 * 84.0}]
+set slice_area [expr {4 * [get_property [lindex [get_lib_cells */wsb_slice] 0] area]}]
+set core_area [expr {($width - 2 * $margin) * ($notch_y - 2 * $margin) + ($notch_x - 2 * $margin) * ($height - $notch_y)}]
+set file [open $::env(WSB_BUILD)/reports/floorplan.area.rpt w]
+puts $file [format "top cells        %d" $cells]
+puts $file [format "top cell area    %.1f um2 without scan, %.1f um2 with scan" $plain $scanned]
+puts $file [format "plane buffers    %.1f um2" $buffer_area]
+puts $file [format "slices           %.1f um2 as synthesized and placed" $slice_area]
+puts $file [format "core (L)         %.1f um2" $core_area]
+puts $file [format "utilization      %.1f %% of all levels" [expr {100.0 * ($scanned + $buffer_area + $slice_area) / $core_area}]]
+close $file
+puts [exec cat $::env(WSB_BUILD)/reports/floorplan.area.rpt]
+
+report_stage_timing floorplan
+write_db $::env(WSB_BUILD)/floorplan.odb
