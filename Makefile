@@ -6,14 +6,17 @@ export TMPDIR := /tmp
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all ci test bench model model-faults refmodel early check-floorplan clean
+.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early clean
 
 all: ci
 
 # checks that run on every landing
-ci: test
+ci: test flow-ci
 
-test: bench refmodel
+test: bench refmodel trace-check
+
+# slice through placement with its floorplan check, and the early constraint checks of both levels
+flow-ci: slice-check early
 
 # bench, design and mutants through the sign-off command
 bench:
@@ -24,12 +27,33 @@ bench:
 refmodel:
 	$(PYTHON) model/test_wsb_ref.py
 
+# bench traces replayed through the reference model
+TRACE_DIR := $(BUILD)/trace
+TRACE_RUNS := test=workload,seed=1 test=reorder,seed=3 test=full,seed=5 test=reset,seed=9
+
+trace-check:
+	@mkdir -p $(TRACE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --Mdir $(TRACE_DIR)/obj --top-module wagga_sb_tb \
+	  $$($(PYTHON) -c 'import json; d=json.load(open("designs/wagga_sb.json")); print(" ".join(d["files"]+d["bench"]["files"]))') \
+	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+	@for run in $(TRACE_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  echo "trace-check: $$run"; \
+	  $(TRACE_DIR)/obj/Vwagga_sb_tb $$args +trace +period_ns=1.111 > $(TRACE_DIR)/$$run.log 2>&1; \
+	  $(PYTHON) model/wsb_ref.py $(TRACE_DIR)/$$run.log || exit 1; \
+	done
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model all
 
 model-faults:
 	$(MAKE) -C model faults
+
+# constraints and taps of each level before routing
+early: slice-place top-synth
+	signoff run signoff/wsb_slice.toml --early $(BUILD)/flow/wsb_slice/place.odb --out $(BUILD)/signoff/early_wsb_slice
+	signoff run signoff/wagga_sb.toml --early $(BUILD)/flow/wagga_sb/synth.v --out $(BUILD)/signoff/early_wagga_sb
 
 clean:
 	rm -rf $(BUILD)/signoff

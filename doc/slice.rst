@@ -90,8 +90,8 @@ it is on the slice's pins.
      - response (``plane_rsp_t``) toward a plane
    * - ``rsp_write``, ``rsp_row``
      - out
-     - the write bit and row of a retried or errored header, so that the top can free the row; both
-       are 0 on a commit
+     - the write bit and row of a retried or errored header, so that the top can free the row. Both
+       are 0 on a commit.
    * - ``rsp_credit``
      - in
      - one response credit back from the response router
@@ -141,7 +141,7 @@ table in the specification.
        park, issue and response registers loaded at the end of the cycle
    * - 4
      - W, pins
-     - ``iss_valid`` or ``rsp_valid`` on the pins; stage W keeps the row written at the end of C
+     - ``iss_valid`` or ``rsp_valid`` on the pins, while stage W keeps the row written at the end of C
 
 Stage A admits an op only when every resource that its outcome may need is free. An arrival needs one
 in-flight tag, one issue credit and one response credit. A commit needs one response credit, and an
@@ -210,7 +210,7 @@ A bucket row holds four 32-bit flow entries, ways 0 and 1 in ``u_table_low`` and
      - upper 13 bits of the flow key, which with the bucket name the flow exactly
    * - 17:10
      - ``expected``
-     - next sequence to issue; while ``inflight`` is 1 the request in flight has ``expected - 1``
+     - next sequence to issue (while ``inflight`` is 1, the request in flight has ``expected - 1``)
    * - 9
      - ``known``
      - ``expected`` is valid
@@ -364,17 +364,17 @@ Credits
      - ``ARR_DEPTH`` (4) pulses on ``arr_credit[p]``, one a cycle, after the table clear
      - the slice, one for each header that leaves its queue
    * - issue
-     - ``ISS_CREDITS`` (4) in the slice's counter at reset
+     - ``ISS_CREDITS`` in the slice's counter at reset
      - the channel port, one ``iss_credit`` pulse for each request it passes on
    * - response
-     - ``RSP_CREDITS`` (4) in the slice's counter at reset
+     - ``RSP_CREDITS`` in the slice's counter at reset
      - the response router, one ``rsp_credit`` pulse for each response it passes on
 
-A request holds its issue credit from stage A until the pulse that returns it has been captured, which
-is about 5 cycles plus the top's return time. A commit response holds a response credit for the same
-time. At one header every two cycles a slice therefore needs more than 4 of each. In the slice's own
-testbench, with a 3-cycle return in the top, 4 credits give 0.30 headers per cycle and 8 credits give
-the full 0.50.
+The top sizes its channel port and response queues from the same two constants of ``wsb_pkg``. A
+request holds its issue credit from stage A until the pulse that returns it has been captured, which is
+about 5 cycles plus the top's return time, and a commit response holds a response credit for the same
+time. At one header every two cycles a slice therefore needs more than 4 of each. With a 3-cycle return
+in the top, 4 credits give 0.30 headers per cycle and 8 credits give the full 0.50 (the stage A limit).
 
 Reset and table clear
 ---------------------
@@ -490,16 +490,16 @@ boxes), so they are gate counts of the Yosys cell library, not ASAP7 cells.
      - Flops
      - Clock gates
    * - 32
-     - 20,055
-     - 5,095
+     - 20,222
+     - 5,107
      - 84
    * - 48
-     - 22,435
-     - 5,468
+     - 22,442
+     - 5,480
      - 100
    * - 64
-     - 24,627
-     - 5,836
+     - 24,703
+     - 5,848
      - 116
 
 At 64 entries the hold buffer has about 9,500 of those cells, the in-flight tracker 4,400, the pipeline
@@ -507,9 +507,30 @@ with its decision 3,900, the registers 1,500 and the four queues 4,700.
 
 A rough timing check was run on a Yosys and ABC mapping to the ASAP7 SS libraries (0.63 V), buffered and
 sized by OpenROAD without placement, with the register files' 218 ps clock to output, 35 ps of
-uncertainty and 5% derate. It has no wires and an ideal clock, so it only ranks the paths. The bucket
-loop (table read, forward, tag compare, decision, new row into stage C) is the longest path at RVT,
-near 960 ps when pushed. The credit counters and the free hold entry end on the same decision. Every
-other path was moved out of the loop: the forward selects and the successor match are computed in stage
-A from registers, and the searches for the next free entry, tag, commit and timeout start from
-registered state.
+uncertainty and 5% derate. It has no wires and an ideal clock, so it only ranks the paths. Repaired
+against a tighter clock to expose each group's own length, the groups end as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - RVT
+     - LVT
+   * - bucket loop into stage C (table read, forward, tag compare, decision, new row)
+     - 985 ps
+     - 799 ps
+   * - credit counters and free hold entry, after the decision
+     - 997 ps
+     - 795 ps
+   * - stage A arbitration into the queue pointers and the tag pool
+     - 1,009 ps
+     - 801 ps
+   * - commit candidate read in the tracker
+     - under 970 ps
+     - 793 ps
+
+The budget is 1,111 ps less 35 ps of uncertainty and about 40 ps of setup, and the register files add
+their 10% derate. The slice therefore needs LVT cells on these groups, and wire delay comes out of the
+remaining 250 ps at LVT. The forward selects and the successor match are computed in stage A from
+registers, and the searches for the next free entry, tag, commit and timeout start from registered
+state, so none of them lengthens the bucket loop.

@@ -44,6 +44,7 @@ module wsb_slice_registers
   logic [EPOCH_W-1:0]   bus_wdata;
   logic [5:0]           counter_addr [COUNTERS];
   logic [COUNTERS-1:0]  increment;
+  logic [COUNTERS-1:0]  events;
   logic [COUNTERS-1:0]  clear;
   logic [31:0]          count [COUNTERS];
   logic [EPOCH_W-1:0]   epoch_limit;
@@ -67,11 +68,19 @@ module wsb_slice_registers
     bus_wdata <= cfg_wdata[EPOCH_W-1:0];
   end
 
-  // count events, a write of any value clears
-  assign increment = {event_opened, event_timeout, event_dropped, event_error,
-                      event_retry, event_commit, event_issue, event_arrival};
+  // Register the events first, so that each counter adds from flops.
+  assign events = {event_opened, event_timeout, event_dropped, event_error,
+                   event_retry, event_commit, event_issue, event_arrival};
 
-  // HELD sits between TIMEOUTS and FLOWS_OPENED
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment <= events;
+    end
+  end
+
+  // clear on a write, HELD sitting between TIMEOUTS and FLOWS_OPENED
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       counter_addr[i] = (i < 7) ? 6'(i) : 6'(i + 1);

@@ -1,0 +1,52 @@
+# Wagga-SB
+
+Wagga-SB is the memory-side ordering scoreboard of a scale-up fabric endpoint. Requests reach it over
+four fabric planes, so two requests of one source to one line can arrive out of order. The block
+issues them to four memory channels in per-source, per-address order, one at a time for each flow,
+and answers each request on the plane that it came in on. It is built in ASAP7 at 900 MHz as the
+top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `wsb_slice`, four
+plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
+`fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
+
+![Placed top level, trial netlist](runs/trial_top_place.png)
+
+## Status
+
+The design is at the trial netlist: full-size RTL, the testbench, protocol models, constraints by
+mode, and placement at both levels. Clock trees, routing, GDS and sign-off are not built yet, so
+nothing is signed off.
+
+TARGETS_TABLE
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: every check that runs on a landing (below) |
+| `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
+| `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
+| `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
+| `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
+| `make model` | the two Murphi models (outside CI, about two and a half minutes) |
+| `make model-faults` | the models with a review fix removed, each of which must fail |
+
+`.ci/run` calls `make ci`. The build folder is `build/`; make it a link to a cache folder if you
+like, and a stage is rebuilt whenever the content of its inputs changes.
+
+Tools: the `signoff` command of this machine is the project's sign-off and must be on the path.
+The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Python 3, and `rumur` (Debian package) for the protocol models.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | structure, latency, memories, clocks and resets |
+| `doc/interface.rst` | ports, fields, outcomes where requests meet, credits, registers and reset |
+| `doc/slice.rst` | the slice pipeline and its tables |
+| `doc/top.rst` | the top's units |
+| `doc/floorplan.rst` | sizes, outlines, macro and pin placement, clocking, power and slice budgets |
+| `doc/models.rst` | the protocol models, what they found and what they leave out |
+| `doc/testplan.rst` | the testbench runs |
+| `doc/design_review.rst` | the review findings and what covers each |
+| `runs/runs.rst` | the table of runs and their records |
