@@ -28,8 +28,8 @@ counterexample trace, in that directory.
      - both models with every fix in place
      - ``pass as expected`` twice
    * - ``make -C model faults``
-     - each model with one review fix removed
-     - ``fail as expected`` four times
+     - each model with one forward, bypass or review fix removed
+     - ``fail as expected`` six times
    * - ``make -C model reference``
      - the reference model on the cases in ``tests/cases/model_*.txt``
      - ``11 passed, 0 failed``
@@ -77,30 +77,42 @@ again and again while another flow holds the way.
 Pipeline model
 --------------
 
-``model/wsb_pipeline.m`` steps one slice edge by edge. One bucket of two ways is shared by two
+``model/wsb_pipeline.m`` steps one slice edge by edge, with the timing of the slice as built
+(Scoreboard slice, sections Pipeline and Hold buffer). One bucket of two ways is shared by two
 flows, with three requests from sequence 6 on flow 0 and two on flow 1. The hold buffer has two
 entries. Each edge takes one op into stage B: an acknowledgement if the testbench gives one,
-else a due eviction, else an arrival, else nothing. A request can arrive in any order within the
+else a due timeout, else an arrival, else nothing. A request can arrive in any order within the
 window, and a source may leave head clear on a request sent before the answers below it came
-back.
+back. An arrival may also find the free entry register not yet loaded, so a park can be refused
+with an entry free.
 
 At each edge the model does the following, all from the values before the edge:
 
-* B decides on the row forwarded from C, else from W, else on its own read data, and writes the
-  tag array for a park, release or eviction.
-* C writes the full row into the table, writes the hold RAM for a park, and reads the hold RAM
-  for a release or eviction, whose issue or retry then leaves.
-* W takes the row that C wrote.
-* The new op enters B with the table as it was before this edge's write.
+* B decides on the row forwarded from C, else from W, else on its own read data. A release or
+  timeout frees its tag entry and reads the hold RAM, which still returns the old row for an
+  entry that C writes at the same edge.
+* C writes the full row into the table and, for a park, the tag array entry and the hold RAM
+  row. It then sends its issue or response, so that a released or timed-out header leaves in
+  the same cycle as a direct issue.
+* W takes the row and the park that C wrote. A park that B released at this edge never enters
+  the tag array or W.
+* The new op enters B with the table as it was before this edge's write. A commit carries the
+  stage A match, made against the tag array before this edge, and whether it reserved an issue
+  credit.
 
-A commit matches its successor in the tag array, which already holds the park in C, and takes the
-payload from C's register when the park is there. The model checks that no bucket holds one flow
-twice, that every held count equals the number of tag array entries of its way, that requests
-reach memory in order, that a commit never leaves behind a parked successor with the new
-expected sequence, that every held count is zero when the sources are done and the pipeline is
-empty, and the same liveness property as the message model.
+A commit in B takes the oldest of three successors: the stage A match if its entry is still
+valid, else the park in W, else the park in C. The payload of the first two comes from the hold
+RAM, and that of the park in C from the stage C header register.
 
-Three constants switch parts of the design off:
+The model checks that no bucket holds one flow twice, that every held count equals the number of
+tag array entries of its way (the park in C included), that requests reach memory in order, that
+a commit never leaves behind a parked successor with the new expected sequence, that a released
+header is that successor, that a commit releases a successor only when stage A reserved an issue
+credit for it, that a timeout in B still finds the header that was due, that every held count is
+zero when the sources are done and the pipeline is empty, and the same liveness property as the
+message model.
+
+Four constants switch parts of the design off:
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +122,12 @@ Three constants switch parts of the design off:
    * - ``FORWARD_DR1``
      - B forwards from C only, not from W (DR1)
    * - ``BYPASS_DR2``
-     - a park writes its tag entry with the table write, one edge later, so a commit in the next
-       op cannot see it (DR2)
+     - a commit in B does not match the park in C (DR2)
+   * - ``MATCH_W``
+     - a commit in B does not match the park in W
    * - ``PAYLOAD_FROM_C``
-     - a release always reads its payload from the hold RAM
+     - a release of the park in C reads its payload from the hold RAM instead of the stage C
+       header register
 
 The message model has two more, ``HEAD_RULE_DR4`` (head then needs every other request answered)
 and ``WINDOW_DR5`` (the window then counts only requests still out, as if a retry answered them).
@@ -134,35 +148,40 @@ Run on 15 threads:
    * - message model
      - 4,913,613
      - 25,246,169
-     - 84 s
+     - 78 s
      - pass
    * - pipeline model
-     - 951,738
-     - 3,821,554
-     - 46 to 48 s
-     - pass
-   * - pipeline model, ``PAYLOAD_FROM_C`` false
-     - 950,470
-     - 3,817,596
-     - 47 s
+     - 732,485
+     - 3,189,195
+     - 52 to 53 s
      - pass
    * - pipeline model, ``FORWARD_DR1`` false
-     - 57 to 90 before the failure
+     - 199 to 248 before the failure
      -
      - under 1 s
-     - held count lost, or commit for a flow that is not in flight
+     - held count lost
    * - pipeline model, ``BYPASS_DR2`` false
-     - 53 to 117 before the failure
+     - 529 to 921 before the failure
      -
      - under 1 s
      - commit missed a successor parked one op earlier
+   * - pipeline model, ``MATCH_W`` false
+     - 2,953 to 4,575 before the failure
+     -
+     - under 1 s
+     - commit missed a successor in the tag array
+   * - pipeline model, ``PAYLOAD_FROM_C`` false
+     - 866 to 1,173 before the failure
+     -
+     - under 1 s
+     - read of an unwritten hold RAM row
    * - message model, ``HEAD_RULE_DR4`` false (2 and 1 requests, no reset)
      - 1,464
      - 4,002
-     - 1 s
+     - under 1 s
      - liveness violated
    * - message model, ``WINDOW_DR5`` false (6 and 2 requests, no reset)
-     - 31,179 to 68,294 before the failure
+     - 33,564 before the failure
      -
      - under 1 s
      - error response to a request that is not behind
@@ -170,8 +189,10 @@ Run on 15 threads:
 Findings
 --------
 
-With every fix in place, neither model finds a fault at these sizes. Removing any one of the
-fixes for DR1, DR2, DR4 or DR5 gives a counterexample within a few steps.
+With every fix in place, neither model finds a fault at these sizes, and the pipeline model
+finds none in the timing of the slice as built. Removing any one of the fixes for DR1, DR2, DR4
+or DR5, the match against W or the payload path from the stage C header register gives a
+counterexample within a few steps.
 
 Without the second forward (DR1), the stale row still shows the way that the first arrival took
 as free, so the second arrival opens its flow again in that same way. The usual result is
@@ -182,19 +203,26 @@ tag appears only when the first arrival replaced an idle way and the second pick
 A testbench therefore finds this fault through lost commits and timeouts rather than through the
 table.
 
-Without the DR2 bypass, a successor parked by the op just before the commit is missed. The
-flow is left known, idle in flight and holding the header with its expected sequence. With the
-timeout, the header is retried after two epoch ticks and the source resends it, so the fault
-shows at the pins as a retry and a ``TIMEOUTS`` count rather than as a hang.
+Without the match against C (DR2), a successor parked by the op just before the commit is
+missed. The flow is left known, idle in flight and holding the header with its expected
+sequence. With the timeout, the header is retried after two epoch ticks and the source resends
+it, so the fault shows at the pins as a retry and a ``TIMEOUTS`` count rather than as a hang.
 
-The payload path from C's register is not needed at the stated timing. A park writes the hold
-RAM at the edge that ends its stage C, and the commit that follows reads it at the edge that ends
-its own stage C, one edge later. The model passes with ``PAYLOAD_FROM_C`` false. The path can
-stay in the RTL, but it is not a correctness requirement.
+A park enters the tag array at the edge that ends its stage C, which is also the edge at which a
+commit two ops behind it leaves stage A. The stage A match of that commit cannot see the park, so
+without the match against W the successor is missed in the same way as without DR2. The
+counterexample is an arrival that parks, one op of any kind and then the commit.
 
-An eviction can be chosen twice for one entry, because stage A still sees the entry due while the
-first eviction is in B. The second one must check again in B that the entry is valid and due, and
-do nothing otherwise.
+The payload path from the stage C header register is required. The hold RAM is read at the end
+of stage B, which for the park in C is the edge that writes its row, so the RAM returns the old
+row. The header register is loaded only by arrivals, so it still holds the park's header when
+the commit reaches C. The parks in W and in the tag array were written at least one edge before
+the read, so their payload can come from the RAM.
+
+With the release in the same cycle as a direct issue, a commit that releases its successor puts
+both the commit response and the successor's issue into stage C together, so the successor's
+in-flight entry must be written after the commit frees it. The tracker does this by giving the
+commit's own tag to the successor.
 
 Because any idle entry can be replaced at once, a successor sent before its predecessor's
 response can find its flow gone. It then opens the flow with the expected sequence unknown and
@@ -211,10 +239,19 @@ Decisions
 
 The following were decided while writing the models and must be recorded in the specification:
 
-* A release or eviction frees its tag entry at the edge that ends its decision, like a park. The
-  next park can take the entry at once, because its payload write comes one edge after the
-  release's payload read.
-* An eviction checks again in stage B that its entry is valid and due, and is dropped otherwise.
+* A release or timeout frees its tag entry at the edge that ends stage B, and a park sets its
+  entry at the edge that ends stage C. The search for a free entry skips the park in C. A freed
+  entry can be taken by the next park, because the release reads the hold RAM at the edge that
+  frees the entry and the new park writes it at least two edges later.
+* A park that a commit releases from stage C never becomes valid in the tag array and does not
+  pass to W.
+* A timeout checks again in stage B only that its entry is valid, and is dropped otherwise. That
+  is enough because stage A admits no arrival while a timeout candidate waits, so a freed entry
+  cannot be parked again before the check. The model asserts that the entry is still the header
+  that was due.
+* A commit reserves an issue credit when stage A finds a match in the tag array, an arrival in
+  stage B or a table write in stage C. These cover the three successors that stage B can take,
+  and the model checks that no release happens without the reservation.
 * A miss that finds no free way but an idle one may either replace it or be refused. The models
   try both, which covers every age rule for the victim, so they hold no stamps.
 * An epoch tick only ages parked headers in the models. Eviction is a separate op, after commits
@@ -291,10 +328,15 @@ followed later by s with head. Expect s, s+1 and s+2 issued in order with no ret
 with the second header replaced by an acknowledgement of another flow of the same slice, so that
 every pair of arrival and commit is run at every gap.
 
-**Park and commit (DR2).** Send s with head on plane 0 in cycle t. Send s+1 without head on
-plane 1 after s has issued, in cycle u. Give the acknowledgement of s once in each cycle from u-4
-to u+4, one run each. Expect s+1 issued after the acknowledgement in every run, two commits, no
-retry and no timeout.
+**Park and commit (DR2 and the match against W).** Send s with head on plane 0 in cycle t. Send
+s+1 without head on plane 1 after s has issued, in cycle u. Give the acknowledgement of s once in
+each cycle from u-4 to u+4, one run each. With no other traffic to the slice, an acknowledgement
+in cycle u-2 or earlier commits s before s+1 decides, so s+1 issues directly. In cycle u-1 the
+commit meets the park of s+1 in stage C, in cycle u the park in W, and from u+1 on the entry in
+the tag array. Expect s+1 issued after the acknowledgement in every run, in the same cycle as the
+commit response of s whenever s+1 was parked, two commits, no retry and no timeout. Repeat the
+runs for u-1 and u with s+1 sent as a write, so that the released header's plane buffer row is
+checked at the channel port.
 
 **Head across a retry (DR4).** Fill the bucket of F with four flows of the same slice and
 bucket, each with a request in flight and its acknowledgement withheld. Send s with head, which
@@ -327,10 +369,16 @@ meet that limit, but both are small. They leave out:
 * write data, plane buffer rows, beat pairing, the ``PARK_LIMIT`` of writes and the held count
   limit of 63 (the hold buffer is smaller)
 * credits and stalls: the pipeline model assumes that every op finds its in-flight tag, issue
-  credit and response credit free, and the message model only bounds each plane to two messages
-  each way
-* the latency from the pins to the slice and back, and the cycle that a release spends reading
-  the hold RAM before its issue leaves
+  credit and response credit free, and checks only the condition under which a commit reserves
+  an issue credit, not the counts. The message model only bounds each plane to two messages
+  each way.
+* the free entry register and the timeout candidate register: a park takes the lowest free
+  entry or is refused, and a due entry can enter stage B at any edge that takes no
+  acknowledgement, with arrivals held back while one is due
+* the latency from the pins to the slice and back: an acknowledgement can reach stage B at the
+  edge after its issue leaves stage C, sooner than the slice allows, so the model covers more
+  orders than the slice can produce
+* the header fields other than flow and sequence in the hold RAM row
 * in the pipeline model, resets and the table clear, and in the message model, more than one
   reset and late acknowledgements of channel tags from before a reset (the reference model
   covers those)

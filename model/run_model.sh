@@ -28,6 +28,7 @@ done
 echo "$label: generating and compiling"
 rumur --deadlock-detection off --output "$work/$name.c" "$work/$name.m" || exit 2
 cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread || exit 2
+echo "$label: running"
 start=$(date +%s)
 "$work/$name" > "$work/$name.log" 2>&1
 status=$?

@@ -10,9 +10,10 @@ const
   OTHER_REQUESTS : 2;
   EVICT_AGE      : 2;
 
-  -- design review fixes, and the payload path from the park in C
+  -- forwards and bypasses of the slice
   FORWARD_DR1    : true;
   BYPASS_DR2     : true;
+  MATCH_W        : true;
   PAYLOAD_FROM_C : true;
 
 type
@@ -25,6 +26,7 @@ type
   held_t   : 0..HOLD_ENTRIES;
   op_kind_t: enum { NoOp, Arrival, Commit, Eviction };
   request_t: enum { Unsent, InBlock, CommitSeen, RetrySeen, ErrorSeen, Refused, Answered };
+  source_t : enum { NoRelease, FromList, FromW, FromC };
 
   way_entry_t : record
     valid    : boolean;
@@ -37,12 +39,18 @@ type
 
   row_t : array [way_t] of way_entry_t;
 
+  -- An op carries what stage A found for it: the successor match of a commit
+  -- and whether the commit reserved an issue credit.
   op_t : record
-    kind  : op_kind_t;
-    flow  : flow_t;
-    seq   : seq_t;
-    head  : boolean;
-    entry : entry_t;
+    kind      : op_kind_t;
+    flow      : flow_t;
+    seq       : seq_t;
+    head      : boolean;
+    room      : boolean;
+    way       : way_t;
+    entry     : entry_t;
+    match     : boolean;
+    may_issue : boolean;
   end;
 
   tag_entry_t : record
@@ -52,42 +60,45 @@ type
     age   : 0..EVICT_AGE;
   end;
 
-  payload_t : record
+  header_t : record
     flow : flow_t;
     seq  : seq_t;
   end;
 
-  -- decision register
+  -- stage C register
   decided_t : record
-    valid         : boolean;
-    row           : row_t;
-    park          : boolean;
-    park_entry    : entry_t;
-    park_payload  : payload_t;
-    park_tag      : tag_entry_t;
-    release       : boolean;
-    evict         : boolean;
-    release_entry : entry_t;
-    release_from_c: boolean;
-    release_payload : payload_t;
+    valid      : boolean;
+    write      : boolean;
+    row        : row_t;
+    issue      : boolean;
+    issue_way  : way_t;
+    issued     : header_t;
+    respond    : boolean;
+    answer     : request_t;
+    responded  : header_t;
+    park       : boolean;
+    park_entry : entry_t;
+    park_way   : way_t;
+    parked     : header_t;
   end;
 
   inflight_t : record
     valid : boolean;
     acked : boolean;
-    flow  : flow_t;
     seq   : seq_t;
+    way   : way_t;
   end;
 
 var
   table     : row_t;
-  stage_b   : op_t;
   read_data : row_t;
+  stage_b   : op_t;
   stage_c   : decided_t;
-  written   : boolean;
-  written_row : row_t;
+  w_write   : boolean;
+  w_park    : boolean;
+  w_entry   : entry_t;
   tags      : array [entry_t] of tag_entry_t;
-  payloads  : array [entry_t] of payload_t;
+  payloads  : array [entry_t] of header_t;
   tracker   : array [flow_t] of inflight_t;
   request   : array [flow_t] of array [index_t] of request_t;
   issued    : array [flow_t] of count_t;
@@ -147,12 +158,13 @@ begin
   return oldest_open(f) = requests(f);
 end;
 
--- The read of stage B is forwarded from C first, then from W.
+-- The table returns the old row when it is written at the edge that reads it.
+-- With one bucket the row held in W is the row just written to the table.
 function current_row() : row_t;
 begin
-  if stage_c.valid then return stage_c.row; endif;
-  if FORWARD_DR1 & written then return written_row; endif;
-  return read_data;
+  if stage_c.valid & stage_c.write then return stage_c.row; endif;
+  if w_write & !FORWARD_DR1 then return read_data; endif;
+  return table;
 end;
 
 function tag_count(row : row_t; f : flow_t) : 0..WAYS;
@@ -191,7 +203,7 @@ begin
   error "no invalid way";
 end;
 
--- Skip the entry of a park in C, which without the bypass is not yet in the tag array.
+-- The park in C has its entry but is not in the tag array until the end of C.
 function entry_free(e : entry_t) : boolean;
 begin
   return !tags[e].valid & !(stage_c.valid & stage_c.park & stage_c.park_entry = e);
@@ -210,20 +222,27 @@ begin
   error "hold buffer full";
 end;
 
+-- A park can also be refused with an entry free, while the free entry register
+-- reloads, so the arrival carries that choice.
+function park_allowed() : boolean;
+begin
+  return stage_b.room & free_entry();
+end;
+
 function eviction_due() : boolean;
 begin
   return exists e : entry_t do tags[e].valid & tags[e].age = EVICT_AGE endexists;
 end;
 
--- Return true when the arrival in B would open its flow in a valid way, so that the
--- clock edge has to name the victim.
+-- Return true when the arrival in B would open its flow in a valid way, so that
+-- the clock edge has to name the victim.
 function needs_victim() : boolean;
 var row : row_t;
 begin
   if stage_b.kind != Arrival then return false; endif;
   row := current_row();
   if tag_count(row, stage_b.flow) > 0 | has_invalid(row) then return false; endif;
-  if !stage_b.head & !free_entry() then return false; endif;
+  if !stage_b.head & !park_allowed() then return false; endif;
   return exists w : way_t do idle(row[w]) endexists;
 end;
 
@@ -246,30 +265,41 @@ begin
 end;
 
 -- sources and the channel
-procedure respond(f : flow_t; s : seq_t; answer : request_t);
+procedure respond(h : header_t; answer : request_t);
 var i : count_t;
 begin
-  i := distance(first_seq(f), s);
-  if i >= requests(f) | request[f][i] != InBlock then
+  i := distance(first_seq(h.flow), h.seq);
+  if i >= requests(h.flow) | request[h.flow][i] != InBlock then
     error "response for a request that is not in the block";
   endif;
-  request[f][i] := answer;
+  if answer = ErrorSeen then
+    assert i < issued[h.flow] "error response to a request that is not behind";
+  endif;
+  request[h.flow][i] := answer;
 end;
 
-procedure issue(f : flow_t; s : seq_t);
+procedure issue(h : header_t; w : way_t);
 begin
-  assert distance(first_seq(f), s) = issued[f] "request reaches memory out of order or twice";
-  assert !tracker[f].valid "two requests of one flow in flight";
-  issued[f] := issued[f] + 1;
-  tracker[f].valid := true;
-  tracker[f].acked := false;
-  tracker[f].flow := f;
-  tracker[f].seq := s;
+  assert distance(first_seq(h.flow), h.seq) = issued[h.flow] "request reaches memory out of order or twice";
+  assert !tracker[h.flow].valid "two requests of one flow in flight";
+  issued[h.flow] := issued[h.flow] + 1;
+  tracker[h.flow].valid := true;
+  tracker[h.flow].acked := false;
+  tracker[h.flow].seq := h.seq;
+  tracker[h.flow].way := w;
 end;
 
--- Decide the op in stage B into the next decision register. The tag array changes at
--- the edge that ends the decision, the table one edge later.
-procedure decide(victim : way_t; var next : decided_t);
+procedure free_tag(e : entry_t);
+begin
+  undefine tags[e];
+  tags[e].valid := false;
+  undefine payloads[e];
+end;
+
+-- Decide the op in stage B into the next stage C register. Releases and
+-- timeouts free their tag entry and read the hold RAM at the end of B, parks
+-- write both at the end of C. Set from_c when the park now in C is released.
+procedure decide(victim : way_t; var next : decided_t; var from_c : boolean);
 var row : row_t;
 var f : flow_t;
 var s : seq_t;
@@ -277,22 +307,26 @@ var w : way_t;
 var e : entry_t;
 var hit : boolean;
 var park : boolean;
+var source : source_t;
 begin
   row := current_row();
   undefine next;
   next.valid := false;
+  from_c := false;
   if stage_b.kind = NoOp then return; endif;
 
   next.valid := true;
+  next.write := false;
+  next.issue := false;
+  next.respond := false;
   next.park := false;
-  next.release := false;
-  next.evict := false;
   park := false;
   if stage_b.kind != Eviction then
     f := stage_b.flow;
     s := stage_b.seq;
   endif;
 
+  -- arrival
   if stage_b.kind = Arrival then
     assert tag_count(row, f) <= 1 "bucket holds one tag twice";
     hit := tag_count(row, f) = 1;
@@ -302,154 +336,190 @@ begin
         if x.known & s = x.expected & !x.inflight then
           x.expected := seq_add(s, 1);
           x.inflight := true;
-          issue(f, s);
+          next.issue := true;
         elsif stage_b.head & ((!x.inflight & x.held = 0) | !x.known) then
           x.expected := seq_add(s, 1);
           x.known := true;
           x.inflight := true;
-          issue(f, s);
+          next.issue := true;
         elsif !x.known | (s = x.expected & x.inflight) | ahead(s, x.expected) then
-          if free_entry() & x.held < HOLD_ENTRIES then
+          if park_allowed() & x.held < HOLD_ENTRIES then
             park := true;
           else
-            respond(f, s, RetrySeen);
+            next.respond := true;
+            next.answer := RetrySeen;
           endif;
         else
-          assert distance(first_seq(f), s) < issued[f] "error response to a request that is not behind";
-          respond(f, s, ErrorSeen);
+          next.respond := true;
+          next.answer := ErrorSeen;
         endif;
       endalias;
-    elsif has_invalid(row) | idle(row[victim]) then
+    elsif (has_invalid(row) | idle(row[victim])) & (stage_b.head | park_allowed()) then
       if has_invalid(row) then w := first_invalid(row); else w := victim; endif;
+      row[w].valid := true;
+      row[w].flow := f;
+      row[w].held := 0;
       if stage_b.head then
-        row[w].valid := true;
-        row[w].flow := f;
         row[w].expected := seq_add(s, 1);
         row[w].known := true;
         row[w].inflight := true;
-        row[w].held := 0;
-        issue(f, s);
-      elsif free_entry() then
-        row[w].valid := true;
-        row[w].flow := f;
+        next.issue := true;
+      else
         undefine row[w].expected;
         row[w].known := false;
         row[w].inflight := false;
-        row[w].held := 0;
         park := true;
-      else
-        respond(f, s, RetrySeen);
       endif;
     else
-      respond(f, s, RetrySeen);
+      next.respond := true;
+      next.answer := RetrySeen;
     endif;
 
-    -- Write the tag entry at the edge that ends the park decision. Without the bypass it
-    -- goes with the table write one edge later.
     if park then
-      e := first_free_entry();
       row[w].held := row[w].held + 1;
       next.park := true;
-      next.park_entry := e;
-      next.park_payload.flow := f;
-      next.park_payload.seq := s;
-      next.park_tag.valid := true;
-      next.park_tag.way := w;
-      next.park_tag.seq := s;
-      next.park_tag.age := 0;
-      if BYPASS_DR2 then tags[e] := next.park_tag; endif;
+      next.park_entry := first_free_entry();
+      next.park_way := w;
+      next.parked.flow := f;
+      next.parked.seq := s;
     endif;
+    if next.issue then
+      next.issue_way := w;
+      next.issued.flow := f;
+      next.issued.seq := s;
+    endif;
+    if next.respond then
+      next.responded.flow := f;
+      next.responded.seq := s;
+    endif;
+    next.write := next.issue | park;
   endif;
 
+  -- commit
   if stage_b.kind = Commit then
-    assert tag_count(row, f) = 1 "commit for a flow that is not in the bucket";
-    w := find_way(row, f);
+    w := stage_b.way;
+    assert row[w].valid & row[w].flow = f "commit for a flow that is not in its way";
     alias x : row[w] do
       assert x.known & x.inflight & x.expected = seq_add(s, 1) "commit for a request not in flight";
-      x.inflight := false;
-      undefine tracker[f];
-      tracker[f].valid := false;
-      respond(f, s, CommitSeen);
+      next.write := true;
+      next.respond := true;
+      next.answer := CommitSeen;
+      next.responded.flow := f;
+      next.responded.seq := s;
 
-      -- release the parked successor in the same table write
-      for k : entry_t do
-        if !next.release & tags[k].valid & tags[k].way = w & tags[k].seq = x.expected then
-          next.release := true;
-          next.release_entry := k;
-          next.release_from_c := PAYLOAD_FROM_C & stage_c.valid & stage_c.park & stage_c.park_entry = k;
-          if next.release_from_c then next.release_payload := stage_c.park_payload; endif;
-          undefine tags[k];
-          tags[k].valid := false;
-          x.held := x.held - 1;
-          x.inflight := true;
-          x.expected := seq_add(x.expected, 1);
+      -- take the oldest successor: stage A match, then the park in W, then C
+      source := NoRelease;
+      if stage_b.match & tags[stage_b.entry].valid then
+        source := FromList;
+        e := stage_b.entry;
+      elsif MATCH_W & w_park & tags[w_entry].way = w & tags[w_entry].seq = x.expected then
+        source := FromW;
+        e := w_entry;
+      elsif BYPASS_DR2 & stage_c.valid & stage_c.park & stage_c.park_way = w & stage_c.parked.seq = x.expected then
+        source := FromC;
+      endif;
+
+      -- The hold RAM is read at the edge that writes the park in C, so that
+      -- park's header comes from the stage C header register.
+      if source = FromC then
+        if PAYLOAD_FROM_C then
+          next.issued := stage_c.parked;
+        else
+          next.issued := payloads[stage_c.park_entry];
         endif;
-      endfor;
+        from_c := true;
+      elsif source != NoRelease then
+        next.issued := payloads[e];
+        free_tag(e);
+      endif;
 
-      if !next.release then
-        assert !(stage_c.valid & stage_c.park & stage_c.park_tag.way = w & stage_c.park_tag.seq = x.expected)
+      if source = NoRelease then
+        x.inflight := false;
+        assert !exists k : entry_t do tags[k].valid & tags[k].way = w & tags[k].seq = x.expected endexists
+          "commit missed a successor in the tag array";
+        assert !(stage_c.valid & stage_c.park & stage_c.park_way = w & stage_c.parked.seq = x.expected)
           "commit missed a successor parked one op earlier";
+      else
+        assert stage_b.may_issue "successor released without an issue credit";
+        assert next.issued.flow = f & next.issued.seq = x.expected "released header is not the successor";
+        x.held := x.held - 1;
+        x.expected := seq_add(x.expected, 1);
+        next.issue := true;
+        next.issue_way := w;
       endif;
     endalias;
   endif;
 
+  -- timeout
   if stage_b.kind = Eviction then
     e := stage_b.entry;
-    if tags[e].valid & tags[e].age = EVICT_AGE then
+    if tags[e].valid then
+      assert tags[e].age = EVICT_AGE "timeout of an entry that is not due";
       w := tags[e].way;
-      next.evict := true;
-      next.release_entry := e;
-      next.release_from_c := false;
-      undefine tags[e];
-      tags[e].valid := false;
+      next.write := true;
+      next.respond := true;
+      next.answer := RetrySeen;
+      next.responded := payloads[e];
+      free_tag(e);
       row[w].held := row[w].held - 1;
       if !row[w].known & !row[w].inflight & row[w].held = 0 then clear_way(row[w]); endif;
+    else
+      undefine next;
+      next.valid := false;
     endif;
   endif;
 
-  next.row := row;
+  if next.valid & next.write then
+    next.row := row;
+  endif;
 end;
 
--- One clock edge: B decides, C writes the table, the hold RAM and the tag array, and the
--- new op enters B with the table as it was before this edge.
+-- One clock edge: B decides, C writes the table, the tag array and the hold
+-- RAM and sends its issue and response, W takes C's row, and the new op
+-- enters B with the table as it was before this edge.
 procedure clock(op : op_t; victim : way_t);
 var next : decided_t;
 var before : row_t;
-var data : payload_t;
+var from_c : boolean;
 begin
   before := table;
-  decide(victim, next);
+  decide(victim, next, from_c);
 
+  -- stage C
+  w_park := false;
+  undefine w_entry;
   if stage_c.valid then
-    table := stage_c.row;
-    written := true;
-    written_row := stage_c.row;
-    if stage_c.park then
-      payloads[stage_c.park_entry] := stage_c.park_payload;
-      if !BYPASS_DR2 then tags[stage_c.park_entry] := stage_c.park_tag; endif;
+    if stage_c.write then table := stage_c.row; endif;
+    if stage_c.park & !from_c then
+      tags[stage_c.park_entry].valid := true;
+      tags[stage_c.park_entry].way := stage_c.park_way;
+      tags[stage_c.park_entry].seq := stage_c.parked.seq;
+      tags[stage_c.park_entry].age := 0;
+      payloads[stage_c.park_entry] := stage_c.parked;
+      w_park := true;
+      w_entry := stage_c.park_entry;
     endif;
 
-    -- read the hold RAM for a release or an eviction
-    if stage_c.release | stage_c.evict then
-      if stage_c.release_from_c then
-        data := stage_c.release_payload;
-      else
-        data := payloads[stage_c.release_entry];
+    -- free the tracker entry before a released successor takes it
+    if stage_c.respond then
+      if stage_c.answer = CommitSeen then
+        undefine tracker[stage_c.responded.flow];
+        tracker[stage_c.responded.flow].valid := false;
       endif;
-      if stage_c.release then
-        issue(data.flow, data.seq);
-      else
-        respond(data.flow, data.seq, RetrySeen);
-      endif;
-      undefine payloads[stage_c.release_entry];
+      respond(stage_c.responded, stage_c.answer);
     endif;
-  else
-    written := false;
-    undefine written_row;
+    if stage_c.issue then
+      issue(stage_c.issued, stage_c.issue_way);
+    endif;
   endif;
+  w_write := stage_c.valid & stage_c.write;
 
   stage_c := next;
-  read_data := before;
+  if w_write & !FORWARD_DR1 then
+    read_data := before;
+  else
+    undefine read_data;
+  endif;
   stage_b := op;
 end;
 
@@ -464,16 +534,15 @@ begin
   for w : way_t do
     clear_way(table[w]);
   endfor;
-  read_data := table;
+  undefine read_data;
   make_op(stage_b, NoOp);
   undefine stage_c;
   stage_c.valid := false;
-  written := false;
-  undefine written_row;
+  w_write := false;
+  w_park := false;
+  undefine w_entry;
   for e : entry_t do
-    undefine tags[e];
-    tags[e].valid := false;
-    undefine payloads[e];
+    free_tag(e);
   endfor;
   for f : flow_t do
     undefine tracker[f];
@@ -485,7 +554,7 @@ begin
   endfor;
 endstartstate;
 
--- Clock edges, one op a cycle: commit first, then eviction, then an arrival
+-- Clock edges, one op a cycle: commit first, then timeout, then an arrival
 
 ruleset f : flow_t; v : way_t do
   rule "cycle with an acknowledgement"
@@ -496,13 +565,24 @@ ruleset f : flow_t; v : way_t do
     make_op(op, Commit);
     op.flow := f;
     op.seq := tracker[f].seq;
+    op.way := tracker[f].way;
     tracker[f].acked := true;
+
+    -- match the successor in stage A, before the parks in B and C reach the tag array
+    op.match := false;
+    for k : entry_t do
+      if !op.match & tags[k].valid & tags[k].way = op.way & tags[k].seq = seq_add(op.seq, 1) then
+        op.match := true;
+        op.entry := k;
+      endif;
+    endfor;
+    op.may_issue := op.match | (stage_b.kind = Arrival) | (stage_c.valid & stage_c.write);
     clock(op, v);
   endrule;
 endruleset;
 
 ruleset e : entry_t; v : way_t do
-  rule "cycle with an eviction"
+  rule "cycle with a timeout"
     tags[e].valid & tags[e].age = EVICT_AGE & victim_ok(v)
   ==>
   var op : op_t;
@@ -513,7 +593,7 @@ ruleset e : entry_t; v : way_t do
   endrule;
 endruleset;
 
-ruleset f : flow_t; i : index_t; h : boolean; v : way_t do
+ruleset f : flow_t; i : index_t; h : boolean; r : boolean; v : way_t do
   rule "cycle with an arrival"
     !eviction_due() & may_arrive(f, i) & (h -> head_allowed(f, i)) & victim_ok(v)
   ==>
@@ -523,6 +603,7 @@ ruleset f : flow_t; i : index_t; h : boolean; v : way_t do
     op.flow := f;
     op.seq := seq_add(first_seq(f), i);
     op.head := h;
+    op.room := r;
     request[f][i] := InBlock;
     clock(op, v);
   endrule;
@@ -563,7 +644,7 @@ endruleset;
 
 function youngest_row() : row_t;
 begin
-  if stage_c.valid then return stage_c.row; endif;
+  if stage_c.valid & stage_c.write then return stage_c.row; endif;
   return table;
 end;
 
@@ -574,7 +655,7 @@ begin
   for e : entry_t do
     if tags[e].valid & tags[e].way = w then n := n + 1; endif;
   endfor;
-  if !BYPASS_DR2 & stage_c.valid & stage_c.park & stage_c.park_tag.way = w then n := n + 1; endif;
+  if stage_c.valid & stage_c.park & stage_c.park_way = w then n := n + 1; endif;
   return n;
 end;
 
