@@ -27,11 +27,11 @@ Units
    * - plane buffer (``wsb_plane_buffer``)
      - ``plane_unit[p].u_buffer``
      - ``wsb_ram_plane`` (one ``fakeram7_256x256``), free-row bitmap with two rows kept ready, pending
-       rows in the order of the write headers, row write register, 256 written bits, read arbitration,
-       second-beat register
+       rows in the order of the write headers, row write register, read arbitration, second-beat
+       register
    * - data crossbar (``wsb_data_crossbar``)
      - ``u_crossbar``
-     - one 128-bit 4:1 multiplexer per channel port
+     - one 128-bit and-or of four beats per channel port, with a one-hot select
    * - channel port (``wsb_channel_port``)
      - ``channel_unit[n].u_port``
      - issue queue with its input register, request credit counter, stage register, channel output
@@ -52,10 +52,11 @@ Units
      - see the slice document
 
 Every queue in the top is a ``wsb_queue``. Its input register is one of its slots, and the others form
-a store that is read through a multiplexer. When the store is empty, the input register is the head, so
-an entry that can leave at once costs no cycle. The input register keeps its entry only while the store
-is full, and then every credit of the queue is spent, so no new entry can arrive in that cycle. The
-store slots and the input register each have their own clock gate.
+a store that is read through an and-or with a one-hot read pointer. When the store is empty, the input
+register is the head, so an entry that can leave at once costs no cycle. The input register keeps its
+entry only while the store is full, and then every credit of the queue is spent, so no new entry can
+arrive in that cycle. The store slots and the input register each have their own clock gate. Each queue
+has exactly as many entries as its sender has credits.
 
 .. list-table:: Queue sizes
    :header-rows: 1
@@ -65,19 +66,19 @@ store slots and the input register each have their own clock gate.
      - Width
      - Credit
    * - plane header queue
-     - 8
+     - 4
      - 96
      - ``plN_hdr_credit``
    * - plane data queue
-     - 8
+     - 4
      - 128
      - ``plN_dat_credit``
    * - channel issue queue
-     - 4
+     - 8 (``ISS_CREDITS``)
      - 102 (request, plane, row)
      - ``iss_credit``
    * - response queue, per slice
-     - 4
+     - 8 (``RSP_CREDITS``)
      - 26 (plane, response, write, row)
      - ``rsp_credit``
    * - pending rows, per plane buffer
@@ -118,7 +119,7 @@ data reaches the plane buffer on a path of its own while the header is in the sl
    * - 7
      - channel port and plane buffer
      - the head of the issue queue needs a request credit. A write asks its plane buffer, which
-       grants one port, checks the row's written bit and presents the read address. The request
+       grants one port, checks that the row is written and presents the read address. The request
        moves into the stage register
    * - 8
      - plane buffer, crossbar, channel port
@@ -152,10 +153,10 @@ data reaches the plane buffer on a path of its own while the header is in the sl
        row at the head of the pending rows
    * - 4
      - plane buffer
-     - SRAM write, written bit set at the end of the cycle
+     - SRAM write, unless a channel port reads the buffer in this cycle (see Reads)
 
-The row is written three cycles before the read in cycle 7. A write whose beats come later simply waits
-in the channel port for its written bit, so a late beat shows as extra latency and never as wrong
+The row is written at least two cycles before the read in cycle 7. A write whose beats come later simply
+waits in the channel port until its row is written, so a late beat shows as extra latency and never as wrong
 data. Beats that come before their header wait in the data queue until the header has its row.
 
 A write whose beats came before its header also leaves in cycle 9, because its beats are paired as
@@ -173,9 +174,14 @@ The steering register is one bus per plane that reaches the arrival ports of all
 valid bit for each slice. It carries the fields of ``arr_hdr_t``, with the tag and bucket from the key
 mix and the row of a write.
 
-The arrival credit counters start at zero. Each slice returns four credits for each plane once its
-table is clear, and one more each time it takes a header from that plane's arrival queue. The ingress
-registers the credit pulses before it counts them.
+The arrival credit counters start at zero. Each slice returns ``ARR_DEPTH`` (4) credits for each plane
+once its table is clear, and one more each time it takes a header from that plane's arrival queue. The
+ingress registers the credit pulses before it counts them.
+
+A plane credit goes back to the sender in the cycle after its header is steered (or its beat is sent),
+so a header sent in cycle 0 frees its credit on the pins in cycle 2 and the sender can use it in
+cycle 3. The four header credits therefore carry one header a cycle with a cycle to spare. A count of
+owed credits holds the initial credits until the links open.
 
 The ingress keeps a count of the beats that it owes the plane buffer, two for each steered write, one
 less for each beat sent. A beat is sent while that count is not zero, or in the cycle in which its
@@ -216,13 +222,13 @@ its pending rows. These rows wait there, in the order of the write headers, for 
      - its second beat pairs, and the row moves to the row write register
    * - being written
      - row write register loaded
-     - end of the next cycle (SRAM write)
+     - its SRAM write, in the first cycle without a read
    * - written
-     - SRAM write, written bit set
+     - SRAM write
      - the channel port's read is granted, and the row is freed at that edge
    * - discarded
      - a retry or error response for the write while the row is pending or being written
-     - its SRAM write, and the row is freed at that edge instead of being marked written
+     - its SRAM write slot, and the row is freed at that edge
 
 The response router sends a release (row and valid) to the plane buffer when it sends a retry or error
 response for a write. If the row is already written, it is freed at once. If the row still waits for its
@@ -230,15 +236,23 @@ beats, it is marked as discarded and freed only when its beats have been paired 
 a newer write from taking the row while late beats of the refused write are still to come. The write's
 beats still arrive, because the source sends every write's beats whatever the response.
 
+The plane buffer keeps no written bit for each row. A row that an issued write reads is allocated, so
+it has been written exactly when it is neither among the pending rows nor in the row write register,
+and the read check compares the chosen port's row with those five rows.
+
 Reads
 ~~~~~
 
 A channel port whose head is a write asks the plane buffer of the write's plane, with the row. The
 plane buffer grants at most one read a cycle, round-robin over the four ports, and only when:
 
-- no row write is due in this cycle, because writes go first,
+- no row write is forced in this cycle,
 - it did not grant a read in the previous cycle, and
-- the written bit of the chosen port's row is set.
+- the chosen port's row is neither pending nor in the row write register.
+
+A read goes ahead of a row write that is waiting, and the write takes the next cycle without a read,
+at the latest the cycle after the read. A write is forced when the first beat of the next line
+arrives, because that beat overwrites the lower half of the row write register.
 
 The round-robin pointer moves past the chosen port even when its row is not yet written, so a port
 that waits for late beats does not hold back the other ports. The plane's 128-bit output to the
@@ -263,7 +277,7 @@ The request credit counter is 8 bits wide and starts at zero. It counts the regi
 Data crossbar
 -------------
 
-Each plane buffer sends one 128-bit beat, and each channel port selects one plane with a 2-bit select
+Each plane buffer sends one 128-bit beat, and each channel port selects one plane with a one-hot select
 from its own register, held for the two cycles of a write's data. So 512 wires cross the hub instead of
 1,024. The long path of the top runs from the SRAM clock through the plane's beat multiplexer and the
 crossbar into ``chN_dat``. It is planned at about 640 ps at SS.
@@ -271,7 +285,7 @@ crossbar into ``chN_dat``. It is planned at about 640 ps at SS.
 Response router
 ---------------
 
-Each slice's responses go into a queue of four entries, and a slice may send only while it holds a
+Each slice's responses go into a queue of eight entries, and a slice may send only while it holds a
 ``rsp_credit``. Every plane has an arbiter that takes one response a cycle from the queue heads that
 are addressed to it, round-robin over the slices. A queue head is addressed to one plane only, so the
 four arbiters never pick the same slice. The chosen response is registered onto ``plN_rsp``, and the
@@ -303,7 +317,7 @@ are high.
    * - read of a slice register
      - 6 cycles
      - the register bus read starts one cycle after the address phase. The slice answers two cycles
-       after it samples the read, and the answer passes the top's boundary register before it is
+       after it samples the read, and the addressed slice's answer passes the top's boundary register before it is
        loaded into ``ahb_hrdata``
    * - any other size, or an unaligned address
      - 2 cycles
@@ -334,7 +348,7 @@ apart (a ``keep`` on the cells), or it merges them into one flop.
      - During and after reset
    * - plane links
      - no credit until every slice has returned its first arrival credit, which it does after its
-       table clear. Then each ingress returns 8 header and 8 data credits, one of each per cycle
+       table clear. Then each ingress returns 4 header and 4 data credits, one of each per cycle
    * - ``STATUS``
      - 0 until the four cycles of initial plane credits have passed, then 1
    * - channel requests

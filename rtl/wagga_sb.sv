@@ -101,8 +101,8 @@ module wagga_sb
   output logic [19:0]   scan_out
 );
 
-  localparam int HDR_CREDITS    = 8;
-  localparam int DAT_CREDITS    = 8;
+  localparam int HDR_CREDITS    = 4;
+  localparam int DAT_CREDITS    = 4;
   localparam int PENDING_WRITES = 4;
 
   // plane link pins
@@ -172,7 +172,7 @@ module wagga_sb
   logic [3:0][3:0]         plane_read_request;
   logic [3:0][3:0]         plane_read_grant;
   logic [3:0][BEAT_W-1:0]  plane_beat;
-  logic [3:0][1:0]         beat_select;
+  logic [3:0][3:0]         beat_select;
   logic [3:0][BEAT_W-1:0]  port_beat;
   logic [3:0][7:0]         credit_count;
 

@@ -22,7 +22,7 @@ module wsb_channel_port
   output logic [3:0]         read_request,
   output logic [ROW_W-1:0]   read_row,
   input  logic [3:0]         read_grant,
-  output logic [1:0]         beat_select,
+  output logic [3:0]         beat_select,
   input  logic [BEAT_W-1:0]  beat_in,
 
   // channel pins
@@ -113,7 +113,7 @@ module wsb_channel_port
 
   always_ff @(posedge clk) begin
     if (pop & head_write) begin
-      beat_select <= head_plane;
+      beat_select <= 4'b0001 << head_plane;
     end
   end
 

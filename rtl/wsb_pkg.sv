@@ -86,8 +86,8 @@ package wsb_pkg;
 
   // slice sizes and credits
   localparam int ARR_DEPTH     = 4;
-  localparam int ISS_CREDITS   = 8;
-  localparam int RSP_CREDITS   = 8;
+  localparam int ISS_CREDITS   = 12;
+  localparam int RSP_CREDITS   = 12;
   localparam int PARK_LIMIT    = 60;
   localparam int TRACK_ENTRIES = 32;
   localparam int TABLE_ROWS    = 128;

@@ -35,12 +35,12 @@ module wsb_plane_buffer
   localparam int PENDING_W = $clog2(PENDING_WRITES);
 
   logic [ROWS-1:0]        free_rows;
-  logic [ROWS-1:0]        written;
 
   logic [ROW_W-1:0]       pending_row     [PENDING_WRITES];
   logic [PENDING_WRITES-1:0] pending_valid;
   logic [PENDING_WRITES-1:0] pending_discard;
   logic [PENDING_WRITES-1:0] pending_match;
+  logic [PENDING_WRITES-1:0] pending_wait;
   logic [PENDING_W-1:0]   pending_write_ptr;
   logic [PENDING_W-1:0]   pending_read_ptr;
   logic                   pending_pop;
@@ -58,7 +58,8 @@ module wsb_plane_buffer
   logic                   release_in_write;
   logic                   release_now;
   logic                   write_free;
-  logic                   write_set;
+  logic                   write_force;
+  logic                   write_fire;
 
   logic [15:0]            group_any;
   logic [3:0]             group_first;
@@ -75,6 +76,7 @@ module wsb_plane_buffer
   logic                   read_any;
   logic [1:0]             read_winner;
   logic [ROW_W-1:0]       winner_row;
+  logic                   winner_ready;
   logic                   read_open;
   logic                   read_fire;
   logic                   read_busy;
@@ -82,10 +84,11 @@ module wsb_plane_buffer
   logic                   second_clk;
   logic [BEAT_W-1:0]      second_beat;
 
+  logic                   done_valid;
+  logic [ROW_W-1:0]       done_row;
   logic [ROWS-1:0]        take_onehot;
-  logic [ROWS-1:0]        read_onehot;
+  logic [ROWS-1:0]        done_onehot;
   logic [ROWS-1:0]        release_onehot;
-  logic [ROWS-1:0]        write_onehot;
 
   // lowest set bit of sixteen
   function automatic logic [3:0] lowest16(input logic [15:0] bits);
@@ -138,7 +141,7 @@ module wsb_plane_buffer
       write_valid <= 1'b0;
     end else begin
       second_half <= second_half ^ beat_valid;
-      write_valid <= pending_pop;
+      write_valid <= pending_pop | (write_valid & !write_fire);
     end
   end
 
@@ -146,6 +149,8 @@ module wsb_plane_buffer
     if (pending_pop) begin
       write_row     <= pending_row[pending_read_ptr];
       write_discard <= head_discard;
+    end else if (release_in_write) begin
+      write_discard <= 1'b1;
     end
   end
 
@@ -176,8 +181,7 @@ module wsb_plane_buffer
   assign release_in_queue = |pending_match;
   assign release_in_write = release_valid & write_valid & (write_row == release_row);
   assign release_now      = release_valid & !release_in_queue & !release_in_write;
-  assign write_free       = write_valid & (write_discard | release_in_write);
-  assign write_set        = write_valid & !write_free;
+  assign write_free       = write_fire & (write_discard | release_in_write);
 
   // find the lowest free row
   for (genvar group = 0; group < 16; group++) begin : free_group
@@ -221,9 +225,21 @@ module wsb_plane_buffer
     .winner  (read_winner)
   );
 
-  assign winner_row = read_row[read_winner];
-  assign read_open  = !write_valid & !read_busy;
-  assign read_fire  = read_open & read_any & written[winner_row];
+  // Every issued write owns an allocated row, so a row that is neither pending nor in the row
+  // write register has been written.
+  for (genvar slot = 0; slot < PENDING_WRITES; slot++) begin : pending_check
+    assign pending_wait[slot] = pending_valid[slot] & (pending_row[slot] == winner_row);
+  end
+
+  assign winner_row   = read_row[read_winner];
+  assign winner_ready = !(|pending_wait) & !(write_valid & (write_row == winner_row));
+
+  // A read goes ahead of a waiting row write, which takes the next free cycle. The write is due
+  // when the first beat of the next line arrives, because that beat overwrites the lower half.
+  assign write_force = write_valid & beat_valid & !second_half;
+  assign read_open   = !write_force & !read_busy;
+  assign read_fire   = read_open & read_any & winner_ready;
+  assign write_fire  = write_valid & !read_fire;
   assign read_grant = read_fire ? (4'b0001 << read_winner) : 4'b0000;
 
   always_ff @(posedge clk) begin
@@ -240,9 +256,9 @@ module wsb_plane_buffer
 
   wsb_ram_plane u_ram (
     .clk     (clk),
-    .enable  (write_valid | read_fire),
-    .write   (write_valid),
-    .addr    (write_valid ? write_row : winner_row),
+    .enable  (write_fire | read_fire),
+    .write   (write_fire),
+    .addr    (write_fire ? write_row : winner_row),
     .wr_data ({line_upper, line_lower}),
     .rd_data (ram_data)
   );
@@ -261,19 +277,20 @@ module wsb_plane_buffer
 
   assign plane_beat = read_busy ? ram_data[BEAT_W-1:0] : second_beat;
 
-  // update the free and written bits
+  // Free a row when it is read, or when a discarded line takes its SRAM slot. The two never
+  // share a cycle, so they share one decoder.
+  assign done_valid = read_fire | write_free;
+  assign done_row   = read_fire ? winner_row : write_row;
+
   assign take_onehot    = ROWS'(take) << found_row;
-  assign read_onehot    = ROWS'(read_fire) << winner_row;
+  assign done_onehot    = ROWS'(done_valid) << done_row;
   assign release_onehot = ROWS'(release_now) << release_row;
-  assign write_onehot   = ROWS'(write_valid) << write_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_rows <= '1;
-      written   <= '0;
     end else begin
-      free_rows <= (free_rows & ~take_onehot) | read_onehot | release_onehot | (write_free ? write_onehot : '0);
-      written   <= (written & ~read_onehot & ~release_onehot) | (write_set ? write_onehot : '0);
+      free_rows <= (free_rows & ~take_onehot) | done_onehot | release_onehot;
     end
   end
 

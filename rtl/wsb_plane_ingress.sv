@@ -3,8 +3,8 @@
 module wsb_plane_ingress
   import wsb_pkg::*;
 #(
-  parameter int HDR_CREDITS    = 8,
-  parameter int DAT_CREDITS    = 8,
+  parameter int HDR_CREDITS    = 4,
+  parameter int DAT_CREDITS    = 4,
   parameter int PENDING_WRITES = 4
 ) (
   input  logic               clk,
@@ -40,7 +40,7 @@ module wsb_plane_ingress
   localparam int HDR_OWED_W  = $clog2(HDR_CREDITS + 1);
   localparam int DAT_OWED_W  = $clog2(DAT_CREDITS + 1);
   localparam int BEATS_W     = $clog2(2 * PENDING_WRITES + 1);
-  localparam int ARR_COUNT_W = 3;
+  localparam int ARR_COUNT_W = $clog2(ARR_DEPTH + 1);
 
   logic                   head_valid;
   logic [HDR_W-1:0]       head;
@@ -197,9 +197,10 @@ module wsb_plane_ingress
     beat <= data_head;
   end
 
-  // return plane credits, none before the slices are clear
-  assign hdr_send = ready & (hdr_owed != '0);
-  assign dat_send = ready & (dat_owed != '0);
+  // Return a credit in the cycle after its header or beat leaves, which keeps the round trip at three
+  // cycles. The owed counts hold the initial credits and any that meet a departure in one cycle.
+  assign hdr_send = ready & (steer | (hdr_owed != '0));
+  assign dat_send = ready & (forward | (dat_owed != '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

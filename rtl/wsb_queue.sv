@@ -27,7 +27,8 @@ module wsb_queue #(
   logic               entry_clk;
   logic [WIDTH-1:0]   store_data [STORE];
   logic [PTR_W-1:0]   write_ptr;
-  logic [PTR_W-1:0]   read_ptr;
+  logic [STORE-1:0]   read_select;
+  logic [WIDTH-1:0]   store_head;
   logic [COUNT_W-1:0] store_count;
   logic               store_empty;
   logic               store_full;
@@ -47,11 +48,19 @@ module wsb_queue #(
     entry_data <= in_data;
   end
 
-  // pick the head, oldest first
+  // Pick the head, oldest first. The read pointer is one-hot, so the store is read through an
+  // and-or rather than a binary multiplexer.
+  always_comb begin
+    store_head = '0;
+    for (int slot = 0; slot < STORE; slot++) begin
+      store_head = store_head | (store_data[slot] & {WIDTH{read_select[slot]}});
+    end
+  end
+
   assign store_empty = store_count == '0;
   assign store_full  = store_count == COUNT_W'(STORE);
   assign head_valid  = entry_valid | !store_empty;
-  assign head_data   = store_empty ? entry_data : store_data[read_ptr];
+  assign head_data   = store_empty ? entry_data : store_head;
 
   // move the input register into the store unless it leaves at once
   assign pass      = pop & store_empty;
@@ -89,14 +98,14 @@ module wsb_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr   <= '0;
-      read_ptr    <= '0;
+      read_select <= STORE'(1);
       store_count <= '0;
     end else begin
       if (move) begin
         write_ptr <= (write_ptr == PTR_W'(STORE - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (store_pop) begin
-        read_ptr <= (read_ptr == PTR_W'(STORE - 1)) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
       end
       store_count <= store_count + COUNT_W'(move) - COUNT_W'(store_pop);
     end

@@ -60,7 +60,7 @@ module wsb_register_block
   logic         slice_answer;
   logic [31:0]  local_data;
   logic [3:0]   answer_valid;
-  logic [3:0][31:0] answer_data;
+  logic [31:0]  answer_data;
   logic         hrdata_clk;
 
   // slice window: 0x100 to 0x1FF, nine words for each slice
@@ -84,8 +84,9 @@ module wsb_register_block
     end
   end
 
+  // Take only the addressed slice's answer, since one read is open at a time.
   always_ff @(posedge clk) begin
-    answer_data <= cfg_rdata;
+    answer_data <= cfg_rdata[slice];
   end
 
   assign slice_answer = answer_valid[slice];
@@ -170,7 +171,7 @@ module wsb_register_block
   );
 
   always_ff @(posedge hrdata_clk) begin
-    hrdata <= (state == LOCAL_READ) ? local_data : answer_data[slice];
+    hrdata <= (state == LOCAL_READ) ? local_data : answer_data;
   end
 
   // write EPOCH, a copy here and one in every slice
