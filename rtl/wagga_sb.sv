@@ -317,6 +317,17 @@ module wagga_sb
     .port_beat  (port_beat)
   );
 
+  // The upper opcode bit is reserved and always 0. Tie it here, because the slice's view has no
+  // timing arc for a constant output and the register behind it would be left untimed.
+  logic [3:0][CREQ_W-1:0] issue_req;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      issue_req[port] = iss_req[port];
+      issue_req[port][CREQ_W-ADDR_W-1] = 1'b0;
+    end
+  end
+
   // channel ports
   for (genvar port = 0; port < 4; port++) begin : channel_unit
     wsb_channel_port u_port (
@@ -324,7 +335,7 @@ module wagga_sb
       .rst_n        (port_reset_n[port]),
       .scan_en      (scan_en),
       .issue_valid  (iss_valid[port]),
-      .issue_req    (iss_req[port]),
+      .issue_req    (issue_req[port]),
       .issue_plane  (iss_plane[port]),
       .issue_row    (iss_row[port]),
       .issue_credit (iss_credit[port]),

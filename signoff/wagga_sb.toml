@@ -46,3 +46,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Scan ports: a tester drives them from outside the die, so they get the widest port budget.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+# In scan shift the functional ports keep the budgets that they have in operation.
+[[timing.port]]
+name = "pl*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ch*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.61]
+output_ns = [0.0, 0.61]
