@@ -13,6 +13,8 @@ all: ci
 # checks that run on every landing
 ci: test flow-ci
 
+# the five groups: bench (with lock, design and mutants), refmodel, trace-check, slice-check, early
+
 test: bench refmodel trace-check
 
 # slice through placement with its floorplan check, and the early constraint checks of both levels

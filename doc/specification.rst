@@ -153,6 +153,18 @@ length and the order of release with the link partners are given in the interfac
 The clock tree is planned as a scripted H-tree on M6 and M7 from the ``clk`` pin to the four slice
 taps and the top's own taps. The floorplan document gives the tree's budgets.
 
+Sizes
+-----
+
+The plan estimated 24,000 cells a slice and 15,000 at the top. Trial synthesis in
+OpenROAD-flow-scripts, before scan insertion and with ``HELD_ENTRIES`` at its default of 64, gives
+23,282 cells and 5,848 flops a slice, and 45,587 cells and 15,524 flops for the top's own logic, so
+the block holds about 139,000 cells in all. The top's estimate was low because every plane needs its
+header and beat queues, its pairing registers and its row state, and each channel port its issue
+queue and output registers, about 15,500 flops together. Every flop becomes a scan flop, so the
+outlines in the floorplan document are sized from the area with scan. ``HELD_ENTRIES`` was kept at
+64 because that count is nearest the slice estimate; the runs folder has the counts at 48, 56 and 64.
+
 Verification
 ------------
 

@@ -53,6 +53,11 @@ name = "scan_*"
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
+# test_mode comes from the tester with the scan ports and is held at 0 by case analysis in operation
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.40]
+
 # In scan shift the functional ports keep the budgets that they have in operation.
 [[timing.port]]
 name = "pl*"
