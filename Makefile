@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early clean
+.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early pictures clean
 
 all: ci
 
@@ -56,6 +56,11 @@ model-faults:
 early: slice-place top-synth
 	signoff run signoff/wsb_slice.toml --early $(BUILD)/flow/wsb_slice/place.odb --out $(BUILD)/signoff/early_wsb_slice
 	signoff run signoff/wagga_sb.toml --early $(BUILD)/flow/wagga_sb/synth.v --out $(BUILD)/signoff/early_wagga_sb
+
+# placement pictures for the runs folder, written by scripts/layout_picture.py
+pictures: $(BUILD)/flow/wsb_slice/place.odb $(BUILD)/flow/wagga_sb/place.odb
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/place.odb runs/trial_slice_place.png 6
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/place.odb runs/trial_top_place.png 3
 
 clean:
 	rm -rf $(BUILD)/signoff

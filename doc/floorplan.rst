@@ -43,9 +43,12 @@ the synthesized area with scan, not from the netlist that synthesis writes.
      - 11,172 um2
 
 Both levels are well above the plan's first cut (3,200 flops a slice and 5,000 at the top). The
-top's count also exceeds the specification's cell limit for the top level (30,000). The flops sit
-mostly in the ingress data and header queues (7,216), the plane buffers' pairing registers (3,888)
-and the channel ports (2,996).
+flops of the first top netlist sat mostly in the ingress data and header queues (7,216), the plane
+buffers' pairing registers (3,888) and the channel ports (2,996). The top was then cut to 45,587
+cells and 15,524 flops (42,619 cells without buffers and ties, within the 45,000 that the
+specification's size check allows at the top), and the slice to 23,282 cells and 5,848 flops. The
+outlines below are still those derived from the first netlists, so the L now starts at 49.7% and
+the slice at 57.4%. Both are derived again, and then fixed, at RTL freeze.
 
 Slice outline
 ~~~~~~~~~~~~~

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow at one level. Timing is at placement with ideal clocks, 5% OCV, the
+specification's uncertainty, scan flops and clock gates in, and the SRAMs' typical-only views with a
+10% derate, so every figure is an estimate until the clock tree and extraction. Nothing has been
+routed yet, so overflow and DRC counts do not exist. Commits are those of the RTL and scripts that
+the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS SS / FF (ps)
+     - TNS SS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells placed
+     - Area
+   * - trial 1
+     - RTL as of 122d11f
+     - ``wsb_slice``
+     - placement
+     - +105.0 / +259.6
+     - 0
+     - +5.9 / -2.4
+     - not routed
+     - not routed
+     - 24,930 synthesized
+     - 88.56 x 99.36 um, 61%
+   * - trial 1
+     - RTL as of 122d11f
+     - ``wagga_sb``
+     - placement
+     - -48.9 / +261.8
+     - -208.4
+     - +9.5 / -14.1
+     - not routed
+     - not routed
+     - 64,911
+     - L in 447.12 x 237.6 um, 53.6%
+   * - trial 2
+     - 97ba637
+     - ``wsb_slice``
+     - placement
+     - +105.4 / +271.1
+     - 0
+     - +5.9 / -12.1
+     - not routed
+     - not routed
+     - 23,073
+     - 88.56 x 99.36 um, 58%
+   * - trial 2
+     - c79ae50
+     - ``wagga_sb``
+     - placement
+     - +0.9 / +275.7
+     - 0
+     - +9.6 / -14.4
+     - not routed
+     - not routed
+     - 48,623
+     - L in 447.12 x 237.6 um, 50.5%
+
+Hold is not repaired before the clock tree, so the fast-corner hold misses are expected here.
+
+Records
+-------
+
+- Trial synthesis and the hold buffer size (``trial-synthesis.rst``)
+- Trial placement (``trial-placement.rst``)
+- Workload throughput (``workload-throughput.rst``)

@@ -16,7 +16,27 @@ The design is at the trial netlist: full-size RTL, the testbench, protocol model
 mode, and placement at both levels. Clock trees, routing, GDS and sign-off are not built yet, so
 nothing is signed off.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
+| Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
+| Bench runs and mutants | all pass | 10 of 10 runs, mutants pass | `make test`, c79ae50 |
+| Setup at SS and FF, 5% OCV | met, per slice and flat | slice +105.4 / +271.1 ps, top +0.9 / +275.7 ps at placement, ideal clocks | trial 2, 97ba637 and c79ae50 |
+| Hold at SS and FF | met | not repaired before the clock tree | trial 2 |
+| Insertion delay, skew | at most 600 ps, 100 ps | no clock tree yet | |
+| Tap spread at SS | at most 20 ps | no clock tree yet | |
+| SLVT share of cells | at most 32% | slice 6.8%, top 10.7% | trial 2 |
+| Hold-buffer share of cell area | at most 10% | no hold repair yet | |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | not run | |
+| Cells | 24,000 a slice, 15,000 top | 23,282 a slice, 45,587 top (42,619 without buffers) | trial synthesis, 97ba637 |
+| Utilization of the L at the start | 53% | 49.7% at the floorplan, 50.5% placed | trial 2, c79ae50 |
+| Plain channels between slices | at most 12 um | 12.0 um | `make top-check`, c79ae50 |
+
+Open: the clock trees, routing, GDS and every sign-off check beyond lock, design, bench and mutants.
+The top's own logic is three times its estimate, and the outline, sized from the first and larger
+top netlist, now starts below 53%; it is derived again at RTL freeze. The workload passes with a
+margin of one header per 1,000 cycles at its committed seed and misses by 7 at another. The runs
+folder records each of these.
 
 ## Using the repository
 
