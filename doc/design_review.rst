@@ -29,15 +29,16 @@ cover yet.
      - high
      - The park writes its tag entry at the edge that ends its decision, and the commit also matches
        a park still in the decision register, taking the payload from there.
-     - pipeline model without the bypass (counterexample); bench run ``reorder`` with the
-       acknowledgement in each cycle around the successor's arrival
+     - pipeline model without the match against C or W (counterexamples); bench run ``reorder``
+       with the acknowledgement in each cycle around the successor's arrival
    * - DR3
      - Forwarding a write's header only after both beats are written puts its channel request in
        cycle 10.
      - high
      - The row is allocated when the header arrives, the header goes on at once, and the channel
        port waits for the row's written bit.
-     - bench run ``latency`` (fails above 9 cycles); placed timing of the plane buffer read path
+     - bench run ``latency`` (fails above 9 cycles, measures 9); placed timing of the plane buffer
+       read path
    * - DR4
      - A retried head leaves its successor parked under an unknown flow, and under the old rule the
        resend carries no head, so the flow hangs.
@@ -64,13 +65,15 @@ cover yet.
      - high
      - Two facing pairs on shared access channels, beat pairing in the channels, read data as 128-bit
        beats, a bounding box near 372 x 198 um.
-     - CI floorplan check; global-route overflow of the placed top
+     - CI floorplan check (passes on the placed top); the global-route overflow of the top is open
+       until the top is routed
    * - DR8
      - The 10 ps boundary hold margin is below the OCV of the unshared clock paths.
      - medium
      - The boundary hold budget is the unshared OCV plus 20 ps of tree mismatch, with hold delay on
        the top side.
-     - slice budgets in the slice configuration; flat timing at SS and FF (open until routing)
+     - slice budgets in the slice configuration and the slice's early check; flat timing at SS and
+       FF is open until both levels are routed
    * - DR9
      - An area of 0.1 um2 a cell underestimates a design whose flops are all scan flops.
      - medium
