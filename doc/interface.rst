@@ -262,6 +262,9 @@ request outstanding is dropped and counted in ``DROPPED_ACKS``.
 Latency
 -------
 
+A channel can show a new request in the cycle that carries the second beat of the previous write on
+``chN_dat``. ``chN_dat_valid`` then belongs to the previous write, and a read request has no data.
+
 A request that is in sequence and meets no contention leaves on its channel (``chN_req_valid``) at
 most 9 cycles after its header is on the plane pins, for a read, and for a write whose beats are on
 the pins in cycles 0 and 1. The second beat of a write follows one cycle after the request.

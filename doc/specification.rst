@@ -107,7 +107,8 @@ without contention.
      - ``chN_req_valid`` with the request and the first beat
 
 The plan's spare cycle 8 is used by the top's boundary register in cycle 6. A write's beats arrive in
-cycles 0 and 1 at the earliest, and its row is written at the end of cycle 2, well before the read.
+cycles 0 and 1 at the earliest, pass the ingress and the plane buffer's row write register, and
+reach the SRAM at the end of cycle 4, before the read in cycle 7.
 
 Memories
 --------
