@@ -42,7 +42,7 @@ folder records each of these.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below) |
+| `make ci` | the test command: every check that runs on a landing (below), about 12 minutes on 15 cores |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
