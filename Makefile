@@ -52,8 +52,9 @@ model:
 model-faults:
 	$(MAKE) -C model faults
 
-# constraints and taps of each level before routing
-early: slice-place top-synth
+# constraints and taps of each level before routing, with the top synthesized against the placed slice's views
+early: slice-place
+	$(MAKE) top-synth SLICE_VIEW_STAGE=place
 	signoff run signoff/wsb_slice.toml --early $(BUILD)/flow/wsb_slice/place.odb --out $(BUILD)/signoff/early_wsb_slice
 	signoff run signoff/wagga_sb.toml --early $(BUILD)/flow/wagga_sb/synth.v --out $(BUILD)/signoff/early_wagga_sb
 

@@ -426,8 +426,14 @@ Flow
      - ``LEVEL/floorplan.odb``, with macros, pins, taps, grid and scan flops
    * - ``slice-place``, ``top-place``
      - ``LEVEL/place.odb``, placed with chains stitched and a timing report at SS and FF
+   * - ``slice-cts``
+     - ``wsb_slice/cts.odb``, with the clock tree and setup and hold repaired on the propagated clock
+   * - ``slice-route``
+     - ``wsb_slice/route.odb``, routed and filled, with ``global_route.odb`` kept before detailed routing
+   * - ``slice-final``
+     - ``wsb_slice/final.odb``, ``final.gds`` and ``final.v``, and the views refreshed from them
    * - ``slice-abstract``
-     - ``wsb_slice/views``: abstract LEF and Liberty for SS and for FF, one session each
+     - ``wsb_slice/views``: abstract LEF and Liberty for SS, TT and FF, one session each
    * - ``slice-check``, ``top-check``
      - the floorplan and scan check on the placed database
 
@@ -439,6 +445,23 @@ constraint that matches nothing, an endpoint or port that the SDC leaves untimed
 placement and a supply pin that is not connected. ``scripts/check_floorplan.tcl`` then holds the
 placed database to the targets above: utilization, macro orientation and keep-outs, channel widths,
 pin sides and layers, the routing layer ceiling and the scan chains.
+
+The slice clock tree is built on the placed slice with clock wires estimated on M5 (19 ohm/um in
+place of the platform's 51). The register files' clock pins are taken off ``clk`` before the tree is
+built, because the tree builder would give them a macro tree of their own. Afterwards each register
+file gets a ``BUFx12`` of its own, fed two levels above the nearest ungated leaf, so that its two
+clock pins (25 fF each) arrive close to the flops and the 50 ps hold of the register file inputs
+costs few buffers. The SDC is then read again with the tree built, so the port budgets move to the
+mean arrival at the registers. Setup and hold are repaired at both corners with 10 ps of hold margin.
+The ``HB`` delay cells are freed for the hold repair, which needs about half as many of them as of
+``BUFx2``.
+
+Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
+route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
+from extracted parasitics, and the database is written before extraction. The slice views are
+written from ``final.odb`` with extracted parasitics and the propagated tree. CI writes them from
+the placed slice instead (``SLICE_VIEW_STAGE=place``), so that the top can be synthesized without
+routing the slice.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

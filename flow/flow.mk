@@ -9,18 +9,23 @@ WSB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SLICE := $(WSB_BUILD)/wsb_slice
 TOP := $(WSB_BUILD)/wagga_sb
+# The slice views come from the routed slice. CI builds them from the placed slice (SLICE_VIEW_STAGE=place).
+SLICE_VIEW_STAGE ?= final
 SLICE_TIMING := $(SLICE)/views/wsb_slice.lef $(SLICE)/views/wsb_slice_slow.lib $(SLICE)/views/wsb_slice_fast.lib
 SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib
 
 WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-check
 .PHONY: top-synth top-floorplan top-place top-check flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place: $(SLICE)/place.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
 slice-check: $(SLICE)/place.odb
 	$(call openroad,$(SLICE),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wsb_slice WSB_DB=$<)
@@ -103,11 +108,39 @@ $(TOP)/place.odb: $(TOP)/place.hash
 	$(call openroad,$(TOP),place,$(WSB_ROOT)/flow/scripts/place.tcl,WSB_LEVEL=wagga_sb)
 
 # Slice abstract and timing views, one session for each corner (typical for power)
-$(SLICE)/abstract.hash: $(SLICE)/place.odb WSB_FORCE
-	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/abstract.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+$(SLICE)/abstract.hash: $(SLICE)/$(SLICE_VIEW_STAGE).odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/abstract.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc,$(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS) &: $(SLICE)/abstract.hash
 	@mkdir -p $(SLICE)/views
-	$(call openroad,$(SLICE),abstract_slow,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=slow)
-	$(call openroad,$(SLICE),abstract_fast,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=fast)
-	$(call openroad,$(SLICE),abstract_typical,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=typical TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS")
+	$(call openroad,$(SLICE),abstract_slow,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=slow WSB_VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call openroad,$(SLICE),abstract_fast,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=fast WSB_VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call openroad,$(SLICE),abstract_typical,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=typical WSB_VIEW_STAGE=$(SLICE_VIEW_STAGE) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS")
+
+# Slice clock tree, with setup and hold repaired on the propagated clock
+$(SLICE)/cts.hash: $(SLICE)/place.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/cts.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE)/cts.odb: $(SLICE)/cts.hash
+	$(call openroad,$(SLICE),cts,$(WSB_ROOT)/flow/wsb_slice/cts.tcl)
+
+# Slice routing and fill
+$(SLICE)/route.hash: $(SLICE)/cts.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE)/route.odb: $(SLICE)/route.hash
+	$(call openroad,$(SLICE),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wsb_slice)
+
+# Slice database, netlist and GDS
+# The GDS is merged by the ORFS target, which wants the DEF in its own results folder because the
+# layer file finds the LEFs relative to the DEF.
+$(SLICE)/final.hash: $(SLICE)/route.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
+
+$(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.def &: $(SLICE)/final.hash
+	$(call openroad,$(SLICE),final,$(WSB_ROOT)/flow/scripts/final.tcl)
+
+$(SLICE)/final.gds: $(SLICE)/final.def
+	cp $< $(SLICE)/orfs/results/asap7/wsb_slice/base/6_final.def
+	$(call orfs,wsb_slice,do-gds)
+	cp $(SLICE)/orfs/results/asap7/wsb_slice/base/6_final.gds $@

@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow at one level. Timing is at placement with ideal clocks, 5% OCV, the
 specification's uncertainty, scan flops and clock gates in, and the SRAMs' typical-only views with a
-10% derate, so every figure is an estimate until the clock tree and extraction. Nothing has been
-routed yet, so overflow and DRC counts do not exist. Commits are those of the RTL and scripts that
-the run used.
+10% derate, so every figure is an estimate until the clock tree and extraction. The route run is
+timed with the propagated tree on global route parasitics. No level has been through detailed
+routing yet, so DRC counts do not exist. Commits are those of the RTL and scripts that the run used.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,17 @@ the run used.
      - not routed
      - 48,623
      - L in 447.12 x 237.6 um, 50.5%
+   * - route 1
+     - c79ae50 with the tree and routing scripts
+     - ``wsb_slice``
+     - global route, repaired
+     - +2.5 / +185.2
+     - 0
+     - +18.9 / +5.4
+     - 0
+     - not reached
+     - 28,583
+     - 88.56 x 99.36 um, 66%
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses are expected here.
 
@@ -73,4 +84,5 @@ Records
 
 - Trial synthesis and the hold buffer size (``trial-synthesis.rst``)
 - Trial placement (``trial-placement.rst``)
+- Slice clock tree and routing, first run (``slice-route.rst``)
 - Workload throughput (``workload-throughput.rst``)

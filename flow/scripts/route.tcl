@@ -1,0 +1,60 @@
+# Routing
+
+source $::env(WSB_ROOT)/flow/scripts/open.tcl
+set level $::env(WSB_LEVEL)
+
+read_corner_libraries {slow fast}
+read_db $::env(WSB_BUILD)/cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $level
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Global route
+# It stops with an error on any overflow left after the congestion iterations.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# Repair on global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
+
+# Repair antennas
+# check_antennas is left out, because the ASAP7 technology LEF has no antenna rules and the check
+# ran for minutes on the scan enable net alone.
+repair_antennas -iterations 5
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing repaired_route
+write_db $::env(WSB_BUILD)/global_route.odb
+
+# Detailed route
+detailed_route -output_drc $::env(WSB_BUILD)/reports/route.drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter 64 -verbose 1
+set drc [open $::env(WSB_BUILD)/reports/route.drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+puts "route: $violations detailed route violations"
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_supplies
+report_design_area
+write_db $::env(WSB_BUILD)/route.odb
+
+# Time with extracted parasitics
+# The database is written first, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_stage_timing route
