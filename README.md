@@ -13,8 +13,8 @@ plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its f
 ## Status
 
 The design is at the trial netlist: full-size RTL, the testbench, protocol models, constraints by
-mode, and placement at both levels. Clock trees, routing, GDS and sign-off are not built yet, so
-nothing is signed off.
+mode, and placement at both levels. The slice also has its clock tree and a global route. Detailed
+routing, GDS, the top's clock tree and sign-off are not done yet, so nothing is signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -23,7 +23,7 @@ nothing is signed off.
 | Bench runs and mutants | all pass | 10 of 10 runs, mutants pass | `make test`, c79ae50 |
 | Setup at SS and FF, 5% OCV | met, per slice and flat | slice +105.4 / +271.1 ps, top +0.9 / +275.7 ps at placement, ideal clocks | trial 2, 97ba637 and c79ae50 |
 | Hold at SS and FF | met | not repaired before the clock tree | trial 2 |
-| Insertion delay, skew | at most 600 ps, 100 ps | no clock tree yet | |
+| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 237 to 320 ps, 83 ps skew at SS; no top tree yet | slice route 1, d2b044b |
 | Tap spread at SS | at most 20 ps | no clock tree yet | |
 | SLVT share of cells | at most 32% | slice 6.8%, top 10.7% | trial 2 |
 | Hold-buffer share of cell area | at most 10% | no hold repair yet | |
@@ -47,6 +47,7 @@ folder records each of these.
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
+| `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final database, GDS and views |
 | `make model` | the two Murphi models (outside CI, about two and a half minutes) |
 | `make model-faults` | the models with a review fix removed, each of which must fail |
 
