@@ -13,6 +13,7 @@
     "rtl/wsb_ram_plane.sv",
     "rtl/wsb_ram_table.sv",
     "rtl/wsb_register_block.sv",
+    "rtl/wsb_reset_stage.sv",
     "rtl/wsb_reset_sync.sv",
     "rtl/wsb_response_router.sv",
     "rtl/wsb_round_robin.sv",

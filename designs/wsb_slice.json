@@ -40,6 +40,7 @@
       "rtl/wsb_queue.sv",
       "rtl/wsb_ram_plane.sv",
       "rtl/wsb_register_block.sv",
+      "rtl/wsb_reset_stage.sv",
       "rtl/wsb_reset_sync.sv",
       "rtl/wsb_response_router.sv",
       "rtl/wsb_round_robin.sv",
@@ -59,7 +60,16 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=reorder",
+      "+test=head",
+      "+test=full",
+      "+test=wrap",
+      "+test=credits",
+      "+test=regs",
+      "+test=reset +seed=3",
+      "+test=timeout"
     ],
     "timescale": "1ns/1ps"
   },

@@ -222,15 +222,49 @@ module wagga_sb
     .rst_sync_n (reset_sync_n)
   );
 
-  always_ff @(posedge clk) begin
-    slice_reset_n    <= {4{reset_sync_n}};
-    ingress_reset_n  <= {4{reset_sync_n}};
-    buffer_reset_n   <= {4{reset_sync_n}};
-    port_reset_n     <= {4{reset_sync_n}};
-    router_reset_n   <= reset_sync_n;
-    register_reset_n <= reset_sync_n;
-    control_reset_n  <= reset_sync_n;
+  for (genvar unit = 0; unit < 4; unit++) begin : reset_stage
+    wsb_reset_stage u_slice (
+      .clk       (clk),
+      .rst_in_n  (reset_sync_n),
+      .rst_out_n (slice_reset_n[unit])
+    );
+
+    wsb_reset_stage u_ingress (
+      .clk       (clk),
+      .rst_in_n  (reset_sync_n),
+      .rst_out_n (ingress_reset_n[unit])
+    );
+
+    wsb_reset_stage u_buffer (
+      .clk       (clk),
+      .rst_in_n  (reset_sync_n),
+      .rst_out_n (buffer_reset_n[unit])
+    );
+
+    wsb_reset_stage u_port (
+      .clk       (clk),
+      .rst_in_n  (reset_sync_n),
+      .rst_out_n (port_reset_n[unit])
+    );
   end
+
+  wsb_reset_stage u_router_reset (
+    .clk       (clk),
+    .rst_in_n  (reset_sync_n),
+    .rst_out_n (router_reset_n)
+  );
+
+  wsb_reset_stage u_register_reset (
+    .clk       (clk),
+    .rst_in_n  (reset_sync_n),
+    .rst_out_n (register_reset_n)
+  );
+
+  wsb_reset_stage u_control_reset (
+    .clk       (clk),
+    .rst_in_n  (reset_sync_n),
+    .rst_out_n (control_reset_n)
+  );
 
   // Open the plane links once every slice has cleared its table, which it shows by returning
   // its first arrival credits (plane 0's, which come with the others). STATUS follows when the
