@@ -10,7 +10,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Clock
-set ::wsb_period [dict get {func 1111 shift 10000} $::wsb_mode]
+set ::wsb_period [dict get {func 1111 flow 1111 shift 10000} $::wsb_mode]
 create_clock -name clk -period $::wsb_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -19,11 +19,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 if {$::wsb_mode eq "shift"} {
   # scan_en selects the scan inputs of every flop and opens every clock gate for the whole shift
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$::wsb_mode eq "func"} {
   # Functional operation keeps scan deselected and the reset synchronizer in the reset path
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+# The flow's own mode leaves both free, so that the shift paths get hold repair and scan_en a buffer tree.
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -78,7 +79,11 @@ set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-if {$::wsb_mode eq "shift"} {
-  set_input_delay {*}$outside -max 400 [get_ports test_mode]
+# scan_en and test_mode settle before a shift or capture begins. The flow's own mode gives them no
+# delay, so that repair sizes their trees for slew rather than for a one-cycle path that never occurs.
+set_input_delay {*}$outside -max [dict get {func 400 flow 0 shift 400} $::wsb_mode] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$::wsb_mode ne "func"} {
+  set_input_delay {*}$outside -max [dict get {flow 0 shift 400} $::wsb_mode] [get_ports test_mode]
   set_input_delay {*}$outside -min 0 [get_ports test_mode]
 }

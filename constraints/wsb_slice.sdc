@@ -10,16 +10,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Clock
-set ::wsb_period [dict get {func 1111 shift 10000} $::wsb_mode]
+set ::wsb_period [dict get {func 1111 flow 1111 shift 10000} $::wsb_mode]
 create_clock -name clk -period $::wsb_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Test mode
-# scan_en selects the scan inputs of every flop and opens every clock gate, so each mode holds it at its value
+# scan_en selects the scan inputs of every flop and opens every clock gate, so each mode holds it at its value.
+# The flow's own mode leaves it free, so that the shift paths get hold repair and the enable gets a buffer tree.
 if {$::wsb_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$::wsb_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -80,5 +81,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Scan chains
 set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# scan_en settles before a shift or capture begins. The flow's own mode gives it no delay, so that
+# repair sizes its tree for slew rather than for a one-cycle path that never occurs.
+set_input_delay {*}$outside -max [dict get {func 700 flow 0 shift 700} $::wsb_mode] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -15,8 +15,9 @@ proc read_corner_libraries {corners} {
 }
 
 # Read the level's SDC for a mode and stop on a constraint that matches nothing.
-# OpenSTA only warns when an object query comes back empty.
-proc read_constraints {level {mode func}} {
+# OpenSTA only warns when an object query comes back empty. The flow's mode times both functional
+# and shift paths at the functional clock.
+proc read_constraints {level {mode flow}} {
   set ::env(SIGNOFF_MODE) $mode
   utl::teeStringBegin
   set failed [catch {read_sdc $::env(WSB_ROOT)/constraints/$level.sdc} message]

@@ -18,8 +18,11 @@ global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
 stitch_scan_chains 4 [dict get {wsb_slice {} wagga_sb {rst_n}} $level]
 
 # Repair slew, capacitance and fanout
+# A fanout limit makes repair build trees for the scan enable and other wide nets, where slew
+# repair alone strings buffers along the wire into chains of 30 or more.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+set_max_fanout 32 [current_design]
 repair_design
 
 # Repair setup with ideal clocks

@@ -14,6 +14,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Global route
 # It stops with an error on any overflow left after the congestion iterations.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+}
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion.rpt
