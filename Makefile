@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early pictures clean
+.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early pictures clean signoff own-checks
 
 all: ci
 
@@ -63,7 +63,25 @@ pictures: $(BUILD)/flow/wsb_slice/place.odb $(BUILD)/flow/wagga_sb/place.odb
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/place.odb runs/trial_slice_place.png 6
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/place.odb runs/trial_top_place.png 3
 
+# every level to GDS, the sign-off command at each level, then the project's own checks (outside CI)
+OWN_CHECKS := check-scan-slice check-scan-top check-four-state check-four-state-netlist check-flat-timing check-clock-tree \
+  check-cell-shares check-outline
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) slice-final top-final || exit 1; \
+	status=0; \
+	signoff run signoff/wsb_slice.toml || status=1; \
+	signoff run signoff/wagga_sb.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
 clean:
 	rm -rf $(BUILD)/signoff
 
--include flow/flow.mk
+include flow/flow.mk
+-include checks/sim.mk
+-include checks/measure.mk
