@@ -26,6 +26,13 @@ if {$::wsb_mode eq "shift"} {
 }
 # The flow's own mode leaves both free, so that the shift paths get hold repair and scan_en a buffer tree.
 
+# Fanout limit for the flow
+# Global placement already repairs wide nets, so the limit must hold from there on, or scan_en
+# becomes a chain of buffers that later repair can't turn into a tree.
+if {$::wsb_mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -47,8 +47,8 @@ flops of the first top netlist sat mostly in the ingress data and header queues 
 buffers' pairing registers (3,888) and the channel ports (2,996). The top was then cut to 45,587
 cells and 15,524 flops (42,619 cells without buffers and ties, within the 45,000 that the
 specification's size check allows at the top), and the slice to 23,282 cells and 5,848 flops. The
-outlines below are still those derived from the first netlists, so the L now starts at 49.7% and
-the slice at 57.4%. Both are derived again, and then fixed, at RTL freeze.
+slice outline was kept, so the slice starts at 57.4%. The L was derived again from the final RTL,
+with the reset distribution registers kept apart, and is fixed from RTL freeze on.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -68,17 +68,20 @@ Top outline
 ~~~~~~~~~~~
 
 The L is sized so that the synthesized area of every level with scan, plus the SRAMs, fills 53% of
-its core:
+its core. The slices count with their synthesized cells and register files, and the top with its
+cells after scan replacement (top floorplan at RTL freeze: 44,881 cells):
 
 .. math::
 
    A_{L} = \frac{4 (A_{slice,scan} + A_{rf}) + A_{top,scan} + 4 A_{ram}}{0.53}
-         = \frac{4 (4053 + 1030) + 9708 + 11172}{0.53} = 77{,}757\ \mathrm{um^2}
+         = \frac{19{,}168 + 8{,}504 + 11{,}172}{0.53} = 73{,}291\ \mathrm{um^2}
 
-The bounding box is 447.12 x 237.6 um with its north-east quarter (223.56 x 118.8 um) notched out,
-so the notch corner is at (223.56, 118.8). With the 1.08 um pin margin the core of the L is
-78,202 um2, which puts the start at 52.7% of all levels (52.5% with the slices' placed area). Counted with the slices as blocks at their
-full outline, the placed top is about 73% full, because each slice outline is itself 61% full.
+The bounding box is 429.8 x 224.91 um (96,666 um2) with its north-east quarter (206.24 x 106.11 um)
+notched out, so the notch corner is at (223.56, 118.8) and the L itself covers 74,782 um2. With the
+1.08 um pin margin the core of the L is 73,373 um2, which puts the start at 52.9% of all levels.
+Counted with the slices as blocks at their full outline, the placed top is fuller, because each
+slice outline is itself only 57% full. The east and north edges end exactly at the 2 um keep-out of
+S3 and of S0 and S1, so no strip of rows too narrow for taps or the power grid is left there.
 
 The box is set by what has to fit:
 
@@ -94,9 +97,13 @@ The box is set by what has to fit:
      - 14 + 88.56 + 12 + 88.56 + 12 = 215.1 um
      - 223.56 um
    * - north-west arm, height
-     - slice and a branch of the clock tree below it
-     - 99.36 + 3.8 um
-     - 118.8 um
+     - a branch of the clock tree, the slice and its keep-out
+     - 3.8 + 99.36 + 2.96 = 106.1 um
+     - 106.11 um
+   * - south band, east of the notch corner
+     - channel, S2, 12 um channel, S3 and its keep-out
+     - 14.04 + 88.56 + 12 + 88.56 + 3.08 = 206.2 um
+     - 206.24 um
    * - south band, west of the notch
      - ingress strip, four plane buffers, the hub
      - 14 + 4 x 33.25 + 12 + 4 + 12 + 34 = 209 um

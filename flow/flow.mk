@@ -18,7 +18,7 @@ WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-check flow-clean WSB_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -33,6 +33,9 @@ slice-check: $(SLICE)/place.odb
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds $(TOP)/final.v
 top-check: $(TOP)/place.odb
 	$(call openroad,$(TOP),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wagga_sb WSB_DB=$<)
 
@@ -144,3 +147,33 @@ $(SLICE)/final.gds: $(SLICE)/final.def
 	cp $< $(SLICE)/orfs/results/asap7/wsb_slice/base/6_final.def
 	$(call orfs,wsb_slice,do-gds)
 	cp $(SLICE)/orfs/results/asap7/wsb_slice/base/6_final.gds $@
+
+# Top clock H-tree and local trees
+$(TOP)/cts.hash: $(TOP)/place.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/cts.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(call openroad,$(TOP),cts,$(WSB_ROOT)/flow/wagga_sb/cts.tcl)
+
+# Top routing and fill
+$(TOP)/route.hash: $(TOP)/cts.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/route.odb: $(TOP)/route.hash
+	$(call openroad,$(TOP),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wagga_sb)
+
+# Top database, netlist and GDS, with the slice's GDS merged in
+$(TOP)/final.hash: $(TOP)/route.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
+
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.def &: $(TOP)/final.hash
+	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl)
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
+	cp $< $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.def
+	$(call orfs,wagga_sb,do-gds)
+	cp $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.gds $@
+
+# Bump sites for the sign-off's IR drop analysis, from the top's floorplan (committed)
+bumps: $(TOP)/floorplan.odb
+	env WSB_DB=$< WSB_OUT=$(WSB_ROOT)/signoff/wagga_sb.bumps.toml openroad -exit -no_init $(WSB_ROOT)/scripts/bump_sites.tcl

@@ -1,5 +1,5 @@
 # Wagga-SB top level with four hardened slices
-include = "signoff/wagga_sb.limits.toml"
+include = ["signoff/wagga_sb.limits.toml", "signoff/wagga_sb.bumps.toml"]
 design = "designs/wagga_sb.json"
 patience = 4
 

@@ -23,6 +23,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/wsb_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The slices' layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/wsb_slice/final.gds
 
 # Mapping
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -19,10 +19,10 @@ set ::constant_endpoints {channel_unit*.u_port.u_issue_queue.entry_data?51?$_DFF
 check_constraints $::constant_endpoints
 
 # Outline
-# The L is the 447.12 x 237.6 um box without its north-east quarter, which the memory
+# The L is the 429.8 x 224.91 um box without its north-east quarter, which the memory
 # controller's command queues take. The notch corner is at (223.56, 118.8).
-set width 447.12
-set height 237.6
+set width 429.8
+set height 224.91
 set notch_x 223.56
 set notch_y 118.8
 set margin 1.08
