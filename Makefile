@@ -13,17 +13,17 @@ all: ci
 # checks that run on every landing
 ci: test flow-ci
 
-# the five groups: bench (with lock, design and mutants), refmodel, trace-check, slice-check, early
+# the five groups: bench (with lock, design, coverage and mutants), refmodel, trace-check, slice-check, early
 
 test: bench refmodel trace-check
 
 # slice through placement with its floorplan check, and the early constraint checks of both levels
 flow-ci: slice-check early
 
-# bench, design and mutants through the sign-off command
+# bench, design, coverage and mutants through the sign-off command
 bench:
-	signoff run signoff/wagga_sb.toml --only lock,design,bench,mutants
-	signoff run signoff/wsb_slice.toml --only lock,design
+	signoff run signoff/wagga_sb.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/wsb_slice.toml --only lock,design,coverage
 
 # reference model self-test
 refmodel:
@@ -31,7 +31,7 @@ refmodel:
 
 # bench traces replayed through the reference model
 TRACE_DIR := $(BUILD)/trace
-TRACE_RUNS := test=workload,seed=1 test=reorder,seed=3 test=full,seed=5 test=reset,seed=9
+TRACE_RUNS := test=workload,seed=1 test=reorder,seed=3 test=full,seed=5 test=reset,seed=9 test=window,seed=11
 
 trace-check:
 	@mkdir -p $(TRACE_DIR)

@@ -69,7 +69,8 @@
       "+test=credits",
       "+test=regs",
       "+test=reset +seed=3",
-      "+test=timeout"
+      "+test=timeout",
+      "+test=window +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

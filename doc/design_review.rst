@@ -51,7 +51,7 @@ cover yet.
        and one issues ahead of its predecessor.
      - medium
      - A source sends only within 127 of its oldest uncommitted sequence, retried ones included.
-     - message model with a 3-bit sequence; bench run ``full`` (hot flow, one plane stalled)
+     - message model with a 3-bit sequence; bench runs ``full`` (hot flow, one plane stalled) and ``window`` (127 ahead parks, 128 ahead is behind)
    * - DR6
      - A reset of the block alone leaves the partners' credit counts too high, and a late
        acknowledgement commits the request that reused its tag.

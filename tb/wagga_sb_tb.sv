@@ -1610,6 +1610,126 @@ module wagga_sb_tb;
       auto_resend = 1;
       drain(1000, what);
     end
+
+    $display("credits: second beat of a refused write at each cycle around its retry");
+    begin
+      int bucket;
+      int blocker [4];
+      logic [6:0] src;
+      int refused;
+      int other;
+      int t;
+      bucket = new_bucket(2);
+      hold_acks[2] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        src = new_src();
+        send_new(src, flow_addr(src, 2, bucket), 0, i, blocker[i]);
+      end
+      for (int i = 0; i < 4; i++)
+        wait_issue(blocker[i], 100);
+      auto_resend = 0;
+
+      // follow each refused write with a write of another slice on the same plane
+      for (int offset = 0; offset < 16; offset++) begin
+        src = new_src();
+        make_request(src, flow_addr(src, 2, bucket), 1, refused);
+        t = cycle + 2;
+        send_at(refused, 0, t, t, t + offset, -1);
+        src = new_src();
+        make_request(src, flow_addr(src, offset % 2, new_bucket(offset % 2)), 1, other);
+        send_at(other, 0, t + 1, t + offset + 1, t + offset + 2, -1);
+        wait_response(refused, 1, 100);
+        expect_first(refused, STATUS_RETRY, $sformatf("write with its second beat %0d cycles late", offset));
+        wait_issue(other, 100);
+      end
+      hold_acks[2] = 1'b0;
+      chan_release(2);
+      auto_resend = 1;
+      drain(2000, "second beat around the retry");
+    end
+
+    // 240 parked writes leave 16 of the 256 rows of plane 0, so a row lost by any case above shows here
+    $display("credits: %0d parked writes from plane 0 in every slice, then 16 writes that can issue", PARK_LIMIT);
+    set_epoch(4095);
+    begin
+      logic [6:0] src [4];
+      logic [39:0] addr [4];
+      int head_rid [4];
+      int extra [4];
+      int total_before;
+      int total_after;
+      hdr_stall[3] = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        src[s] = new_src();
+        addr[s] = flow_addr(src[s], s, new_bucket(s));
+        make_request(src[s], addr[s], 0, head_rid[s]);
+        send(head_rid[s], 3);
+      end
+      for (int i = 0; i < PARK_LIMIT; i++) begin
+        for (int s = 0; s < 4; s++) begin
+          make_request(src[s], addr[s], 1, scratch_rid);
+          send(scratch_rid, 0);
+        end
+        step(1);
+      end
+      while (plane_headers_queued(0) > 0 && cycle < 100000)
+        step(1);
+      step(50);
+      for (int s = 0; s < 4; s++)
+        expect_held(s, PARK_LIMIT, "parked writes of plane 0");
+
+      // the next write of each flow gets retry and gives back one of the last free rows
+      auto_resend = 0;
+      for (int s = 0; s < 4; s++) begin
+        make_request(src[s], addr[s], 1, extra[s]);
+        send(extra[s], 0);
+      end
+      for (int s = 0; s < 4; s++) begin
+        wait_response(extra[s], 1, 200);
+        expect_first(extra[s], STATUS_RETRY, "write beyond the parked-write limit of plane 0");
+      end
+      step(20);
+
+      // use up the block's channel credits, so that issued writes keep their rows
+      hold_credits = 4'hf;
+      for (int c = 0; c < 4; c++) begin
+        int count;
+        count = chan_credits(c);
+        for (int i = 0; i < count; i++) begin
+          logic [6:0] other;
+          other = new_src();
+          send_new(other, flow_addr(other, c, new_bucket(c)), 0, 1 + i % 2, scratch_rid);
+          step(1);
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        int limit;
+        limit = cycle + 1000;
+        while (chan_credits(c) != 0 && cycle < limit)
+          step(1);
+        if (chan_credits(c) != 0)
+          fail($sformatf("credits: channel %0d still has %0d credits in the block", c, chan_credits(c)));
+      end
+      step(20);
+      counter_sum(CNT_ISSUES, total_before);
+      for (int i = 0; i < 16; i++) begin
+        logic [6:0] other;
+        other = new_src();
+        send_new(other, flow_addr(other, i % 4, new_bucket(i % 4)), 1, 0, scratch_rid);
+        step(1);
+      end
+      step(150);
+      counter_sum(CNT_ISSUES, total_after);
+      $display("credits: %0d of 16 writes issued beside %0d parked writes of plane 0", total_after - total_before,
+               4 * PARK_LIMIT);
+      if (total_after - total_before != 16)
+        fail($sformatf("credits: %0d of 16 writes issued with 16 rows of plane 0 free", total_after - total_before));
+      hold_credits = '0;
+      hdr_stall[3] = 1'b0;
+      auto_resend = 1;
+      drain(8000, "parked writes of plane 0 in every slice");
+    end
+    set_epoch(1023);
     audit("credits");
   endtask
 
@@ -1965,7 +2085,267 @@ module wagga_sb_tb;
       auto_resend = 1;
       drain(1000, "reused flow");
     end
+
+    // Flows last used one epoch apart keep their order of age across the wrap of the epoch number. Each
+    // round starts 9 epochs after the one before, so the four rounds see all four epoch numbers.
+    $display("timeout: oldest idle ways across the wrap of the epoch number, epoch of 128 cycles");
+    set_epoch(127);
+    begin
+      int span;
+      int start;
+      logic [6:0] src [5];
+      logic [39:0] addr [5];
+      int rid [5];
+      int probe [4];
+      span = 128;
+      start = cycle + 200;
+      for (int round = 0; round < 4; round++) begin
+        int base;
+        int bucket;
+        string what;
+        what = $sformatf("epoch wrap round %0d", round);
+        base = start + 9 * span * round;
+        if (cycle > base - 100)
+          fail($sformatf("bench: %s starts late", what));
+        bucket = new_bucket(2);
+        hold_acks[2] = 1'b1;
+        for (int i = 0; i < 5; i++) begin
+          src[i] = new_src();
+          addr[i] = flow_addr(src[i], 2, bucket);
+        end
+
+        // open four flows and commit them one epoch apart, the last two together
+        for (int i = 0; i < 4; i++) begin
+          send_new(src[i], addr[i], 1'(i % 2), i, rid[i]);
+          wait_issue(rid[i], 100);
+        end
+        while (cycle < base - 4)
+          step(1);
+        void'(chan_ack(2, rid[0], base));
+        void'(chan_ack(2, rid[1], base + span));
+        void'(chan_ack(2, rid[2], base + 2 * span));
+        void'(chan_ack(2, rid[3], base + 2 * span + 3));
+        wait_response(rid[3], 1, 3 * span);
+
+        // a new flow takes the oldest way
+        send_new(src[4], addr[4], 1, 0, rid[4]);
+        wait_issue(rid[4], 100);
+        hold_acks[2] = 1'b0;
+        chan_release(2);
+        drain(200, what);
+
+        // the newer three keep their expected sequence, the oldest lost it
+        auto_resend = 0;
+        for (int i = 3; i >= 0; i--) begin
+          make_request(src[i], addr[i], 0, probe[i]);
+          send_at(probe[i], i, cycle + 2, cycle + 2, cycle + 2, 0);
+          if (i > 0) begin
+            wait_response(probe[i], 1, 200);
+            expect_first(probe[i], STATUS_COMMIT, $sformatf("%s, flow %0d from the oldest", what, i));
+          end
+        end
+        wait_response(probe[0], 1, 4 * span);
+        expect_first(probe[0], STATUS_RETRY, $sformatf("%s, oldest flow", what));
+        auto_resend = 1;
+        drain(1000, what);
+      end
+    end
     audit("timeout");
+  endtask
+
+  // window: the edges of the sequence window, the held limit of one flow, and behind headers with head
+
+  task automatic make_known(input logic [6:0] src, input logic [39:0] addr, input logic [7:0] start);
+    int rid;
+    sb.set_next_seq(flow_key(src, addr), start);
+    make_request(src, addr, 0, rid);
+    send(rid, 0);
+    wait_response(rid, 1, 200);
+    expect_first(rid, STATUS_COMMIT, "first request of a flow");
+  endtask
+
+  task automatic send_copy(input logic [6:0] src, input logic [39:0] addr, input logic [7:0] seq, input bit head,
+                           input int plane, input string what);
+    int copy;
+    make_copy(src, addr, 0, int'(seq), copy);
+    send_at(copy, plane, cycle + 2, cycle + 2, cycle + 2, head ? 1 : 0);
+    wait_response(copy, 1, 200);
+    expect_first(copy, STATUS_ERROR, what);
+  endtask
+
+  task automatic expect_held(input int slice, input int count, input string what);
+    logic [31:0] value;
+    read_counter(slice, CNT_HELD, value);
+    if (value != 32'(count))
+      fail($sformatf("%s: slice %0d HELD %0d, expected %0d", what, slice, value, count));
+  endtask
+
+  task automatic test_window();
+    logic [6:0] src;
+    logic [39:0] addr;
+    logic [7:0] expected;
+    int rid;
+    set_epoch_and_start(65535);
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 2;
+      ack_max[c] = 10;
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      int far [2];
+      int sent;
+      $display("window: headers 127 and 128 ahead of a flow that starts at %0d", round == 0 ? 101 : 201);
+      src = new_src();
+      addr = flow_addr(src, round, new_bucket(round));
+      make_known(src, addr, round == 0 ? 8'd100 : 8'd200);
+      expected = sb.next_seq_of(flow_key(src, addr));
+
+      // park the header 127 ahead, and refuse the one behind it
+      reserve_ahead(src, addr, 1, 127, far[0]);
+      send(far[0], 1);
+      step(20);
+      expect_held(round, 1, "header 127 ahead");
+      send_copy(src, addr, expected + 8'd128, 0, 2, "header 128 ahead");
+      send_copy(src, addr, expected + 8'd255, 0, 3, "header one behind");
+      send_copy(src, addr, expected + 8'd128, 1, 2, "header 128 ahead with head, flow holding a header");
+
+      // once the oldest commits, the window slides by one
+      make_request(src, addr, 0, rid);
+      send(rid, 0);
+      wait_response(rid, 1, 200);
+      expect_first(rid, STATUS_COMMIT, "oldest of the window");
+      reserve_ahead(src, addr, 0, 127, far[1]);
+      send(far[1], 3);
+      step(20);
+      expect_held(round, 2, "header 127 ahead after the window slid");
+      send_copy(src, addr, expected + 8'd129, 0, 1, "header 128 ahead after the window slid");
+
+      // fill the gap
+      sent = 0;
+      while (sent < 126) begin
+        if (sb.flow_live(flow_key(src, addr)) < 14) begin
+          make_request(src, addr, chance(50), rid);
+          send(rid, pick(0, 3));
+          sent++;
+        end
+        step(1);
+      end
+      drain(4000, "window gap");
+      for (int i = 0; i < 2; i++)
+        if (sb.r[far[i]].responses != 1 || sb.r[far[i]].last_status != int'(STATUS_COMMIT))
+          fail($sformatf("window: the header %0d ahead was not committed once", 127 + i));
+
+      // the source skips the two it sent ahead, and the flow must expect the one after them
+      sb.set_next_seq(flow_key(src, addr), expected + 8'd129);
+      make_request(src, addr, 0, rid);
+      send_at(rid, 2, cycle + 2, cycle + 2, cycle + 2, 0);
+      wait_response(rid, 1, 200);
+      expect_first(rid, STATUS_COMMIT, "first header after the window");
+    end
+
+    $display("window: 63 parked headers of one flow, and the 64th refused");
+    begin
+      int ahead [65];
+      int first;
+      logic [6:0] other_src;
+      logic [39:0] other_addr;
+      int other_first;
+      int other_next;
+      src = new_src();
+      addr = flow_addr(src, 2, new_bucket(2));
+      make_known(src, addr, 8'(pick(0, 255)));
+      drain(400, "held limit start");
+      expect_held(2, 0, "held limit start");
+      auto_resend = 0;
+
+      // The source has 64 tags, so it takes the 64 sequences after the expected one and holds the expected one back.
+      for (int i = 1; i <= 64; i++)
+        reserve_ahead(src, addr, i % 3 == 0, i, ahead[i]);
+      for (int i = 1; i <= 63; i++) begin
+        send(ahead[i], i % 4);
+        if (i % 4 == 0)
+          step(1);
+      end
+      step(60);
+      expect_held(2, 63, "63 parked headers of one flow");
+      send(ahead[64], 1);
+      wait_response(ahead[64], 1, 200);
+      expect_first(ahead[64], STATUS_RETRY, "64th parked header of one flow");
+
+      // a header of another flow still finds a hold entry
+      other_src = new_src();
+      other_addr = flow_addr(other_src, 2, new_bucket(2));
+      make_request(other_src, other_addr, 0, other_first);
+      make_request(other_src, other_addr, 1, other_next);
+      send(other_next, 2);
+      step(30);
+      expect_held(2, 64, "another flow beside a flow at its held limit");
+      if (sb.r[other_next].responses != 0)
+        fail("window: a header of another flow was answered beside a flow at its held limit");
+
+      // lend the refused header's tag to the expected sequence, which releases the other 63 in order
+      sb.lend_tag(ahead[64]);
+      make_request(src, addr, 0, first);
+      if (first != ahead[64])
+        fail("bench: the expected sequence did not get the lent tag");
+      send(first, 0);
+      wait_response(first, 1, 200);
+      expect_first(first, STATUS_COMMIT, "expected sequence of a flow at its held limit");
+      sb.reclaim_tag(ahead[64]);
+      auto_resend = 1;
+      send(other_first, 3);
+      drain(4000, "held limit");
+      for (int i = 1; i <= 63; i++)
+        expect_first(ahead[i], STATUS_COMMIT, $sformatf("parked header %0d ahead", i));
+    end
+
+    $display("window: headers behind the expected sequence that carry head");
+    begin
+      src = new_src();
+      addr = flow_addr(src, 3, new_bucket(3));
+      make_known(src, addr, 8'd250);
+
+      // an idle flow takes a head header at any sequence and expects the one after it
+      for (int k = 0; k < 3; k++) begin
+        int next;
+        expected = sb.next_seq_of(flow_key(src, addr));
+        sb.set_next_seq(flow_key(src, addr), k == 0 ? expected - 8'd1 : k == 1 ? expected + 8'd128 : expected - 8'd37);
+        make_request(src, addr, 1'(k), rid);
+        send_at(rid, k, cycle + 2, cycle + 2, cycle + 3, 1);
+        wait_response(rid, 1, 200);
+        expect_first(rid, STATUS_COMMIT, $sformatf("behind header %0d with head on an idle flow", k));
+        make_request(src, addr, 0, next);
+        send_at(next, 3, cycle + 2, cycle + 2, cycle + 2, 0);
+        wait_response(next, 1, 200);
+        expect_first(next, STATUS_COMMIT, "successor of a behind header with head");
+      end
+
+      // with a request in flight it is an error
+      hold_acks[3] = 1'b1;
+      make_request(src, addr, 1, rid);
+      send(rid, 0);
+      wait_issue(rid, 100);
+      send_copy(src, addr, sb.r[rid].seq, 1, 1, "copy with head of the request in flight");
+      send_copy(src, addr, sb.r[rid].seq - 8'd6, 1, 2, "behind header with head, one in flight");
+      hold_acks[3] = 1'b0;
+      chan_release(3);
+      drain(400, "behind with head in flight");
+
+      // and with a header parked
+      expected = sb.next_seq_of(flow_key(src, addr));
+      reserve_ahead(src, addr, 0, 2, rid);
+      send(rid, 1);
+      step(20);
+      expect_held(3, 1, "header 2 ahead");
+      send_copy(src, addr, expected - 8'd1, 1, 2, "behind header with head, one parked");
+      send_copy(src, addr, expected + 8'd200, 1, 0, "behind header with head, one parked");
+      for (int i = 0; i < 2; i++) begin
+        make_request(src, addr, 1'(i), rid);
+        send(rid, 3 - i);
+      end
+      drain(400, "behind with head parked");
+    end
+    audit("window");
   endtask
 
   initial begin
@@ -1993,6 +2373,7 @@ module wagga_sb_tb;
       "regs":     test_regs();
       "reset":    test_reset();
       "timeout":  test_timeout();
+      "window":   test_window();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000, "end of run");

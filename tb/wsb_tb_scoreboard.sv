@@ -356,6 +356,29 @@ module wsb_tb_scoreboard
     live_requests--;
   endfunction
 
+  // A retried request is not in the block, so the source may lend its tag to another request and take
+  // it back once that request is answered. The flow still counts the lender as unanswered.
+  req_t lent;
+
+  function automatic void lend_tag(input int rid);
+    if (r[rid].state != REQ_RETRIED)
+      fail($sformatf("bench: tag of %s lent while %s", describe(rid), r[rid].state.name()));
+    lent = r[rid];
+    r[rid].state = REQ_FREE;
+    release_tag(rid);
+    live_requests--;
+  endfunction
+
+  function automatic void reclaim_tag(input int rid);
+    if (r[rid].state != REQ_FREE || tags_busy[rid >> 6][rid & 63])
+      fail($sformatf("bench: lent tag of %s taken back while in use", describe(rid)));
+    r[rid] = lent;
+    tags_busy[rid >> 6][rid & 63] = 1'b1;
+    live_requests++;
+    retry_queue.push_back(rid);
+    retry_cycle.push_back(cycle);
+  endfunction
+
   // A reset cancels every request in the block or not yet answered
   function automatic void cancel_all();
     int key;
