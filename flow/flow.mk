@@ -74,8 +74,10 @@ $(SLICE)/synth.v: $(SLICE)/synth.hash
 	cp $(SLICE)/orfs/reports/asap7/wsb_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
 	cp $(SLICE)/orfs/results/asap7/wsb_slice/base/1_2_yosys.v $@
 
+# Synthesis reads the slice's views only for its pins, since the slice is a black box there, so the
+# top is synthesized again when the RTL changes and placed again when the views change.
 $(TOP)/synth.hash: $(SLICE_VIEWS) WSB_FORCE
-	$(call stamp,$(WSB_RTL_FILES) $(SLICE_TIMING) $(WSB_ROOT)/constraints/wagga_sb.sdc $(WSB_ROOT)/flow/wagga_sb/config.mk,$(WSB_DONT_USE))
+	$(call stamp,$(WSB_RTL_FILES) $(WSB_ROOT)/constraints/wagga_sb.sdc $(WSB_ROOT)/flow/wagga_sb/config.mk,$(WSB_DONT_USE))
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	rm -rf $(TOP)/orfs
@@ -92,7 +94,7 @@ $(SLICE)/floorplan.odb: $(SLICE)/floorplan.hash
 	$(call openroad,$(SLICE),floorplan,$(WSB_ROOT)/flow/wsb_slice/floorplan.tcl)
 
 $(TOP)/floorplan.hash: $(TOP)/synth.v WSB_FORCE
-	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/floorplan.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wagga_sb.sdc)
+	$(call stamp,$^ $(SLICE_TIMING) $(WSB_ROOT)/flow/wagga_sb/floorplan.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call openroad,$(TOP),floorplan,$(WSB_ROOT)/flow/wagga_sb/floorplan.tcl)

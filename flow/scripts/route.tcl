@@ -14,6 +14,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Global route
 # It stops with an error on any overflow left after the congestion iterations.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+# A level's own settings, such as the layers of its clock nets, and the nets whose guide layers are printed
+set guide_nets {}
 set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
 if {[file exists $level_setup]} {
   source $level_setup
@@ -21,6 +23,13 @@ if {[file exists $level_setup]} {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion.rpt
+foreach name $guide_nets {
+  set layers {}
+  foreach guide [[[ord::get_db_block] findNet $name] getGuides] {
+    dict incr layers [[$guide getLayer] getName]
+  }
+  puts "route: $name guides on [lsort [dict keys $layers]]"
+}
 estimate_parasitics -global_routing
 report_stage_timing global_route
 

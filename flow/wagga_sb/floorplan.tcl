@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 # Place a group of ports evenly along one edge segment, each on a track of its layer
 proc place_edge_pins {ports layer edge fixed from to} {
   set count [llength $ports]
-  set pitch [expr {($to - $from) / $count}]
+  set pitch [expr {double($to - $from) / $count}]
   set position [expr {$from + $pitch / 2}]
   foreach port $ports {
     set track [expr {round(($position - 0.012) / 0.048) * 0.048 + 0.012}]
