@@ -1,7 +1,9 @@
 # Wagga-SB top synthesis
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-SLICE_VIEWS := $(PROJECT_ROOT)/build/flow/wsb_slice/views
+# The flow's build folder, when it is given on make's command line
+WSB_SLICE_BUILD := $(or $(WSB_BUILD),$(PROJECT_ROOT)/build/flow)/wsb_slice
+SLICE_VIEWS := $(WSB_SLICE_BUILD)/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = wagga_sb
@@ -24,7 +26,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_V
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 # The slices' layout is merged into the top's GDS
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/wsb_slice/final.gds
+export ADDITIONAL_GDS = $(WSB_SLICE_BUILD)/final.gds
 
 # Mapping
 export ASAP7_USE_VT = LVT RVT SLVT
