@@ -43,13 +43,28 @@ proc pin_loads {pin instance} {
   return $loads
 }
 
-# Return the worst slack over the loads, or an empty string where no path is timed
-proc worst_slack {loads side} {
+# Return the worst slack over the loads, or an empty string where no path is timed.
+# A vertex's slack has no clock reconvergence pessimism removal, so this is a lower bound.
+proc bound_slack {loads side} {
   set worst ""
   foreach vertex $loads {
     set path [sta::vertex_worst_slack_path $vertex $side]
     if {$path eq "NULL" || $path eq ""} continue
     set slack [sta::time_sta_ui [$path slack]]
+    if {abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Return the timer's worst slack of the paths through a pin, with pessimism removal, or an empty
+# string where no path is timed
+proc through_slack {pin side} {
+  set worst ""
+  foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
     if {abs($slack) > 1e6} continue
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -80,25 +95,41 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
 
 # Measure every slice pin
+# Each pin is timed by the paths through it. The worst slack at its flat loads, a bound without
+# pessimism removal, must not lie above the timer's figure, or the two ways disagree and the session
+# fails.
 set table [open $out/slice_pins.txt w]
-puts $table [format "%-24s %s" pin "[join [lmap instance $slices {format %9s $instance}]] setup, then hold (ps)"]
+puts $table "slack through each slice pin (ps): setup of u_slice0 to u_slice3, then hold of u_slice0 to u_slice3"
+puts $table "a figure in brackets is the bound at the pin's loads, given where it lies below the timer's figure"
 set ports {}
 set untimed {}
+set measured 0
+set start_time [clock seconds]
 foreach pin [get_pins u_slice0/*] {
   set port [string range [get_full_name $pin] [string length u_slice0/] end]
   if {$port eq "clk"} continue
   set row {}
   foreach side {max min} {
     foreach instance $slices {
-      set slack [worst_slack [pin_loads [get_pins $instance/$port] $instance] $side]
-      if {$slack eq ""} {
+      set slice_pin [get_pins $instance/$port]
+      set slack [through_slack $slice_pin $side]
+      set bound [bound_slack [pin_loads $slice_pin $instance] $side]
+      if {$slack eq "" || $bound eq ""} {
+        if {$slack ne "" || $bound ne ""} {
+          fail "$instance/$port has a $side path by one way only (timer '$slack', loads '$bound')"
+        }
         if {$port ni $untimed} {
           lappend untimed $port
         }
-        lappend row [format %9s none]
+        lappend row [format %16s none]
         continue
       }
-      lappend row [format %9.1f $slack]
+      if {$bound > $slack + 0.05} {
+        fail [format "%s/%s: %s slack %.1f ps by the timer lies below the bound %.1f ps at its loads" \
+          $instance $port $side $slack $bound]
+      }
+      incr measured
+      lappend row [format %16s [expr {$bound < $slack - 0.05 ? [format "%.1f (%.1f)" $slack $bound] : [format %.1f $slack]}]]
       if {![info exists worst_pin($side)] || $slack < $worst_value($side)} {
         set worst_pin($side) $instance/$port
         set worst_value($side) $slack
@@ -116,24 +147,13 @@ foreach pin [get_pins u_slice0/*] {
   puts $table [format "%-24s %s" $port [join $row]]
 }
 close $table
-puts "flat: slack at every slice pin written to $out/slice_pins.txt"
-
-# Check the worst pin of each side against the timer's own path through it
+puts "flat: $measured pin slacks timed through each pin in [expr {[clock seconds] - $start_time}] s, written to $out/slice_pins.txt"
 foreach side {max min} {
   if {![info exists worst_pin($side)]} {
     fail "no slice pin has a timed $side path"
   }
-  set ends [find_timing_paths -through [get_pins $worst_pin($side)] -path_delay $side -group_path_count 1]
-  if {![llength $ends]} {
-    fail "the timer finds no $side path through $worst_pin($side)"
-  }
-  set slack [tcl::mathfunc::min {*}[lmap end $ends {sta::time_sta_ui [$end slack]}]]
-  if {abs($slack - $worst_value($side)) > 0.05} {
-    fail [format "slack through %s is %.1f ps by its loads and %.1f ps by the timer" $worst_pin($side) \
-      $worst_value($side) $slack]
-  }
-  puts [format "flat: worst %s slack through a slice pin %.1f ps at %s, as the timer reports" \
-    [dict get {max setup min hold} $side] $slack $worst_pin($side)]
+  puts [format "flat: worst %s slack through a slice pin %.1f ps at %s" \
+    [dict get {max setup min hold} $side] $worst_value($side) $worst_pin($side)]
 }
 
 # Summarize the slice pins by port

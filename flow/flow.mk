@@ -9,7 +9,8 @@ WSB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SLICE := $(WSB_BUILD)/wsb_slice
 TOP := $(WSB_BUILD)/wagga_sb
-# The slice views come from the routed slice. CI builds them from the placed slice (SLICE_VIEW_STAGE=place).
+# The slice views come from the routed slice. CI builds them from the placed slice (SLICE_VIEW_STAGE=place),
+# and a top can start from views of the slice with its clock tree (SLICE_VIEW_STAGE=cts).
 SLICE_VIEW_STAGE ?= final
 SLICE_TIMING := $(SLICE)/views/wsb_slice.lef $(SLICE)/views/wsb_slice_slow.lib $(SLICE)/views/wsb_slice_fast.lib
 SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib

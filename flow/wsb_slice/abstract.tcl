@@ -14,6 +14,10 @@ set ::env(WSB_VIEW) 1
 if {$stage eq "place"} {
   read_constraints wsb_slice
   estimate_parasitics -placement
+} elseif {$stage eq "cts"} {
+  set ::clock_tree_built 1
+  read_constraints wsb_slice
+  estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
