@@ -74,10 +74,13 @@ set_output_delay {*}$outside -max 610 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # Reset
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only the two-flop synchronizer samples it (in test, the reset register
 # behind the bypass), so it has no hold check. The bound keeps the pin-to-synchronizer wire under half a cycle.
+# Its input delay counts from the clock edge at the port, not from the registers' mean arrival, because
+# set_max_delay -ignore_clock_latency would otherwise lose that arrival (465 ps once the tree is built)
+# from its 555 ps.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 555 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -229,107 +229,200 @@ set ::clock_tree_built 1
 read_constraints wagga_sb
 estimate_parasitics -placement
 
-# Find the top tap that a clock net hangs from, through buffers and clock gates
-proc tap_of {net} {
-  set name [$net getName]
-  if {[info exists ::tap_cache($name)]} { return $::tap_cache($name) }
-  set tap ""
-  if {[regexp {^top_clk_\d+$} $name]} {
-    set tap $name
-  } else {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set input [[$iterm getInst] findITerm A]
-      if {$input eq "NULL"} { set input [[$iterm getInst] findITerm CLK] }
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} { set tap [tap_of [$input getNet]] }
-    }
+# Return the driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  set ::tap_cache($name) $tap
-  return $tap
+  return NULL
 }
 
-# Return the mean late arrival at the top's registers under each top tap, which is the slow corner's
-proc tap_arrivals {} {
-  array unset ::tap_cache
-  set block [ord::get_db_block]
-  set sums {}
+# Return true for a register of the top: a scan flop, whose clock the local trees balance
+proc top_register {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Read the late arrival, the slow corner's, at every register's clock pin
+proc refresh_arrivals {} {
+  array unset ::arrival
   foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set tap [tap_of [[$inst findITerm CLK] getNet]]
-    if {$tap eq ""} {
-      utl::error FLW 42 "[$inst getName] hangs from no top tap"
-    }
-    dict lappend sums $tap [get_property $pin arrival_max_rise]
+    set ::arrival([[sta::sta_to_db_inst [$pin instance]] getName]) [get_property $pin arrival_max_rise]
   }
-  set means {}
-  dict for {tap times} $sums {
-    dict set means $tap [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
 }
 
-# Delay a tap buffer by a chain of buffers between it and its loads
-proc delay_tap {name count} {
+proc clock_arrival {inst} {
+  return $::arrival([$inst getName])
+}
+
+# Return the late arrivals at every top register below a clock net, through buffers and clock gates
+proc subtree_arrivals {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[top_register $inst]} {
+      lappend times [clock_arrival $inst]
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend times {*}[subtree_arrivals $next]
+      }
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Return the late arrivals at all top registers
+proc top_arrivals {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[top_register $inst]} {
+      lappend times [clock_arrival $inst]
+    }
+  }
+  return $times
+}
+
+# Insert a chain of buffers between a clock net and some of its loads, placed at the loads' centre
+proc delay_loads {net iterms count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set tap [$block findInst $name]
-  lassign [$tap getLocation] x y
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x [expr {$ix / [llength $iterms]}]
+    incr y [expr {$iy / [llength $iterms]}]
+  }
+  set feed $net
   for {set stage 0} {$stage < $count} {incr stage} {
     set number [llength [$block getInsts]]
-    set net [odb::dbNet_create $block ${name}_delay$number]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master ${name}_delay_$number]
-    set output [[$tap findITerm Y] getNet]
-    [$tap findITerm Y] disconnect
-    [$tap findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
+    set buffer [odb::dbInst_create $block $master clkdelay_$number]
+    set output [odb::dbNet_create $block clkdelay_net_$number]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $x [expr {$y + 270 * (1 + $stage % 4)}]
+    $buffer setLocation $x [expr {$y + 270 * ($stage % 4)}]
     $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
   }
 }
 
 # Match the top's local trees and the slices
-# A slice's own tree adds its insertion delay behind its clock pin. Every tap is delayed until its
-# registers see the clock as late as the latest of them, the top's under each top tap and the
-# slices' at the slice pin plus that insertion. The four slice taps get equal chains, so that the
-# H-tree's balance at the slice pins is kept. The target is set once, and a second round makes up
-# what the first left short. The figure is the mean insertion of the routed slice at SS, and a
-# delay stage (BUFx4) adds about 26 ps there.
-set slice_insertion 280.0
+# A slice's own tree adds its insertion delay behind its clock pin, 240 to 322 ps at SS in the routed
+# slice, so its registers see the clock in an 82 ps window centred 281 ps after the slice pin. The
+# top's registers are gathered into a window of about 60 ps, and the slices' window is then centred
+# on it, so that skew over all flops stays near the slice's own.
+set slice_centre 281.0
 set stage_delay 26.0
+proc slice_pin_arrival {} {
+  set times {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend times [get_property [get_pins u_slice$index/clk] arrival_max_rise]
+  }
+  return [mean $times]
+}
+proc report_windows {label} {
+  set times [top_arrivals]
+  puts [format "cts: %s, top registers from %.1f to %.1f ps, mean %.1f ps, slice registers centred at %.1f ps" \
+    $label [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] \
+    [expr {[slice_pin_arrival] + $::slice_centre}]]
+}
+refresh_arrivals
+report_windows "local trees built"
+
+# First, a clock gate whose registers arrive more than 40 ps after the mean of the top's registers is
+# fed one level higher in the tree, up to five times: the tree builder gives each gate a tree of its
+# own below the tree that feeds it, so a gate far from its tap with many registers ends well after
+# the rest.
+for {set round 0} {$round < 5} {incr round} {
+  set limit [expr {[mean [top_arrivals]] + 40.0}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set times [subtree_arrivals [[$inst findITerm GCLK] getNet]]
+    if {![llength $times] || [mean $times] <= $limit} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+  }
+  puts "cts: round $round, $moved late clock gates fed one level higher"
+  if {!$moved} break
+  estimate_parasitics -placement
+  refresh_arrivals
+}
+report_windows "late clock gates raised"
+
+# Then each group of top registers on one clock net that arrives more than half a stage before the
+# target gets a chain of buffers between the net and its registers. The target is 50 ps before the
+# latest top register, or later where the slices' window would otherwise start after the top's.
+set late [tcl::mathfunc::max {*}[top_arrivals]]
+set target [expr {$late - 50.0}]
+set slice_registers [expr {[slice_pin_arrival] + $slice_centre}]
+if {($target - 13.0 + $late) / 2.0 < $slice_registers} {
+  set target [expr {2.0 * $slice_registers - $late + 13.0}]
+}
+puts [format "cts: target for the top's registers %.1f ps" $target]
 for {set round 0} {$round < 2} {incr round} {
-  set means [tap_arrivals]
-  set slice_registers {}
-  for {set index 0} {$index < 4} {incr index} {
-    lappend slice_registers [expr {[get_property [get_pins u_slice$index/clk] arrival_max_rise] + $slice_insertion}]
-  }
-  set slice_mean [expr {[tcl::mathop::+ {*}$slice_registers] / 4.0}]
-  if {$round == 0} {
-    set target [tcl::mathfunc::max $slice_mean {*}[dict values $means]]
-  }
-  set slice_count [expr {int(round(($target - $slice_mean) / $stage_delay))}]
-  puts [format "cts: round %d, slice registers at %.1f ps, target %.1f ps, %d delay stages at each slice tap" \
-    $round $slice_mean $target $slice_count]
-  set changed 0
-  for {set index 0} {$index < 4} {incr index} {
-    set top_arrival [dict get $means top_clk_$index]
-    set count [expr {int(round(($target - $top_arrival) / $stage_delay))}]
-    puts [format "cts: top tap %d at %.1f ps, %d delay stages" $index $top_arrival $count]
-    if {$count > 0} {
-      delay_tap top_tap_$index $count
-      set changed 1
+  set groups 0
+  set stages 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [top_register [$iterm getInst]]} {
+        lappend registers $iterm
+        lappend times [clock_arrival [$iterm getInst]]
+      }
     }
-    if {$slice_count > 0} {
-      delay_tap slice_tap_$index $slice_count
-      set changed 1
-    }
+    if {![llength $registers]} continue
+    set count [expr {int(round(($target - [mean $times]) / $stage_delay))}]
+    if {$count <= 0} continue
+    delay_loads $net $registers $count
+    incr groups
+    incr stages $count
   }
-  if {!$changed} break
+  puts "cts: round $round, $stages delay stages for $groups register groups"
+  if {!$groups} break
+  detailed_placement
+  estimate_parasitics -placement
+  refresh_arrivals
+}
+report_windows "top registers delayed"
+
+# Last, the four slice taps get equal chains ahead of their tap buffers, which centre the slices'
+# window on the top's and keep the H-tree's balance at the slice pins.
+set times [top_arrivals]
+set centre [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+set slice_count [expr {int(round(($centre - [slice_pin_arrival] - $slice_centre) / $stage_delay))}]
+if {$slice_count > 0} {
+  for {set index 0} {$index < 4} {incr index} {
+    set tap_input [[$block findInst slice_tap_$index] findITerm A]
+    delay_loads [$tap_input getNet] [list $tap_input] $slice_count
+  }
   detailed_placement
   estimate_parasitics -placement
 }
+puts "cts: $slice_count delay stages ahead of each slice tap"
+report_windows "slices centred"
 
 # Report the tree
 set file $::env(WSB_BUILD)/reports/cts.clock.rpt
