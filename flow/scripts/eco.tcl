@@ -22,6 +22,16 @@ report_stage_timing eco_start
 
 set block [ord::get_db_block]
 
+# Open an incremental global route, so that the router follows every net that the edits change
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set guide_nets {}
+set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+}
+global_route -start_incremental
+
 # Return a pin's worst slack on one side, in ps, or an empty string where no path is timed
 proc pin_slack {pin side} {
   set slack [get_property $pin [dict get {max slack_max min slack_min} $side]]
@@ -96,7 +106,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-remove_fillers
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -123,13 +132,6 @@ foreach name [lsort -unique $touched] {
   incr rerouted
 }
 puts "eco: $rerouted nets routed again"
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set guide_nets {}
-set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
-if {[file exists $level_setup]} {
-  source $level_setup
-}
-global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $::env(WSB_BUILD)/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 set drc [open $::env(WSB_BUILD)/reports/eco.drc.rpt]
