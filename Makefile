@@ -58,10 +58,11 @@ early: slice-place
 	signoff run signoff/wsb_slice.toml --early $(BUILD)/flow/wsb_slice/place.odb --out $(BUILD)/signoff/early_wsb_slice
 	signoff run signoff/wagga_sb.toml --early $(BUILD)/flow/wagga_sb/synth.v --out $(BUILD)/signoff/early_wagga_sb
 
-# placement pictures for the runs folder, written by scripts/layout_picture.py
-pictures: $(BUILD)/flow/wsb_slice/place.odb $(BUILD)/flow/wagga_sb/place.odb
-	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/place.odb runs/trial_slice_place.png 6
-	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/place.odb runs/trial_top_place.png 3
+# layout pictures of the final databases for the runs folder, written by scripts/layout_picture.py
+# (the database files are not prerequisites, so that a picture never starts the flow)
+pictures:
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/final.odb runs/slice_final.png 6
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/final.odb runs/top_final.png 3
 
 # every level to GDS, the sign-off command at each level, then the project's own checks (outside CI)
 OWN_CHECKS := check-scan-slice check-scan-top check-four-state check-four-state-netlist check-flat-timing check-clock-tree \

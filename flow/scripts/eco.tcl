@@ -18,6 +18,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The timer sees the extraction only once it is read back
+write_spef $::env(WSB_BUILD)/reports/extracted.spef
+read_spef $::env(WSB_BUILD)/reports/extracted.spef
 report_stage_timing eco_start
 
 set block [ord::get_db_block]
@@ -148,4 +151,7 @@ write_db $::env(WSB_BUILD)/eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The timer sees the extraction only once it is read back
+write_spef $::env(WSB_BUILD)/reports/extracted.spef
+read_spef $::env(WSB_BUILD)/reports/extracted.spef
 report_stage_timing eco_func
