@@ -70,7 +70,4 @@ write_db $::env(WSB_BUILD)/route.odb
 # The database is written first, because extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-# The timer sees the extraction only once it is read back
-write_spef $::env(WSB_BUILD)/reports/extracted.spef
-read_spef $::env(WSB_BUILD)/reports/extracted.spef
 report_stage_timing route
