@@ -25,15 +25,7 @@ report_stage_timing eco_start
 
 set block [ord::get_db_block]
 
-# Open an incremental global route, so that the router follows every net that the edits change
 remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set guide_nets {}
-set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
-if {[file exists $level_setup]} {
-  source $level_setup
-}
-global_route -start_incremental
 
 # Return a pin's worst slack on one side, in ps, or an empty string where no path is timed
 proc pin_slack {pin side} {
@@ -67,8 +59,14 @@ for {set pass 0} {$pass < 200} {incr pass} {
     set kept($worst) 1
     continue
   }
+  # The two nets lose their wires first: the incremental router stops (GRT-0703) on a joined net
+  # whose old wire no longer reaches its pins.
   foreach term {A Y} {
-    lappend touched [[[[$block findInst $worst] findITerm $term] getNet] getName]
+    set net [[[$block findInst $worst] findITerm $term] getNet]
+    lappend touched [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   remove_buffers $worst
   if {[$block findInst $worst] ne "NULL"} {
@@ -79,6 +77,28 @@ for {set pass 0} {$pass < 200} {incr pass} {
   puts [format "eco: removed %s, setup %.1f ps, hold %.1f ps less %.1f ps of delay" $worst $worst_setup $hold $delay]
 }
 puts "eco: $removed hold cells removed, [array size kept] kept for hold"
+
+# Open an incremental global route, so that the router follows every net that repair changes. It is
+# opened after the removals, because on a routed database it stops (GRT-0703) once a removed buffer
+# has joined two routed nets, so each joined net is then reconnected once to put it on the router's list.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set guide_nets {}
+set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
+if {[file exists $level_setup]} {
+  source $level_setup
+}
+global_route -start_incremental
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 # Repair what is left on the extracted parasitics
 set before {}
@@ -135,6 +155,7 @@ foreach name [lsort -unique $touched] {
   incr rerouted
 }
 puts "eco: $rerouted nets routed again"
+
 global_route -end_incremental
 detailed_route -output_drc $::env(WSB_BUILD)/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 set drc [open $::env(WSB_BUILD)/reports/eco.drc.rpt]

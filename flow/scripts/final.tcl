@@ -3,7 +3,7 @@
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 
 read_corner_libraries {slow fast}
-read_db $::env(WSB_BUILD)/eco.odb
+read_db $::env(WSB_BUILD)/route.odb
 global_connect
 write_db $::env(WSB_BUILD)/final.odb
 
