@@ -260,11 +260,34 @@ boundary between the arm and the band. Each slice origin lies on the 48 nm track
 Clocking
 --------
 
-The clock pin is on the south edge below the notch corner. The H-tree trunk will run north on M7 to
-the boundary between arm and band, then branch west to the S0 and S1 clock pins (x 60.5 and 161.1,
-y 122.6) and east to the S2 and S3 clock pins (x 281.9 and 382.4, y 105.3). The west branch is
-about 112 um and the east branch about 108 um from the trunk, and the difference is balanced by
-wire and buffer size. Placement runs with ideal clocks.
+The clock pin is on the south edge below the notch corner. ``flow/wagga_sb/cts.tcl`` builds the
+H-tree by query from the pin and the four slice clock pins:
+
+- ``htree_root`` (BUFx16f) 2 um above the pin drives the trunk north to the branch line, midway
+  between the two rows of slice clock pins (y 114 with the trial netlist);
+- ``htree_center`` on the branch line drives the branch west and east to the midpoints of each slice
+  pair, where ``htree_west`` and ``htree_east`` (BUFx16f) sit;
+- each of those drives two slice taps (BUFx12f, ``slice_tap_0`` to ``_3``), 2.6 um from each slice
+  clock pin, and two top taps (BUFx12f, ``top_tap_0`` to ``_3``) on the branch line above them.
+
+The routing stage gives every clock net M5 to M7 and closes M5 along the trunk, so the trunk runs
+on M7 and the branch on M6. The global router gives one layer range to every net of the clock
+network, so the local trees use the same range.
+
+Every top register and clock gate hangs from its nearest top tap, and the tree builder makes a
+local tree below each top tap and each clock gate. Each plane buffer gets its own BUFx12 fed two
+levels above its nearest leaf, so that it is clocked a little before the flops around it. The local
+trees are then matched to the slices in three steps, on placement parasitics at SS:
+
+1. a clock gate whose registers arrive more than 40 ps after the mean of the top's registers is fed
+   one level higher in the tree, up to five times, because the tree builder gives each gate a tree
+   of its own below the tree that feeds it;
+2. every group of top registers on one clock net that arrives more than half a stage early gets a
+   chain of BUFx4 stages (about 26 ps each) between the net and its registers, up to a target 50 ps
+   before the latest top register;
+3. the four slice taps get equal chains ahead of their tap buffers, which centre the slices'
+   registers (240 to 322 ps after the slice pin, 281 ps in the middle, in the routed slice) on the
+   top's window and keep the H-tree's balance at the slice pins.
 
 Power
 -----

@@ -19,6 +19,7 @@ colors = {
     "logic": (120, 120, 120),
     "blockage": (230, 230, 250),
     "pin": (255, 0, 255),
+    "clock": (0, 120, 255),
 }
 
 # read the database
@@ -54,12 +55,31 @@ def kind(master):
         return "buffer"
     if name.startswith("TAP"):
         return "tap"
+    if name.startswith(("FILLER", "DECAP")):
+        return "fill"
     return "logic"
 
 
 # paint cells, blockages and pins
+# fill and decap cells are left white, so that the picture shows where the logic lies, and the cells
+# that drive a clock net (tree buffers, delay chains, clock gates) are drawn in blue
+def drives_clock(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net is not None and net.getSigType() == "CLOCK":
+            return True
+    return False
+
+
+clock_cells = 0
 for inst in block.getInsts():
-    paint(inst.getBBox(), colors[kind(inst.getMaster())])
+    cell_kind = kind(inst.getMaster())
+    if cell_kind != "macro" and drives_clock(inst):
+        cell_kind = "clock"
+        clock_cells += 1
+    if cell_kind != "fill":
+        paint(inst.getBBox(), colors[cell_kind])
+print(f"layout_picture: {clock_cells} cells drive a clock net")
 for obstruction in block.getObstructions():
     paint(obstruction.getBBox(), colors["blockage"])
 for term in block.getBTerms():
