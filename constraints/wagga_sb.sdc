@@ -97,3 +97,10 @@ if {$::wsb_mode ne "func"} {
   set_input_delay {*}$outside -max [dict get {flow 0 shift 400} $::wsb_mode] [get_ports test_mode]
   set_input_delay {*}$outside -min 0 [get_ports test_mode]
 }
+# The flow's mode alone: a delay of 0 still leaves a one-cycle setup path from the registers' mean
+# arrival (500 ps after the tree), which repair chased for over 500 passes at the slice's scan_en pin.
+# Neither port has a one-cycle path in any mode that sign-off times (each holds them by case
+# analysis, and shift runs at 10 ns), so the flow times their hold alone.
+if {$::wsb_mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
