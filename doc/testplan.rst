@@ -225,6 +225,55 @@ must reach 90% of the lines and of the branches, at the top and in the slice. In
 bench (signoff 1.6d, on commit 5e998ec), the top's own RTL reaches 877 of 877 lines and 319 of 319
 branches, and the slice 542 of 542 lines and 189 of 189 branches. No line is excluded.
 
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` changes one gate or constant of the synthesized design at a time
+and runs the bench against it. In the slice's first full sign-off run (signoff 1.6d, the slice as
+routed at commit 7b28bb6) the bench caught 19 of 30 mutants of the whole slice, against the 85% that
+the check asks, and 14 of 20 of its control logic (at least 70%). These survived, and each needs a
+sharper check in the bench, not a change of the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Change
+   * - all
+     - ``wsb_slice_tracker.sv:103``: bit 27 of ``done_mask`` inverted in ``~done_mask`` (``acked``)
+   * - all
+     - ``wsb_slice_first.sv:34``: bit 1 of the constant in ``group_index[g] = 3'(b)`` inverted
+   * - all
+     - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted
+   * - all
+     - ``wsb_ram_table.sv:13``: the table's read enable stuck at 1
+   * - all
+     - bit 5 of the address of the write to ``u_hold.age`` inverted
+   * - all
+     - ``wsb_slice_decision.sv:99``: ``!current.inflight`` inverted (``own_entry``)
+   * - all
+     - ``wsb_slice_hold.sv:226``: ``!evict_mask[i]`` stuck at 0 (``aged_next``)
+   * - all
+     - ``wsb_slice_hold.sv:320``: ``write_full[2]`` stuck at 0
+   * - all
+     - ``wsb_slice_hold.sv:260``: ``g_tag[53].stored[2]`` stuck at 0
+   * - all
+     - ``wsb_slice_hold.sv:160``: ``c_tag[2]`` stuck at 1
+   * - all
+     - ``wsb_slice_tracker.sv:88``: ``c_free`` stuck at 0 in ``c_set || c_free``
+   * - control
+     - ``wsb_slice_queue.sv:75``: ``rst_n`` of queue 0 stuck at 1 for ``held_valid``
+   * - control
+     - ``wsb_slice_hold.sv:187``: ``valid_wide[b_idx]`` stuck at 1 (``evict_ok``)
+   * - control
+     - ``wsb_slice_pipeline.sv:182``: ``b_arrival`` stuck at 1 in ``b_arrival && commit_near_c``
+   * - control
+     - ``wsb_slice_registers.sv:93``: ``!rst_n`` stuck at 0 for ``count``
+   * - control
+     - ``wsb_slice_pipeline.sv:186``: ``rsp_count != '0`` stuck at 1 (``a_arrival``)
+   * - control
+     - ``wsb_slice_hold.sv:243``: ``age[i] <= age_next[i]`` stuck at 0
+
 Trace
 -----
 

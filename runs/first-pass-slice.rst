@@ -108,6 +108,10 @@ What failed and why:
 - ``mutants``: 19 of 30 caught against 85%. The survivors are listed in the test plan.
 - ``record``: ``runs/signoff.csv`` had no row yet; the run is recorded with ``--record``.
 
+With the allowances and ``signoff/pending`` in place, ``signoff run signoff/wsb_slice.toml --record``
+ended SIGNOFF OPEN: 22 checks passed, and mutants, gatesim, power, ir and slack are open on the
+pending list. It wrote the slice's row of ``runs/signoff.csv``.
+
 The scan shift check on the final netlist (``make check-scan-slice``) passed: 4 chains, 5,848 flops
 flushed, none inverting.
 

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow at one level. Timing is at placement with ideal clocks, 5% OCV, the
 specification's uncertainty, scan flops and clock gates in, and the SRAMs' typical-only views with a
 10% derate, so every figure is an estimate until the clock tree and extraction. The route run is
-timed with the propagated tree on global route parasitics. No level has been through detailed
-routing yet, so DRC counts do not exist. Commits are those of the RTL and scripts that the run used.
+timed with the propagated tree on global route parasitics. The first-pass rows give the sign-off
+command's figures on extracted parasitics in the ``func`` mode. Commits are those of the RTL and
+scripts that the run used.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,21 @@ routing yet, so DRC counts do not exist. Commits are those of the RTL and script
      - 28,583
      - 88.56 x 99.36 um, 66%
 
-Hold is not repaired before the clock tree, so the fast-corner hold misses are expected here.
+   * - first pass
+     - 7b28bb6 (routing), 22107a2 (final)
+     - ``wsb_slice``
+     - GDS, sign-off
+     - -52.4 / +173.6 (sign-off, extracted)
+     - -137.1
+     - +23.8 / +5.2 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 29,310 placed, 5,848 registers
+     - 88.56 x 99.36 um, 67.6%
+
+Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
+are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
+``workload-throughput.rst``, ``first-pass-slice.rst`` and ``first-pass-top.rst``.
 
 Records
 -------
