@@ -424,6 +424,31 @@ if {$slice_count > 0} {
 puts "cts: $slice_count delay stages ahead of each slice tap"
 report_windows "slices centred"
 
+# The plane buffers follow the top's registers less 30 ps, by chains ahead of their clock buffers.
+# Fed two levels above a leaf they arrive about 250 ps before registers that were delayed to the
+# target, which the paths into them would lose; 30 ps early keeps room for their 50 ps of hold.
+set buffer_target [expr {[mean [top_arrivals]] - 30.0}]
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set count [expr {int(round(($buffer_target - [get_property $pin arrival_max_rise]) / $stage_delay))}]
+  set clock_pin [$inst findITerm [get_property $pin lib_pin_name]]
+  set buffer_input [[[net_driver [$clock_pin getNet]] getInst] findITerm A]
+  if {$count > 0} {
+    delay_loads [$buffer_input getNet] [list $buffer_input] $count
+  }
+  puts [format "cts: %s at %.1f ps, %d delay stages toward %.1f ps" [$inst getName] \
+    [get_property $pin arrival_max_rise] $count $buffer_target]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    puts [format "cts: %s clocked at %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # Report the tree
 set file $::env(WSB_BUILD)/reports/cts.clock.rpt
 file delete -force $file
