@@ -287,7 +287,10 @@ trees are then matched to the slices in three steps, on placement parasitics at 
    before the latest top register;
 3. the four slice taps get equal chains ahead of their tap buffers, which centre the slices'
    registers (240 to 322 ps after the slice pin, 281 ps in the middle, in the routed slice) on the
-   top's window and keep the H-tree's balance at the slice pins.
+   top's window and keep the H-tree's balance at the slice pins;
+4. each plane buffer gets a chain ahead of its clock buffer that brings it to the mean of the top's
+   registers less 30 ps, which keeps room for its 50 ps of input hold without costing the paths
+   into it their setup.
 
 Power
 -----
