@@ -110,10 +110,14 @@ class Reference:
                    f"ch{chan} tag {ctag}")
 
         # order within the flow
+        # A header with head set on an idle flow is issued whatever its sequence (interface, Normal
+        # operation): the flow may have lost its expected sequence when its way was reused.
         flow = self.flow(request)
         if flow.last_issued is None:
             self.check(request.head, cycle, "issued out of sequence order",
                        f"src {src} seq {request.seq} is the first issue of its flow and has no head")
+        elif request.head and not flow.in_flight:
+            self.passed += 1
         else:
             following = (flow.last_issued + 1) % SEQ_MOD
             self.check(request.seq == following, cycle, "issued out of sequence order",
