@@ -463,10 +463,11 @@ report_stage_timing cts_tree
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair.
 repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Setup repair stops after 100 passes: the paths left are long crossings of the L (a channel port's
-# issue queue to plane buffer 0), which sizing no longer shortens, and on the first build it ran over
-# 300 passes at -85 ps without gain.
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -max_buffer_percent 20 -max_passes 100 -verbose
+# Setup repair stops after 150 iterations: the paths left are long crossings of the L (a channel
+# port's issue queue to plane buffer 0), which sizing no longer shortens, and on the first builds it
+# ran over 300 iterations at -85 ps without gain. Hold is repaired after it.
+repair_timing -setup -setup_margin 20 -max_buffer_percent 20 -max_iterations 150 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 
 # Legalize
 detailed_placement
