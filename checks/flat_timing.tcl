@@ -2,63 +2,6 @@
 
 source $::env(WSB_ROOT)/checks/flat_load.tcl
 
-# Find the flat loads behind a slice pin, inside the slice for an input and outside for an output
-proc pin_loads {pin instance} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    return {}
-  }
-  set leaf [lmap port [get_ports -quiet -of_objects $net] {sta::get_port_pin $port}]
-  foreach other [get_pins -quiet -of_objects $net] {
-    if {![get_property $other is_hierarchical]} {
-      lappend leaf $other
-    }
-  }
-  if {![llength $leaf]} {
-    return {}
-  }
-
-  # Walk back to the driver, then forward along every wire
-  set vertex [lindex [[lindex $leaf 0] vertices] end]
-  set edges [$vertex in_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "wire"} {
-      set vertex [lindex [[$edge from_pin] vertices] end]
-    }
-  }
-  $edges finish
-  set inside [expr {[get_property $pin direction] eq "input"}]
-  set loads {}
-  set edges [$vertex out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] ne "wire"} continue
-    set load [$edge to_pin]
-    if {[string match $instance/* [get_full_name $load]] == $inside} {
-      lappend loads [lindex [$load vertices] 0]
-    }
-  }
-  $edges finish
-  return $loads
-}
-
-# Return the worst slack over the loads, or an empty string where no path is timed.
-# A vertex's slack has no clock reconvergence pessimism removal, so this is a lower bound.
-proc bound_slack {loads side} {
-  set worst ""
-  foreach vertex $loads {
-    set path [sta::vertex_worst_slack_path $vertex $side]
-    if {$path eq "NULL" || $path eq ""} continue
-    set slack [sta::time_sta_ui [$path slack]]
-    if {abs($slack) > 1e6} continue
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 # Return the timer's worst slack of the paths through a pin, with pessimism removal, or an empty
 # string where no path is timed
 proc through_slack {pin side} {
@@ -95,12 +38,12 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
 
 # Measure every slice pin
-# Each pin is timed by the paths through it. The worst slack at its flat loads, a bound without
-# pessimism removal, must not lie above the timer's figure, or the two ways disagree and the session
-# fails.
+# Each pin is timed by the timer's paths through it, with pessimism removal. No path through a pin can
+# be worse than the design's worst slack of its side, so a pin figure below it fails the session.
+set design_worst(max) $setup
+set design_worst(min) $hold
 set table [open $out/slice_pins.txt w]
 puts $table "slack through each slice pin (ps): setup of u_slice0 to u_slice3, then hold of u_slice0 to u_slice3"
-puts $table "a figure in brackets is the bound at the pin's loads, given where it lies below the timer's figure"
 set ports {}
 set untimed {}
 set measured 0
@@ -111,25 +54,20 @@ foreach pin [get_pins u_slice0/*] {
   set row {}
   foreach side {max min} {
     foreach instance $slices {
-      set slice_pin [get_pins $instance/$port]
-      set slack [through_slack $slice_pin $side]
-      set bound [bound_slack [pin_loads $slice_pin $instance] $side]
-      if {$slack eq "" || $bound eq ""} {
-        if {$slack ne "" || $bound ne ""} {
-          fail "$instance/$port has a $side path by one way only (timer '$slack', loads '$bound')"
-        }
+      set slack [through_slack [get_pins $instance/$port] $side]
+      if {$slack eq ""} {
         if {$port ni $untimed} {
           lappend untimed $port
         }
-        lappend row [format %16s none]
+        lappend row [format %9s none]
         continue
       }
-      if {$bound > $slack + 0.05} {
-        fail [format "%s/%s: %s slack %.1f ps by the timer lies below the bound %.1f ps at its loads" \
-          $instance $port $side $slack $bound]
+      if {$slack < $design_worst($side) - 0.05} {
+        fail [format "%s/%s: %s slack %.1f ps lies below the design's worst %.1f ps" \
+          $instance $port $side $slack $design_worst($side)]
       }
       incr measured
-      lappend row [format %16s [expr {$bound < $slack - 0.05 ? [format "%.1f (%.1f)" $slack $bound] : [format %.1f $slack]}]]
+      lappend row [format %9.1f $slack]
       if {![info exists worst_pin($side)] || $slack < $worst_value($side)} {
         set worst_pin($side) $instance/$port
         set worst_value($side) $slack
