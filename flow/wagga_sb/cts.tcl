@@ -463,10 +463,10 @@ report_stage_timing cts_tree
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair.
 repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Setup repair stops after 150 iterations: the paths left are long crossings of the L (a channel
-# port's issue queue to plane buffer 0), which sizing no longer shortens, and on the first builds it
-# ran over 300 iterations at -85 ps without gain. Hold is repaired after it.
-repair_timing -setup -setup_margin 20 -max_buffer_percent 20 -max_iterations 150 -verbose
+# Hold only: the setup misses left after the tree are long crossings of the L (a channel port's issue
+# queue to plane buffer 0, about 1 ns of logic and wire), which sizing no longer shortens. On the first
+# builds setup repair ran over 570 iterations at -85 to -100 ps without gain, whatever -max_passes or
+# -max_iterations said, and they are left for the RTL and the floorplan to cut.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 
 # Legalize

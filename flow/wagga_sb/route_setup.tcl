@@ -15,3 +15,16 @@ set_routing_layers -clock M2-M7
 # M6 and M7 hold no cell pins, so the reserve for pin access is not needed on them.
 set_global_routing_layer_adjustment M6-M7 0.0
 set guide_nets {clk htree_trunk htree_branch htree_west_leaf htree_east_leaf}
+
+# Repair hold alone at the top, as at its clock tree stage: setup repair cannot shorten the long
+# crossings that miss, and ran for hours on them. The shared routing stage calls repair_timing with
+# -setup and -hold, so the top drops -setup here.
+rename repair_timing repair_timing_with_setup
+proc repair_timing {args} {
+  set setup [lsearch -exact $args -setup]
+  if {$setup >= 0} {
+    set args [lreplace $args $setup $setup]
+  }
+  puts "route: the top repairs hold only"
+  repair_timing_with_setup {*}$args
+}

@@ -8,35 +8,52 @@ top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `
 plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
 `fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
 
-![Placed top level, trial netlist](runs/trial_top_place.png)
+![Routed slice, first full pass](runs/slice_final.png)
 
 ## Status
 
-The design is at the trial netlist: full-size RTL, the testbench, protocol models, constraints by
-mode, and placement at both levels. The slice also has its clock tree and a global route. Detailed
-routing, GDS, the top's clock tree and sign-off are not done yet, so nothing is signed off.
+First full pass. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT and FF timing
+views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN: every miss stands in
+`signoff/pending`. The top `wagga_sb` is built against those views; how far its first pass came
+is under "Top level" below. Nothing is signed off yet.
+
+RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reason from a report, a
+review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
+(die_area_um2 96,666) with its north-east quarter (206.24 x 106.11 um) notched out; the L itself
+covers 74,782 um2, its core 73,373 um2, and the synthesized area of all levels with scan plus the
+SRAMs fills 52.9% of that core at the floorplan (the specification asks 53% at the start).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
-| Bench runs and mutants | all pass | 10 of 10 runs, mutants pass | `make test`, c79ae50 |
-| Setup at SS and FF, 5% OCV | met, per slice and flat | slice +105.4 / +271.1 ps, top +0.9 / +275.7 ps at placement, ideal clocks | trial 2, 97ba637 and c79ae50 |
-| Hold at SS and FF | met | not repaired before the clock tree | trial 2 |
-| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 237 to 320 ps, 83 ps skew at SS; no top tree yet | slice route 1, d2b044b |
-| Tap spread at SS | at most 20 ps | no clock tree yet | |
-| SLVT share of cells | at most 32% | slice 6.8%, top 10.7% | trial 2 |
-| Hold-buffer share of cell area | at most 10% | no hold repair yet | |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | not run | |
-| Cells | 24,000 a slice, 15,000 top | 23,282 a slice, 45,587 top (42,619 without buffers) | trial synthesis, 97ba637 |
-| Utilization of the L at the start | 53% | 49.7% at the floorplan, 50.5% placed | trial 2, c79ae50 |
-| Plain channels between slices | at most 12 um | 12.0 um | `make top-check`, c79ae50 |
+| Bench runs | all pass on RTL and both netlists | 11 of 11 on RTL and the synthesized slice; all fail on the final slice netlist (`scan_out` in operation) | slice sign-off, first pass |
+| Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, first pass; `make ci` |
+| Mutants caught | at least 85% | slice 63.3% (19 of 30) | slice sign-off, first pass |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice -52.4 / +173.6 ps (six `arr_hdr` inputs) | slice sign-off, first pass |
+| Hold at SS and FF | met | slice +23.8 / +5.2 ps | slice sign-off, first pass |
+| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 259.5 ps, 42.1 ps (sign-off's measure at SS) | slice sign-off, first pass |
+| Clock slew at register pins | at most 60 ps at TT | slice 42.1 ps | slice sign-off, first pass |
+| Tap spread at SS | at most 20 ps | see "Top level" | |
+| SLVT share of cells | at most 32% | slice 6.7% at placement | slice first pass |
+| Hold-buffer share of cell area | at most 10% | see "Top level" | |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice not judged: the workload fails on the final netlist | slice sign-off, first pass |
+| DRC, router violations | none | slice 0, 0 | slice sign-off, first pass |
+| Utilization of the L at the start | 53% | 52.9% at the floorplan | top floorplan, first pass |
+| Plain channels between slices | at most 12 um | 12.0 um | `make top-check` |
 
-Open: the clock trees, routing, GDS and every sign-off check beyond lock, design, bench and mutants.
-The top's own logic is three times its estimate, and the outline, sized from the first and larger
-top netlist, now starts below 53%; it is derived again at RTL freeze. The workload passes with a
-margin of one header per 1,000 cycles at its committed seed and misses by 7 at another. The runs
-folder records each of these.
+"Slice sign-off, first pass" is `signoff run signoff/wsb_slice.toml` on the slice routed with the
+scripts of commit 7b28bb6 (record in `runs/first-pass-slice.rst`).
+
+Open at the slice: six `arr_hdr` inputs miss setup at SS behind hold cells that the routed clock
+tree no longer needs; the stitched scan chains drive `scan_out` in operation, where the interface
+gives 0, so every gate-level run of the final netlist fails and power and IR drop have no activity;
+and the bench catches too few mutants. A routed-database ECO that removed the hold cells left the
+detailed router with over 410,000 violations and was taken out of the flow.
+
+### Top level
+
+TOP_STATUS
 
 ## Using the repository
 
@@ -47,14 +64,20 @@ folder records each of these.
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
-| `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final database, GDS and views |
+| `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final database, netlist, GDS and views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) |
+| `make top-cts`, `make top-route`, `make top-final` | the top's H-tree and local trees, routing, and final database, netlist and GDS with the slices merged |
+| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own checks; prints its wall time (outside CI) |
+| `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`) and outline (`check-outline`); see `checks/README.rst` and `checks/measures.rst` |
+| `make pictures` | the layout pictures of both final databases in `runs/` |
 | `make model` | the two Murphi models (outside CI, about two and a half minutes) |
 | `make model-faults` | the models with a review fix removed, each of which must fail |
 
 `.ci/run` calls `make ci`. The build folder is `build/`; make it a link to a cache folder if you
 like, and a stage is rebuilt whenever the content of its inputs changes.
 
-Tools: the `signoff` command of this machine is the project's sign-off and must be on the path.
+Tools: the `signoff` command of this machine is the project's sign-off and must be on the path; only
+its verdict SIGNOFF PASS is signed off, and its configuration is `signoff/NAME.toml` with the
+specification's limits in `signoff/NAME.limits.toml` and the open items in `signoff/pending`.
 The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Python 3, and `rumur` (Debian package) for the protocol models.
 
