@@ -83,6 +83,10 @@ foreach pin [get_pins u_slice0/*] {
     }
   }
   puts $table [format "%-24s %s" $port [join $row]]
+  if {$measured % 400 < 8} {
+    puts "flat: $measured pin slacks timed after [expr {[clock seconds] - $start_time}] s"
+    flush stdout
+  }
 }
 close $table
 puts "flat: $measured pin slacks timed through each pin in [expr {[clock seconds] - $start_time}] s, written to $out/slice_pins.txt"
