@@ -21,7 +21,9 @@ RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reas
 review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
 (die_area_um2 96,666) with its north-east quarter (206.24 x 106.11 um) notched out; the L itself
 covers 74,782 um2, its core 73,373 um2, and the synthesized area of all levels with scan plus the
-SRAMs fills 52.9% of that core at the floorplan (the specification asks 53% at the start).
+SRAMs fills 52.9% of that core (the specification asks 53% at the start; derivation in
+`doc/floorplan.rst`). Counted with the routed slices' own cell area from their timing view (5,610
+um2 each, with the clock tree and repair), the top's floorplan report of the first pass reads 57.4%.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,7 +41,7 @@ SRAMs fills 52.9% of that core at the floorplan (the specification asks 53% at t
 | Hold-buffer share of cell area | at most 10% | see "Top level" | |
 | Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice not judged: the workload fails on the final netlist | slice sign-off, first pass |
 | DRC, router violations | none | slice 0, 0 | slice sign-off, first pass |
-| Utilization of the L at the start | 53% | 52.9% at the floorplan | top floorplan, first pass |
+| Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
 | Plain channels between slices | at most 12 um | 12.0 um | `make top-check` |
 
 "Slice sign-off, first pass" is `signoff run signoff/wsb_slice.toml` on the slice routed with the
