@@ -90,6 +90,18 @@ scripts that the run used.
      - 29,310 placed, 5,848 registers
      - 88.56 x 99.36 um, 67.6%
 
+   * - first pass
+     - 002dcb7
+     - ``wagga_sb``
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -2.0 / +250.4 at placement; -131.7 / +200.1 after the tree
+     - -17.5 at placement
+     - +9.5 / -18.5 at placement; -40.3 at SS after 13,198 hold buffers
+     - not routed (75 on a development copy at iteration 10)
+     - not routed
+     - 49,147 placed
+     - L in 429.8 x 224.91 um, 57.4% with the routed slices' area
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst`` and ``first-pass-top.rst``.

@@ -36,9 +36,9 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Hold at SS and FF | met | slice +23.8 / +5.2 ps | slice sign-off, first pass |
 | Insertion delay, skew | at most 600 ps, 100 ps | slice alone 259.5 ps, 42.1 ps (sign-off's measure at SS) | slice sign-off, first pass |
 | Clock slew at register pins | at most 60 ps at TT | slice 42.1 ps | slice sign-off, first pass |
-| Tap spread at SS | at most 20 ps | see "Top level" | |
-| SLVT share of cells | at most 32% | slice 6.7% at placement | slice first pass |
-| Hold-buffer share of cell area | at most 10% | see "Top level" | |
+| Tap spread at SS | at most 20 ps | not measured: the top's tree is not routed and the flat clock measure has not run | |
+| SLVT share of cells | at most 32% | slice 6.7%, top 11.3%, at placement | first pass |
+| Hold-buffer share of cell area | at most 10% | not measured: `check-cell-shares` needs both final databases; the top's hold repair stopped at 13,198 buffers | top first pass |
 | Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice not judged: the workload fails on the final netlist | slice sign-off, first pass |
 | DRC, router violations | none | slice 0, 0 | slice sign-off, first pass |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
@@ -55,7 +55,26 @@ detailed router with over 410,000 violations and was taken out of the flow.
 
 ### Top level
 
-TOP_STATUS
+The top's first pass was synthesized, floorplanned and placed against the routed slice's views,
+and its H-tree and local trees were built and matched to the slices, but its clock tree stage
+stopped in hold repair after 13,198 hold buffers (RSZ-0060, at -40.3 ps hold), so the top has no
+routed database, GDS or sign-off layout run yet, and the flat timing, scan shift through all
+twenty chains, clock tree, cell share and outline measures have not run on it. The record, with the
+diagnosis and what comes next, is `runs/first-pass-top.rst`. Figures of this pass:
+
+| Figure | Specification | Measured |
+|---|---|---|
+| Top cells after scan replacement | | 44,881 synthesized, 49,147 placed |
+| Setup, hold at placement, ideal clock | met | setup -2.0 / +250.4 ps, hold +9.5 / -18.5 ps (SS / FF) |
+| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 578 to 645 ps, slices' registers centred at 622 ps (82 ps window): insertion over 600 ps |
+| SLVT share of top cells at placement | at most 32% | 11.3% |
+| Top scan chains | four, with the slices' sixteen on `scan_in[19:0]` | four of 3,872 or 3,873 flops |
+| Global route overflow, development copy | none | 75 gcell edges at iteration 10 with the settings now in `flow/wagga_sb/route_setup.tcl` |
+
+The top's function-level checks (design, bench, coverage, mutants) run in CI on every landing.
+The own checks that need no layout ran: four-state reset on the RTL and on the synthesized netlists
+(PASS, 23 control outputs known after reset), and scan shift through the slice's four chains on its
+final netlist (PASS, 5,848 flops).
 
 ## Using the repository
 
