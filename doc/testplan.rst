@@ -274,6 +274,24 @@ sharper check in the bench, not a change of the design:
    * - control
      - ``wsb_slice_hold.sv:243``: ``age[i] <= age_next[i]`` stuck at 0
 
+At the top, the same check (signoff 1.6d, ``--only lock,design,bench,coverage,mutants``, on the
+commit that records the top's first pass) caught 28 of 30 mutants of the whole design (93.3%) and
+19 of 20 of its control logic (95%). These survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Change
+   * - all
+     - ``wsb_slice_tracker.sv:141``: bit 4 of a constant inverted in the reset branch of
+       ``u_slice0.u_tracker.commit_tag``
+   * - all
+     - ``wsb_clock_gate.sv:10``: a clock gate's ``CLK`` inverted at ``u_slice3.u_hold.g_tag[10]``
+   * - control
+     - ``wsb_response_router.sv:91``: ``plane_output[2].u_arbiter.any`` inverted as the condition of
+       ``first <= winner + 2'd1``
+
 Trace
 -----
 
