@@ -31,7 +31,7 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
 | Bench runs | all pass on RTL and both netlists | 11 of 11 on RTL and the synthesized slice; all fail on the final slice netlist (`scan_out` in operation) | slice sign-off, first pass |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, first pass; `make ci` |
-| Mutants caught | at least 85% | slice 63.3% (19 of 30) | slice sign-off, first pass |
+| Mutants caught | at least 85% | top 93.3% (28 of 30), slice 63.3% (19 of 30) | top function-level sign-off and slice sign-off, first pass |
 | Setup at SS and FF, 5% OCV | met, per level and flat | slice -52.4 / +173.6 ps (six `arr_hdr` inputs) | slice sign-off, first pass |
 | Hold at SS and FF | met | slice +23.8 / +5.2 ps | slice sign-off, first pass |
 | Insertion delay, skew | at most 600 ps, 100 ps | slice alone 259.5 ps, 42.1 ps (sign-off's measure at SS) | slice sign-off, first pass |
@@ -80,7 +80,7 @@ final netlist (PASS, 5,848 flops).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), about 12 minutes on 15 cores |
+| `make ci` | the test command: every check that runs on a landing (below), 659 s on 15 cores in its last run |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
