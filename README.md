@@ -74,7 +74,8 @@ diagnosis and what comes next, is `runs/first-pass-top.rst`. Figures of this pas
 The top's function-level checks (design, bench, coverage, mutants) run in CI on every landing.
 The own checks that need no layout ran: four-state reset on the RTL and on the synthesized netlists
 (PASS, 23 control outputs known after reset), and scan shift through the slice's four chains on its
-final netlist (PASS, 5,848 flops).
+final netlist (PASS, 5,848 flops). `make signoff` has not run end to end: it would stop at the
+top's clock tree stage, so its wall time is not recorded yet.
 
 ## Using the repository
 
