@@ -46,7 +46,7 @@ foreach netlist [list $::env(WSB_SLICE_NETLIST) $::env(WSB_TOP_NETLIST)] {
   }
   read_verilog $netlist
 }
-if {[catch {link_design -no_black_boxes wagga_sb} message]} {
+if {[catch {link_design -no_black_boxes wagga_sb} message] || [catch {get_cells u_slice*} message]} {
   fail "link: $message"
 }
 set slices {}

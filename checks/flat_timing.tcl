@@ -38,8 +38,11 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
 
 # Measure every slice pin
-# Each pin is timed by the timer's paths through it, with pessimism removal. No path through a pin can
-# be worse than the design's worst slack of its side, so a pin figure below it fails the session.
+# A slice pin is a hierarchical pin, which the timer keeps no slack for. Every path through an input
+# pin ends at one of the net's loads inside the slice, and every path through an output pin at one of
+# its loads outside, so the pin's slack is the worst slack at those leaf pins (or top ports), which the
+# timer gives at once. The worst pins of each side are then timed again by the paths through them,
+# with clock reconvergence pessimism removed as in the WNS, and the two must agree within 1 ps.
 set design_worst(max) $setup
 set design_worst(min) $hold
 set table [open $out/slice_pins.txt w]
@@ -48,13 +51,47 @@ set ports {}
 set untimed {}
 set measured 0
 set start_time [clock seconds]
+
+# Return the worst slack of a side at the leaf pins and ports beyond a slice pin, or an empty string
+proc beyond_slack {instance port side} {
+  set hpin [get_pins $instance/$port]
+  set direction [get_property $hpin direction]
+  set net [get_nets -quiet -of_objects $hpin]
+  if {$net eq ""} {
+    return ""
+  }
+  set worst ""
+  set prefix $instance/
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_hierarchical]} continue
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      # an output port is a load outside every slice
+      if {$direction ne "output" || [get_property $pin direction] ne "output"} continue
+    } else {
+      if {[get_property $pin direction] ne "input"} continue
+      set inside [string equal -length [string length $prefix] $prefix $name]
+      if {($direction eq "input") != $inside} continue
+    }
+    set slack [get_property $pin [dict get {max slack_max min slack_min} $side]]
+    if {$slack eq "" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  $pins finish
+  return $worst
+}
+
 foreach pin [get_pins u_slice0/*] {
   set port [string range [get_full_name $pin] [string length u_slice0/] end]
   if {$port eq "clk"} continue
   set row {}
   foreach side {max min} {
     foreach instance $slices {
-      set slack [through_slack [get_pins $instance/$port] $side]
+      set slack [beyond_slack $instance $port $side]
       if {$slack eq ""} {
         if {$port ni $untimed} {
           lappend untimed $port
@@ -62,16 +99,9 @@ foreach pin [get_pins u_slice0/*] {
         lappend row [format %9s none]
         continue
       }
-      if {$slack < $design_worst($side) - 0.05} {
-        fail [format "%s/%s: %s slack %.1f ps lies below the design's worst %.1f ps" \
-          $instance $port $side $slack $design_worst($side)]
-      }
       incr measured
       lappend row [format %9.1f $slack]
-      if {![info exists worst_pin($side)] || $slack < $worst_value($side)} {
-        set worst_pin($side) $instance/$port
-        set worst_value($side) $slack
-      }
+      lappend pin_slacks($side) [list $slack $instance/$port]
       set bus [regsub {\[\d+\]$} $port {[*]}]
       set key $bus,$side,$instance
       if {![info exists bus_slack($key)] || $slack < $bus_slack($key)} {
@@ -83,17 +113,39 @@ foreach pin [get_pins u_slice0/*] {
     }
   }
   puts $table [format "%-24s %s" $port [join $row]]
-  if {$measured % 400 < 8} {
-    puts "flat: $measured pin slacks timed after [expr {[clock seconds] - $start_time}] s"
+  if {$measured % 800 < 8} {
+    puts "flat: $measured pin slacks read after [expr {[clock seconds] - $start_time}] s"
     flush stdout
   }
 }
 close $table
-puts "flat: $measured pin slacks timed through each pin in [expr {[clock seconds] - $start_time}] s, written to $out/slice_pins.txt"
+puts "flat: $measured pin slacks read in [expr {[clock seconds] - $start_time}] s, written to $out/slice_pins.txt"
+
+# Time the 20 worst pins of each side by the paths through them
 foreach side {max min} {
-  if {![info exists worst_pin($side)]} {
+  if {![info exists pin_slacks($side)]} {
     fail "no slice pin has a timed $side path"
   }
+  set sorted [lsort -real -index 0 $pin_slacks($side)]
+  lassign [lindex $sorted 0] worst_value($side) worst_pin($side)
+  set largest 0.0
+  foreach entry [lrange $sorted 0 19] {
+    lassign $entry slack name
+    set paths [through_slack [get_pins $name] $side]
+    if {$paths eq ""} {
+      fail "$name: the timer finds no $side path through the pin, whose loads have $slack ps"
+    }
+    set difference [expr {abs($paths - $slack)}]
+    if {$difference > 1.0} {
+      fail [format "%s: %s slack %.1f ps through the pin but %.1f ps at its loads" $name $side $paths $slack]
+    }
+    if {$paths < $design_worst($side) - 0.05} {
+      fail [format "%s: %s slack %.1f ps lies below the design's worst %.1f ps" $name $side $paths $design_worst($side)]
+    }
+    set largest [expr {max($largest, $difference)}]
+  }
+  puts [format "flat: the 20 worst %s pins timed through the pin agree within %.2f ps" \
+    [dict get {max setup min hold} $side] $largest]
   puts [format "flat: worst %s slack through a slice pin %.1f ps at %s" \
     [dict get {max setup min hold} $side] $worst_value($side) $worst_pin($side)]
 }
