@@ -270,27 +270,44 @@ H-tree by query from the pin and the four slice clock pins:
 - each of those drives two slice taps (BUFx12f, ``slice_tap_0`` to ``_3``), 2.6 um from each slice
   clock pin, and two top taps (BUFx12f, ``top_tap_0`` to ``_3``) on the branch line above them.
 
-The routing stage gives every clock net M5 to M7 and closes M5 along the trunk, so the trunk runs
-on M7 and the branch on M6. The global router gives one layer range to every net of the clock
-network, so the local trees use the same range.
+The global router gives one layer range to every net of the clock network, so the H-tree shares
+M2 to M7 with the local trees (``flow/wagga_sb/route_setup.tcl``); the routing stage prints the
+layers of the H-tree's guides.
 
 Every top register and clock gate hangs from its nearest top tap, and the tree builder makes a
-local tree below each top tap and each clock gate. Each plane buffer gets its own BUFx12 fed two
-levels above its nearest leaf, so that it is clocked a little before the flops around it. The local
-trees are then matched to the slices in three steps, on placement parasitics at SS:
+local tree below each top tap and each clock gate. Before that, each clock gate wrapper's
+``ICGx1_ASAP7_75t_R`` is swapped for the same gate in LVT with twice the drive
+(``ICGx2_ASAP7_75t_L``): on the first builds the RVT gate took up to 115 ps at SS to drive its
+tree. Each plane buffer gets its own BUFx12 fed two levels above its nearest leaf.
 
-1. a clock gate whose registers arrive more than 40 ps after the mean of the top's registers is fed
-   one level higher in the tree, up to five times, because the tree builder gives each gate a tree
-   of its own below the tree that feeds it;
-2. every group of top registers on one clock net that arrives more than half a stage early gets a
-   chain of BUFx4 stages (about 26 ps each) between the net and its registers, up to a target 50 ps
-   before the latest top register;
-3. the four slice taps get equal chains ahead of their tap buffers, which centre the slices'
-   registers (240 to 322 ps after the slice pin, 281 ps in the middle, in the routed slice) on the
-   top's window and keep the H-tree's balance at the slice pins;
-4. each plane buffer gets a chain ahead of its clock buffer that brings it to the mean of the top's
-   registers less 30 ps, which keeps room for its 50 ps of input hold without costing the paths
-   into it their setup.
+The local trees are then matched to the slices on placement parasitics at SS. The target for a top
+register is the centre of the slices' registers, the slice pin's arrival plus 281 ps (240 to 322 ps
+behind the pin in the routed slice). Port delays count from the registers' mean arrival and hold at
+0, so a register that captures from an input port or a slice output aims 20 ps before the target and
+one that launches to an output port 20 ps after it (sign-off allows 30 ps either side of the mean).
+Delay goes where many registers share it, since shared delay adds no skew between them and keeps
+the unshared clock path between neighbours short:
+
+1. a clock gate whose registers arrive more than 30 ps after their target is fed one level higher in
+   the tree, up to five times, because the tree builder gives each gate a tree of its own below the
+   tree that feeds it;
+2. a clock gate whose registers arrive more than half a stage early gets a chain of BUFx4 stages
+   (about 26 ps each) ahead of its clock pin;
+3. each top tap's tree of ungated registers gets one chain at its root;
+4. any clock net whose registers still arrive two or more stages early gets a chain between the net
+   and its registers;
+5. each plane buffer gets a chain ahead of its clock buffer that brings it to the mean of the top's
+   registers less 30 ps, which keeps room for its 50 ps of input hold without costing the paths into
+   it their setup.
+
+The scan chains were stitched by location before the tree was built, so neighbours in a chain often
+hung on different branches, and every shift path between branches had to hold against their
+unshared clock paths. The stage then walks each chain again: it keeps the chain's flops and ends,
+takes the flops of one clock net one after another, and steps to the nearest flop left. That
+doubles the scan wire (22,032 to 42,537 um on the development build) and leaves some long steps,
+which the repair of slew and capacitance buffers, but it cut the shift paths that missed hold
+before repair from 5,427 to 703. The SDC is
+read once more, so that the port delays count from the final tree's mean arrival, before hold repair.
 
 Power
 -----

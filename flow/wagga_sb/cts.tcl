@@ -153,6 +153,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: building local trees on [llength $clock_nets] nets"
+# The clock gate wrapper's ICGx1 in RVT drives a gate's whole tree and took up to 115 ps at SS on
+# the first builds; the LVT ICGx2 is the same gate, faster and with twice the drive.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to ICGx2_ASAP7_75t_L"
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -255,6 +265,27 @@ proc clock_arrival {inst} {
 }
 
 # Return the late arrivals at every top register below a clock net, through buffers and clock gates
+proc subtree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[top_register $inst]} {
+      lappend found $inst
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[subtree_registers $next]
+      }
+    }
+  }
+  return $found
+}
+
 proc subtree_arrivals {net} {
   set times {}
   foreach iterm [$net getITerms] {
@@ -323,8 +354,11 @@ proc delay_loads {net iterms count} {
 # Match the top's local trees and the slices
 # A slice's own tree adds its insertion delay behind its clock pin, 240 to 322 ps at SS in the routed
 # slice, so its registers see the clock in an 82 ps window centred 281 ps after the slice pin. The
-# top's registers are gathered into a window of about 60 ps, and the slices' window is then centred
-# on it, so that skew over all flops stays near the slice's own.
+# slice taps and the top taps sit on the same H-tree leaves, so the target for the top's registers is
+# that centre. Delay is added where many registers share it: ahead of a clock gate, at the root of a
+# tap's ungated tree, or at a leaf, and a late clock gate is fed from higher in its tree. Delay on a
+# shared branch adds no skew between the registers behind it, and keeps the unshared clock path
+# between neighbouring registers short, which hold across them depends on.
 set slice_centre 281.0
 set stage_delay 26.0
 proc slice_pin_arrival {} {
@@ -340,20 +374,88 @@ proc report_windows {label} {
     $label [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times] \
     [expr {[slice_pin_arrival] + $::slice_centre}]]
 }
+proc retime {} {
+  detailed_placement
+  estimate_parasitics -placement
+  refresh_arrivals
+}
 refresh_arrivals
 report_windows "local trees built"
+set target [expr {[slice_pin_arrival] + $slice_centre}]
+puts [format "cts: target for the top's registers %.1f ps" $target]
 
-# First, a clock gate whose registers arrive more than 40 ps after the mean of the top's registers is
-# fed one level higher in the tree, up to five times: the tree builder gives each gate a tree of its
-# own below the tree that feeds it, so a gate far from its tap with many registers ends well after
-# the rest.
+# Registers on port paths
+# Port delays count from the registers' mean arrival and their hold bounds are 0, so a register that
+# captures from an input port holds best a little before the mean, and one that launches to an output
+# port a little after it. Sign-off allows them 30 ps either side of the mean.
+set data_inputs [get_ports -quiet {pl* ch* ahb_*}]
+set data_outputs [get_ports -quiet {pl* ch* ahb_*}]
+set data_inputs [lsearch -all -inline -not -exact [lmap port $data_inputs {
+  expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
+set data_outputs [lsearch -all -inline -not -exact [lmap port $data_outputs {
+  expr {[get_property $port direction] eq "output" ? $port : ""}}] ""]
+array unset ::bias
+# Ports among the endpoints and startpoints have no cell and are skipped.
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  set name [[sta::sta_to_db_inst $cell] getName]
+  set ::bias($name) -20.0
+}
+set launching 0
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  set name [[sta::sta_to_db_inst $cell] getName]
+  set ::bias($name) [expr {[info exists ::bias($name)] ? 0.0 : 20.0}]
+  incr launching
+}
+# A register that captures from a slice output holds best a little early too: the slice's output
+# arcs carry its own tree, whose late and early edges lie far apart.
+set slice_outputs {}
+foreach pin [get_pins u_slice*/*] {
+  if {[get_property $pin direction] eq "output"} { lappend slice_outputs $pin }
+}
+set capturing 0
+foreach pin [get_fanout -from $slice_outputs -endpoints_only -flat] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {![info exists ::bias($name)]} {
+    set ::bias($name) -20.0
+    incr capturing
+  }
+}
+puts "cts: [llength [array names ::bias]] registers on port paths, $launching launching to outputs, $capturing more capturing from slices"
+
+# Return the mean target of a group of registers
+proc group_target {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set name [$inst getName]
+    set sum [expr {$sum + $::target + ([info exists ::bias($name)] ? $::bias($name) : 0.0)}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+# Return the clock gates of the top
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# First, a clock gate whose registers arrive more than 30 ps after the target is fed one level
+# higher in the tree, up to five times: the tree builder gives each gate a tree of its own below the
+# tree that feeds it, so a gate far from its tap with many registers ends well after the rest.
 for {set round 0} {$round < 5} {incr round} {
-  set limit [expr {[mean [top_arrivals]] + 40.0}]
   set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set times [subtree_arrivals [[$inst findITerm GCLK] getNet]]
-    if {![llength $times] || [mean $times] <= $limit} continue
+  foreach inst [clock_gates] {
+    set registers [subtree_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set times [lmap register $registers {clock_arrival $register}]
+    if {[mean $times] <= [group_target $registers] + 30.0} continue
     set clock_pin [$inst findITerm CLK]
     set driver [net_driver [$clock_pin getNet]]
     if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM"} continue
@@ -370,59 +472,89 @@ for {set round 0} {$round < 5} {incr round} {
 }
 report_windows "late clock gates raised"
 
-# Then each group of top registers on one clock net that arrives more than half a stage before the
-# target gets a chain of buffers between the net and its registers. The target is 50 ps before the
-# latest top register, or later where the slices' window would otherwise start after the top's.
-set late [tcl::mathfunc::max {*}[top_arrivals]]
-set target [expr {$late - 50.0}]
-set slice_registers [expr {[slice_pin_arrival] + $slice_centre}]
-if {($target - 13.0 + $late) / 2.0 < $slice_registers} {
-  set target [expr {2.0 * $slice_registers - $late + 13.0}]
+# Then a clock gate whose registers arrive more than half a stage before the target gets a chain
+# ahead of its clock pin.
+set stages 0
+set gates 0
+foreach inst [clock_gates] {
+  set registers [subtree_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  set times [lmap register $registers {clock_arrival $register}]
+  set count [expr {int(round(([group_target $registers] - [mean $times]) / $stage_delay))}]
+  if {$count <= 0} continue
+  set clock_pin [$inst findITerm CLK]
+  delay_loads [$clock_pin getNet] [list $clock_pin] $count
+  incr stages $count
+  incr gates
 }
-puts [format "cts: target for the top's registers %.1f ps" $target]
-for {set round 0} {$round < 2} {incr round} {
-  set groups 0
-  set stages 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set registers {}
-    set times {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [top_register [$iterm getInst]]} {
-        lappend registers $iterm
-        lappend times [clock_arrival [$iterm getInst]]
+puts "cts: $stages delay stages ahead of $gates early clock gates"
+retime
+report_windows "early clock gates delayed"
+
+# Return the ungated top registers below a clock net, through buffers only
+proc ungated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[top_register $inst]} {
+      lappend found $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[ungated_registers $next]
       }
     }
-    if {![llength $registers]} continue
-    set count [expr {int(round(($target - [mean $times]) / $stage_delay))}]
-    if {$count <= 0} continue
-    delay_loads $net $registers $count
-    incr groups
-    incr stages $count
   }
-  puts "cts: round $round, $stages delay stages for $groups register groups"
-  if {!$groups} break
-  detailed_placement
-  estimate_parasitics -placement
-  refresh_arrivals
+  return $found
 }
-report_windows "top registers delayed"
 
-# Last, the four slice taps get equal chains ahead of their tap buffers, which centre the slices'
-# window on the top's and keep the H-tree's balance at the slice pins.
-set times [top_arrivals]
-set centre [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-set slice_count [expr {int(round(($centre - [slice_pin_arrival] - $slice_centre) / $stage_delay))}]
-if {$slice_count > 0} {
-  for {set index 0} {$index < 4} {incr index} {
-    set tap_input [[$block findInst slice_tap_$index] findITerm A]
-    delay_loads [$tap_input getNet] [list $tap_input] $slice_count
+# Then each top tap's tree of ungated registers gets one chain at its root. The tree builder splits
+# each tap net into a tree for the registers and one for the clock gates, whose roots it feeds.
+foreach tap $top_taps {
+  set net [lindex $tap 2]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set registers [ungated_registers [[$inst findITerm Y] getNet]]
+    if {[llength $registers] < 8} continue
+    set times [lmap register $registers {clock_arrival $register}]
+    set count [expr {int(round(([group_target $registers] - [mean $times]) / $stage_delay))}]
+    puts [format "cts: %s feeds %d ungated registers at %.1f ps, %d delay stages" [$inst getName] \
+      [llength $registers] [mean $times] [expr {max($count, 0)}]]
+    if {$count > 0} {
+      delay_loads $net [list $iterm] $count
+    }
   }
-  detailed_placement
-  estimate_parasitics -placement
 }
-puts "cts: $slice_count delay stages ahead of each slice tap"
-report_windows "slices centred"
+retime
+report_windows "ungated trees delayed"
+
+# Last, any clock net whose registers still arrive more than a stage before the target gets a chain
+# of its own between the net and its registers.
+set groups 0
+set stages 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [top_register [$iterm getInst]]} {
+      lappend registers $iterm
+      lappend times [clock_arrival [$iterm getInst]]
+    }
+  }
+  if {![llength $registers]} continue
+  set count [expr {int(round(([group_target [lmap iterm $registers {$iterm getInst}]] - [mean $times]) / $stage_delay))}]
+  if {$count < 2} continue
+  delay_loads $net $registers $count
+  incr groups
+  incr stages $count
+}
+puts "cts: $stages delay stages for $groups early register groups"
+retime
+report_windows "early registers delayed"
 
 # The plane buffers follow the top's registers less 30 ps, by chains ahead of their clock buffers.
 # Fed two levels above a leaf they arrive about 250 ps before registers that were delayed to the
@@ -449,6 +581,142 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# Order each scan chain by clock branch
+# The chains were stitched by location before the tree was built, so neighbours in a chain often hang
+# on different branches, and a shift path between two branches must hold against their unshared clock
+# paths. Each chain keeps its flops and its ends, but is walked again so that the flops on one clock
+# net follow each other. The few long steps that this leaves get buffers from the repair that follows.
+proc chain_next {net} {
+  # Return the scan flop's SI, or the scan_out gate's or port buffer's input, that the net reaches
+  # through buffers, or NULL
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} { return $iterm }
+      if {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} { return $iterm }
+      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
+        foreach bterm [$next getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} { return $iterm }
+        }
+        lappend queue $next
+      }
+    }
+  }
+  return NULL
+}
+set restitched 0
+set ::scan_steps 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set head [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  if {$head eq "NULL" || [[$head getMTerm] getName] ne "SI"} {
+    utl::error FLW 42 "scan chain $chain: no scan flop behind scan_in\[$chain\]"
+  }
+  set head_net [$head getNet]
+  set order {}
+  set iterm $head
+  while {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend order [$iterm getInst]
+    set iterm [chain_next [[[$iterm getInst] findITerm QN] getNet]]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 43 "scan chain $chain ends at [[lindex $order end] getName] before its scan_out gate"
+    }
+  }
+  set tail $iterm
+  # Group by clock net. The chain starts at its old first flop and goes on to the nearest flop of
+  # the nearest group not yet taken, through each group flop by flop, nearest first.
+  array unset group_flops
+  foreach inst $order {
+    lassign [$inst getLocation] x y
+    lappend group_flops([[[$inst findITerm CLK] getNet] getName]) [list $inst $x $y]
+  }
+  lassign [[lindex $order 0] getLocation] px py
+  set new_order {}
+  set remaining [array names group_flops]
+  while {[llength $remaining]} {
+    set best_distance 1e18
+    set best_index 0
+    set index 0
+    foreach key $remaining {
+      foreach entry $group_flops($key) {
+        set d [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set best_index $index
+        }
+      }
+      incr index
+    }
+    set key [lindex $remaining $best_index]
+    set remaining [lreplace $remaining $best_index $best_index]
+    set members $group_flops($key)
+    while {[llength $members]} {
+      set best_distance 1e18
+      set best_member 0
+      set index 0
+      foreach entry $members {
+        set d [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set best_member $index
+        }
+        incr index
+      }
+      lassign [lindex $members $best_member] inst px py
+      set members [lreplace $members $best_member $best_member]
+      lappend new_order $inst
+    }
+  }
+  set group_count [array size group_flops]
+  # The synchronizer's first stage stays off the chain's end
+  if {[regexp {u_reset_sync\.sync\W*0\W} [[lindex $new_order end] getName]]} {
+    set new_order [linsert [lrange $new_order 0 end-1] end-1 [lindex $new_order end]]
+  }
+  # A step longer than 10 um gets a buffer beside the flop that drives it, so that the long scan wire
+  # does not load that flop's functional paths
+  set previous $head_net
+  set previous_inst {}
+  foreach inst $new_order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    if {$previous_inst ne ""} {
+      lassign [$previous_inst getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > 10000} {
+        set number [llength [$block getInsts]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_step_$number]
+        set wire [odb::dbNet_create $block scan_step_net_$number]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $wire
+        $buffer setLocation $x0 $y0
+        $buffer setPlacementStatus PLACED
+        set previous $wire
+        incr ::scan_steps
+      }
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
+  }
+  $tail disconnect
+  $tail connect $previous
+  # The scan_out gate moves beside the new last flop
+  if {[string match scan_out_gate_* [[$tail getInst] getName]]} {
+    [$tail getInst] setLocation {*}[[lindex $new_order end] getLocation]
+  }
+  puts "cts: scan chain $chain of [llength $order] flops ordered by clock net, $group_count clock nets"
+  incr restitched [llength $order]
+}
+puts "cts: $restitched scan flops in four chains ordered by clock branch, $::scan_steps long steps buffered"
+
+# Read the constraints again, so that the port delays count from the mean arrival of the final tree
+read_constraints wagga_sb
+estimate_parasitics -placement
+
 # Report the tree
 set file $::env(WSB_BUILD)/reports/cts.clock.rpt
 file delete -force $file
@@ -458,6 +726,14 @@ foreach corner {slow fast} {
 }
 puts [exec cat $file]
 report_stage_timing cts_tree
+# The tree before repair, from which a repair can be tried again
+write_db $::env(WSB_BUILD)/cts_tree.odb
+# WSB_CTS_TREE_ONLY is a development switch that stops here. make never sets it.
+if {[info exists ::env(WSB_CTS_TREE_ONLY)]} {
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+  exit
+}
 
 # Repair setup and hold
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair.
