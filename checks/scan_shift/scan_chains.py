@@ -287,6 +287,12 @@ class Tracer:
                     output = self.pin_net(context, name, info["outputs"][0], None)
                     if output is not None:
                         stack.append((context, output, inversions + (info["kind"] == "inverter")))
+                elif name.startswith("scan_out_gate_") and pin == "A":
+                    # The AND gate that the stitching puts ahead of each scan_out, whose other input is
+                    # scan_en: it passes the chain in shift, where the bench holds scan_en at 1
+                    output = self.pin_net(context, name, info["outputs"][0], None)
+                    if output is not None:
+                        stack.append((context, output, inversions))
         return sinks
 
     def flop_output(self, context, instance):

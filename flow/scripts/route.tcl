@@ -70,4 +70,7 @@ write_db $::env(WSB_BUILD)/route.odb
 # The database is written first, because extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The timer sees the extraction only once it is read back
+write_spef $::env(WSB_BUILD)/reports/route.spef
+read_spef $::env(WSB_BUILD)/reports/route.spef
 report_stage_timing route

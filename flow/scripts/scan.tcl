@@ -136,7 +136,17 @@ proc stitch_scan_chains {chains asynchronous} {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # Drive scan_out from the last flop, through the port buffer where synthesis left one
+    # Drive scan_out from the last flop through an AND gate with scan_en, so that scan_out stays 0 in
+    # operation as the interface specifies, and through the port buffer where synthesis left one
+    set last [lindex $order end]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    set previous $gated
     set port [$block findBTerm "scan_out\[$chain\]"]
     set driver NULL
     foreach iterm [[$port getNet] getITerms] {
