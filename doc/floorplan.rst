@@ -460,7 +460,9 @@ the k-th quarter of the flops sorted by x, runs north through the west half of i
 and back south through the east half, in bands of 2.16 um, so both of its ends lie near the south
 edge where the scan pins are. The slice's chains use its own ``scan_in[3:0]`` and ``scan_out[3:0]``,
 and the top's use ``scan_in[3:0]`` and ``scan_out[3:0]`` of the top. A chain never ends on the
-first stage of the reset synchronizer.
+first stage of the reset synchronizer. Each chain reaches its ``scan_out`` through an AND gate with
+``scan_en`` (``scan_out_gate_k``), so that ``scan_out`` is 0 in operation, as the interface
+specifies. At the top the clock tree stage walks each chain again by clock branch (see Clocking).
 
 Flow
 ----
