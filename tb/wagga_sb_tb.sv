@@ -187,6 +187,7 @@ module wagga_sb_tb;
   logic [3:0] hold_acks = '0;
   logic [3:0] hold_credits = '0;
   logic [3:0] late_acks = '0;
+  int         echo_delay [4] = '{0, 0, 0, 0};
 
   for (genvar p = 0; p < 4; p++) begin : g_plane
     wsb_tb_plane #(.PLANE(p)) u_plane (
@@ -219,7 +220,8 @@ module wagga_sb_tb;
       .ack_max      (ack_max[c]),
       .hold_acks    (hold_acks[c]),
       .hold_credits (hold_credits[c]),
-      .late_acks    (late_acks[c])
+      .late_acks    (late_acks[c]),
+      .echo_delay   (echo_delay[c])
     );
   end
 
@@ -1855,6 +1857,30 @@ module wagga_sb_tb;
       chan_inject(3, 0);
       drain(400, "regs error");
       step(40);
+    end
+
+    // A repeated acknowledgement finds its request answered, so it must be dropped and counted and
+    // never commit a second time. All 32 channel tags of slice 0 are in use in every round.
+    $display("regs: every acknowledgement of channel 0 repeated 1 to 5 cycles later");
+    for (int delay = 1; delay <= 5; delay++) begin
+      int rid [32];
+      hold_acks[0] = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        logic [6:0] src;
+        src = new_src();
+        send_new(src, flow_addr(src, 0, new_bucket(0)), 1'(i % 2), i % 4, rid[i]);
+        if (i % 4 == 3)
+          step(1);
+      end
+      for (int i = 0; i < 32; i++)
+        wait_issue(rid[i], 400);
+      echo_delay[0] = delay;
+      for (int i = 0; i < 32; i++)
+        if (!chan_ack(0, rid[i], cycle + 4 + 8 * i))
+          fail($sformatf("regs: the controller does not hold %s", sb.describe(rid[i])));
+      hold_acks[0] = 1'b0;
+      drain(800, $sformatf("repeated acknowledgements %0d cycles apart", delay));
+      echo_delay[0] = 0;
     end
     audit("regs");
 

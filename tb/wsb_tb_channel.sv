@@ -20,7 +20,8 @@ module wsb_tb_channel
   input  int          ack_max,
   input  logic        hold_acks,
   input  logic        hold_credits,
-  input  logic        late_acks
+  input  logic        late_acks,
+  input  int          echo_delay
 );
 
   localparam int CREDIT_START = CREDIT_DELAY;
@@ -42,6 +43,11 @@ module wsb_tb_channel
   // acknowledgements of tags from before the last reset
   int stale [$];
   int orphan_acks = 0;
+
+  // acknowledgements sent a second time, echo_delay cycles after the first
+  int echo_tags [$];
+  int echo_due [$];
+  int echo_acks = 0;
 
   bit in_reset = 0;
   int reset_fall = -1;
@@ -126,6 +132,8 @@ module wsb_tb_channel
         due[t] = -1;
       end
       commands.delete();
+      echo_tags.delete();
+      echo_due.delete();
       credits_held = 0;
       credits_owed = 0;
       first_credit = -1;
@@ -188,6 +196,17 @@ module wsb_tb_channel
         void'(stale.pop_front());
         chosen = 32;
       end
+      // repeat an acknowledgement while its tag has no new request
+      if (chosen < 0 && echo_tags.size() > 0 && echo_due[0] <= cycle + 1) begin
+        if (!busy[echo_tags[0]]) begin
+          ack_valid <= 1'b1;
+          ack_tag <= 5'(echo_tags[0]);
+          echo_acks++;
+        end
+        void'(echo_tags.pop_front());
+        void'(echo_due.pop_front());
+        chosen = 32;
+      end
       if (chosen < 0) begin
         for (int t = 0; t < 32; t++)
           if (busy[t] && due[t] >= 0 && due[t] <= cycle + 1 && (chosen < 0 || due[t] < due[chosen]))
@@ -197,6 +216,10 @@ module wsb_tb_channel
           ack_tag <= 5'(chosen);
           busy[chosen] = 0;
           due[chosen] = -1;
+          if (echo_delay > 0) begin
+            echo_tags.push_back(chosen);
+            echo_due.push_back(cycle + 1 + echo_delay);
+          end
         end
       end
     end
