@@ -2176,6 +2176,139 @@ module wagga_sb_tb;
         drain(1000, what);
       end
     end
+
+    // Every hold entry of slice 0 is in use, so each of them must age and time out.
+    $display("timeout: a full hold buffer in slice 0 of flows that are not known, epoch of 64 cycles");
+    set_epoch(63);
+    begin
+      int lost [16];
+      int parked [64];
+      int wait_cycles;
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      read_counter(0, CNT_TIMEOUTS, start_count);
+      hdr_stall[3] = 1'b1;
+      auto_resend = 0;
+      for (int f = 0; f < 16; f++) begin
+        logic [6:0] src;
+        logic [39:0] addr;
+        src = new_src();
+        addr = flow_addr(src, 0, new_bucket(0));
+        make_request(src, addr, 0, lost[f]);
+        send(lost[f], 3);
+        for (int i = 0; i < 4; i++) begin
+          make_request(src, addr, 1'(i % 2), parked[4 * f + i]);
+          send(parked[4 * f + i], (f + i) % 3);
+        end
+        step(1);
+      end
+
+      // A header refused for want of room would get its retry long before a tick. One retry leaves a
+      // cycle at most, so the last of the 64 may leave 64 cycles after the first.
+      for (int k = 0; k < 64; k++) begin
+        wait_response(parked[k], 1, 400);
+        expect_first(parked[k], STATUS_RETRY, "parked header in a full hold buffer");
+        wait_cycles = sb.r[parked[k]].rsp_cycle - sb.r[parked[k]].arr_cycle;
+        if (wait_cycles < 64 || wait_cycles > 2 * 64 + 24 + 64)
+          fail($sformatf("timeout: retry of hold entry %0d %0d cycles after arrival, expected two ticks of 64 cycles",
+                         k, wait_cycles));
+      end
+      step(10);
+      read_counter(0, CNT_TIMEOUTS, end_count);
+      if (end_count - start_count != 32'd64)
+        fail($sformatf("timeout: slice 0 TIMEOUTS rose by %0d for 64 timed-out headers", end_count - start_count));
+      expect_held(0, 0, "hold buffer after every header timed out");
+      hdr_stall[3] = 1'b0;
+      auto_resend = 1;
+      drain(2000, "full hold buffer timed out");
+    end
+
+    // A flow that was never known is dropped with its last parked header, so its way is unused again
+    // and a new flow takes it rather than the oldest of three idle flows. The flow that is not known
+    // opens after position known flows, so it sits in each way in turn.
+    $display("timeout: the way of a flow that was never known is free after its header times out");
+    for (int position = 0; position < 4; position++) begin
+      int bucket;
+      logic [6:0] src [5];
+      logic [39:0] addr [5];
+      int lost;
+      int parked;
+      int known [3];
+      int fresh;
+      int probe;
+      logic [31:0] opened;
+      string what;
+      what = $sformatf("flow not known after %0d known flows", position);
+      bucket = new_bucket(0);
+      for (int i = 0; i < 5; i++) begin
+        src[i] = new_src();
+        addr[i] = flow_addr(src[i], 0, bucket);
+      end
+      hdr_stall[3] = 1'b1;
+      auto_resend = 0;
+
+      // The known flows are touched just before or just after the park, so at its timeout they are
+      // older than the dropped flow by one or two epochs and their age does not wrap.
+      for (int i = 0; i < position; i++)
+        send_new(src[i], addr[i], 1'(i % 2), i, known[i]);
+      for (int i = 0; i < position; i++)
+        wait_response(known[i], 1, 200);
+      make_request(src[3], addr[3], 0, lost);
+      send(lost, 3);
+      make_request(src[3], addr[3], 1, parked);
+      send(parked, 0);
+      step(8);
+      for (int i = position; i < 3; i++)
+        send_new(src[i], addr[i], 1'(i % 2), i, known[i]);
+      for (int i = 0; i < 3; i++) begin
+        wait_response(known[i], 1, 200);
+        expect_first(known[i], STATUS_COMMIT, $sformatf("%s, known flow %0d", what, i));
+      end
+
+      wait_response(parked, 1, 400);
+      expect_first(parked, STATUS_RETRY, $sformatf("%s, its only parked header", what));
+      read_counter(0, CNT_FLOWS_OPENED, opened);
+      send_new(src[4], addr[4], 1, 1, fresh);
+      wait_response(fresh, 1, 200);
+      expect_first(fresh, STATUS_COMMIT, $sformatf("%s, new flow", what));
+      check_opened(0, opened, 1, what);
+      for (int i = 0; i < 3; i++) begin
+        make_request(src[i], addr[i], 0, probe);
+        send_at(probe, i, cycle + 2, cycle + 2, cycle + 2, 0);
+        wait_response(probe, 1, 400);
+        expect_first(probe, STATUS_COMMIT, $sformatf("%s, known flow %0d kept", what, i));
+      end
+      hdr_stall[3] = 1'b0;
+      auto_resend = 1;
+      drain(1000, what);
+    end
+
+    // The predecessor's acknowledgement at every offset around the second tick after a park. Cases
+    // start on a multiple of 16 cycles, so the tick keeps one phase and the offsets cover all of it.
+    $display("timeout: commit of a predecessor at every cycle around its successor's timeout, epoch of 16 cycles");
+    set_epoch(15);
+    for (int d = 8; d < 48; d++) begin
+      logic [6:0] src;
+      logic [39:0] addr;
+      int busy;
+      int next;
+      int t;
+      src = new_src();
+      addr = flow_addr(src, 0, new_bucket(0));
+      hold_acks[0] = 1'b1;
+      make_request(src, addr, 1'(d % 2), busy);
+      send(busy, d % 4);
+      wait_issue(busy, 100);
+      make_request(src, addr, 1'((d + 1) % 2), next);
+      while (cycle % 16 != 0)
+        step(1);
+      t = cycle + 8;
+      send_at(next, (d + 1) % 4, t, t, t + 1, -1);
+      hold_acks[0] = 1'b0;
+      if (!chan_ack(0, busy, t + d))
+        fail($sformatf("timeout: the controller does not hold %s", sb.describe(busy)));
+      drain(400, $sformatf("commit %0d cycles after its successor", d));
+    end
     audit("timeout");
   endtask
 
