@@ -1404,6 +1404,80 @@ module wagga_sb_tb;
       hdr_stall[3] = 1'b0;
       drain(4000, "full parked writes");
     end
+
+    // Each plane is checked twice, so a parked write that is not counted down when it leaves the hold
+    // buffer shows as a limit one lower in the second round. The reads show that only writes count.
+    $display("full: %0d parked writes from each plane in slice 0, twice for each plane", PARK_LIMIT);
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 2;
+      ack_max[c] = 6;
+    end
+    for (int round = 0; round < 8; round++) begin
+      int plane;
+      int stalled;
+      logic [6:0] src [7];
+      logic [39:0] addr [7];
+      int lost [7];
+      int rid [PARK_LIMIT + 4];
+      int count;
+      int answered;
+      string what;
+      plane = round % 4;
+      stalled = plane == 3 ? 2 : 3;
+      what = $sformatf("parked writes of plane %0d, round %0d", plane, round / 4);
+      hdr_stall[stalled] = 1'b1;
+      auto_resend = 0;
+      for (int f = 0; f < 7; f++) begin
+        src[f] = new_src();
+        addr[f] = flow_addr(src[f], 0, new_bucket(0));
+        make_request(src[f], addr[f], 0, lost[f]);
+        send(lost[f], stalled);
+      end
+
+      // three reads of flow 0, then ten writes of each of flows 1 to 6
+      count = 0;
+      for (int i = 0; i < 3; i++) begin
+        make_request(src[0], addr[0], 0, rid[count]);
+        send(rid[count], plane);
+        count++;
+      end
+      for (int i = 0; i < PARK_LIMIT; i++) begin
+        make_request(src[1 + i % 6], addr[1 + i % 6], 1, rid[count]);
+        send(rid[count], plane);
+        count++;
+        if (i % 8 == 7)
+          step(1);
+      end
+      while (plane_headers_queued(plane) > 0)
+        step(1);
+      step(40);
+      expect_held(0, 3 + PARK_LIMIT, what);
+
+      // the next write of the plane is refused with room in the hold buffer, and a read still parks
+      make_request(src[1], addr[1], 1, rid[count]);
+      send(rid[count], plane);
+      wait_response(rid[count], 1, 200);
+      expect_first(rid[count], STATUS_RETRY, $sformatf("%s, write beyond the limit", what));
+      count++;
+      make_request(src[2], addr[2], 0, rid[count]);
+      send(rid[count], plane);
+      count++;
+      step(40);
+      expect_held(0, 4 + PARK_LIMIT, what);
+      answered = 0;
+      for (int i = 0; i < count; i++)
+        if (i != count - 2 && sb.r[rid[i]].responses != 0)
+          answered++;
+      if (answered != 0)
+        fail($sformatf("full: %s, %0d parked headers answered while their flows wait for their heads", what, answered));
+      hdr_stall[stalled] = 1'b0;
+      auto_resend = 1;
+      drain(4000, what);
+    end
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 16;
+      ack_max[c] = 48;
+    end
     resend_planes = 4'hf;
     audit("full");
   endtask
