@@ -285,6 +285,7 @@ module wagga_sb_tb;
   bit auto_resend = 1;
   int resend_delay = 6;
   logic [3:0] resend_planes = 4'hf;
+  logic [3:0] traffic_planes = 4'hf;
   int plane_count [4] = '{0, 0, 0, 0};
   logic [6:0]  pool_src [4][16];
   logic [39:0] pool_addr [4][16];
@@ -634,7 +635,7 @@ module wagga_sb_tb;
     if (rst_n && link_rst_n && !finished) begin
       if (traffic_on)
         for (int p = 0; p < 4; p++)
-          if (plane_headers_queued(p) < queue_target && chance(traffic_load))
+          if (traffic_planes[p] && plane_headers_queued(p) < queue_target && chance(traffic_load))
             top_up(p);
       if (auto_resend) begin
         int rid;
@@ -1722,6 +1723,101 @@ module wagga_sb_tb;
       chan_release(2);
       auto_resend = 1;
       drain(2000, "second beat around the retry");
+    end
+
+    // A commit that releases nothing needs no issue credit. The bench first counts how many requests slice 0
+    // issues with no channel credit coming back, then issues exactly that many and leaves the flow's next
+    // header waiting for an issue credit while its predecessor is acknowledged.
+    $display("credits: commit of a request while channel 0 withholds its credits and its successor waits");
+    begin
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      int capacity;
+      int fillers;
+      int busy;
+      int next;
+      int limit;
+      logic [6:0] src;
+      logic [39:0] addr;
+      hold_credits[0] = 1'b1;
+      read_counter(0, CNT_ISSUES, start_count);
+      capacity = -chan_credits(0);
+      for (int i = 0; i < 40; i++) begin
+        src = new_src();
+        send_new(src, flow_addr(src, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
+        if (i % 4 == 3)
+          step(1);
+      end
+      step(200);
+      read_counter(0, CNT_ISSUES, end_count);
+      capacity += int'(end_count - start_count);
+      $display("credits: slice 0 issues %0d requests beyond the block's channel credits", capacity);
+      if (capacity <= 0 || end_count - start_count >= 32'd40)
+        fail($sformatf("credits: slice 0 issued %0d of 40 requests with no channel credit returned", end_count - start_count));
+      hold_credits[0] = 1'b0;
+      drain(2000, "issue capacity");
+
+      hold_acks[0] = 1'b1;
+      src = new_src();
+      addr = flow_addr(src, 0, new_bucket(0));
+      make_request(src, addr, 0, busy);
+      make_request(src, addr, 0, next);
+      send(busy, 0);
+      wait_issue(busy, 100);
+      hold_credits[0] = 1'b1;
+      step(20);
+      read_counter(0, CNT_ISSUES, start_count);
+      fillers = capacity + chan_credits(0);
+      for (int i = 0; i < fillers; i++) begin
+        logic [6:0] other;
+        other = new_src();
+        send_new(other, flow_addr(other, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
+        if (i % 4 == 3)
+          step(1);
+      end
+      limit = cycle + 300;
+      do begin
+        step(10);
+        read_counter(0, CNT_ISSUES, end_count);
+      end while (end_count - start_count != 32'(fillers) && cycle < limit);
+      if (end_count - start_count != 32'(fillers))
+        fail($sformatf("credits: slice 0 issued %0d of %0d requests", end_count - start_count, fillers));
+      send(next, 0);
+      step(20);
+      if (!chan_ack(0, busy, cycle + 2))
+        fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
+      wait_response(busy, 1, 40);
+      expect_first(busy, STATUS_COMMIT, "commit with the channel's credits withheld");
+      hold_credits[0] = 1'b0;
+      hold_acks[0] = 1'b0;
+      chan_release(0);
+      drain(2000, "commit without channel credits");
+    end
+
+    // Commits of all four slices meet on plane 0 and use up their response credits, while new headers
+    // from the other planes wait for a response credit in every slice.
+    $display("credits: commits of all four slices to plane 0 while planes 1 to 3 keep sending");
+    begin
+      int rid [80];
+      hold_acks = 4'hf;
+      for (int i = 0; i < 80; i++) begin
+        logic [6:0] src;
+        src = new_src();
+        send_new(src, flow_addr(src, i % 4, new_bucket(i % 4)), 0, 0, rid[i]);
+        if (i % 4 == 3)
+          step(1);
+      end
+      for (int i = 0; i < 80; i++)
+        wait_issue(rid[i], 400);
+      for (int i = 0; i < 80; i++)
+        void'(chan_ack(i % 4, rid[i], cycle + 30));
+      hold_acks = '0;
+      traffic_planes = 4'b1110;
+      traffic_on = 1;
+      step(300);
+      traffic_on = 0;
+      traffic_planes = 4'hf;
+      drain(6000, "commit burst on plane 0");
     end
 
     // 240 parked writes leave 16 of the 256 rows of plane 0, so a row lost by any case above shows here
