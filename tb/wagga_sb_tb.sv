@@ -2119,6 +2119,29 @@ module wagga_sb_tb;
                        chan_first_credit(c) - sb.reset_rise));
     for (int p = 0; p < 4; p++)
       wait_response(first[p], 1, 200);
+
+    // the counters start again from 0, so each slice shows exactly its one new flow
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] counts [COUNTERS];
+      for (int k = 0; k < COUNTERS; k++)
+        read_counter(s, k, counts[k]);
+      if (counts[CNT_ARRIVALS] != 1 || counts[CNT_ISSUES] != 1 || counts[CNT_COMMITS] != 1
+          || counts[CNT_FLOWS_OPENED] != 1)
+        fail($sformatf("%s: slice %0d counts arrivals %0d issues %0d commits %0d opened %0d for one request",
+                       what, s, counts[CNT_ARRIVALS], counts[CNT_ISSUES], counts[CNT_COMMITS],
+                       counts[CNT_FLOWS_OPENED]));
+      if (counts[CNT_RETRIES] != 0 || counts[CNT_ERRORS] != 0 || counts[CNT_TIMEOUTS] != 0 || counts[CNT_HELD] != 0)
+        fail($sformatf("%s: slice %0d retries %0d errors %0d timeouts %0d held %0d after its first request", what,
+                       s, counts[CNT_RETRIES], counts[CNT_ERRORS], counts[CNT_TIMEOUTS], counts[CNT_HELD]));
+
+      // acknowledgements of old tags are still arriving and reach the counter a few cycles after the pins
+      if (counts[CNT_DROPPED_ACKS] > 32'(sb.dropped[s]))
+        fail($sformatf("%s: slice %0d DROPPED_ACKS %0d, only %0d dropped since the reset", what, s,
+                       counts[CNT_DROPPED_ACKS], sb.dropped[s]));
+    end
+    ahb.read(REG_EPOCH, value);
+    if (value[15:0] != 16'(EPOCH_RESET))
+      fail($sformatf("%s: EPOCH reads %0d after the reset, expected %0d", what, value[15:0], EPOCH_RESET));
     ahb.expect_read(REG_STATUS, 32'd1, "STATUS after the table clear");
     expected = 0;
     for (int c = 0; c < 4; c++)
@@ -2130,6 +2153,8 @@ module wagga_sb_tb;
     int baseline [4];
     int in_use;
     int outstanding;
+    int timeouts;
+    int total;
 
     $display("reset: random inputs, then a reset of the minimum length");
     @(posedge clk);
@@ -2148,8 +2173,14 @@ module wagga_sb_tb;
         ack_min[c] = 30;
         ack_max[c] = 90;
       end
+      // a short epoch times out some parked headers, so that TIMEOUTS has a count to lose
+      set_epoch(63);
+      counter_sum(CNT_TIMEOUTS, timeouts);
       traffic_on = 1;
       step(pick(300, 600));
+      counter_sum(CNT_TIMEOUTS, total);
+      if (total == timeouts)
+        fail($sformatf("%s: no parked header timed out before the reset", what));
       in_use = 0;
       outstanding = 0;
       for (int p = 0; p < 4; p++)
