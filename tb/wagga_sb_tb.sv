@@ -1406,8 +1406,8 @@ module wagga_sb_tb;
       drain(4000, "full parked writes");
     end
 
-    // Each plane is checked twice, so a parked write that is not counted down when it leaves the hold
-    // buffer shows as a limit one lower in the second round. The reads show that only writes count.
+    // Check each plane twice, because a write that is not counted down when it leaves shows only in
+    // the next round.
     $display("full: %0d parked writes from each plane in slice 0, twice for each plane", PARK_LIMIT);
     for (int c = 0; c < 4; c++) begin
       ack_min[c] = 2;
@@ -1435,7 +1435,7 @@ module wagga_sb_tb;
         send(lost[f], stalled);
       end
 
-      // three reads of flow 0, then ten writes of each of flows 1 to 6
+      // park three reads and 60 writes
       count = 0;
       for (int i = 0; i < 3; i++) begin
         make_request(src[0], addr[0], 0, rid[count]);
@@ -1454,7 +1454,7 @@ module wagga_sb_tb;
       step(40);
       expect_held(0, 3 + PARK_LIMIT, what);
 
-      // the next write of the plane is refused with room in the hold buffer, and a read still parks
+      // refuse the next write, park a read
       make_request(src[1], addr[1], 1, rid[count]);
       send(rid[count], plane);
       wait_response(rid[count], 1, 200);
@@ -1725,9 +1725,8 @@ module wagga_sb_tb;
       drain(2000, "second beat around the retry");
     end
 
-    // A commit that releases nothing needs no issue credit. The bench first counts how many requests slice 0
-    // issues with no channel credit coming back, then issues exactly that many and leaves the flow's next
-    // header waiting for an issue credit while its predecessor is acknowledged.
+    // Count the requests that slice 0 issues without channel credits, then issue exactly that many
+    // again, so that the next header waits for an issue credit while its predecessor commits.
     $display("credits: commit of a request while channel 0 withholds its credits and its successor waits");
     begin
       logic [31:0] start_count;
@@ -1794,8 +1793,7 @@ module wagga_sb_tb;
       drain(2000, "commit without channel credits");
     end
 
-    // Commits of all four slices meet on plane 0 and use up their response credits, while new headers
-    // from the other planes wait for a response credit in every slice.
+    // meet the commits of all slices on plane 0
     $display("credits: commits of all four slices to plane 0 while planes 1 to 3 keep sending");
     begin
       int rid [80];
@@ -2029,8 +2027,7 @@ module wagga_sb_tb;
       step(40);
     end
 
-    // A repeated acknowledgement finds its request answered, so it must be dropped and counted and
-    // never commit a second time. All 32 channel tags of slice 0 are in use in every round.
+    // repeat every acknowledgement of channel 0
     $display("regs: every acknowledgement of channel 0 repeated 1 to 5 cycles later");
     for (int delay = 1; delay <= 5; delay++) begin
       int rid [32];
@@ -2120,7 +2117,7 @@ module wagga_sb_tb;
     for (int p = 0; p < 4; p++)
       wait_response(first[p], 1, 200);
 
-    // the counters start again from 0, so each slice shows exactly its one new flow
+    // check the counters after the reset
     for (int s = 0; s < 4; s++) begin
       logic [31:0] counts [COUNTERS];
       for (int k = 0; k < COUNTERS; k++)
@@ -2134,7 +2131,7 @@ module wagga_sb_tb;
         fail($sformatf("%s: slice %0d retries %0d errors %0d timeouts %0d held %0d after its first request", what,
                        s, counts[CNT_RETRIES], counts[CNT_ERRORS], counts[CNT_TIMEOUTS], counts[CNT_HELD]));
 
-      // acknowledgements of old tags are still arriving and reach the counter a few cycles after the pins
+      // Old tags are still being acknowledged, and the counter lags the pins by a few cycles.
       if (counts[CNT_DROPPED_ACKS] > 32'(sb.dropped[s]))
         fail($sformatf("%s: slice %0d DROPPED_ACKS %0d, only %0d dropped since the reset", what, s,
                        counts[CNT_DROPPED_ACKS], sb.dropped[s]));
@@ -2173,7 +2170,7 @@ module wagga_sb_tb;
         ack_min[c] = 30;
         ack_max[c] = 90;
       end
-      // a short epoch times out some parked headers, so that TIMEOUTS has a count to lose
+      // time out some headers before the reset
       set_epoch(63);
       counter_sum(CNT_TIMEOUTS, timeouts);
       traffic_on = 1;
@@ -2378,7 +2375,7 @@ module wagga_sb_tb;
       end
     end
 
-    // Every hold entry of slice 0 is in use, so each of them must age and time out.
+    // time out a full hold buffer
     $display("timeout: a full hold buffer in slice 0 of flows that are not known, epoch of 64 cycles");
     set_epoch(63);
     begin
@@ -2404,8 +2401,7 @@ module wagga_sb_tb;
         step(1);
       end
 
-      // A header refused for want of room would get its retry long before a tick. One retry leaves a
-      // cycle at most, so the last of the 64 may leave 64 cycles after the first.
+      // One retry leaves a cycle at most, so the last of the 64 may leave 64 cycles after the first.
       for (int k = 0; k < 64; k++) begin
         wait_response(parked[k], 1, 400);
         expect_first(parked[k], STATUS_RETRY, "parked header in a full hold buffer");
@@ -2424,9 +2420,7 @@ module wagga_sb_tb;
       drain(2000, "full hold buffer timed out");
     end
 
-    // A flow that was never known is dropped with its last parked header, so its way is unused again
-    // and a new flow takes it rather than the oldest of three idle flows. The flow that is not known
-    // opens after position known flows, so it sits in each way in turn.
+    // free the way of a flow that was never known, in each way
     $display("timeout: the way of a flow that was never known is free after its header times out");
     for (int position = 0; position < 4; position++) begin
       int bucket;
@@ -2448,8 +2442,7 @@ module wagga_sb_tb;
       hdr_stall[3] = 1'b1;
       auto_resend = 0;
 
-      // The known flows are touched just before or just after the park, so at its timeout they are
-      // older than the dropped flow by one or two epochs and their age does not wrap.
+      // Touch the known flows next to the park, so that their age cannot wrap by the timeout.
       for (int i = 0; i < position; i++)
         send_new(src[i], addr[i], 1'(i % 2), i, known[i]);
       for (int i = 0; i < position; i++)
@@ -2484,8 +2477,8 @@ module wagga_sb_tb;
       drain(1000, what);
     end
 
-    // The predecessor's acknowledgement at every offset around the second tick after a park. Cases
-    // start on a multiple of 16 cycles, so the tick keeps one phase and the offsets cover all of it.
+    // Start each case on a multiple of 16 cycles, so that the tick keeps its phase and the offsets
+    // of the acknowledgement cover it.
     $display("timeout: commit of a predecessor at every cycle around its successor's timeout, epoch of 16 cycles");
     set_epoch(15);
     for (int d = 8; d < 48; d++) begin
