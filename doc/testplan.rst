@@ -16,7 +16,8 @@ that holds the expected outcome of every request of every flow.
    * - ``tb/wsb_tb_plane.sv``
      - plane sender with header and data credits, stalls and timed beats
    * - ``tb/wsb_tb_channel.sv``
-     - memory channel controller with request credits, late and out-of-order acknowledgements
+     - memory channel controller with request credits, late, out-of-order and repeated
+       acknowledgements
    * - ``tb/wsb_tb_ahb.sv``
      - AHB-Lite master with back-to-back transfers
    * - ``tb/wsb_tb_scoreboard.sv``
@@ -114,7 +115,7 @@ Runs
 
 The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``, and the slice's
 configuration ``designs/wsb_slice.json`` lists the same runs. A run without ``+seed`` uses seed 1.
-All eleven take about 2 s of simulation together on the full design.
+All eleven take about 3.5 s of simulation together on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,10 @@ All eleven take about 2 s of simulation together on the full design.
        plane 3, and no error. A hold buffer of slice 1 filled by 16 flows, where a new flow and a known
        flow get retry and the new flow is not opened. A full bucket in slice 2, with and without
        ``head``. 60 parked writes from plane 0 in slice 3, where the 61st write gets retry and a read
-       and a write from another plane still park. Every retried header is resent until it commits.
+       and a write from another plane still park. Then slice 0 parks 3 reads and 60 writes from one
+       plane, twice for each plane: the next write from that plane gets retry while the hold buffer
+       has room, and a read from it still parks. The second round shows a parked write that was not
+       counted down when it left. Every retried header is resent until it commits.
      - DR5
    * - ``+test=wrap``
      - Four flows from sequence 138 past 255 to 2. Copies of the request in flight and of sequences
@@ -173,14 +177,22 @@ All eleven take about 2 s of simulation together on the full design.
        parked writes from plane 0 in every slice, which leave 16 of the plane's 256 rows. The next
        write of each of these flows gets retry and must give its own row back, and with the channel
        credits used up, 16 new writes from plane 0 must all be issued (``ISSUES``), so that a row
-       lost or freed twice by any earlier case fails the run.
+       lost or freed twice by any earlier case fails the run. With the credits of channel 0 withheld,
+       the run counts how many requests slice 0 issues (``ISSUES``), issues exactly that many again,
+       and sends the next header of a flow whose request is at the controller, so that the header
+       waits for an issue credit. The acknowledgement of that request must give its commit within 40
+       cycles, because a commit that releases nothing needs no issue credit. Last, 20 requests from
+       plane 0 in every slice are acknowledged together while planes 1 to 3 keep sending, so that
+       every slice runs out of response credits with arrivals waiting.
      - DR11
    * - ``+test=regs``
      - ``ID``, ``STATUS``, ``EPOCH`` and ``CHAN_CREDITS`` at reset, ``EPOCH`` written and read, writes
        to read-only registers, unmapped addresses, byte, halfword, doubleword and misaligned
        transfers with the two-cycle ERROR response, back-to-back transfers with an error inside,
        counters after a known set of requests with a retry, an error and dropped acknowledgements,
-       and counters cleared by a write.
+       and counters cleared by a write. With all 32 channel tags of slice 0 in use, every
+       acknowledgement of channel 0 is sent again 1 to 5 cycles later, in one round for each delay.
+       Each repeat must be dropped and counted, and no request commits twice.
      -
    * - ``+test=reset +seed=3``
      - Random flop contents and random inputs before the first reset, then a reset of the minimum
@@ -190,7 +202,10 @@ All eleven take about 2 s of simulation together on the full design.
        counted. After each reset an AHB transfer waits on the bus and must be taken in the first
        cycle of ``ahb_hreadyout`` (3 cycles after ``rst_n`` rises), a header waits in every sender
        and goes out in the cycle after the first credit, and the controllers give their first credit
-       exactly 8 cycles after ``rst_n`` rises, which ``CHAN_CREDITS`` must count.
+       exactly 8 cycles after ``rst_n`` rises, which ``CHAN_CREDITS`` must count. Once those headers
+       are answered, every slice's counters must show exactly its one new request, and ``EPOCH``
+       reads 1023. The traffic before each mid-traffic reset runs with ``EPOCH`` 63, and some of its
+       parked headers must time out, so that ``TIMEOUTS`` has a count for the reset to clear.
      - DR6
    * - ``+test=timeout``
      - With ``EPOCH`` 63, parked headers of flows that are not known, at 8 phases of the epoch, must
@@ -200,7 +215,15 @@ All eleven take about 2 s of simulation together on the full design.
        retry. With ``EPOCH`` 127, four flows in one bucket are last used 128 cycles apart, the last
        two 3 cycles apart, and a new flow must take the way of the oldest. The other three keep
        their expected sequence. The four rounds start 9 epochs apart, so the oldest flow's stamp
-       takes each of the four epoch numbers and the age wraps past 3.
+       takes each of the four epoch numbers and the age wraps past 3. With ``EPOCH`` 63 again, 64
+       parked headers of flows that are not known fill the hold buffer of slice 0, and each must get
+       retry 64 to 216 cycles after it arrives (two ticks, plus one retry a cycle). A flow that is
+       not known then opens in each way of a bucket in turn, beside three idle known flows. When its
+       only parked header times out the flow is dropped, so a new flow takes its way and the known
+       flows keep their expected sequence. Last, with ``EPOCH`` 15, a predecessor is acknowledged 8
+       to 47 cycles after its successor parks. Every case starts on a multiple of 16 cycles, so the
+       offsets meet the successor's timeout in every cycle around it, and the successor must be
+       issued once, either released by the commit or resent after its retry.
      - DR13
    * - ``+test=window +seed=11``
      - Two flows, one of which crosses sequence 255. A header exactly 127 ahead of the expected
@@ -221,62 +244,55 @@ Coverage
 --------
 
 The ``coverage`` check of ``signoff`` runs the same eleven runs on the RTL, and the runs together
-must reach 90% of the lines and of the branches, at the top and in the slice. In its run on this
-bench (signoff 1.6d, on commit 5e998ec), the top's own RTL reaches 877 of 877 lines and 319 of 319
-branches, and the slice 542 of 542 lines and 189 of 189 branches. No line is excluded.
+must reach 90% of the lines and of the branches, at the top and in the slice. With the bench of
+commit 82cc3f7 (signoff 1.6d, the function-level checks of each level), the top's own RTL reaches 877
+of 877 lines and 319 of 319 branches, and the slice 542 of 542 lines and 189 of 189 branches. No line
+is excluded.
 
 Mutants
 -------
 
 The ``mutants`` check of ``signoff`` changes one gate or constant of the synthesized design at a time
 and runs the bench against it. In the slice's first full sign-off run (signoff 1.6d, the slice as
-routed at commit 7b28bb6) the bench caught 19 of 30 mutants of the whole slice, against the 85% that
-the check asks, and 14 of 20 of its control logic (at least 70%). These survived, and each needs a
-sharper check in the bench, not a change of the design:
+routed at commit 7b28bb6) the bench caught 19 of 30 mutants of the whole slice and 14 of 20 of its
+control logic. The later cases of the ``regs``, ``full``, ``credits``, ``reset`` and ``timeout`` runs
+were added for those survivors, each from the rule of the interface or slice document that the
+mutant breaks.
+
+With those cases, the slice's function-level checks (signoff 1.6d, ``signoff run
+signoff/wsb_slice.toml --only lock,design,bench,coverage,mutants`` on commit b09a3b2) catch 27 of 30
+mutants of the whole slice (90%, against at least 85%) and 19 of 20 of its control logic (95%,
+against at least 70%). The four that survive change nothing at the ports, so no test can catch them:
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Change
+     - Why the ports do not show it
    * - all
-     - ``wsb_slice_tracker.sv:103``: bit 27 of ``done_mask`` inverted in ``~done_mask`` (``acked``)
+     - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted at its flop's output
+     - The clear counter then visits the four rows of each group in another order (2, 1, 0, 3, 6, 5,
+       4, 7 and so on), but it still writes all 128 rows and stops after 128 cycles, before stage A
+       takes its first op.
    * - all
-     - ``wsb_slice_first.sv:34``: bit 1 of the constant in ``group_index[g] = 3'(b)`` inverted
+     - ``wsb_ram_table.sv:13``: the flow table's read enable stuck at 1
+     - The table is then also read in cycles without an op. Stage B uses the row only for an op that
+       stage A took, and such an op enables the read anyway.
    * - all
-     - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted
-   * - all
-     - ``wsb_ram_table.sv:13``: the table's read enable stuck at 1
-   * - all
-     - bit 5 of the address of the write to ``u_hold.age`` inverted
-   * - all
-     - ``wsb_slice_decision.sv:99``: ``!current.inflight`` inverted (``own_entry``)
-   * - all
-     - ``wsb_slice_hold.sv:226``: ``!evict_mask[i]`` stuck at 0 (``aged_next``)
-   * - all
-     - ``wsb_slice_hold.sv:320``: ``write_full[2]`` stuck at 0
-   * - all
-     - ``wsb_slice_hold.sv:260``: ``g_tag[53].stored[2]`` stuck at 0
-   * - all
-     - ``wsb_slice_hold.sv:160``: ``c_tag[2]`` stuck at 1
-   * - all
-     - ``wsb_slice_tracker.sv:88``: ``c_free`` stuck at 0 in ``c_set || c_free``
+     - ``wsb_slice_tracker.sv:88``: ``c_free`` stuck at 0 in ``c_set || c_free`` (``done_mask``)
+     - A tag freed without a successor keeps ``valid`` and ``acked`` set instead of clearing both.
+       An acknowledgement is accepted only while ``valid`` is set and ``acked`` is clear, so it is
+       dropped in both cases, and the next issue with that tag clears ``acked`` as before.
    * - control
      - ``wsb_slice_queue.sv:75``: ``rst_n`` of queue 0 stuck at 1 for ``held_valid``
-   * - control
-     - ``wsb_slice_hold.sv:187``: ``valid_wide[b_idx]`` stuck at 1 (``evict_ok``)
-   * - control
-     - ``wsb_slice_pipeline.sv:182``: ``b_arrival`` stuck at 1 in ``b_arrival && commit_near_c``
-   * - control
-     - ``wsb_slice_registers.sv:93``: ``!rst_n`` stuck at 0 for ``count``
-   * - control
-     - ``wsb_slice_pipeline.sv:186``: ``rsp_count != '0`` stuck at 1 (``a_arrival``)
-   * - control
-     - ``wsb_slice_hold.sv:243``: ``age[i] <= age_next[i]`` stuck at 0
+     - The arbiter takes nothing during reset and the store is reset to empty, so a held header
+       moves into the store in the second cycle of reset and the reset then empties the store. Every
+       reset of 2 cycles or more clears it, and the interface asks for at least 4.
 
-At the top, the same check (signoff 1.6d, ``--only lock,design,bench,coverage,mutants``, on the
-commit that records the top's first pass) caught 28 of 30 mutants of the whole design (93.3%) and
-19 of 20 of its control logic (95%). These survived:
+At the top, the same check (signoff 1.6d, ``--only lock,design,bench,coverage,mutants``) caught 28
+of 30 mutants of the whole design (93.3%) and 19 of 20 of its control logic (95%), both on the commit
+that records the top's first pass and with the bench of commit 82cc3f7. The same three survived:
 
 .. list-table::
    :header-rows: 1

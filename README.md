@@ -31,7 +31,7 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
 | Bench runs | all pass on RTL and both netlists | 11 of 11 on RTL and the synthesized slice; all fail on the final slice netlist (`scan_out` in operation) | slice sign-off, first pass |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, first pass; `make ci` |
-| Mutants caught | at least 85% | top 93.3% (28 of 30), slice 63.3% (19 of 30) | top function-level sign-off and slice sign-off, first pass |
+| Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
 | Setup at SS and FF, 5% OCV | met, per level and flat | slice -52.4 / +173.6 ps (six `arr_hdr` inputs) | slice sign-off, first pass |
 | Hold at SS and FF | met | slice +23.8 / +5.2 ps | slice sign-off, first pass |
 | Insertion delay, skew | at most 600 ps, 100 ps | slice alone 259.5 ps, 42.1 ps (sign-off's measure at SS) | slice sign-off, first pass |
@@ -49,8 +49,8 @@ scripts of commit 7b28bb6 (record in `runs/first-pass-slice.rst`).
 
 Open at the slice: six `arr_hdr` inputs miss setup at SS behind hold cells that the routed clock
 tree no longer needs; the stitched scan chains drive `scan_out` in operation, where the interface
-gives 0, so every gate-level run of the final netlist fails and power and IR drop have no activity;
-and the bench catches too few mutants. A routed-database ECO that removed the hold cells left the
+gives 0, so every gate-level run of the final netlist fails and power and IR drop have no activity.
+A routed-database ECO that removed the hold cells left the
 detailed router with over 410,000 violations and was taken out of the flow.
 
 ### Top level
