@@ -104,7 +104,7 @@ scripts that the run used.
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
-``workload-throughput.rst``, ``first-pass-slice.rst`` and ``first-pass-top.rst``.
+``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst`` and ``slice-mutants.rst``.
 
 Records
 -------
@@ -113,3 +113,4 @@ Records
 - Trial placement (``trial-placement.rst``)
 - Slice clock tree and routing, first run (``slice-route.rst``)
 - Workload throughput (``workload-throughput.rst``)
+- Surviving mutants of the slice and the bench cases that catch them (``slice-mutants.rst``)
