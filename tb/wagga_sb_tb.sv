@@ -187,6 +187,7 @@ module wagga_sb_tb;
   logic [3:0] hold_acks = '0;
   logic [3:0] hold_credits = '0;
   logic [3:0] late_acks = '0;
+  int         echo_delay [4] = '{0, 0, 0, 0};
 
   for (genvar p = 0; p < 4; p++) begin : g_plane
     wsb_tb_plane #(.PLANE(p)) u_plane (
@@ -219,7 +220,8 @@ module wagga_sb_tb;
       .ack_max      (ack_max[c]),
       .hold_acks    (hold_acks[c]),
       .hold_credits (hold_credits[c]),
-      .late_acks    (late_acks[c])
+      .late_acks    (late_acks[c]),
+      .echo_delay   (echo_delay[c])
     );
   end
 
@@ -283,6 +285,7 @@ module wagga_sb_tb;
   bit auto_resend = 1;
   int resend_delay = 6;
   logic [3:0] resend_planes = 4'hf;
+  logic [3:0] traffic_planes = 4'hf;
   int plane_count [4] = '{0, 0, 0, 0};
   logic [6:0]  pool_src [4][16];
   logic [39:0] pool_addr [4][16];
@@ -632,7 +635,7 @@ module wagga_sb_tb;
     if (rst_n && link_rst_n && !finished) begin
       if (traffic_on)
         for (int p = 0; p < 4; p++)
-          if (plane_headers_queued(p) < queue_target && chance(traffic_load))
+          if (traffic_planes[p] && plane_headers_queued(p) < queue_target && chance(traffic_load))
             top_up(p);
       if (auto_resend) begin
         int rid;
@@ -1402,6 +1405,80 @@ module wagga_sb_tb;
       hdr_stall[3] = 1'b0;
       drain(4000, "full parked writes");
     end
+
+    // Check each plane twice, because a write that is not counted down when it leaves shows only in
+    // the next round.
+    $display("full: %0d parked writes from each plane in slice 0, twice for each plane", PARK_LIMIT);
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 2;
+      ack_max[c] = 6;
+    end
+    for (int round = 0; round < 8; round++) begin
+      int plane;
+      int stalled;
+      logic [6:0] src [7];
+      logic [39:0] addr [7];
+      int lost [7];
+      int rid [PARK_LIMIT + 4];
+      int count;
+      int answered;
+      string what;
+      plane = round % 4;
+      stalled = plane == 3 ? 2 : 3;
+      what = $sformatf("parked writes of plane %0d, round %0d", plane, round / 4);
+      hdr_stall[stalled] = 1'b1;
+      auto_resend = 0;
+      for (int f = 0; f < 7; f++) begin
+        src[f] = new_src();
+        addr[f] = flow_addr(src[f], 0, new_bucket(0));
+        make_request(src[f], addr[f], 0, lost[f]);
+        send(lost[f], stalled);
+      end
+
+      // park three reads and 60 writes
+      count = 0;
+      for (int i = 0; i < 3; i++) begin
+        make_request(src[0], addr[0], 0, rid[count]);
+        send(rid[count], plane);
+        count++;
+      end
+      for (int i = 0; i < PARK_LIMIT; i++) begin
+        make_request(src[1 + i % 6], addr[1 + i % 6], 1, rid[count]);
+        send(rid[count], plane);
+        count++;
+        if (i % 8 == 7)
+          step(1);
+      end
+      while (plane_headers_queued(plane) > 0)
+        step(1);
+      step(40);
+      expect_held(0, 3 + PARK_LIMIT, what);
+
+      // refuse the next write, park a read
+      make_request(src[1], addr[1], 1, rid[count]);
+      send(rid[count], plane);
+      wait_response(rid[count], 1, 200);
+      expect_first(rid[count], STATUS_RETRY, $sformatf("%s, write beyond the limit", what));
+      count++;
+      make_request(src[2], addr[2], 0, rid[count]);
+      send(rid[count], plane);
+      count++;
+      step(40);
+      expect_held(0, 4 + PARK_LIMIT, what);
+      answered = 0;
+      for (int i = 0; i < count; i++)
+        if (i != count - 2 && sb.r[rid[i]].responses != 0)
+          answered++;
+      if (answered != 0)
+        fail($sformatf("full: %s, %0d parked headers answered while their flows wait for their heads", what, answered));
+      hdr_stall[stalled] = 1'b0;
+      auto_resend = 1;
+      drain(4000, what);
+    end
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 16;
+      ack_max[c] = 48;
+    end
     resend_planes = 4'hf;
     audit("full");
   endtask
@@ -1648,6 +1725,99 @@ module wagga_sb_tb;
       drain(2000, "second beat around the retry");
     end
 
+    // Count the requests that slice 0 issues without channel credits, then issue exactly that many
+    // again, so that the next header waits for an issue credit while its predecessor commits.
+    $display("credits: commit of a request while channel 0 withholds its credits and its successor waits");
+    begin
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      int capacity;
+      int fillers;
+      int busy;
+      int next;
+      int limit;
+      logic [6:0] src;
+      logic [39:0] addr;
+      hold_credits[0] = 1'b1;
+      read_counter(0, CNT_ISSUES, start_count);
+      capacity = -chan_credits(0);
+      for (int i = 0; i < 40; i++) begin
+        src = new_src();
+        send_new(src, flow_addr(src, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
+        if (i % 4 == 3)
+          step(1);
+      end
+      step(200);
+      read_counter(0, CNT_ISSUES, end_count);
+      capacity += int'(end_count - start_count);
+      $display("credits: slice 0 issues %0d requests beyond the block's channel credits", capacity);
+      if (capacity <= 0 || end_count - start_count >= 32'd40)
+        fail($sformatf("credits: slice 0 issued %0d of 40 requests with no channel credit returned", end_count - start_count));
+      hold_credits[0] = 1'b0;
+      drain(2000, "issue capacity");
+
+      hold_acks[0] = 1'b1;
+      src = new_src();
+      addr = flow_addr(src, 0, new_bucket(0));
+      make_request(src, addr, 0, busy);
+      make_request(src, addr, 0, next);
+      send(busy, 0);
+      wait_issue(busy, 100);
+      hold_credits[0] = 1'b1;
+      step(20);
+      read_counter(0, CNT_ISSUES, start_count);
+      fillers = capacity + chan_credits(0);
+      for (int i = 0; i < fillers; i++) begin
+        logic [6:0] other;
+        other = new_src();
+        send_new(other, flow_addr(other, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
+        if (i % 4 == 3)
+          step(1);
+      end
+      limit = cycle + 300;
+      do begin
+        step(10);
+        read_counter(0, CNT_ISSUES, end_count);
+      end while (end_count - start_count != 32'(fillers) && cycle < limit);
+      if (end_count - start_count != 32'(fillers))
+        fail($sformatf("credits: slice 0 issued %0d of %0d requests", end_count - start_count, fillers));
+      send(next, 0);
+      step(20);
+      if (!chan_ack(0, busy, cycle + 2))
+        fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
+      wait_response(busy, 1, 40);
+      expect_first(busy, STATUS_COMMIT, "commit with the channel's credits withheld");
+      hold_credits[0] = 1'b0;
+      hold_acks[0] = 1'b0;
+      chan_release(0);
+      drain(2000, "commit without channel credits");
+    end
+
+    // meet the commits of all slices on plane 0
+    $display("credits: commits of all four slices to plane 0 while planes 1 to 3 keep sending");
+    begin
+      int rid [80];
+      hold_acks = 4'hf;
+      for (int i = 0; i < 80; i++) begin
+        logic [6:0] src;
+        src = new_src();
+        send_new(src, flow_addr(src, i % 4, new_bucket(i % 4)), 0, 0, rid[i]);
+        if (i % 4 == 3)
+          step(1);
+      end
+      for (int i = 0; i < 80; i++)
+        wait_issue(rid[i], 400);
+      for (int i = 0; i < 80; i++)
+        void'(chan_ack(i % 4, rid[i], cycle + 30));
+      hold_acks = '0;
+      traffic_planes = 4'b1110;
+      traffic_on = 1;
+      step(300);
+      traffic_on = 0;
+      traffic_planes = 4'hf;
+      drain(6000, "commit burst on plane 0");
+    end
+
     // 240 parked writes leave 16 of the 256 rows of plane 0, so a row lost by any case above shows here
     $display("credits: %0d parked writes from plane 0 in every slice, then 16 writes that can issue", PARK_LIMIT);
     set_epoch(4095);
@@ -1856,6 +2026,29 @@ module wagga_sb_tb;
       drain(400, "regs error");
       step(40);
     end
+
+    // repeat every acknowledgement of channel 0
+    $display("regs: every acknowledgement of channel 0 repeated 1 to 5 cycles later");
+    for (int delay = 1; delay <= 5; delay++) begin
+      int rid [32];
+      hold_acks[0] = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        logic [6:0] src;
+        src = new_src();
+        send_new(src, flow_addr(src, 0, new_bucket(0)), 1'(i % 2), i % 4, rid[i]);
+        if (i % 4 == 3)
+          step(1);
+      end
+      for (int i = 0; i < 32; i++)
+        wait_issue(rid[i], 400);
+      echo_delay[0] = delay;
+      for (int i = 0; i < 32; i++)
+        if (!chan_ack(0, rid[i], cycle + 4 + 8 * i))
+          fail($sformatf("regs: the controller does not hold %s", sb.describe(rid[i])));
+      hold_acks[0] = 1'b0;
+      drain(800, $sformatf("repeated acknowledgements %0d cycles apart", delay));
+      echo_delay[0] = 0;
+    end
     audit("regs");
 
     $display("regs: counters clear on a write");
@@ -1923,6 +2116,29 @@ module wagga_sb_tb;
                        chan_first_credit(c) - sb.reset_rise));
     for (int p = 0; p < 4; p++)
       wait_response(first[p], 1, 200);
+
+    // check the counters after the reset
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] counts [COUNTERS];
+      for (int k = 0; k < COUNTERS; k++)
+        read_counter(s, k, counts[k]);
+      if (counts[CNT_ARRIVALS] != 1 || counts[CNT_ISSUES] != 1 || counts[CNT_COMMITS] != 1
+          || counts[CNT_FLOWS_OPENED] != 1)
+        fail($sformatf("%s: slice %0d counts arrivals %0d issues %0d commits %0d opened %0d for one request",
+                       what, s, counts[CNT_ARRIVALS], counts[CNT_ISSUES], counts[CNT_COMMITS],
+                       counts[CNT_FLOWS_OPENED]));
+      if (counts[CNT_RETRIES] != 0 || counts[CNT_ERRORS] != 0 || counts[CNT_TIMEOUTS] != 0 || counts[CNT_HELD] != 0)
+        fail($sformatf("%s: slice %0d retries %0d errors %0d timeouts %0d held %0d after its first request", what,
+                       s, counts[CNT_RETRIES], counts[CNT_ERRORS], counts[CNT_TIMEOUTS], counts[CNT_HELD]));
+
+      // Old tags are still being acknowledged, and the counter lags the pins by a few cycles.
+      if (counts[CNT_DROPPED_ACKS] > 32'(sb.dropped[s]))
+        fail($sformatf("%s: slice %0d DROPPED_ACKS %0d, only %0d dropped since the reset", what, s,
+                       counts[CNT_DROPPED_ACKS], sb.dropped[s]));
+    end
+    ahb.read(REG_EPOCH, value);
+    if (value[15:0] != 16'(EPOCH_RESET))
+      fail($sformatf("%s: EPOCH reads %0d after the reset, expected %0d", what, value[15:0], EPOCH_RESET));
     ahb.expect_read(REG_STATUS, 32'd1, "STATUS after the table clear");
     expected = 0;
     for (int c = 0; c < 4; c++)
@@ -1934,6 +2150,8 @@ module wagga_sb_tb;
     int baseline [4];
     int in_use;
     int outstanding;
+    int timeouts;
+    int total;
 
     $display("reset: random inputs, then a reset of the minimum length");
     @(posedge clk);
@@ -1952,8 +2170,14 @@ module wagga_sb_tb;
         ack_min[c] = 30;
         ack_max[c] = 90;
       end
+      // time out some headers before the reset
+      set_epoch(63);
+      counter_sum(CNT_TIMEOUTS, timeouts);
       traffic_on = 1;
       step(pick(300, 600));
+      counter_sum(CNT_TIMEOUTS, total);
+      if (total == timeouts)
+        fail($sformatf("%s: no parked header timed out before the reset", what));
       in_use = 0;
       outstanding = 0;
       for (int p = 0; p < 4; p++)
@@ -2149,6 +2373,135 @@ module wagga_sb_tb;
         auto_resend = 1;
         drain(1000, what);
       end
+    end
+
+    // time out a full hold buffer
+    $display("timeout: a full hold buffer in slice 0 of flows that are not known, epoch of 64 cycles");
+    set_epoch(63);
+    begin
+      int lost [16];
+      int parked [64];
+      int wait_cycles;
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      read_counter(0, CNT_TIMEOUTS, start_count);
+      hdr_stall[3] = 1'b1;
+      auto_resend = 0;
+      for (int f = 0; f < 16; f++) begin
+        logic [6:0] src;
+        logic [39:0] addr;
+        src = new_src();
+        addr = flow_addr(src, 0, new_bucket(0));
+        make_request(src, addr, 0, lost[f]);
+        send(lost[f], 3);
+        for (int i = 0; i < 4; i++) begin
+          make_request(src, addr, 1'(i % 2), parked[4 * f + i]);
+          send(parked[4 * f + i], (f + i) % 3);
+        end
+        step(1);
+      end
+
+      // One retry leaves a cycle at most, so the last of the 64 may leave 64 cycles after the first.
+      for (int k = 0; k < 64; k++) begin
+        wait_response(parked[k], 1, 400);
+        expect_first(parked[k], STATUS_RETRY, "parked header in a full hold buffer");
+        wait_cycles = sb.r[parked[k]].rsp_cycle - sb.r[parked[k]].arr_cycle;
+        if (wait_cycles < 64 || wait_cycles > 2 * 64 + 24 + 64)
+          fail($sformatf("timeout: retry of hold entry %0d %0d cycles after arrival, expected two ticks of 64 cycles",
+                         k, wait_cycles));
+      end
+      step(10);
+      read_counter(0, CNT_TIMEOUTS, end_count);
+      if (end_count - start_count != 32'd64)
+        fail($sformatf("timeout: slice 0 TIMEOUTS rose by %0d for 64 timed-out headers", end_count - start_count));
+      expect_held(0, 0, "hold buffer after every header timed out");
+      hdr_stall[3] = 1'b0;
+      auto_resend = 1;
+      drain(2000, "full hold buffer timed out");
+    end
+
+    // free the way of a flow that was never known, in each way
+    $display("timeout: the way of a flow that was never known is free after its header times out");
+    for (int position = 0; position < 4; position++) begin
+      int bucket;
+      logic [6:0] src [5];
+      logic [39:0] addr [5];
+      int lost;
+      int parked;
+      int known [3];
+      int fresh;
+      int probe;
+      logic [31:0] opened;
+      string what;
+      what = $sformatf("flow not known after %0d known flows", position);
+      bucket = new_bucket(0);
+      for (int i = 0; i < 5; i++) begin
+        src[i] = new_src();
+        addr[i] = flow_addr(src[i], 0, bucket);
+      end
+      hdr_stall[3] = 1'b1;
+      auto_resend = 0;
+
+      // Touch the known flows next to the park, so that their age cannot wrap by the timeout.
+      for (int i = 0; i < position; i++)
+        send_new(src[i], addr[i], 1'(i % 2), i, known[i]);
+      for (int i = 0; i < position; i++)
+        wait_response(known[i], 1, 200);
+      make_request(src[3], addr[3], 0, lost);
+      send(lost, 3);
+      make_request(src[3], addr[3], 1, parked);
+      send(parked, 0);
+      step(8);
+      for (int i = position; i < 3; i++)
+        send_new(src[i], addr[i], 1'(i % 2), i, known[i]);
+      for (int i = 0; i < 3; i++) begin
+        wait_response(known[i], 1, 200);
+        expect_first(known[i], STATUS_COMMIT, $sformatf("%s, known flow %0d", what, i));
+      end
+
+      wait_response(parked, 1, 400);
+      expect_first(parked, STATUS_RETRY, $sformatf("%s, its only parked header", what));
+      read_counter(0, CNT_FLOWS_OPENED, opened);
+      send_new(src[4], addr[4], 1, 1, fresh);
+      wait_response(fresh, 1, 200);
+      expect_first(fresh, STATUS_COMMIT, $sformatf("%s, new flow", what));
+      check_opened(0, opened, 1, what);
+      for (int i = 0; i < 3; i++) begin
+        make_request(src[i], addr[i], 0, probe);
+        send_at(probe, i, cycle + 2, cycle + 2, cycle + 2, 0);
+        wait_response(probe, 1, 400);
+        expect_first(probe, STATUS_COMMIT, $sformatf("%s, known flow %0d kept", what, i));
+      end
+      hdr_stall[3] = 1'b0;
+      auto_resend = 1;
+      drain(1000, what);
+    end
+
+    // Start each case on a multiple of 16 cycles, so that the tick keeps its phase and the offsets
+    // of the acknowledgement cover it.
+    $display("timeout: commit of a predecessor at every cycle around its successor's timeout, epoch of 16 cycles");
+    set_epoch(15);
+    for (int d = 8; d < 48; d++) begin
+      logic [6:0] src;
+      logic [39:0] addr;
+      int busy;
+      int next;
+      int t;
+      src = new_src();
+      addr = flow_addr(src, 0, new_bucket(0));
+      hold_acks[0] = 1'b1;
+      make_request(src, addr, 1'(d % 2), busy);
+      send(busy, d % 4);
+      wait_issue(busy, 100);
+      make_request(src, addr, 1'((d + 1) % 2), next);
+      while (cycle % 16 != 0)
+        step(1);
+      t = cycle + 8;
+      send_at(next, (d + 1) % 4, t, t, t + 1, -1);
+      hold_acks[0] = 1'b0;
+      if (!chan_ack(0, busy, t + d))
+        fail($sformatf("timeout: the controller does not hold %s", sb.describe(busy)));
+      drain(400, $sformatf("commit %0d cycles after its successor", d));
     end
     audit("timeout");
   endtask
