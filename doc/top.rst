@@ -74,11 +74,11 @@ has exactly as many entries as its sender has credits.
      - 128
      - ``plN_dat_credit``
    * - channel issue queue
-     - 8 (``ISS_CREDITS``)
+     - 12 (``ISS_CREDITS``)
      - 102 (request, plane, row)
      - ``iss_credit``
    * - response queue, per slice
-     - 8 (``RSP_CREDITS``)
+     - 12 (``RSP_CREDITS``)
      - 26 (plane, response, write, row)
      - ``rsp_credit``
    * - pending rows, per plane buffer
@@ -285,7 +285,7 @@ crossbar into ``chN_dat``. It is planned at about 640 ps at SS.
 Response router
 ---------------
 
-Each slice's responses go into a queue of eight entries, and a slice may send only while it holds a
+Each slice's responses go into a queue of twelve entries, and a slice may send only while it holds a
 ``rsp_credit``. Every plane has an arbiter that takes one response a cycle from the queue heads that
 are addressed to it, round-robin over the slices. A queue head is addressed to one plane only, so the
 four arbiters never pick the same slice. The chosen response is registered onto ``plN_rsp``, and the
