@@ -115,4 +115,88 @@ pending list. It wrote the slice's row of ``runs/signoff.csv``.
 The scan shift check on the final netlist (``make check-scan-slice``) passed: 4 chains, 5,848 flops
 flushed, none inverting.
 
+Second build
+------------
+
+The slice was built again from its floorplan with the scripts of commit b57682c (``make
+slice-final``, 8 threads). Each chain now reaches its ``scan_out`` through an AND gate with
+``scan_en``, and the routing stage reads its extraction back before its last report. Synthesis was
+not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS / FF (ps)
+     - Hold WNS SS / FF (ps)
+   * - placement (ideal clock)
+     - +0.1 / +271.9
+     - +6.1 / -11.0
+   * - clock tree, repaired
+     - +18.5 / +227.4
+     - +23.9 / +9.2
+   * - global route
+     - -31.9 / +232.8
+     - +12.9 / +2.6
+   * - global route, repaired
+     - -0.5 / +193.9
+     - +24.0 / +7.5
+   * - detailed route, extracted
+     - +15.0 / +199.6
+     - +21.1 / +4.2
+
+Detailed routing ended with 0 violations (10,296 after the first iteration). ``make
+check-scan-slice`` passed on the new final netlist: 4 chains, 5,848 flops flushed, through the new
+gates.
+
+``signoff run signoff/wsb_slice.toml --record`` on this build, with the bench of commit b09a3b2,
+ended SIGNOFF OPEN: 26 checks passed and ``ir`` is open on the pending list. The first run on this
+build, before the pending list was brought up to date, ended SIGNOFF FAIL only because the rows for
+setup, gatesim and power had nothing left under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second build
+   * - setup slack, ``func``, SS / TT / FF (ps)
+     - -52.4 / +93.5 / +173.6
+     - +7.2 / +123.5 / +186.7
+   * - hold slack, ``func``, SS / TT / FF (ps)
+     - +23.8 / +11.6 / +5.2
+     - +21.1 / +12.1 / +6.2
+   * - clock latency, skew at SS (ps)
+     - 259.5, 42.1
+     - 260.0, 52.5
+   * - clock slew at register pins (ps)
+     - 42.1
+     - 44.4
+   * - port skew (ps)
+     - 20.6
+     - 20.1
+   * - cells placed, utilization
+     - 29,310, 67.6%
+     - 29,254, 67.5%
+   * - bench runs on the final netlist
+     - all fail (``scan_out``)
+     - 22 of 22 gate-level items pass
+   * - power (TT)
+     - not judged
+     - 33.2 mW
+   * - static IR drop, worst rail
+     - not judged
+     - 0.675% (VSS), against 0.5%
+   * - mutants caught, control group
+     - 63.3%, 70%
+     - 90.0%, 95.0%
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The static drop is the one miss left. It peaks at the supply pins of the hold buffer's register
+files on the slice's east edge (``u_hold.u_payload_low`` and ``_high``), 4.5 mV on VDD and 4.7 mV on
+VSS, with the sources on the sixteen M5 straps. Next: wider or denser M5 straps over the register
+files, which changes the slice's grid and so the top's floorplan.
+
 .. image:: slice_final.png
