@@ -28,3 +28,17 @@ proc repair_timing {args} {
   puts "route: the top repairs hold only"
   repair_timing_with_setup {*}$args
 }
+
+# Give the lower layers more room and the router more iterations
+# With the matched clock tree and 6,688 hold buffers, global route ended its 30 iterations with one
+# overflowing gcell edge over S2 (from 350 at iteration 5), and the router suggested a layer
+# adjustment of 14% in place of the platform's 25%.
+set_global_routing_layer_adjustment M2-M5 0.20
+rename global_route global_route_with_iterations
+proc global_route {args} {
+  set index [lsearch -exact $args -congestion_iterations]
+  if {$index >= 0} {
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 50]
+  }
+  global_route_with_iterations {*}$args
+}
