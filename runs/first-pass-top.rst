@@ -105,8 +105,8 @@ change that. So the top routes its clock nets on M2 to M7 and takes no reserve o
 hold no cell pins. The H-tree is therefore not held to M6 and M7; the routing stage prints the
 layers that its guides take.
 
-Where the pass stopped
-----------------------
+Where the first build stopped
+-----------------------------
 
 The clock tree stage of the run with commit 002dcb7 (hold repair alone) stopped in hold repair:
 
@@ -125,8 +125,8 @@ so each such input needs about 110 ps of hold delay. Every short path pays the s
 the delay chains sit at the leaves, so the unshared part of most clock paths is the whole 600 ps
 of insertion, and 5% OCV on each side of it costs about 60 ps of hold.
 
-So the top has no routed database, GDS or sign-off layout run in this pass. What comes next, from
-these figures:
+So the first build had no routed database, GDS or sign-off layout run. What came next, from these
+figures:
 
 1. cut insertion delay: top taps in the south band beside the ingress units and plane buffers,
    instead of only on the branch line, so that the gated ingress trees no longer set the late end;
@@ -137,3 +137,50 @@ these figures:
 The function-level checks of the top (``signoff run signoff/wagga_sb.toml --only
 lock,design,bench,coverage,mutants``, which CI runs too) do not need a layout; their results are in
 the test plan.
+
+Second build: clock tree
+------------------------
+
+The top was placed again against the slice's second build and its clock tree built with commit
+bf818f5 (``make top-final``, 8 threads). The H-tree is as before; the matching now puts its delay
+where clock paths are shared, aims the registers on port and slice paths 20 ps either side of the
+slices' centre, and walks each scan chain again by clock branch (``doc/floorplan.rst``, Clocking).
+Late arrivals at the top's registers at SS, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Top registers (ps)
+   * - local trees built (ICGx2 in LVT for the wrapper's ICGx1 in RVT)
+     - 308.0 to 627.3, mean 474.6
+   * - late clock gates fed higher (5 rounds: 18, 26, 53, 66 and 113 gates)
+     - 308.0 to 625.6, mean 490.0
+   * - 180 stages ahead of 74 early clock gates
+     - 308.0 to 621.2, mean 508.6
+   * - one chain at the root of each tap's ungated tree (1, 1, 3 and 6 stages)
+     - 442.7 to 620.7, mean 512.8
+   * - 6 stages for 3 early register groups
+     - 448.0 to 620.7, mean 512.9
+
+The slices' registers are centred at 488.7 ps (the slice pins plus 281 ps), and the plane buffers
+are clocked at 472.9 to 495.4 ps. Of the top's registers, 2,589 are on port or slice paths. The
+chain walk grouped each chain's 3,872 or 3,873 flops by 411 to 480 clock nets and buffered 481 steps
+longer than 10 um.
+
+Before repair the stage read setup -104.0 / +180.2 ps and hold -150.5 / -125.9 ps (SS / FF), with
+7,825 endpoints short of hold. Hold repair converged with 6,688 hold buffers, to setup -98.3 /
++180.9 ps and hold +9.5 / +7.6 ps; the design area (cells and macros) came to 56,955 um2, 60% of
+the core.
+
+On a development build (the first build's placement), the same matching with and without the chain
+walk gave these counts of shift paths short of hold before repair: 5,427 without it, 703 with it
+(324 when the groups were ordered by their mean place along the old chain, which doubled the load on
+some launching flops through long scan wires and cost 170 ps of setup).
+
+The late end stays above the specification's 600 ps. It is set by the largest gated trees, the
+plane ingress data and header queues of 95 to 128 registers, whose gates arrive at 465 to 498 ps
+and whose own trees take another 128 to 150 ps. A trial that fed the 71 latest gates from one new
+tap on each H-tree leaf, through chains of their own, made the late end worse (659.6 ps): the one
+tap net spread over the whole west half. Next: several gate taps near the late gates, or a tree
+builder setting that gives 128-register gates a shallower tree.

@@ -102,6 +102,18 @@ scripts that the run used.
      - 49,147 placed
      - L in 429.8 x 224.91 um, 57.4% with the routed slices' area
 
+   * - second build
+     - b57682c (flow), b09a3b2 (bench)
+     - ``wsb_slice``
+     - GDS, sign-off (SIGNOFF OPEN, static drop)
+     - +7.2 / +186.7 (sign-off, extracted)
+     - 0
+     - +21.1 / +6.2 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 29,254 placed, 5,848 registers
+     - 88.56 x 99.36 um, 67.5%
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst`` and ``slice-mutants.rst``.
