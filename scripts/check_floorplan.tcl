@@ -54,6 +54,7 @@ proc reached_pins {net pin} {
 }
 
 # Return the nets that a net reaches through buffers, itself included
+# The AND gate with scan_en ahead of each scan_out passes a chain in shift, so it counts as a buffer.
 proc buffered_nets {net} {
   set all {}
   set nets [list $net]
@@ -63,7 +64,8 @@ proc buffered_nets {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      if {$gate || [string match BUF* [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend nets $next }
       }
