@@ -184,3 +184,74 @@ and whose own trees take another 128 to 150 ps. A trial that fed the 71 latest g
 tap on each H-tree leaf, through chains of their own, made the late end worse (659.6 ps): the one
 tap net spread over the whole west half. Next: several gate taps near the late gates, or a tree
 builder setting that gives 128-register gates a shallower tree.
+
+Second build: routing
+---------------------
+
+The routing stage (``flow/scripts/route.tcl`` with ``flow/wagga_sb/route_setup.tcl``) ran twice on
+this clock tree, 8 threads each.
+
+With the platform's 25% reserve on M2 to M5 and 30 iterations, global route ended with one
+overflowing gcell edge over S2 (about 350 at iteration 5, 80 at 10, 14 at 15, 7 at 20, 4 at 25) and
+stopped (GRT-0116); the router suggested a reserve of 14%. With 20% on M2 to M5 and up to 50
+iterations (commit b3ed28c) it converged after 17 iterations (609 edges at iteration 5, 57 at 10,
+1 at 15), with 1,280,438 um of wire. The H-tree's guides took the lower layers: ``clk`` and
+``htree_trunk`` M1 to M5, the branch and both leaves M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS / FF (ps)
+     - TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+   * - clock tree, repaired (placement parasitics)
+     - -98.3 / +180.9
+     - -46,715.6
+     - +9.5 / +7.6
+   * - global route
+     - -486.6 / -7.6
+     - -393,481.4
+     - -89.5 / -105.3
+   * - global route, hold repaired (29 buffers, stopped at -47.0 ps, RSZ-0064)
+     - -436.8 / +23.9
+     - -354,803.2
+     - -18.3 / -21.1
+
+The worst setup paths run inside channel port 3, from its issue queue's ``entry_valid`` and
+``credit_count`` registers through about 25 gates to ``credit_count`` and to plane buffer 0's
+address. Read on placement parasitics from the global-route database, the worst of them misses by
+220 ps, and two ``HB4xp67`` hold cells that hold repair put on ``entry_valid``'s output take 117 and
+118 ps of it. On the global-route parasitics the worst path launches from ``credit_count[7]``,
+clocked at 669.8 ps (late), into ``credit_count[6]``, clocked at 430.6 ps (early), a gap that the
+tree stage did not show on placement parasitics: clock nets on the lower layers, where the global
+router put them, are slower than the M5 estimate of the tree stage.
+
+Detailed routing was stopped in its second iteration. Its first took 33 minutes and 27 GB and left
+50,251 violations, most of them on M2:
+
+::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0      0    748      0    377      0    141      0    526      0
+  EOL                  0      0   2090      0    537      0    493      0     73      0    394      0      9
+  Metal Spacing       36      0   2555      0   3158      0   1222      0    131      0    433      0     15
+  Recheck             22      0   4524      0   3388      0   1164      0    399      0    241      0     94
+  Short                0      1   4355    247   1914     54   1177     46    206     15    967     48    111
+  eolKeepOut           0      0  10897      0   2073      0   2248      0    388      0   2593      0    141
+
+The second iteration stood at 40,573 after 22 minutes at 40% of the die, so the router would not
+have finished within the session, and it was stopped. The top therefore has no routed database,
+GDS or sign-off layout run yet.
+
+What comes next, from these figures:
+
+1. bring the late gated trees in (several gate taps near the late gates, or shallower trees below
+   the 128-register gates), which would also shorten the unshared clock paths that hold repair pays
+   for;
+2. keep hold cells off paths that miss setup: repair hold at the tree stage with a setup margin, and
+   give the long paths of channel port 3 their setup before the tree;
+3. route the clock nets and the H-tree on the upper layers, or at least above M3, once the
+   congestion over S2 allows it, so that the tree the router builds is the tree that was matched;
+4. give M2 back its 25% reserve, with less demand below it (fewer hold cells and scan steps), since
+   most detailed-route violations are on M2.

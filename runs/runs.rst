@@ -114,6 +114,18 @@ scripts that the run used.
      - 29,254 placed, 5,848 registers
      - 88.56 x 99.36 um, 67.5%
 
+   * - second build
+     - bf818f5 (tree), b3ed28c (routing)
+     - ``wagga_sb``
+     - detailed route, stopped in its second iteration
+     - -98.3 / +180.9 after the tree; -436.8 / +23.9 at global route, repaired
+     - -46,715.6 after the tree; -354,803.2 at global route
+     - +9.5 / +7.6 after the tree (6,688 hold buffers); -18.3 / -21.1 at global route
+     - 0 after 17 iterations
+     - 50,251 router violations after the first iteration
+     - 63,227 legalized at global route
+     - L in 429.8 x 224.91 um, 60% (design area over the core, after the tree)
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst`` and ``slice-mutants.rst``.

@@ -8,14 +8,15 @@ top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `
 plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
 `fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
 
-![Routed slice, first full pass](runs/slice_final.png)
+![Routed slice, second build](runs/slice_final.png)
 
 ## Status
 
-First full pass. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT and FF timing
-views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN: every miss stands in
-`signoff/pending`. The top `wagga_sb` is built against those views; how far its first pass came
-is under "Top level" below. Nothing is signed off yet.
+First full pass, second build. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT
+and FF timing views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN with one miss, the
+static IR drop, on `signoff/pending`. The top `wagga_sb` is built against those views through its
+clock tree and global route; its detailed route did not finish, so it has no GDS or sign-off layout
+run yet (see "Top level"). Nothing is signed off yet.
 
 RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reason from a report, a
 review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
@@ -29,53 +30,59 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
-| Bench runs | all pass on RTL and both netlists | 11 of 11 on RTL and the synthesized slice; all fail on the final slice netlist (`scan_out` in operation) | slice sign-off, first pass |
-| Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, first pass; `make ci` |
+| Bench runs | all pass on RTL and both netlists | slice: every gate-level item passes on the synthesized and final netlists (22 of 22) | slice sign-off, second build |
+| Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
 | Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice -52.4 / +173.6 ps (six `arr_hdr` inputs) | slice sign-off, first pass |
-| Hold at SS and FF | met | slice +23.8 / +5.2 ps | slice sign-off, first pass |
-| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 259.5 ps, 42.1 ps (sign-off's measure at SS) | slice sign-off, first pass |
-| Clock slew at register pins | at most 60 ps at TT | slice 42.1 ps | slice sign-off, first pass |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -436.8 / +23.9 ps at global route | slice sign-off, second build; top second build |
+| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -18.3 / -21.1 ps at global route | as above |
+| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); top registers 448 to 621 ps at SS on placement parasitics, slices' registers centred at 489 ps | slice sign-off; top clock tree, second build |
+| Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps | slice sign-off, second build |
 | Tap spread at SS | at most 20 ps | not measured: the top's tree is not routed and the flat clock measure has not run | |
-| SLVT share of cells | at most 32% | slice 6.7%, top 11.3%, at placement | first pass |
-| Hold-buffer share of cell area | at most 10% | not measured: `check-cell-shares` needs both final databases; the top's hold repair stopped at 13,198 buffers | top first pass |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice not judged: the workload fails on the final netlist | slice sign-off, first pass |
-| DRC, router violations | none | slice 0, 0 | slice sign-off, first pass |
+| SLVT share of cells | at most 32% | slice 6.7%, top 11.4%, at placement | second build |
+| Hold-buffer share of cell area | at most 10% | not measured: `check-cell-shares` needs both final databases; the top's tree stage added 6,688 hold buffers | top second build |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.675% (VSS), 0.646% (VDD): open | slice sign-off, second build |
+| DRC, router violations | none | slice 0, 0; top not routed | slice sign-off, second build |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
 | Plain channels between slices | at most 12 um | 12.0 um | `make top-check` |
 
-"Slice sign-off, first pass" is `signoff run signoff/wsb_slice.toml` on the slice routed with the
-scripts of commit 7b28bb6 (record in `runs/first-pass-slice.rst`).
+"Slice sign-off, second build" is `signoff run signoff/wsb_slice.toml --record` on the slice built
+with the scripts of commit b57682c and the bench of commit b09a3b2 (record in
+`runs/first-pass-slice.rst`, check lines in `runs/excerpts/slice-signoff.txt`).
 
-Open at the slice: six `arr_hdr` inputs miss setup at SS behind hold cells that the routed clock
-tree no longer needs; the stitched scan chains drive `scan_out` in operation, where the interface
-gives 0, so every gate-level run of the final netlist fails and power and IR drop have no activity.
-A routed-database ECO that removed the hold cells left the
-detailed router with over 410,000 violations and was taken out of the flow.
+Open at the slice: the static drop peaks at the supply pins of the hold buffer's register files on
+the slice's east edge, 4.7 mV (0.675%) against 0.5%. Wider or denser M5 straps over the register
+files would change the slice's grid, and so the top's floorplan.
 
 ### Top level
 
-The top's first pass was synthesized, floorplanned and placed against the routed slice's views,
-and its H-tree and local trees were built and matched to the slices, but its clock tree stage
-stopped in hold repair after 13,198 hold buffers (RSZ-0060, at -40.3 ps hold), so the top has no
-routed database, GDS or sign-off layout run yet, and the flat timing, scan shift through all
-twenty chains, clock tree, cell share and outline measures have not run on it. The record, with the
-diagnosis and what comes next, is `runs/first-pass-top.rst`. Figures of this pass:
+The top was placed again against the slice's second build. Its clock tree stage now puts the
+matching delay where clock paths are shared and walks each scan chain again by clock branch, and
+hold repair converged with 6,688 buffers (the first build stopped at 13,198). Global route
+converged with 20% reserve on M2 to M5, but detailed routing left 50,251 violations after its first
+iteration (33 minutes, 27 GB, mostly on M2) and was stopped in its second, so the top has no routed
+database, GDS or sign-off layout run yet, and the flat timing, scan shift through all twenty chains,
+clock tree, cell share and outline measures have not run on it. The record, with the diagnosis and
+what comes next, is `runs/first-pass-top.rst`. Figures of the second build:
 
 | Figure | Specification | Measured |
 |---|---|---|
-| Top cells after scan replacement | | 44,881 synthesized, 49,147 placed |
-| Setup, hold at placement, ideal clock | met | setup -2.0 / +250.4 ps, hold +9.5 / -18.5 ps (SS / FF) |
-| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 578 to 645 ps, slices' registers centred at 622 ps (82 ps window): insertion over 600 ps |
-| SLVT share of top cells at placement | at most 32% | 11.3% |
-| Top scan chains | four, with the slices' sixteen on `scan_in[19:0]` | four of 3,872 or 3,873 flops |
-| Global route overflow, development copy | none | 75 gcell edges at iteration 10 with the settings now in `flow/wagga_sb/route_setup.tcl` |
+| Top cells | | 44,881 synthesized, 49,258 placed, 63,227 at global route |
+| Setup, hold at placement, ideal clock | met | setup -42.9 / +175.8 ps, hold +9.5 / -18.3 ps (SS / FF) |
+| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 448 to 621 ps, slices' registers centred at 489 ps: insertion over 600 ps |
+| Setup, hold after the tree and hold repair | met | setup -98.3 / +180.9 ps, hold +9.5 / +7.6 ps |
+| Setup, hold at global route, hold repaired | met | setup -436.8 / +23.9 ps, hold -18.3 / -21.1 ps |
+| SLVT share of top cells at placement | at most 32% | 11.4% |
+| Top scan chains | four, with the slices' sixteen on `scan_in[19:0]` | four of 3,872 or 3,873 flops, ordered by clock branch |
+| Global route overflow | none | 0 after 17 iterations |
+| Detailed route violations | none | 50,251 after the first iteration; not finished |
 
 The top's function-level checks (design, bench, coverage, mutants) run in CI on every landing.
-The own checks that need no layout ran: four-state reset on the RTL and on the synthesized netlists
-(PASS, 23 control outputs known after reset), and scan shift through the slice's four chains on its
-final netlist (PASS, 5,848 flops). `make signoff` has not run end to end: it would stop at the
-top's clock tree stage, so its wall time is not recorded yet.
+The own checks that need no top layout ran: four-state reset on the RTL and on the synthesized
+netlists (PASS, 23 control outputs known after reset, first pass), scan shift through the slice's
+four chains on its final netlist (PASS, 5,848 flops, second build), and the flat timing session on a
+development netlist, which reads every slice pin's slack in 5 s (`checks/measures.rst`). `make
+signoff` has not run end to end, since the top's detailed route does not finish within a working
+session yet, so its wall time is not recorded.
 
 ## Using the repository
 
