@@ -65,10 +65,10 @@ cover yet.
      - high
      - Two facing pairs on shared access channels, beat pairing in the channels, read data as 128-bit
        beats, a bounding box near 372 x 198 um.
-     - CI floorplan check (passes on the placed top); the top's global route on a development copy
-       fell to 75 overflowing gcell edges by iteration 10 with the settings of
-       ``flow/wagga_sb/route_setup.tcl`` (``runs/first-pass-top.rst``), and stays open until the top
-       is routed
+     - CI floorplan check (passes on the placed top); the top's global route converged after 17
+       iterations with the settings of ``flow/wagga_sb/route_setup.tcl``, but its detailed route
+       left 50,251 violations, mostly on M2, after the first iteration (``runs/first-pass-top.rst``),
+       so this stays open until the top is routed
    * - DR8
      - The 10 ps boundary hold margin is below the OCV of the unshared clock paths.
      - medium
