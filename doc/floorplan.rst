@@ -291,12 +291,16 @@ the unshared clock path between neighbours short:
 1. a clock gate whose registers arrive more than 30 ps after their target is fed one level higher in
    the tree, up to five times, because the tree builder gives each gate a tree of its own below the
    tree that feeds it;
-2. a clock gate whose registers arrive more than half a stage early gets a chain of BUFx4 stages
+2. a clock gate that is still more than 30 ps late is fed from a gate tap (BUFx16f, ``gate_tap_0``
+   to ``_3``, one for each top tap's region that has such gates) on its H-tree leaf, placed among
+   the region's late gates, through a chain of its own to its target: the largest gated trees (95
+   to 128 registers, in the plane ingress queues) take 130 to 150 ps below their gate;
+3. a clock gate whose registers arrive more than half a stage early gets a chain of BUFx4 stages
    (about 26 ps each) ahead of its clock pin;
-3. each top tap's tree of ungated registers gets one chain at its root;
-4. any clock net whose registers still arrive two or more stages early gets a chain between the net
+4. each top tap's tree of ungated registers gets one chain at its root;
+5. any clock net whose registers still arrive two or more stages early gets a chain between the net
    and its registers;
-5. each plane buffer gets a chain ahead of its clock buffer that brings it to the mean of the top's
+6. each plane buffer gets a chain ahead of its clock buffer that brings it to the mean of the top's
    registers less 30 ps, which keeps room for its 50 ps of input hold without costing the paths into
    it their setup.
 

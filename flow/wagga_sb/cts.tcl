@@ -472,6 +472,66 @@ for {set round 0} {$round < 5} {incr round} {
 }
 report_windows "late clock gates raised"
 
+# Feed the gates that are still late from gate taps
+# The largest gated trees (95 to 128 registers) take 130 to 150 ps below their gate, so raising the
+# gate to its top tap is not enough. Each top tap's region gets a gate tap on its H-tree leaf, placed
+# among that region's late gates, and each late gate then gets a chain from it to its target.
+set late {}
+foreach inst [clock_gates] {
+  set registers [subtree_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  set times [lmap register $registers {clock_arrival $register}]
+  if {[mean $times] - [group_target $registers] <= 30.0} continue
+  lassign [$inst getLocation] x y
+  set region 0
+  set distance 1e18
+  set index 0
+  foreach tap $top_taps {
+    set d [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
+    if {$d < $distance} {
+      set distance $d
+      set region $index
+    }
+    incr index
+  }
+  lappend late [list $inst $region $x $y]
+}
+set late_gates 0
+for {set region 0} {$region < 4} {incr region} {
+  set members [lsearch -all -inline -index 1 -integer $late $region]
+  if {![llength $members]} continue
+
+  # Place the gate tap at the centre of the region's late gates
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
+  set leaf [expr {$region < 2 ? $west_leaf : $east_leaf}]
+  set net [add_clock_net gate_clk_$region]
+  add_clock_buffer gate_tap_$region BUFx16f_ASAP7_75t_L $x $y $leaf $net
+  foreach member $members {
+    set clock_pin [[lindex $member 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  refresh_arrivals
+
+  # Delay each gate to its target
+  foreach member $members {
+    set inst [lindex $member 0]
+    set registers [subtree_registers [[$inst findITerm GCLK] getNet]]
+    set times [lmap register $registers {clock_arrival $register}]
+    set count [expr {int(round(([group_target $registers] - [mean $times]) / $stage_delay))}]
+    if {$count > 0} {
+      delay_loads $net [list [$inst findITerm CLK]] $count
+    }
+    incr late_gates
+  }
+}
+puts "cts: $late_gates late clock gates fed from gate taps"
+retime
+report_windows "late clock gates fed from gate taps"
+
 # Then a clock gate whose registers arrive more than half a stage before the target gets a chain
 # ahead of its clock pin.
 set stages 0
