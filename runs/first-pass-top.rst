@@ -180,10 +180,47 @@ some launching flops through long scan wires and cost 170 ps of setup).
 
 The late end stays above the specification's 600 ps. It is set by the largest gated trees, the
 plane ingress data and header queues of 95 to 128 registers, whose gates arrive at 465 to 498 ps
-and whose own trees take another 128 to 150 ps. A trial that fed the 71 latest gates from one new
-tap on each H-tree leaf, through chains of their own, made the late end worse (659.6 ps): the one
-tap net spread over the whole west half. Next: several gate taps near the late gates, or a tree
-builder setting that gives 128-register gates a shallower tree.
+and whose own trees take another 128 to 150 ps. A trial that fed the 71 latest gates from one new tap on each H-tree leaf, through chains of their
+own, made the late end worse (659.6 ps): the one tap net spread over the whole west half. Larger
+sink clusters for the tree builder (``-sink_clustering_size 40 -sink_clustering_max_diameter 80
+-balance_levels``) changed nothing (448.0 to 620.7 ps). One gate tap for each top tap's region,
+placed among that region's late gates, did what was asked of it, and the tree stage now has it
+(commit 21b4c5e; ``doc/floorplan.rst``, Clocking, step 2). Development runs of it on the
+second build's placement, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build
+     - With the gate taps
+   * - top registers after matching, SS, placement parasitics (ps)
+     - 448.0 to 620.7, mean 512.9
+     - 452.9 to 548.1, mean 486.7
+   * - slices' registers, centre (ps)
+     - 488.7
+     - 501.7
+   * - slice pins (ps)
+     -
+     - 210.3 to 225.6
+   * - before repair: setup, hold SS / FF (ps)
+     - -104.0 / +180.2, -150.5 / -125.9
+     - -106.3 / +180.2, -78.7 / -74.9
+   * - endpoints short of hold before repair
+     - 7,825
+     - 6,089
+   * - hold buffers
+     - 6,688
+     - 5,635
+   * - after repair and legalization: setup, hold SS / FF (ps)
+     - -98.3 / +180.9, +9.5 / +7.6
+     - -99.3 / +180.9, -8.2 / -6.1
+
+So all flops lie within about 95 ps of each other (the slices' registers 240 to 322 ps behind their
+pins) and the latest near 548 ps, within the specification's 100 and 600 ps on placement
+parasitics. The slice pins spread over 15.3 ps, since the gate taps load the two H-tree leaves
+unequally. Hold repair met its margin, and the legalization after it left -8.2 ps, which the
+routing stage's repair takes up. Routing was not repeated on this tree in the session.
 
 Second build: routing
 ---------------------
@@ -246,9 +283,7 @@ GDS or sign-off layout run yet.
 
 What comes next, from these figures:
 
-1. bring the late gated trees in (several gate taps near the late gates, or shallower trees below
-   the 128-register gates), which would also shorten the unshared clock paths that hold repair pays
-   for;
+1. route the top again on the tree with gate taps;
 2. keep hold cells off paths that miss setup: repair hold at the tree stage with a setup margin, and
    give the long paths of channel port 3 their setup before the tree;
 3. route the clock nets and the H-tree on the upper layers, or at least above M3, once the
