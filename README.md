@@ -62,13 +62,16 @@ converged with 20% reserve on M2 to M5, but detailed routing left 50,251 violati
 iteration (33 minutes, 27 GB, mostly on M2) and was stopped in its second, so the top has no routed
 database, GDS or sign-off layout run yet, and the flat timing, scan shift through all twenty chains,
 clock tree, cell share and outline measures have not run on it. The record, with the diagnosis and
-what comes next, is `runs/first-pass-top.rst`. Figures of the second build:
+what comes next, is `runs/first-pass-top.rst`. Since then the tree stage feeds the latest clock
+gates from a gate tap in each region, which on a development run brought every flop within about
+95 ps and under 548 ps at SS on placement parasitics; the top has not been routed on that tree.
+Figures of the second build:
 
 | Figure | Specification | Measured |
 |---|---|---|
 | Top cells | | 44,881 synthesized, 49,258 placed, 63,227 at global route |
 | Setup, hold at placement, ideal clock | met | setup -42.9 / +175.8 ps, hold +9.5 / -18.3 ps (SS / FF) |
-| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 448 to 621 ps, slices' registers centred at 489 ps: insertion over 600 ps |
+| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 448 to 621 ps, slices' registers centred at 489 ps: insertion over 600 ps. With the gate taps of commit 21b4c5e (development run, not routed): 453 to 548 ps, slices centred at 502 ps, 5,635 hold buffers |
 | Setup, hold after the tree and hold repair | met | setup -98.3 / +180.9 ps, hold +9.5 / +7.6 ps |
 | Setup, hold at global route, hold repaired | met | setup -436.8 / +23.9 ps, hold -18.3 / -21.1 ps |
 | SLVT share of top cells at placement | at most 32% | 11.4% |
