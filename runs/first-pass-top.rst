@@ -222,6 +222,19 @@ parasitics. The slice pins spread over 15.3 ps, since the gate taps load the two
 unequally. Hold repair met its margin, and the legalization after it left -8.2 ps, which the
 routing stage's repair takes up. Routing was not repeated on this tree in the session.
 
+``make check-cell-shares`` read with the top's tree-stage database in place of its final one
+(``MEASURE_TOP_DB=build/flow/wagga_sb/cts.odb``) and the slice's final database:
+
+::
+
+  level           cells     SLVT  SLVT %   LVT %   RVT %  area (um2)     hold  hold<N>  hold (um2)  hold %
+  wsb_slice       29254     1817    6.21   30.64   63.15      4595.0     3991     3991       407.2    8.86
+  wagga_sb        59967     6014   10.03   44.56   45.41     10381.8     6688     6688       682.5    6.57
+  all levels     176983    13282    7.50   35.35   57.14     28761.7    22652    22652      2311.2    8.04
+  cell shares: SLVT 7.50% of cells, hold buffers 8.04% of cell area, PASS
+
+This is not the final figure: routing adds repair of its own.
+
 Second build: routing
 ---------------------
 

@@ -38,8 +38,8 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); top registers 448 to 621 ps at SS on placement parasitics, slices' registers centred at 489 ps | slice sign-off; top clock tree, second build |
 | Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps | slice sign-off, second build |
 | Tap spread at SS | at most 20 ps | not measured: the top's tree is not routed and the flat clock measure has not run | |
-| SLVT share of cells | at most 32% | slice 6.7%, top 11.4%, at placement | second build |
-| Hold-buffer share of cell area | at most 10% | not measured: `check-cell-shares` needs both final databases; the top's tree stage added 6,688 hold buffers | top second build |
+| SLVT share of cells | at most 32% | 7.50% over all levels (slice final 6.21%, top after its tree 10.03%) | `check-cell-shares` on the second build |
+| Hold-buffer share of cell area | at most 10% | 8.04% over all levels, read with the top's tree-stage database in place of its final one (slice 8.86%, top 6.57%); not judged on a final top | `check-cell-shares` on the second build |
 | Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.675% (VSS), 0.646% (VDD): open | slice sign-off, second build |
 | DRC, router violations | none | slice 0, 0; top not routed | slice sign-off, second build |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
