@@ -220,7 +220,31 @@ So all flops lie within about 95 ps of each other (the slices' registers 240 to 
 pins) and the latest near 548 ps, within the specification's 100 and 600 ps on placement
 parasitics. The slice pins spread over 15.3 ps, since the gate taps load the two H-tree leaves
 unequally. Hold repair met its margin, and the legalization after it left -8.2 ps, which the
-routing stage's repair takes up. Routing was not repeated on this tree in the session.
+routing stage's repair takes up.
+
+``make top-route`` (12 threads) was then run on this tree as far as global route and stopped when
+detailed routing began. Global route converged after 14 iterations (428 overflowing gcell edges at
+iteration 5, 65 at 10), with 1,273,444 um of wire, and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS / FF (ps)
+     - TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+   * - global route
+     - -543.4 / -90.0
+     - -482,285.7
+     - -72.7 / -108.2
+   * - global route, hold repaired (51 cells resized, no buffer, RSZ-0064 at -18.7 ps)
+     - -431.1 / +33.9
+     - -393,178.4
+     - -12.9 / -23.8
+
+So the tree that was matched on the M5 estimate does not survive global routing, with gate taps or
+without: the router again put the H-tree and the clock nets on M1 to M6, and setup at SS fell by
+over 400 ps. Holding the clock on the upper layers comes before any further matching.
 
 ``make check-cell-shares`` read with the top's tree-stage database in place of its final one
 (``MEASURE_TOP_DB=build/flow/wagga_sb/cts.odb``) and the slice's final database:
@@ -296,10 +320,9 @@ GDS or sign-off layout run yet.
 
 What comes next, from these figures:
 
-1. route the top again on the tree with gate taps;
+1. hold the clock nets, the H-tree first, on the upper layers through global and detailed routing,
+   and match the tree on the resistance of those layers;
 2. keep hold cells off paths that miss setup: repair hold at the tree stage with a setup margin, and
    give the long paths of channel port 3 their setup before the tree;
-3. route the clock nets and the H-tree on the upper layers, or at least above M3, once the
-   congestion over S2 allows it, so that the tree the router builds is the tree that was matched;
-4. give M2 back its 25% reserve, with less demand below it (fewer hold cells and scan steps), since
+3. give M2 back its 25% reserve, with less demand below it (fewer hold cells and scan steps), since
    most detailed-route violations are on M2.

@@ -64,7 +64,10 @@ database, GDS or sign-off layout run yet, and the flat timing, scan shift throug
 clock tree, cell share and outline measures have not run on it. The record, with the diagnosis and
 what comes next, is `runs/first-pass-top.rst`. Since then the tree stage feeds the latest clock
 gates from a gate tap in each region, which on a development run brought every flop within about
-95 ps and under 548 ps at SS on placement parasitics; the top has not been routed on that tree.
+95 ps and under 548 ps at SS on placement parasitics. Global route on that tree converged too, but
+setup at SS fell to -431.1 ps once repaired, as before: the router puts the clock nets and the
+H-tree on M1 to M6, so the tree matched on the M5 estimate does not hold, and keeping the clock on
+the upper layers comes first.
 Figures of the second build:
 
 | Figure | Specification | Measured |
