@@ -314,8 +314,7 @@ Detailed routing was stopped in its second iteration. Its first took 33 minutes 
   Short                0      1   4355    247   1914     54   1177     46    206     15    967     48    111
   eolKeepOut           0      0  10897      0   2073      0   2248      0    388      0   2593      0    141
 
-The second iteration stood at 40,573 after 22 minutes at 40% of the die, so the router would not
-have finished within the session, and it was stopped. The top therefore has no routed database,
+The second iteration stood at 40,573 after 22 minutes at 40% of the die, so the router would have needed several more hours, and it was stopped. The top therefore has no routed database,
 GDS or sign-off layout run yet.
 
 What comes next, from these figures:

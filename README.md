@@ -87,8 +87,8 @@ The own checks that need no top layout ran: four-state reset on the RTL and on t
 netlists (PASS, 23 control outputs known after reset, first pass), scan shift through the slice's
 four chains on its final netlist (PASS, 5,848 flops, second build), and the flat timing session on a
 development netlist, which reads every slice pin's slack in 5 s (`checks/measures.rst`). `make
-signoff` has not run end to end, since the top's detailed route does not finish within a working
-session yet, so its wall time is not recorded.
+signoff` has not run end to end, since the top's detailed route has not been run to its end, so
+its wall time is not recorded.
 
 ## Using the repository
 
