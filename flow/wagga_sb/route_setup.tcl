@@ -1,12 +1,13 @@
 # Top routing settings, sourced by the routing stage before global route
 
-# Clock layers
-# The global router gives one layer range to every net of the clock network (it finds them through
-# the timer, so a net's signal type does not change it). With M5 to M7 for the 7,350 clock nets that
-# the local trees and their delay chains make, it started from 76,552 overflowing gcell edges against
-# 14,610 with M2 to M7, so the clock nets take every signal layer, the H-tree among them. The stage
-# prints the layers of the H-tree's guides.
+# Layers of the clock nets
+# The global router gives one layer range to every net that the timer counts as a clock net, the
+# local trees among them. With M5 to M7 for all 7,350 nets of the local trees and their delay
+# chains, global route started from 76,552 overflowing gcell edges, against 14,610 with M2 to M7,
+# so the clock nets are routed on M2 to M7. The H-tree is then held to M6 and M7, as the floorplan
+# asks, by guides of its own (below).
 set_routing_layers -clock M2-M7
+set guide_nets {htree_trunk htree_branch htree_west_leaf htree_east_leaf}
 
 # Open M6 and M7 fully
 # Over the slices M6 is the only horizontal layer left, and with the platform's 25% reserve the wires
@@ -14,7 +15,13 @@ set_routing_layers -clock M2-M7
 # (2,000 to 3,400 gcell edges, mostly over the west half of S2, not converging in 20 iterations).
 # M6 and M7 hold no cell pins, so the reserve for pin access is not needed on them.
 set_global_routing_layer_adjustment M6-M7 0.0
-set guide_nets {clk htree_trunk htree_branch htree_west_leaf htree_east_leaf}
+
+# Give the lower layers more room
+# With the matched clock tree and 6,688 hold buffers, global route ended 30 iterations with one
+# overflowing gcell edge over S2 (from 350 at iteration 5), and the router suggested a layer
+# adjustment of 14% in place of the platform's 25%. With 25% and resistance-aware layers on the gate
+# tap tree, 50 iterations took 53 minutes and left 4 edges.
+set_global_routing_layer_adjustment M2-M5 0.20
 
 # Repair hold alone at the top, as at its clock tree stage: setup repair cannot shorten the long
 # crossings that miss, and ran for hours on them. The shared routing stage calls repair_timing with
@@ -29,16 +36,120 @@ proc repair_timing {args} {
   repair_timing_with_setup {*}$args
 }
 
-# Give the lower layers more room and the router more iterations
-# With the matched clock tree and 6,688 hold buffers, global route ended its 30 iterations with one
-# overflowing gcell edge over S2 (from 350 at iteration 5), and the router suggested a layer
-# adjustment of 14% in place of the platform's 25%.
-set_global_routing_layer_adjustment M2-M5 0.20
-rename global_route global_route_with_iterations
+# Global route: resistance-aware layers, at most 30 iterations, and a few overflowing edges allowed
+# Without resistance-aware layer assignment the router put long nets on M2 and M3 (46 and 36
+# ohm/um, against 12 on M6 and M7): on the gate tap tree one 300 um net of channel port 3's issue
+# queue took 384 ps at SS and a local clock net 170 ps, and setup at SS fell from -106 ps at the tree
+# to -543 ps at global route. With it, for the fifth of the nets with the least slack, a development
+# run read -385 ps and the top's registers 417 to 608 ps (473 to 676 without). Overflow left over
+# the west half of S2 after 30 iterations is left to detailed routing.
+rename global_route global_route_stock
 proc global_route {args} {
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    return [global_route_stock {*}$args]
+  }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
-    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 50]
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 30]
   }
-  global_route_with_iterations {*}$args
+  estimate_parasitics -placement
+  global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
+}
+
+# Detailed route: the H-tree's guides, at most 30 iterations, and a database before fill
+# The first build's detailed route took 33 minutes for its first iteration and would have needed
+# hours more. Violations left after 30 iterations stand in the sign-off's report.
+rename detailed_route detailed_route_stock
+proc detailed_route {args} {
+  htree_guides $::guide_nets
+  set index [lsearch -exact $args -droute_end_iter]
+  if {$index >= 0} {
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 30]
+  }
+  detailed_route_stock {*}$args
+  write_db $::env(WSB_BUILD)/detailed_route.odb
+}
+
+# Guides of the H-tree on M6 and M7
+# Each H-tree net gets a comb in place of its global route: a spine on M6 along its driver's gcell
+# row, a branch on M7 along each pin's gcell column, and a stack from M1 to M7 over each pin, so
+# that detailed routing keeps the H-tree on the two top layers between its buffers. The parasitics
+# of global route still see the router's layers, which lie lower; the stage prints the new guides.
+proc htree_guides {names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 60 "H-tree net $name not found"
+    }
+    # Gcells of the pins and of the driver
+    set cells {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set cell [list [gcell_index $xs $x] [gcell_index $ys $y]]
+      lappend cells $cell
+      if {[$iterm isOutputSignal]} {
+        set driver $cell
+      }
+    }
+    if {$driver eq "" || [llength $cells] < 2} {
+      utl::error FLW 61 "H-tree net $name has no driver or no load"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set row [lindex $driver 1]
+    set columns [lsort -integer [lmap cell $cells {lindex $cell 0}]]
+    set m6 [lindex $layers 5]
+    set m7 [lindex $layers 6]
+    # Spine on M6
+    odb::dbGuide_create $net $m6 $m7 [gcell_box $xs $ys [lindex $columns 0] $row [lindex $columns end] $row] 0
+    foreach cell $cells {
+      lassign $cell column pin_row
+      # Branch on M7 from the spine to the pin's row
+      if {$pin_row != $row} {
+        odb::dbGuide_create $net $m7 $m6 [gcell_box $xs $ys $column [expr {min($row, $pin_row)}] $column [expr {max($row, $pin_row)}]] 0
+      }
+      # Stack over the pin
+      set box [gcell_box $xs $ys $column $pin_row $column $pin_row]
+      for {set k 0} {$k < 7} {incr k} {
+        set via [lindex $layers [expr {$k < 6 ? $k + 1 : 5}]]
+        set guide [odb::dbGuide_create $net [lindex $layers $k] $via $box 0]
+        if {$k == 0} {
+          $guide setIsConnectedToTerm 1
+        }
+      }
+    }
+    set counts {}
+    foreach guide [$net getGuides] {
+      dict incr counts [[$guide getLayer] getName]
+    }
+    puts "route: $name guides replaced, now on [lsort [dict keys $counts]]"
+  }
+}
+
+proc gcell_index {grid value} {
+  set index 0
+  while {$index + 1 < [llength $grid] && [lindex $grid [expr {$index + 1}]] <= $value} {
+    incr index
+  }
+  return $index
+}
+
+proc gcell_box {xs ys column0 row0 column1 row1} {
+  return [odb::new_Rect [lindex $xs $column0] [lindex $ys $row0] [lindex $xs [expr {$column1 + 1}]] [lindex $ys [expr {$row1 + 1}]]]
 }
