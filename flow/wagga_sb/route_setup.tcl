@@ -56,15 +56,17 @@ proc global_route {args} {
   global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
 }
 
-# Detailed route: the H-tree's guides, at most 30 iterations, and a database before fill
-# The first build's detailed route took 33 minutes for its first iteration and would have needed
-# hours more. Violations left after 30 iterations stand in the sign-off's report.
+# Detailed route: the H-tree's guides, the first iteration only, and a database before fill
+# With 14 threads the router's iterations on the top took 29, 42, 31, 28 and about 16 minutes and
+# left 52,259, 16,201, 14,047, 6,593 and about 5,700 violations, so it does not end within a working
+# session. The first pass takes the route after its first iteration to fill, GDS and sign-off, where
+# its violations stand open, and the routed database can be taken further from there.
 rename detailed_route detailed_route_stock
 proc detailed_route {args} {
   htree_guides $::guide_nets
   set index [lsearch -exact $args -droute_end_iter]
   if {$index >= 0} {
-    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 30]
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 0]
   }
   detailed_route_stock {*}$args
   write_db $::env(WSB_BUILD)/detailed_route.odb
