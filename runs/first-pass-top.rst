@@ -325,3 +325,166 @@ What comes next, from these figures:
    give the long paths of channel port 3 their setup before the tree;
 3. give M2 back its 25% reserve, with less demand below it (fewer hold cells and scan steps), since
    most detailed-route violations are on M2.
+
+Third routing run: resistance-aware layers and the H-tree's guides
+-------------------------------------------------------------------
+
+Development global routes on the gate tap tree (commit 21b4c5e), read on global-route parasitics,
+showed where the -431 ps came from: the router had put long nets on M2 and M3 (46 and 36 ohm/um,
+against 19 on M5 and 12 on M6 and M7). One net of channel port 3's issue queue, about 300 um and
+62.5 fF, took 384 ps at SS; the input net of one leaf buffer of top tap 2's tree took about 170 ps.
+The top's registers spread from 473 to 676 ps at SS on those parasitics, against 451 to 546 ps on
+the placement estimate (each register 1 to 163 ps later, median 43 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Development global route (cts.odb of commit 21b4c5e, 25% on M2 to M5)
+     - Setup WNS SS / FF (ps)
+     - Top registers at SS (ps)
+     - Overflowing gcell edges after 50 iterations; time
+   * - stock layer assignment (20%, the second build's run)
+     - -543.4 / -90.0
+     - 473 to 676
+     - 0 after 14 iterations; about 7 minutes
+   * - ``-resistance_aware -critical_nets_percentage 20``
+     - -384.8 / +78.5
+     - 417 to 608
+     - 4; 53 minutes
+
+The routing stage now runs global route with resistance-aware layers for the fifth of the nets
+with the least slack, 20% reserve on M2 to M5 and 0% on M6 and M7, at most 30 iterations and
+overflow allowed (commit 2642b8e, ``flow/wagga_sb/route_setup.tcl``). Before detailed routing it
+replaces the guides of the four H-tree nets (``htree_trunk``, ``htree_branch`` and both leaves) by
+a comb on M6 and M7 with a stack over each pin, so that the router keeps the H-tree on the two top
+layers; the global-route parasitics still see the H-tree on the router's lower layers.
+
+Run with 14 threads from the gate tap tree (``make top-final``, commit 2642b8e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS / FF (ps)
+     - TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+   * - global route (converged after 17 iterations in 13.5 minutes: 506 overflowing edges at
+       iteration 5, 54 at 10, 1 at 15; 1,267,250 um)
+     - -108.9 / +194.3
+     - -13,451.3
+     - -37.8 / -50.4
+   * - global route, repaired (167 buffers for 410 slew misses, 1,022 hold buffers)
+     - -186.7 / +209.3
+     - -147,415.7
+     - +3.1 / -9.7
+
+So resistance-aware layers took 434 ps off the worst setup path at global route. Hold repair then
+cost 78 ps of it and multiplied the negative slack by eleven; hold cells on paths that miss setup
+are still to be kept out.
+
+Detailed routing, 14 threads, by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Minutes
+     - Violations left
+   * - 0
+     - 29
+     - 52,259
+   * - 1
+     - 42
+     - 16,201
+   * - 2
+     - 31
+     - 14,047
+   * - 3
+     - 29
+     - 6,593
+   * - 4 (stopped at 90%)
+     - about 16
+     - about 5,700
+
+After iteration 0 the violations lay on every layer from M2 to M7 (M6 most, with 4,027 shorts
+and 4,266 end-of-line keep-outs: the resistance-aware layers put 350,127 um on M6, the most of
+any layer, against 179,739 um on M7). At this rate the router would not have ended within the
+session, and it writes nothing before it ends, so the run was stopped in iteration 4 and the
+routing stage now ends detailed routing after its first iteration (commit d7d6af6). That stage was
+run again from this run's global route database, which its settings do not change.
+
+The stage was then run from the global route database with the first iteration alone: 52,283
+violations after 26.5 minutes (43,121 in the router's DRC report). The extraction at the end of the
+stage stopped on the SPEF of the plane buffers' clock buffers and nets, whose names (taken from the
+plane buffers' escaped instance names) held a backslash before an underscore; the routing stage now
+renames those eight objects (commit 94d5f0b), and the stage's last part, from the extraction on, was
+run again on the routed database with that setting. On the extraction, in the flow's own mode:
+setup -319.0 / +175.3 ps (SS / FF), TNS -303,695.0 ps at SS, hold +1.6 / -26.5 ps.
+
+The H-tree's wires in the final database (``final.def``), by layer (um); the rest of each net is
+in the via stacks over its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M2 to M5
+     - M6
+     - M7
+   * - ``htree_trunk``
+     - 0.2
+     - 2.5
+     - 111.6
+   * - ``htree_branch``
+     - 1.0
+     - 220.7
+     - 0
+   * - ``htree_west_leaf``
+     - 9.7
+     - 165.3
+     - 28.0
+   * - ``htree_east_leaf``
+     - 8.1
+     - 144.0
+     - 30.1
+
+Sign-off of the first pass
+--------------------------
+
+``signoff run signoff/wagga_sb.toml --record`` on that GDS and database (both modes), which the
+record excerpt ``runs/excerpts/top-signoff.txt`` quotes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, coverage, grid, crossings, design, bench, equiv, macros, parasitics,
+       corners, gatesim (22 of 22), power, mutants, exceptions, constrained, sdc
+     - pass
+   * - structure
+     - 4 constant outputs (``chN_req[51]``) and 5 unread inputs (``plN_hdr[39]``, ``ahb_htrans[0]``),
+       which the interface reserves or leaves unused; they are now listed under ``[[allow]]`` with
+       their reasons
+   * - slack
+     - setup -319 ps at SS in operation (1,400 of 34,344 endpoints), -4.8 ps at TT; hold -8.7 ps
+       at TT and -24.2 ps at FF (295 endpoints); setup -8.6 ps at SS in shift
+   * - electrical
+     - 793 pins over the slew limit at SS (worst 610 ps), 7 drivers over the capacitance limit
+   * - clocks
+     - clock slew 139.3 ps at TT (182 of 15,490 pins over 60 ps); port skew 61.1 ps at SS against
+       55.6 ps (2 of 1,985 port registers)
+   * - ir
+     - 19.4% (VDD) and 20.0% (VSS) against 1.5%, spread over the whole top
+   * - lvs
+     - 1,317 shorts, from the unfinished route
+   * - routing
+     - 4 of 44 items pass: the unfinished route's violations on M2 to M7
+   * - drc
+     - 7,034 markers in 23 of 26 items (M4 spacing and bends, M5 to M7 spacing, V3 to V6), all in
+       the top's own wiring
+   * - levels
+     - open: the slice's own run is SIGNOFF OPEN (static drop)
+
+The run ended SIGNOFF FAIL, since its misses were put on ``signoff/pending`` (each with its figure)
+and the reserved bits under ``[[allow]]`` only after it started.

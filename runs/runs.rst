@@ -126,6 +126,19 @@ scripts that the run used.
      - 63,227 legalized at global route
      - L in 429.8 x 224.91 um, 60% (design area over the core, after the tree)
 
+   * - first pass, third routing run
+     - 21b4c5e (tree), 2642b8e to 94d5f0b (routing)
+     - ``wagga_sb``
+     - GDS with the slices, sign-off (SIGNOFF FAIL: misses listed after the run started); detailed
+       route after its first iteration
+     - -319 / +175.3 (sign-off, extracted; -108.9 / +194.3 at global route)
+     - -303,695.0 (flow, extracted)
+     - -26.5 at FF (flow, extracted); sign-off -8.7 at TT, -24.2 at FF
+     - 0 after 17 iterations
+     - 52,283 router violations after the first iteration; 7,034 DRC markers
+     - 60,338 without fill and taps
+     - L in 429.8 x 224.91 um, 60.1% with the slices by their contents
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst`` and ``slice-mutants.rst``.

@@ -41,6 +41,23 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the reset synchronizer"
 
+# Reserved and unused bits of the interface (the interface document, request and header fields, and
+# the top's register block)
+[[allow]]
+what = "constant_output"
+names = ["ch0_req[51]", "ch1_req[51]", "ch2_req[51]", "ch3_req[51]"]
+reason = "bit 51 of a channel request is the reserved bit of its opcode field, always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pl0_hdr[39]", "pl1_hdr[39]", "pl2_hdr[39]", "pl3_hdr[39]"]
+reason = "bit 39 of a plane header is the reserved bit of its opcode field, which the block ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register block takes an address phase on ahb_htrans[1] alone: NONSEQ and SEQ are alike for single transfers, and IDLE and BUSY carry none"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

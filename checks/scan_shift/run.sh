@@ -43,8 +43,9 @@ TMPDIR=/tmp yosys -q -l "$out/cells.log" \
   -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $out/cells.v" \
   || fail "yosys could not write the cell models (see $out/cells.log)"
 
-# The clock gate comes from its own model, because Liberty gives it no function.
-models=("$root"/rtl/models/*.sv)
+# The clock gates come from their own models, because Liberty gives them no function: the wrapper's
+# ICGx1 and the ICGx2 that the top's clock tree stage puts in its place.
+models=("$root"/rtl/models/*.sv "$here"/ICGx2_ASAP7_75t_L.sv)
 
 # Trace the chains
 python3 "$here/scan_chains.py" --top "$top" --chains "$chains" \

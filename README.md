@@ -12,11 +12,12 @@ plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its f
 
 ## Status
 
-First full pass, second build. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT
-and FF timing views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN with one miss, the
-static IR drop, on `signoff/pending`. The top `wagga_sb` is built against those views through its
-clock tree and global route; its detailed route did not finish, so it has no GDS or sign-off layout
-run yet (see "Top level"). Nothing is signed off yet.
+First full pass. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT and FF timing
+views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN with one miss, the static IR
+drop. The top `wagga_sb` is routed to GDS with the four slices merged, its H-tree on M6 and M7, but
+its detailed route was taken only to the end of its first iteration (52,283 router violations), so
+its sign-off run fails on routing, LVS shorts, timing, slew and a static drop of 20%; every miss is
+on `signoff/pending` (see "Top level"). Nothing is signed off yet.
 
 RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reason from a report, a
 review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
@@ -33,15 +34,15 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Bench runs | all pass on RTL and both netlists | slice: every gate-level item passes on the synthesized and final netlists (22 of 22) | slice sign-off, second build |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
 | Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -436.8 / +23.9 ps at global route | slice sign-off, second build; top second build |
-| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -18.3 / -21.1 ps at global route | as above |
-| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); top registers 448 to 621 ps at SS on placement parasitics, slices' registers centred at 489 ps | slice sign-off; top clock tree, second build |
-| Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps | slice sign-off, second build |
-| Tap spread at SS | at most 20 ps | not measured: the top's tree is not routed and the flat clock measure has not run | |
-| SLVT share of cells | at most 32% | 7.50% over all levels (slice final 6.21%, top after its tree 10.03%) | `check-cell-shares` on the second build |
-| Hold-buffer share of cell area | at most 10% | 8.04% over all levels, read with the top's tree-stage database in place of its final one (slice 8.86%, top 6.57%); not judged on a final top | `check-cell-shares` on the second build |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.675% (VSS), 0.646% (VDD): open | slice sign-off, second build |
-| DRC, router violations | none | slice 0, 0; top not routed | slice sign-off, second build |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -319 ps at SS (sign-off, route of one detailed iteration) | slice sign-off, second build; top sign-off, first pass |
+| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -24.2 ps at FF, -8.7 ps at TT | as above |
+| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); flat over all 38,882 flops at SS 388.8 to 572.2 ps, skew 120.5 ps: open | slice sign-off; `check-clock-tree`, first pass |
+| Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps; top 139.3 ps (182 of 15,490 pins over) | slice sign-off, second build; top sign-off, first pass |
+| Tap spread at SS | at most 20 ps | 15.5 ps (slice taps at 238.2 to 253.7 ps) | `check-clock-tree`, first pass |
+| SLVT share of cells | at most 32% | 7.49% over all levels (slice 6.21%, top 9.97%) | `check-cell-shares` on the final databases, first pass |
+| Hold-buffer share of cell area | at most 10% | 8.01% over all levels (slice 8.86%, top 6.51%) | `check-cell-shares` on the final databases, first pass |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.675% (VSS), 0.646% (VDD); top 20.0% (VSS), 19.4% (VDD): open | slice sign-off, second build; top sign-off, first pass |
+| DRC, router violations | none | slice 0, 0; top 7,034 DRC markers, 52,283 router violations (route after its first iteration) | slice sign-off, second build; top sign-off, first pass |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
 | Plain channels between slices | at most 12 um | 12.0 um | `make top-check` |
 
@@ -55,46 +56,48 @@ files would change the slice's grid, and so the top's floorplan.
 
 ### Top level
 
-The top was placed again against the slice's second build. Its clock tree stage now puts the
-matching delay where clock paths are shared and walks each scan chain again by clock branch, and
-hold repair converged with 6,688 buffers (the first build stopped at 13,198). Global route
-converged with 20% reserve on M2 to M5, but detailed routing left 50,251 violations after its first
-iteration (33 minutes, 27 GB, mostly on M2) and was stopped in its second, so the top has no routed
-database, GDS or sign-off layout run yet, and the flat timing, scan shift through all twenty chains,
-clock tree, cell share and outline measures have not run on it. The record, with the diagnosis and
-what comes next, is `runs/first-pass-top.rst`. Since then the tree stage feeds the latest clock
-gates from a gate tap in each region, which on a development run brought every flop within about
-95 ps and under 548 ps at SS on placement parasitics. Global route on that tree converged too, but
-setup at SS fell to -431.1 ps once repaired, as before: the router puts the clock nets and the
-H-tree on M1 to M6, so the tree matched on the M5 estimate does not hold, and keeping the clock on
-the upper layers comes first.
-Figures of the second build:
+The top was placed against the slice's second build, and its clock tree stage feeds the latest
+clock gates from a gate tap in each region (commit 21b4c5e): all top flops within 453 to 548 ps at
+SS on placement parasitics, 5,635 hold buffers. The routing stage (commits 2642b8e to 94d5f0b) runs
+global route with resistance-aware layers, which took the worst setup path at global route from
+-543 ps to -109 ps, and holds the H-tree to M6 and M7 by guides of its own. Detailed routing on the
+top takes 29 to 42 minutes an iteration with 14 threads and left 5,700 violations after its fifth,
+so the first pass ends it after the first iteration and carries that route to fill, GDS and
+sign-off. The records, with the diagnosis and what comes next, are `runs/first-pass-top.rst` and
+`runs/excerpts/top-signoff.txt`.
+
+![Top level, first pass (placement; the route is unfinished)](runs/top_final.png)
+
+Figures of the first pass at the top:
 
 | Figure | Specification | Measured |
 |---|---|---|
-| Top cells | | 44,881 synthesized, 49,258 placed, 63,227 at global route |
-| Setup, hold at placement, ideal clock | met | setup -42.9 / +175.8 ps, hold +9.5 / -18.3 ps (SS / FF) |
-| Top registers' clock arrival at SS, placement parasitics | within 600 ps, 100 ps apart over all flops | 448 to 621 ps, slices' registers centred at 489 ps: insertion over 600 ps. With the gate taps of commit 21b4c5e (development run, not routed): 453 to 548 ps, slices centred at 502 ps, 5,635 hold buffers |
-| Setup, hold after the tree and hold repair | met | setup -98.3 / +180.9 ps, hold +9.5 / +7.6 ps |
-| Setup, hold at global route, hold repaired | met | setup -436.8 / +23.9 ps, hold -18.3 / -21.1 ps |
-| SLVT share of top cells at placement | at most 32% | 11.4% |
-| Top scan chains | four, with the slices' sixteen on `scan_in[19:0]` | four of 3,872 or 3,873 flops, ordered by clock branch |
+| Top cells | | 44,881 synthesized, 49,258 placed, 60,338 at the end (without fill and taps) |
+| Setup, hold after the tree and hold repair (placement parasitics) | met | setup -99.3 / +180.9 ps, hold -8.2 / -6.1 ps after legalization |
+| Setup, hold at global route | met | setup -108.9 / +194.3 ps; once hold-repaired (1,022 buffers) -186.7 / +209.3 ps, hold +3.1 / -9.7 ps |
+| Setup, hold, sign-off (extracted, one detailed route iteration) | met | setup -319 ps at SS, -4.8 ps at TT; hold -8.7 ps at TT, -24.2 ps at FF |
+| H-tree layers | M6 and M7 | the four H-tree nets on M6 and M7 but for up to 9.7 um each in their pin stacks |
+| Top scan chains | four, with the slices' sixteen on `scan_in[19:0]` | four of 3,872 or 3,873 flops, ordered by clock branch; `check-scan-top` traces all twenty chains (38,882 scan flops) |
 | Global route overflow | none | 0 after 17 iterations |
-| Detailed route violations | none | 50,251 after the first iteration; not finished |
+| Detailed route violations | none | 52,283 after the first iteration (the route stops there in this pass) |
+| Static IR drop | at most 1.5% at the top | 19.4% (VDD), 20.0% (VSS) |
 
 The top's function-level checks (design, bench, coverage, mutants) run in CI on every landing.
-The own checks that need no top layout ran: four-state reset on the RTL and on the synthesized
-netlists (PASS, 23 control outputs known after reset, first pass), scan shift through the slice's
-four chains on its final netlist (PASS, 5,848 flops, second build), and the flat timing session on a
-development netlist, which reads every slice pin's slack in 5 s (`checks/measures.rst`). `make
-signoff` has not run end to end, since the top's detailed route has not been run to its end, so
-its wall time is not recorded.
+Own checks on the first pass: scan shift through all twenty chains on the final netlists
+(`check-scan-top`, PASS, 38,882 flops flushed), the slice's four chains (PASS, 5,848 flops, second
+build), cell shares on the final databases (`check-cell-shares`, PASS: SLVT 7.49% of cells, hold
+buffers 8.01% of cell area), the outline (`check-outline`, PASS: 60.1% of the L's core with the
+slices counted by their contents, 77.4% as blocks), and four-state reset on the RTL and on the
+synthesized netlists (PASS, 23 control outputs known after reset). The flat clock tree and flat
+timing measures read the sign-off run's netlists and parasitics; their figures are in
+`runs/first-pass-top.rst` where they ran. `make signoff` has not run end to end in one go (the
+stages above were run one at a time), so its wall time is not recorded.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 818 s on 15 cores in its last run |
+| `make ci` | the test command: every check that runs on a landing (below), 895 s on 15 cores in its last run |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
