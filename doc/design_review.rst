@@ -67,8 +67,9 @@ cover yet.
        beats, a bounding box near 372 x 198 um.
      - CI floorplan check (passes on the placed top); the top's global route converged after 17
        iterations with the settings of ``flow/wagga_sb/route_setup.tcl``, but its detailed route
-       left 50,251 violations, mostly on M2, after the first iteration (``runs/first-pass-top.rst``),
-       so this stays open until the top is routed
+       left 52,259 violations after the first iteration and about 5,700 after the fifth, at 29 to
+       42 minutes an iteration (``runs/first-pass-top.rst``), so this stays open until the top is
+       routed clean
    * - DR8
      - The 10 ps boundary hold margin is below the OCV of the unshared clock paths.
      - medium

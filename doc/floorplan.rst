@@ -270,9 +270,11 @@ H-tree by query from the pin and the four slice clock pins:
 - each of those drives two slice taps (BUFx12f, ``slice_tap_0`` to ``_3``), 2.6 um from each slice
   clock pin, and two top taps (BUFx12f, ``top_tap_0`` to ``_3``) on the branch line above them.
 
-The global router gives one layer range to every net of the clock network, so the H-tree shares
-M2 to M7 with the local trees (``flow/wagga_sb/route_setup.tcl``); the routing stage prints the
-layers of the H-tree's guides.
+The global router gives one layer range to every net of the clock network, so the local trees are
+routed on M2 to M7 (``flow/wagga_sb/route_setup.tcl``). Before detailed routing the stage replaces
+the guides of the four H-tree nets (trunk, branch and both leaves) by a comb on M6 and M7, a spine on
+M6 along the driver's gcell row and a branch on M7 to each pin's row, with a via stack over each pin,
+so that the router keeps the H-tree on the two top layers; it prints the layers of the new guides.
 
 Every top register and clock gate hangs from its nearest top tap, and the tree builder makes a
 local tree below each top tap and each clock gate. Before that, each clock gate wrapper's

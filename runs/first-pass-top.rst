@@ -488,3 +488,59 @@ record excerpt ``runs/excerpts/top-signoff.txt`` quotes:
 
 The run ended SIGNOFF FAIL, since its misses were put on ``signoff/pending`` (each with its figure)
 and the reserved bits under ``[[allow]]`` only after it started.
+
+Own checks of the first pass
+----------------------------
+
+Run on the final databases and netlists, and for the flat measures on the sign-off run's netlists
+and parasitics, the slice's joined in under each slice instance (``make own-checks`` targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan-top``
+     - PASS: 20 chains traced, 38,882 scan flops, each chain flushed (2,667 bits compared a chain)
+   * - ``check-cell-shares``
+     - PASS: SLVT 7.49% of cells (slice 6.21%, top 9.97%), hold buffers 8.01% of cell area (slice
+       8.86%, top 6.51%; 6,657 at the top)
+   * - ``check-outline``
+     - PASS: the L's core 73,371 um2, 60.1% with the slices counted by their contents, 77.4% with
+       the slices as blocks
+   * - ``check-clock-tree``, SS
+     - FAIL: insertion 388.8 (early) to 572.2 ps (late) over all 38,882 flops, skew 120.5 ps; slice
+       taps at 249.4, 252.6, 253.7 and 238.2 ps, spread 15.5 ps; the top's local trees against the
+       slices' 244.9 ps from the tap: worst +77.1 ps at ``gate_tap_2``
+   * - ``check-clock-tree``, FF
+     - FAIL: 250.2 to 386.2 ps, skew 98.6 ps; tap spread 14.8 ps; worst local tree +52.4 ps at
+       ``gate_tap_2``
+
+   * - ``check-flat-timing``
+     - FAIL. Flat, both levels with their extracted parasitics, 5% OCV: SS operation setup -456.7 ps
+       (TNS -314,949.5 ps), hold -0.4 ps; SS shift setup -8.6 ps; FF operation setup -8.6 ps, hold
+       -25.7 ps (TNS -1,668.5 ps); FF shift hold -25.7 ps. Every slice pin's slack was read (722 pins
+       a slice side and session), but in all four sessions the cross-check stopped the check at
+       ``u_slice3/arr_hdr[36]``, whose slack read at its loads inside the slice was 18 to 34 ps worse
+       than by the paths through it (for instance -195.9 against -161.7 ps at SS in operation). The
+       net behind it, a plane ingress header register, feeds all four slices; the difference is the
+       size of the clock reconvergence credit, which the pin slacks may leave out, but that was not
+       shown, so the check's measure of that pin stands unresolved.
+
+So the H-tree holds its taps within the specification's 20 ps at SS once routed on M6 and M7, and
+the local trees below the gate taps, matched on the M5 estimate, end up to 77 ps late on the real
+wires.
+
+What comes next
+---------------
+
+1. Finish the detailed route from this pass's routed database (the router keeps existing wires when
+   it is run again) or from its global route, over more than one session's worth of iterations
+   split into stages that each write a database; cut its load first: the resistance-aware layers
+   put the most wire on M6, where most violations of the first iteration were.
+2. Match the local trees on global-route parasitics instead of the M5 estimate, since the gate taps'
+   trees end up to 77 ps late; keep hold cells off the paths that miss setup (hold repair at
+   global route cost 78 ps of setup).
+3. The top's power grid: the static drop reads 20% spread over the whole top.
+4. The slice's grid over its register files (static drop 0.675% against 0.5%), which changes the
+   slice's layout and so the top's.

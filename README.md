@@ -34,8 +34,8 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 | Bench runs | all pass on RTL and both netlists | slice: every gate-level item passes on the synthesized and final netlists (22 of 22) | slice sign-off, second build |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
 | Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -319 ps at SS (sign-off, route of one detailed iteration) | slice sign-off, second build; top sign-off, first pass |
-| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -24.2 ps at FF, -8.7 ps at TT | as above |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -319 ps at SS (sign-off, route of one detailed iteration); flat -456.7 ps at SS | slice sign-off, second build; top sign-off and `check-flat-timing`, first pass |
+| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -24.2 ps at FF, -8.7 ps at TT; flat -25.7 ps at FF | as above |
 | Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); flat over all 38,882 flops at SS 388.8 to 572.2 ps, skew 120.5 ps: open | slice sign-off; `check-clock-tree`, first pass |
 | Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps; top 139.3 ps (182 of 15,490 pins over) | slice sign-off, second build; top sign-off, first pass |
 | Tap spread at SS | at most 20 ps | 15.5 ps (slice taps at 238.2 to 253.7 ps) | `check-clock-tree`, first pass |
@@ -88,9 +88,12 @@ Own checks on the first pass: scan shift through all twenty chains on the final 
 build), cell shares on the final databases (`check-cell-shares`, PASS: SLVT 7.49% of cells, hold
 buffers 8.01% of cell area), the outline (`check-outline`, PASS: 60.1% of the L's core with the
 slices counted by their contents, 77.4% as blocks), and four-state reset on the RTL and on the
-synthesized netlists (PASS, 23 control outputs known after reset). The flat clock tree and flat
-timing measures read the sign-off run's netlists and parasitics; their figures are in
-`runs/first-pass-top.rst` where they ran. `make signoff` has not run end to end in one go (the
+synthesized netlists (PASS, 23 control outputs known after reset). The flat measures read the sign-off run's netlists and
+parasitics: the clock tree (`check-clock-tree`, FAIL: skew 120.5 ps over all flops at SS, the gate
+taps' trees up to 77 ps later than the slices'; tap spread 15.5 ps) and flat timing
+(`check-flat-timing`, FAIL: setup -456.7 ps at SS, hold -25.7 ps at FF, and its cross-check
+disagrees by 18 to 34 ps at one slice pin whose net feeds all four slices); details in
+`runs/first-pass-top.rst`. `make signoff` has not run end to end in one go (the
 stages above were run one at a time), so its wall time is not recorded.
 
 ## Using the repository
