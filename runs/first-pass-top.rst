@@ -487,7 +487,13 @@ record excerpt ``runs/excerpts/top-signoff.txt`` quotes:
      - open: the slice's own run is SIGNOFF OPEN (static drop)
 
 The run ended SIGNOFF FAIL, since its misses were put on ``signoff/pending`` (each with its figure)
-and the reserved bits under ``[[allow]]`` only after it started.
+and the reserved bits under ``[[allow]]`` only after it started. Run again on the same build with
+both (``signoff run signoff/wagga_sb.toml --out build/signoff/wagga_sb_r2``), it ended:
+
+::
+
+  SIGNOFF OPEN wagga_sb (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks,
+  electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks of the first pass
 ----------------------------

@@ -129,8 +129,8 @@ scripts that the run used.
    * - first pass, third routing run
      - 21b4c5e (tree), 2642b8e to 94d5f0b (routing)
      - ``wagga_sb``
-     - GDS with the slices, sign-off (SIGNOFF FAIL: misses listed after the run started); detailed
-       route after its first iteration
+     - GDS with the slices, sign-off (SIGNOFF OPEN once the misses were listed); detailed route
+       after its first iteration
      - -319 / +175.3 (sign-off, extracted; -108.9 / +194.3 at global route)
      - -303,695.0 (flow, extracted)
      - -26.5 at FF (flow, extracted); sign-off -8.7 at TT, -24.2 at FF

@@ -16,8 +16,8 @@ First full pass. The slice `wsb_slice` is routed to GDS with its LEF and its SS,
 views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN with one miss, the static IR
 drop. The top `wagga_sb` is routed to GDS with the four slices merged, its H-tree on M6 and M7, but
 its detailed route was taken only to the end of its first iteration (52,283 router violations), so
-its sign-off run fails on routing, LVS shorts, timing, slew and a static drop of 20%; every miss is
-on `signoff/pending` (see "Top level"). Nothing is signed off yet.
+its sign-off run ends SIGNOFF OPEN with routing, DRC, LVS shorts, timing, slew, clocks and a static
+drop of 20% on `signoff/pending`, and the slice's open drop (see "Top level"). Nothing is signed off yet.
 
 RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reason from a report, a
 review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
