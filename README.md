@@ -61,7 +61,7 @@ clock gates from a gate tap in each region (commit 21b4c5e): all top flops withi
 SS on placement parasitics, 5,635 hold buffers. The routing stage (commits 2642b8e to 94d5f0b) runs
 global route with resistance-aware layers, which took the worst setup path at global route from
 -543 ps to -109 ps, and holds the H-tree to M6 and M7 by guides of its own. Detailed routing on the
-top takes 29 to 42 minutes an iteration with 14 threads and left 5,700 violations after its fifth,
+top takes 29 to 42 minutes an iteration with 14 threads and still had about 5,700 violations in its fifth,
 so the first pass ends it after the first iteration and carries that route to fill, GDS and
 sign-off. The records, with the diagnosis and what comes next, are `runs/first-pass-top.rst` and
 `runs/excerpts/top-signoff.txt`.
