@@ -100,7 +100,7 @@ stages above were run one at a time), so its wall time is not recorded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 895 s on 15 cores in its last run |
+| `make ci` | the test command: every check that runs on a landing (below), 805 s on 15 cores in its last run |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
