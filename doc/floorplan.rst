@@ -331,8 +331,8 @@ Power
      - rails on every row
    * - slice
      - M5
-     - 0.12, 5.4
-     - straps, the slice's supply pins, crossing the register files' M4 bars
+     - 0.216, 5.4 (offset 2.7)
+     - straps, the slice's supply pins; two VDD and two VSS straps cross each register file's M4 bars
    * - top
      - M1, M2
      - 0.018, 0.54
@@ -343,20 +343,33 @@ Power
      - straps over the top's rows and the plane buffers
    * - top
      - M6
-     - 0.288, 21.6
-     - sparse straps, none between y = 103 and 124 (clock branches), joined to the slice pins
+     - 0.288, 10.8
+     - straps, joined to the top's M5 straps and the slice pins; the nearest lie 4.0 um below and
+       5.2 um above the H-tree's branch (y = 113.6 to 114.5)
    * - top
      - M7
-     - 0.544, 43.2
-     - sparse straps, none within 20 um of the trunk at x = 223.56
+     - 1.088, 21.6
+     - straps, 3.2 um or more from the trunk (x = 220.9); the first lies in the strip west of S0
    * - top
      - M8, M9
-     - 1.6, 21.6
+     - 1.6, 5.4
      - mesh, fed at the bumps
 
 The static IR drop limit of 2% is shared as 0.5% inside the slice and 1.5% at the top. Via
 arrays between M6 and M7 use a 0.34 um cut pitch, and between M8 and M9 a 0.114 um cut pitch,
 because the default arrays break the kit's via spacing rules.
+
+The first pass had 0.12 um slice straps at an offset of 0.3 um, which crossed each of the hold
+buffer's payload register files once, and at the top M6 every 21.6 um, M7 every 43.2 um (0.544 um)
+and M8 and M9 every 21.6 um. Its sign-off runs read 0.65% at the slice's payload register files and
+19.4% at the top, at the slices and across the standard-cell areas alike. Slice straps every 2.7 um
+left the slice's incremental global route after repair with overflow, so the slice keeps the 5.4 um
+pitch with wider straps.
+
+Bumps stand 43.2 um apart in columns and rows, VDD and VSS rows offset by half a pitch
+(``scripts/bump_sites.tcl``, ``make bumps``). A pad reaches 7 um either side of its centre and feeds
+every M9 strap of its net under it, three at the 5.4 um strap pitch, at three points each; these are
+the top's power sources in ``signoff/wagga_sb.bumps.toml``.
 
 Slice budgets
 -------------

@@ -136,8 +136,13 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
   -halo_width_x 2 -halo_width_y 2
 
 # Power grid
-# M1 and M2 rails, M5 straps over the top's rows and the plane buffers, sparse M6 and M7 straps kept
-# clear of the clock trunk (x near 224) and branches (y 103 to 124), and an M8 and M9 mesh on top.
+# M1 and M2 rails and M5 straps over the top's rows and the plane buffers. M6 straps every 10.8 um
+# feed the M5 straps and the slices' M5 supply pins; their offset keeps them 3.6 um or more from the
+# H-tree's branch and leaves (y 113.6 to 114.5). M7 straps every 21.6 um, 1.088 um wide, stand 2 um
+# or more from the trunk (x 220.9) and from the leaves' M7 drops of the first pass's route (x 35.2,
+# 59.9, 200.2, 234.3, 281.4 and 382.0), and the first lies in the strip west of S0. M8 and M9 carry power only, at a 5.4 um pitch.
+# The first pass's grid (M6 every 21.6 um, M7 every 43.2 um and 0.544 um wide, M8 and M9 every
+# 21.6 um) dropped 19.4% in its sign-off run, at the slices and across the standard-cell areas alike.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -146,10 +151,10 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 16.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 43.2 -offset 29.16
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 10.8
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.096 -pitch 21.6 -offset 7.56
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
