@@ -222,12 +222,14 @@ foreach iterm $buffer_pins {
       set feed [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set name [[$iterm getInst] getName]
-  set net [add_clock_net "clk_[string map {. _ [ _ ] _} $name]"]
+  # Plain names: the instance name's escaped brackets would leave backslashes, on which the SPEF
+  # reader stops.
+  set name [string map {\\ {} . _ [ _ ] _} [[$iterm getInst] getName]]
+  set net [add_clock_net "clk_$name"]
   lassign [$nearest getLocation] x y
-  set buffer [add_clock_buffer "clkbuf_[string map {. _ [ _ ] _} $name]" BUFx12_ASAP7_75t_L $x $y $feed $net]
+  set buffer [add_clock_buffer "clkbuf_$name" BUFx12_ASAP7_75t_L $x $y $feed $net]
   $iterm connect $net
-  puts [format "cts: %s clocked from %s" $name [$feed getName]]
+  puts [format "cts: %s clocked from %s" [[$iterm getInst] getName] [$feed getName]]
 }
 
 # Legalize the tree buffers
@@ -247,16 +249,31 @@ proc net_driver {net} {
   return NULL
 }
 
-# Return true for a register of the top: a scan flop, whose clock the local trees balance
+# Return true for a register of the top whose clock the local trees balance: a scan flop with a
+# clock arrival
 proc top_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && [info exists ::arrival([$inst getName])]}]
 }
 
 # Read the late arrival, the slow corner's, at every register's clock pin
+# A clock pin that no clock reaches reads -inf. One run from a clean checkout stopped on such a
+# register, which the other builds did not have; it is left out of the balancing and named here, so
+# that the timing checks downstream judge it.
 proc refresh_arrivals {} {
   array unset ::arrival
+  set missing {}
   foreach pin [sta::all_registers -clock_pins] {
-    set ::arrival([[sta::sta_to_db_inst [$pin instance]] getName]) [get_property $pin arrival_max_rise]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set time [get_property $pin arrival_max_rise]
+    if {abs($time) < 1e9} {
+      set ::arrival($name) $time
+    } else {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  if {[llength $missing]} {
+    utl::warn FLW 41 "[llength $missing] register clock pins without a clock arrival, left out of the\
+      balancing: [lrange $missing 0 9]"
   }
 }
 

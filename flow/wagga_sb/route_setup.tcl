@@ -1,19 +1,5 @@
 # Top routing settings, sourced by the routing stage before global route
 
-# Plain names for the plane buffers' clock buffers and their nets
-# The tree stage names them after the plane buffers' instances, whose escaped brackets leave a
-# backslash before an underscore (clk_plane_unit\_0\__u_buffer_u_ram_u_ram), and the SPEF reader
-# stops on it. They lose the backslashes here; names do not change routing.
-set renamed 0
-foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
-  set name [$object getName]
-  if {[string first "\\_" $name] >= 0} {
-    $object rename [string map {"\\" ""} $name]
-    incr renamed
-  }
-}
-puts "route: $renamed names without backslashes"
-
 # Layers of the clock nets
 # The global router gives one layer range to every net that the timer counts as a clock net, the
 # local trees among them. With M5 to M7 for all 7,350 nets of the local trees and their delay
