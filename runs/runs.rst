@@ -139,9 +139,34 @@ scripts that the run used.
      - 60,338 without fill and taps
      - L in 429.8 x 224.91 um, 60.1% with the slices by their contents
 
+   * - second pass (clean checkout)
+     - 12d4964 (grid c65a78a)
+     - ``wsb_slice``
+     - GDS, views, sign-off (SIGNOFF OPEN: ir, slack)
+     - +0.4 / +218.1 (sign-off, third build)
+     - 0
+     - +21.9 / -0.43 (sign-off)
+     - 0
+     - 0 router violations, 0 DRC markers
+     - 29,212 (sign-off's count)
+     - 88.56 x 99.36 um, 67.5%
+
+   * - second pass (clean checkout)
+     - 12d4964 (grid b74f6ed)
+     - ``wagga_sb``
+     - GDS with the slices, sign-off (SIGNOFF FAIL: gatesim, record); detailed route after its first
+       iteration
+     - -575.5 / -62.1 (sign-off, extracted; -57.9 / +216.0 at global route)
+     - -229,596.1 (flow, extracted)
+     - sign-off -39.7 at SS, -44.5 at FF
+     - 0 after 15 iterations
+     - 56,378 router violations after the first iteration; 7,796 DRC markers
+     - 58,545 placed (sign-off's count)
+     - L in 429.8 x 224.91 um, 59.8% with the slices by their contents
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
-``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst`` and ``slice-mutants.rst``.
+``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst`` and ``second-pass.rst``.
 
 Records
 -------
@@ -151,3 +176,4 @@ Records
 - Slice clock tree and routing, first run (``slice-route.rst``)
 - Workload throughput (``workload-throughput.rst``)
 - Surviving mutants of the slice and the bench cases that catch them (``slice-mutants.rst``)
+- Second pass: power grids and make signoff from a clean checkout (``second-pass.rst``)

@@ -8,16 +8,21 @@ top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `
 plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
 `fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
 
-![Routed slice, second build](runs/slice_final.png)
+![Routed slice, third build](runs/slice_final.png)
 
 ## Status
 
-First full pass. The slice `wsb_slice` is routed to GDS with its LEF and its SS, TT and FF timing
-views, and `signoff run signoff/wsb_slice.toml` ends SIGNOFF OPEN with one miss, the static IR
-drop. The top `wagga_sb` is routed to GDS with the four slices merged, its H-tree on M6 and M7, but
-its detailed route was taken only to the end of its first iteration (52,283 router violations), so
-its sign-off run ends SIGNOFF OPEN with routing, DRC, LVS shorts, timing, slew, clocks and a static
-drop of 20% on `signoff/pending`, and the slice's open drop (see "Top level"). Nothing is signed off yet.
+Second pass. `make signoff` ran end to end from a clean checkout of commit 12d4964 in 9,069 s
+(2 h 31 min, 14 threads): both levels to GDS, `signoff run` on each, and the own checks. The slice
+`wsb_slice` ends SIGNOFF OPEN with two misses, static drop on VSS by 0.0017% (0.50171% against
+0.5%) and hold by 0.43 ps at FF on one scan path. The top `wagga_sb` is routed to GDS with the four
+slices merged and its H-tree on M6 and M7, but its detailed route ends after its first iteration
+(56,378 router violations), so routing, DRC, LVS shorts, timing, slew and clocks stay open on
+`signoff/pending`; its static drop fell from 20% to 4.2% (VDD) and 15.2% (VSS) with the denser top
+grid. In that run the top's verdict was SIGNOFF FAIL: the final netlist failed one gate-level reset
+test, not yet diagnosed, and its figures differed from the recorded ones. With the reset test
+listed, a `--record` re-run on the same build ends SIGNOFF OPEN (see "Top level"). Nothing is
+signed off yet.
 
 RTL freeze: the RTL is frozen from this pass on, and a change to it needs a reason from a report, a
 review or a failing test. The L outline at freeze is a bounding box of 429.8 x 224.91 um
@@ -31,28 +36,29 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
-| Bench runs | all pass on RTL and both netlists | slice: every gate-level item passes on the synthesized and final netlists (22 of 22) | slice sign-off, second build |
+| Bench runs | all pass on RTL and both netlists | slice: 22 of 22 gate-level items; top: 21 of 22, the final netlist fails the reset test from three start states (open) | sign-off, second pass |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
 | Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +7.2 / +186.7 ps; top -319 ps at SS (sign-off, route of one detailed iteration); flat -456.7 ps at SS | slice sign-off, second build; top sign-off and `check-flat-timing`, first pass |
-| Hold at SS and FF | met | slice +21.1 / +6.2 ps; top -24.2 ps at FF, -8.7 ps at TT; flat -25.7 ps at FF | as above |
-| Insertion delay, skew | at most 600 ps, 100 ps | slice alone 260.0 ps, 52.5 ps (sign-off's measure at SS); flat over all 38,882 flops at SS 388.8 to 572.2 ps, skew 120.5 ps: open | slice sign-off; `check-clock-tree`, first pass |
-| Clock slew at register pins | at most 60 ps at TT | slice 44.4 ps; top 139.3 ps (182 of 15,490 pins over) | slice sign-off, second build; top sign-off, first pass |
-| Tap spread at SS | at most 20 ps | 15.5 ps (slice taps at 238.2 to 253.7 ps) | `check-clock-tree`, first pass |
-| SLVT share of cells | at most 32% | 7.49% over all levels (slice 6.21%, top 9.97%) | `check-cell-shares` on the final databases, first pass |
-| Hold-buffer share of cell area | at most 10% | 8.01% over all levels (slice 8.86%, top 6.51%) | `check-cell-shares` on the final databases, first pass |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.675% (VSS), 0.646% (VDD); top 20.0% (VSS), 19.4% (VDD): open | slice sign-off, second build; top sign-off, first pass |
-| DRC, router violations | none | slice 0, 0; top 7,034 DRC markers, 52,283 router violations (route after its first iteration) | slice sign-off, second build; top sign-off, first pass |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +0.4 ps at SS; top -575.5 / -62.1 ps (route of one detailed iteration); flat -575.5 / -62.1 ps | sign-off and `check-flat-timing`, second pass |
+| Hold at SS and FF | met | slice -0.43 ps at FF (one scan path); top -39.7 / -44.5 ps; flat -65.7 / -60.8 ps | as above |
+| Insertion delay, skew | at most 600 ps, 100 ps | flat over all 38,882 flops at SS 383.3 to 607.8 ps, skew 163.8 ps: open | `check-clock-tree`, second pass |
+| Clock slew at register pins | at most 60 ps at TT | slice met; top 166.7 ps (51 of 15,490 pins over) | sign-off, second pass |
+| Tap spread at SS | at most 20 ps | 5.4 ps (slice taps at 226.2 to 231.5 ps) | `check-clock-tree`, second pass |
+| SLVT share of cells | at most 32% | 7.52% over all levels | `check-cell-shares` on the final databases, second pass |
+| Hold-buffer share of cell area | at most 10% | 7.51% over all levels | `check-cell-shares` on the final databases, second pass |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.50171% (VSS), 0.44% (VDD); top 15.2% (VSS), 4.16% (VDD): open | sign-off, second pass |
+| DRC, router violations | none | slice 0, 0; top 7,796 DRC markers, 56,378 router violations (route after its first iteration) | sign-off and routing stage, second pass |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 57.4% with the routed slices' area | `doc/floorplan.rst`; top floorplan, first pass |
 | Plain channels between slices | at most 12 um | 12.0 um | `make top-check` |
 
-"Slice sign-off, second build" is `signoff run signoff/wsb_slice.toml --record` on the slice built
-with the scripts of commit b57682c and the bench of commit b09a3b2 (record in
-`runs/first-pass-slice.rst`, check lines in `runs/excerpts/slice-signoff.txt`).
+"Second pass" is the run of `make signoff` from a clean checkout of commit 12d4964 with 14 threads
+(record in `runs/second-pass.rst`, check lines in `runs/excerpts/top-signoff-second-pass.txt`);
+the first pass's records are `runs/first-pass-slice.rst` and `runs/first-pass-top.rst`.
 
-Open at the slice: the static drop peaks at the supply pins of the hold buffer's register files on
-the slice's east edge, 4.7 mV (0.675%) against 0.5%. Wider or denser M5 straps over the register
-files would change the slice's grid, and so the top's floorplan.
+Open at the slice (third build, 0.216 um M5 straps at an offset of 2.7 um): the static drop on VSS
+is 3.51 mV against 3.5 mV, on the M1 and M2 rails around a register file clock buffer at the north
+edge, and one scan path misses hold by 0.43 ps at FF. The second build's 0.12 um straps read 0.65%
+and 0.67%; straps every 2.7 um overflowed the slice's global route after repair in one build.
 
 ### Top level
 
@@ -66,7 +72,26 @@ so the first pass ends it after the first iteration and carries that route to fi
 sign-off. The records, with the diagnosis and what comes next, are `runs/first-pass-top.rst` and
 `runs/excerpts/top-signoff.txt`.
 
-![Top level, first pass (placement; the route is unfinished)](runs/top_final.png)
+The second pass (commits c65a78a to 12d4964) changes the grids: the slice's M5 straps are 0.216 um
+wide at an offset of 2.7 um, so that two of each rail cross every register file, and the top has
+M6 straps every 10.8 um, 1.088 um M7 straps every 21.6 um and M8 and M9 every 5.4 um, with each
+bump pad feeding the three M9 straps of its net under it (`doc/floorplan.rst`, Power). The tree
+stage now names the plane buffers' clock buffers plainly, and leaves out of its balancing any
+register that no clock reaches (the first clean-checkout run of `make signoff` stopped on one).
+
+![Top level, second pass (placement; the route is unfinished)](runs/top_final.png)
+
+Figures of the second pass at the top (`make signoff` from a clean checkout, 14 threads):
+
+| Figure | Specification | Measured |
+|---|---|---|
+| Setup, hold at global route | met | setup -57.9 / +216.0 ps, hold -35.6 / -46.5 ps; after that stage's repair (292 buffers, 173 hold buffers) -333.4 / +158.2 ps |
+| Setup, hold, sign-off (extracted, one detailed route iteration) | met | setup -575.5 ps at SS, -232.6 at TT, -62.1 at FF; hold -39.7 / -42.4 / -44.5 ps (SS / TT / FF) |
+| Global route overflow | none | 0 after 15 iterations |
+| Detailed route violations | none | 56,378 after the first iteration |
+| Static IR drop | at most 1.5% at the top | 4.16% (VDD, at `u_slice1`), 15.2% (VSS, one cell at the band's east edge) |
+| Clock tree (`check-clock-tree`, SS) | at most 600 ps, 100 ps skew, 20 ps tap spread | 383.3 to 607.8 ps, skew 163.8 ps, tap spread 5.4 ps |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: gatesim (reset test on the final netlist) and record (figures moved from the first pass's); SIGNOFF OPEN, 20 passed, in the `--record` re-run with the reset test listed |
 
 Figures of the first pass at the top:
 
@@ -93,21 +118,27 @@ parasitics: the clock tree (`check-clock-tree`, FAIL: skew 120.5 ps over all flo
 taps' trees up to 77 ps later than the slices'; tap spread 15.5 ps) and flat timing
 (`check-flat-timing`, FAIL: setup -456.7 ps at SS, hold -25.7 ps at FF, and its cross-check
 disagrees by 18 to 34 ps at one slice pin whose net feeds all four slices); details in
-`runs/first-pass-top.rst`. `make signoff` has not run end to end in one go (the
-stages above were run one at a time), so its wall time is not recorded.
+`runs/first-pass-top.rst`.
+
+Own checks in the second pass's `make signoff`: scan shift through all twenty chains and the
+slice's four (PASS), four-state reset on the RTL and the synthesized netlists (PASS), cell shares
+(PASS: SLVT 7.52%, hold buffers 7.51%), outline (PASS: 59.8% by contents, 77.2% as blocks), clock
+tree (FAIL, above) and flat timing (FAIL: setup -575.5 ps at SS, hold -65.7 ps at SS and -60.8 ps
+at FF). `make signoff` took 9,069 s from a clean checkout of commit 12d4964 with 14 threads; an
+earlier run of commit 3c97c82 with 8 threads stopped after 73 minutes in the top's tree stage.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 805 s on 15 cores in its last run |
+| `make ci` | the test command: every check that runs on a landing (below), 724 s on 15 cores in its last run (at the lowest priority beside a `make signoff` run) |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
 | `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final database, netlist, GDS and views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) |
 | `make top-cts`, `make top-route`, `make top-final` | the top's H-tree and local trees, routing, and final database, netlist and GDS with the slices merged |
-| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own checks; prints its wall time (outside CI) |
+| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own checks; prints its wall time (outside CI; 9,069 s with `WSB_THREADS=14`) |
 | `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`) and outline (`check-outline`); see `checks/README.rst` and `checks/measures.rst` |
 | `make pictures` | the layout pictures of both final databases in `runs/` |
 | `make model` | the two Murphi models (outside CI, about two and a half minutes) |
