@@ -18,8 +18,8 @@ Second pass. `make signoff` ran end to end from a clean checkout of commit 12d49
 0.5%) and hold by 0.43 ps at FF on one scan path. The top `wagga_sb` is routed to GDS with the four
 slices merged and its H-tree on M6 and M7, but its detailed route ends after its first iteration
 (56,378 router violations), so routing, DRC, LVS shorts, timing, slew and clocks stay open on
-`signoff/pending`; its static drop fell from 20% to 4.2% (VDD) and 15.2% (VSS) with the denser top
-grid. In that run the top's verdict was SIGNOFF FAIL: the final netlist failed one gate-level reset
+`signoff/pending`; with the denser top grid its static drop fell from 19.4% to 4.2% on VDD and
+from 20.0% to 15.2% on VSS. In that run the top's verdict was SIGNOFF FAIL: the final netlist failed one gate-level reset
 test, not yet diagnosed, and its figures differed from the recorded ones. With the reset test
 listed, a `--record` re-run on the same build ends SIGNOFF OPEN (see "Top level"). Nothing is
 signed off yet.
@@ -131,7 +131,7 @@ earlier run of commit 3c97c82 with 8 threads stopped after 73 minutes in the top
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 724 s on 15 cores in its last run (at the lowest priority beside a `make signoff` run) |
+| `make ci` | the test command: every check that runs on a landing (below), 625 s on 15 cores in its last run |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
