@@ -130,7 +130,10 @@ Top sign-off in that run (``runs/excerpts/top-signoff-second-pass.txt``):
 - gatesim: 21 of 22 items; the final netlist fails the reset test (seed 3) from three of four
   start states: all eight credit outputs are high in the first cycle after ``rst_n`` rises. The
   first pass's final netlist passed that item, but its reset came at 7,532 ns against 808 ns here,
-  so the two runs did not test the same thing. Listed in ``signoff/pending``; not yet diagnosed.
+  so the two runs did not test the same thing. The test's first reset is of the minimum length
+  (4 cycles) after 40 cycles of random inputs. Listed in ``signoff/pending``; not yet diagnosed. One
+  suspicion, not checked: the order in which the final netlist's clock buffers and delay chains of
+  unequal depth clock the reset stages in a simulation without cell delays.
 - record: setup slack and wire length differ from ``runs/signoff.csv`` (the first pass's figures);
   a re-run with ``--record`` on the same build follows.
 - routing 43,028 violations, drc 7,796 markers in 24 rules, lvs 1,217 shorts: the unfinished route.
