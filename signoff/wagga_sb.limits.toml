@@ -64,3 +64,9 @@ macro_mw.fakeram7_256x256 = 3.0
 [[goal]]
 figure = "bench_headers_per_kcycle"
 min = 1980
+
+# the L outline fixed at RTL freeze: a bounding box of 429.8 x 224.91 um with its north-east quarter
+# (206.24 x 106.11 um) notched out, sized for 53% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 96667
