@@ -260,25 +260,62 @@ boundary between the arm and the band. Each slice origin lies on the 48 nm track
 Clocking
 --------
 
-The clock pin is on the south edge below the notch corner. ``flow/wagga_sb/cts.tcl`` builds the
-H-tree by query from the pin and the four slice clock pins:
+The clock pin is on the south edge below the notch corner. The H-tree is built by
+``flow/wagga_sb/htree.tcl``, which the tree stage sources before it builds the local trees. The
+script finds the clock pin, the four slice clock pins and the four plane buffers' clock pins on
+``clk`` by query, takes every sink off ``clk`` and places the tree's buffers from the pin positions
+it reads:
 
-- ``htree_root`` (BUFx16f) 2 um above the pin drives the trunk north to the branch line, midway
-  between the two rows of slice clock pins (y 114 with the trial netlist);
-- ``htree_center`` on the branch line drives the branch west and east to the midpoints of each slice
-  pair, where ``htree_west`` and ``htree_east`` (BUFx16f) sit;
-- each of those drives two slice taps (BUFx12f, ``slice_tap_0`` to ``_3``), 2.6 um from each slice
-  clock pin, and two top taps (BUFx12f, ``top_tap_0`` to ``_3``) on the branch line above them.
+.. list-table::
+   :header-rows: 1
 
-The global router gives one layer range to every net of the clock network, so the local trees are
-routed on M2 to M7 (``flow/wagga_sb/route_setup.tcl``). Before detailed routing the stage replaces
-the guides of the four H-tree nets (trunk, branch and both leaves) by a comb on M6 and M7, a spine on
-M6 along the driver's gcell row and a branch on M7 to each pin's row, with a via stack over each pin,
-so that the router keeps the H-tree on the two top layers; it prints the layers of the new guides.
+   * - Buffer
+     - Cell
+     - Position
+     - Drives
+   * - ``htree_root``
+     - BUFx16f
+     - 2 um above the clock pin
+     - ``htree_trunk``, north to the branch line
+   * - ``htree_center``
+     - BUFx16f
+     - on the branch line, midway between the two pair midpoints
+     - ``htree_branch``, west and east
+   * - ``htree_west``, ``htree_east``
+     - BUFx16f
+     - on the branch line, at the midpoint of the clock pins of S0 and S1, and of S2 and S3
+     - ``htree_west_leaf``, ``htree_east_leaf``
+   * - ``slice_tap_0`` to ``_3``
+     - BUFx12f
+     - 2.6 um from each slice clock pin, toward the branch line
+     - ``slice_clk_0`` to ``_3``, one slice clock pin each
+   * - ``top_tap_0`` to ``_3``
+     - BUFx12f
+     - on the branch line, in line with each slice tap
+     - ``top_clk_0`` to ``_3``, the top's local trees
 
-Every top register and clock gate hangs from its nearest top tap, and the tree builder makes a
-local tree below each top tap and each clock gate. Before that, each clock gate wrapper's
-``ICGx1_ASAP7_75t_R`` is swapped for the same gate in LVT with twice the drive
+The four taps are balanced by construction. The clock pins of S0 and S1 face south and those of S2
+and S3 face north, so they lie in two rows on either side of the boundary between the arm and the
+band, and the branch line runs midway between the rows (y 114 with the trial netlist). Each leaf
+buffer sits at the midpoint of its pair's two pins, and the centre buffer midway between the leaf
+buffers, so every path from ``htree_center`` to a slice tap has the same length of wire and the same
+buffers. A BUFx16f drives each segment, the longest of which is the branch (2 x 110 um of M6). The
+tap spread, which ``check-clock-tree`` measures, is 5.4 ps at SS in the second pass (``make
+signoff`` of commit 12d4964) against a limit of 20 ps.
+
+The H-tree nets run on M6 (east and west) and M7 (north and south). The global router gives one
+layer range to every net of the clock network, so the local trees are routed on M2 to M7
+(``flow/wagga_sb/route_setup.tcl``). Before detailed routing the stage replaces the guides of the
+four H-tree nets (trunk, branch and both leaves) by a comb on M6 and M7, a spine on M6 along the
+driver's gcell row and a branch on M7 to each pin's row, with a via stack over each pin, so that the
+router keeps the H-tree on the two top layers. It prints the layers of the new guides.
+
+The script then hangs every top register and clock gate on its nearest top tap and fixes the
+H-tree's buffers in place after legalization, so that the later steps of the tree stage leave
+them where they are.
+
+The tree builder makes a local tree below each top tap and each clock gate. Before that, each
+clock gate wrapper's ``ICGx1_ASAP7_75t_R`` is swapped for the same gate in LVT with twice the drive
 (``ICGx2_ASAP7_75t_L``): on the first builds the RVT gate took up to 115 ps at SS to drive its
 tree. Each plane buffer gets its own BUFx12 fed two levels above its nearest leaf.
 

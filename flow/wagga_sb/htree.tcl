@@ -1,0 +1,126 @@
+# Top clock H-tree
+
+# Sort the clock sinks
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set slice_pins {}
+set buffer_pins {}
+set top_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "wsb_slice"} {
+    lappend slice_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend buffer_pins $iterm
+  } elseif {[$iterm isInputSignal]} {
+    lappend top_pins $iterm
+  }
+}
+if {[llength $slice_pins] != 4 || [llength $buffer_pins] != 4} {
+  utl::error FLW 40 "expected four slice and four plane buffer clock pins on clk"
+}
+foreach iterm [concat $slice_pins $buffer_pins $top_pins] {
+  $iterm disconnect
+}
+puts "cts: [llength $top_pins] top sinks, 4 slices and 4 plane buffers taken off clk"
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place a clock buffer centred on a point and return it
+proc add_clock_buffer {name cell x y input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# H-tree geometry
+# The west slices face south and the east slices north, so their clock pins lie in two rows either
+# side of the band under the notch. The branch runs midway between the rows, and each pair of
+# slices is fed from the midpoint of its two pins, so that all four paths are the same length.
+set taps {}
+foreach iterm $slice_pins {
+  lappend taps [concat [pin_center $iterm] [list $iterm]]
+}
+set taps [lsort -integer -index 0 $taps]
+lassign [lindex $taps 0] west0_x west_y
+lassign [lindex $taps 1] west1_x
+lassign [lindex $taps 2] east0_x east_y
+lassign [lindex $taps 3] east1_x
+set branch_y [expr {($west_y + $east_y) / 2}]
+set west_x [expr {($west0_x + $west1_x) / 2}]
+set east_x [expr {($east0_x + $east1_x) / 2}]
+set center_x [expr {($west_x + $east_x) / 2}]
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+puts [format "cts: H-tree root at (%.2f, %.2f), branch at y = %.2f, pair midpoints at x = %.2f and %.2f" \
+  [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}] [expr {$branch_y / 1000.0}] \
+  [expr {$west_x / 1000.0}] [expr {$east_x / 1000.0}]]
+
+# Build the H-tree
+# BUFx16f drives each segment, the longest of which is the branch, 2 x 110 um of M6.
+set trunk [add_clock_net htree_trunk]
+set branch [add_clock_net htree_branch]
+set west_leaf [add_clock_net htree_west_leaf]
+set east_leaf [add_clock_net htree_east_leaf]
+set htree {}
+lappend htree [add_clock_buffer htree_root BUFx16f_ASAP7_75t_L $port_x [expr {$port_y + 2000}] $clock_net $trunk]
+lappend htree [add_clock_buffer htree_center BUFx16f_ASAP7_75t_L $center_x $branch_y $trunk $branch]
+lappend htree [add_clock_buffer htree_west BUFx16f_ASAP7_75t_L $west_x $branch_y $branch $west_leaf]
+lappend htree [add_clock_buffer htree_east BUFx16f_ASAP7_75t_L $east_x $branch_y $branch $east_leaf]
+
+# Add the slice taps and the top taps
+# Each leaf feeds its two slices and two top taps beside them, so that the top's local trees start
+# at the same arrival as the slices.
+set top_taps {}
+set index 0
+foreach tap $taps {
+  lassign $tap x y iterm
+  set leaf [expr {$index < 2 ? $west_leaf : $east_leaf}]
+  set slice_net [add_clock_net slice_clk_$index]
+  set tap_y [expr {$index < 2 ? $y - 2600 : $y + 2600}]
+  lappend htree [add_clock_buffer slice_tap_$index BUFx12f_ASAP7_75t_L $x $tap_y $leaf $slice_net]
+  $iterm connect $slice_net
+  set top_net [add_clock_net top_clk_$index]
+  lappend htree [add_clock_buffer top_tap_$index BUFx12f_ASAP7_75t_L $x $branch_y $leaf $top_net]
+  lappend top_taps [list $x $branch_y $top_net]
+  incr index
+}
+
+# Hang each top sink on its nearest top tap
+foreach iterm $top_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best {}
+  set distance 1e12
+  foreach tap $top_taps {
+    lassign $tap tap_x tap_y net
+    set d [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  $iterm connect $best
+}
+foreach tap $top_taps {
+  set net [lindex $tap 2]
+  puts "cts: [$net getName] feeds [expr {[llength [$net getITerms]] - 1}] top sinks"
+}
+
+# Legalize and fix the H-tree
+detailed_placement
+foreach buffer $htree {
+  $buffer setPlacementStatus FIRM
+}
