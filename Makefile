@@ -64,7 +64,7 @@ pictures:
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/final.odb runs/slice_final.png 6
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/final.odb runs/top_final.png 3
 
-# every level to GDS, the sign-off command at each level, then the project's own checks (outside CI)
+# every level to GDS, the sign-off command at each level, the project's own checks and the hand-off views (outside CI)
 OWN_CHECKS := check-scan-slice check-scan-top check-four-state check-four-state-netlist check-flat-timing check-clock-tree \
   check-cell-shares check-outline
 
@@ -75,6 +75,7 @@ signoff:
 	signoff run signoff/wsb_slice.toml || status=1; \
 	signoff run signoff/wagga_sb.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	echo "signoff: wall time $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
@@ -86,3 +87,4 @@ clean:
 include flow/flow.mk
 -include checks/sim.mk
 -include checks/measure.mk
+-include checks/handoff.mk
