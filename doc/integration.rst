@@ -1,0 +1,291 @@
+Wagga-SB integration notes
+==========================
+
+Wagga-SB is delivered as one hard block, ``wagga_sb``, in ASAP7 at 900 MHz. It is an L-shaped
+macro with four hardened scoreboard slices (``wsb_slice``) and four plane buffers inside, its own
+power mesh on M8 and M9, and one clock, ``clk``. This guide gives what you need to place, power,
+clock and time the block in the chip. The behaviour at the ports is specified in the interface
+document, which stays the binding statement where the two overlap.
+
+The block is not signed off. The views below come from the second pass, the ``make signoff`` run of
+commit 12d4964, whose top-level route stops after its first detailed iteration. Every open item is
+listed at the end of this guide.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views from the final databases and the sign-off outputs into
+``build/handoff``. It never starts the flow, and it stops with the name of the first missing input.
+``make signoff`` runs it at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``gds``
+     - ``wagga_sb.gds`` with the four slices merged, and ``wsb_slice.gds``
+   * - ``netlist``
+     - ``wagga_sb.v`` and ``wsb_slice.v`` as sign-off read them, and ``wagga_sb_all_levels.v`` with
+       both modules in one file
+   * - ``spef``
+     - each level at SS, TT and FF as sign-off extracted them, and ``wagga_sb_all_levels_SS.spef``
+       and ``_FF.spef``, the parasitics of both levels in one network that the flat timing reads
+   * - ``sdc``
+     - each level's constraints for ``func`` and ``shift`` at SS, TT and FF, as sign-off read them
+   * - ``lef``
+     - ``wagga_sb.lef`` (the L with its pins and obstructions) and the slice abstract ``wsb_slice.lef``
+   * - ``lib``
+     - ``wagga_sb_slow.lib``, ``_typical.lib`` and ``_fast.lib``, and the same three for the slice
+   * - ``MANIFEST``
+     - every file with its size, its SHA-256 and the commit
+
+The commit in the manifest is held to the sources that both sign-off runs hashed, so a build of
+another commit is refused. ASAP7 has one set of extraction rules, so the SPEF files of one level are
+identical at the three corners. The slice files are for a flat run of your own, and you need only
+the ``wagga_sb`` files to place and time the block as a macro.
+
+Each ``wagga_sb`` Liberty view is written in an OpenROAD session with that corner alone, from the
+final database, the sign-off SPEF of the corner and the functional constraints on the propagated
+tree. The SDC is read without its driving cell on ``clk``, because ``write_timing_model`` would add
+that cell's delay to every arc.
+
+Outline
+-------
+
+The block is the rectangle of 429.8 x 224.91 um with its north-east quarter (206.24 x 106.11 um)
+notched out for the memory controller's command queues. The notch corner is at (223.56, 118.8) from
+the block origin, and the L covers 74,782 um2. The LEF gives the bounding box as the macro size and
+obstructs every layer only over the L, so you can place the controller's logic in the notch. The
+channel ports face it on the notch's two inner edges.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The positions are read from the hand-off LEF of the second
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+   * - west (x = 0)
+     - M4
+     - ``pl3_*``, ``pl2_*``, ``pl1_*``, ``pl0_*``, 244 pins each
+     - y 1.1 to 55.1, 57.3 to 111.3, 113.6 to 167.6, 169.8 to 223.8
+   * - notch, west-facing (x = 223.56)
+     - M4
+     - ``ch0_*``, ``ch1_*``, 229 pins each
+     - y 119.9 to 171.8, 172.0 to 223.8
+   * - notch, south-facing (y = 118.8)
+     - M5
+     - ``ch2_*``, ``ch3_*``, 229 pins each
+     - x 224.8 to 326.5, 326.9 to 428.6
+   * - south (y = 0)
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``rst_n``
+     - x 150.7 to 214.2
+   * - south (y = 0)
+     - M5
+     - ``clk``
+     - x 223.55
+   * - south (y = 0)
+     - M5
+     - ``ahb_*``, 86 pins
+     - x 229.5 to 304.6
+
+The north edge of the arm and the east edge of the band carry no pins.
+
+Layers and keep-outs
+--------------------
+
+The block uses every routing layer over the L. Its signals run on M1 to M7, its H-tree on M6 and M7,
+and M8 and M9 carry its power mesh (1.6 um straps every 5.4 um). The LEF therefore obstructs M1 to M9
+and the pad layer over the whole L, and leaves nothing above M7 to the chip over the block. Route
+chip-level signals around the L or through the notch, which is free on every layer.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on the M9 straps of the block's mesh. The mesh is fed at bump
+sites, 43.2 um apart in columns and rows, with the VDD and VSS rows offset by half a pitch, so that
+the two nets form a checkerboard. A pad reaches 7 um either side of its centre and feeds the three M9
+straps of its net under it. ``signoff/wagga_sb.bumps.toml`` lists each feed point, and counts 40 VDD
+and 35 VSS sites in ten columns each, VDD rows at y = 21.6 + 43.2 k and VSS rows at y = 43.2 k um.
+Your bump plan must place a bump of the right net over every one of those sites, because the block's
+static IR drop was analysed with them as its only sources.
+
+The static IR drop limit is 2%, 0.5% inside the slice and 1.5% at the top. In the second pass the
+top reads 4.16% on VDD and 15.2% on VSS, and the slice 0.50171% on VSS, so the IR drop is open at
+both levels.
+
+Clock
+-----
+
+``clk`` enters on the south edge at x = 223.55 um on M5, just below the notch corner. In the final
+database it drives one BUFx16f (``htree_root``), the root of the block's H-tree, 2 um inside the
+edge, and nothing else. The block's timing takes ``clk`` as driven by a BUFx2_ASAP7_75t_R, like
+every other input. ``clk`` runs at 1111 ps in operation and 10 ns in scan shift.
+
+The insertion delay that you see at the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - SS
+     - TT
+     - FF
+   * - ``wagga_sb`` Liberty, clock tree path, min to max (rise)
+     - 190.3 to 563.1 ps
+     - 153.4 to 433.8 ps
+     - 132.0 to 360.7 ps
+   * - flat timing over all 38,882 flops (``check-clock-tree``)
+     - 383.3 to 607.8 ps
+     - not run
+     - 241.8 to 386.5 ps
+
+The Liberty rows come from ``make handoff`` on the second pass's build, and the flat rows from the
+second pass's ``check-clock-tree``. The Liberty view times the slices as blocks, so its clock tree
+path does not reach the flops inside them. Use the flat figure for the chip's clock balancing, and
+note that it misses the specification's 600 ps and the 100 ps skew limit (skew 163.8 ps at SS).
+
+I/O timing
+----------
+
+Every port is registered inside the block. The port delays of the block's SDC count from the mean
+clock arrival at its registers, not from the clock pin, so the delays below are the time that the
+chip outside may use, measured from that mean arrival. The effective SDC of each corner in
+``build/handoff/sdc`` names the register clock pin that stands for the mean. For chip-level timing,
+use the Liberty views, whose arcs count from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input max, min (ps)
+     - Output max, min (ps)
+   * - plane links
+     - ``plN_hdr_*``, ``plN_dat_*``, ``plN_rsp_*``
+     - 500, 0
+     - 500, 0
+   * - channel ports
+     - ``chN_req_*``, ``chN_dat_*``, ``chN_ack_*``
+     - 390, 0
+     - 390, 0
+   * - register port
+     - ``ahb_*``
+     - 610, 0
+     - 610, 0
+   * - scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 400, 0
+     - 400, 0
+   * - reset
+     - ``rst_n``
+     - at most 555 ps from the pin to the synchronizer, no hold check
+     -
+
+The block's timing takes every input as driven by a BUFx2_ASAP7_75t_R and loads every output
+with 4 fF. The
+channel ports are the tightest because the controller sits in the notch beside them. In the second
+pass one channel output misses setup by 52.8 ps at SS (``ch3_dat[4]``), and the registers on port
+paths spread 88.4 ps at SS around the mean arrival against 55.6 ps.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It must be asserted together with the block's
+link partners, the four plane senders and the four channel controllers, which restart their credit
+counts at zero while it is asserted. Hold it low for at least 4 cycles of ``clk``. The sequence
+after ``rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after ``rst_n`` rises
+     - Event
+   * - 3
+     - the block's logic leaves reset
+   * - 4
+     - ``ahb_hreadyout`` is high again, so a register transfer may start
+   * - 8
+     - the earliest cycle in which a controller may send its first ``chN_req_credit``
+   * - after the 128-cycle table clear
+     - 4 header and 4 data credits are returned on each plane, one a cycle, and ``STATUS`` reads 1
+
+A plane sender may send its first header in the cycle after its first ``plN_hdr_credit`` pulse. A
+channel credit sent earlier than 8 cycles after ``rst_n`` rises can be lost. The interface
+document, section Reset, gives the full rules.
+
+Scan
+----
+
+The block has twenty scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Shift runs at 10 ns
+(100 MHz) with ``scan_en`` high, and ``test_mode`` high bypasses the reset synchronizer for capture.
+Both must be 0 in operation, and ``scan_out`` is then 0. Every scan flop is an ``SDFH`` cell with only
+``QN``, so a chain of odd length inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Flops each
+     - Inverting
+   * - 0, 2
+     - top
+     - 3,872
+     - no
+   * - 1, 3
+     - top
+     - 3,873
+     - yes
+   * - 4 + 4 s to 7 + 4 s
+     - slice s (0 to 3)
+     - 1,462
+     - no
+
+The lengths are those that ``check-scan-top`` traced in the second pass, where a shift through all
+twenty chains (38,882 flops) passed on the final netlists.
+
+Open items
+----------
+
+The sign-off items stand in ``signoff/pending`` with their figures, causes and next steps, and the
+project's own checks that fail are recorded with the second pass in the runs folder. At the second
+pass they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Figure in the second pass
+   * - ``wsb_slice``, IR drop
+     - 0.50171% on VSS against 0.5%
+   * - ``wsb_slice``, slack
+     - hold -0.43 ps at FF on one scan path
+   * - ``wagga_sb``, routing, DRC, LVS
+     - detailed route stopped after its first iteration: 56,378 router violations, 7,796 DRC
+       markers, 1,217 shorts
+   * - ``wagga_sb``, slack
+     - setup -575.5 ps at SS, -232.6 ps at TT, -62.1 ps at FF; hold -39.7 ps at SS, -44.5 ps at FF
+   * - ``wagga_sb``, clocks
+     - clock slew 166.7 ps at TT against 60 ps; port skew 88.4 ps at SS against 55.6 ps
+   * - ``wagga_sb``, electrical
+     - 674 pins over the slew limit at SS, 3 drivers over the capacitance limit
+   * - ``wagga_sb``, IR drop
+     - 4.16% on VDD and 15.2% on VSS against 1.5%
+   * - ``wagga_sb``, gate-level simulation
+     - the reset test fails on the final netlist from three of four start states
+   * - flat timing (``check-flat-timing``)
+     - setup -575.5 ps at SS and -62.1 ps at FF, hold -65.7 ps at SS and -60.8 ps at FF
+   * - clock tree (``check-clock-tree``)
+     - insertion delay up to 607.8 ps and skew 163.8 ps at SS; tap spread 5.4 ps meets its limit
+
+Until these close, treat the timing views as those of an unfinished route. The outline is fixed
+from RTL freeze on.
