@@ -21,7 +21,7 @@ MEASURE_TOP_DB ?= $(MEASURE_ROOT)/build/flow/wagga_sb/final.odb
 FLAT_SESSIONS := slow-func slow-shift fast-func fast-shift
 CLOCK_SESSIONS := slow fast
 
-.PHONY: check-measures check-flat-timing check-clock-tree check-cell-shares check-outline
+.PHONY: check-measures check-flat-timing check-clock-tree check-cell-shares check-outline check-slice-budgets
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-,$(CLOCK_SESSIONS))
 
 check-measures: check-flat-timing check-clock-tree check-cell-shares check-outline
@@ -91,3 +91,7 @@ check-outline:
 	. $(MEASURE_VARS) && env WSB_ROOT=$(MEASURE_ROOT) WSB_SLICE_DB=$(MEASURE_SLICE_DB) WSB_TOP_DB=$(MEASURE_TOP_DB) \
 	  WSB_OUT=$(MEASURE_BUILD)/outline timeout 1h openroad -exit -no_init -threads 2 \
 	  -log $(MEASURE_BUILD)/outline/session.log $(MEASURE_ROOT)/checks/outline.tcl
+
+# Worst flat slack at each slice pin group, from the flat timing sessions' slice pin tables
+check-slice-budgets:
+	python3 $(MEASURE_ROOT)/checks/slice_budgets.py $(MEASURE_BUILD)/flat_timing $(MEASURE_BUILD)/slice_budgets.txt

@@ -434,69 +434,106 @@ only keeps its own paths clean against an edge at the mean arrival.
 
    * - Ports
      - Direction
-     - Max
-     - Min
-     - Slice's share
+     - Top, setup
+     - Slice, setup
+     - Top, hold (SS / FF)
+     - Slice, hold
+     - Flat worst slack, setup at SS / hold at FF
    * - ``arr_valid``, ``arr_hdr``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - -301.1 / +95.2
    * - ``arr_credit``
      - out
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +379.5 / +93.0
    * - ``iss_valid``, ``iss_req``, ``iss_plane``, ``iss_row``
      - out
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +551.0 / +31.9
    * - ``iss_credit``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +347.5 / +168.6
    * - ``cmt_valid``, ``cmt_tag``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +555.0 / +96.8
    * - ``rsp_valid``, ``rsp_plane``, ``rsp_data``, ``rsp_write``, ``rsp_row``
      - out
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +496.5 / +48.5
    * - ``rsp_credit``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +333.3 / +149.1
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +213.6 / +120.5
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +559.2 / +50.9
    * - ``rst_n``
      - in
      - 300
-     - 0
      - 776
+     - 65 / 45
+     - 0
+     - +405.8 / +101.1
    * - ``scan_in``
      - in
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +8,822.9 / +86.7 (shift)
    * - ``scan_out``
      - out
      - 700
-     - 0
      - 376
+     - 65 / 45
+     - 0
+     - +9,041.8 / +146.5 (shift)
+
+The top's setup budget is the port delay of the slice's SDC (its maximum), and the slice keeps the
+rest of the 1076 ps. The hold budget is the boundary hold budget above, which the top carries, and
+the slice's minimum port delays are 0. The last column is the worst slack over the four slices at
+any pin of the group, in the flat timing of both levels with extracted parasitics (setup in the
+``func`` mode, and in ``shift`` for the scan ports; hold over both modes). It comes from ``make
+check-slice-budgets``, which reads the slice pin tables that ``check-flat-timing`` writes, on the
+second pass (``make signoff`` of commit 12d4964). In that run the SS ``func`` session wrote its
+table but ended FAIL on its own cross-check, which disagreed by 2.4 ps at ``u_slice3/arr_hdr[31]``.
+Every group meets hold at the slice pins, and the arrivals from the ingress (``arr_hdr``, worst at
+``u_slice3/arr_hdr[27]``) miss setup at SS by 301.1 ps.
 
 At the top, every boundary net must show a minimum arrival at the slice pin of at least 65 ps (SS)
 and 45 ps (FF) above the slice's own hold requirement, and the flat timing across both levels must
