@@ -62,7 +62,10 @@ set_io_pin_constraint -region bottom:2-36 -pin_names [get_ports {cfg_* rst_n sca
 set_io_pin_constraint -region bottom:52-86 -pin_names [get_ports {iss_valid iss_req[*] iss_plane[*] iss_row[*] rsp_valid rsp_plane[*] rsp_data[*] rsp_write rsp_row[*]}]
 set_io_pin_constraint -region right:2-26 -pin_names [get_ports {cmt_valid cmt_tag[*] iss_credit rsp_credit}]
 place_pin -pin_name clk -layer M5 -location [list 44.268 0] -pin_size {0.048 0.288}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Pins stand four tracks apart. At two tracks the top's detailed router met most of its violations at the
+# slices' pin rows, where it reaches each M5 pin from M6 (1,297 M6, 616 M7 and 332 V6 markers in its first
+# iteration along 60 um of S2's issue edge).
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # Taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
