@@ -360,11 +360,16 @@ while it is asserted. A reset cancels every request that is inside the block or 
 sources must report them as failed, the fabric must drain such requests before it sends with new
 credits, and each flow's next request must carry ``head``.
 
-Hold ``rst_n`` low for at least 4 cycles. The block samples it through a two-stage synchronizer and
+Hold ``rst_n`` low for at least 6 cycles. The block samples it through a two-stage synchronizer and
 one distribution register, so its logic enters reset 3 cycles after ``rst_n`` falls and leaves it
 3 cycles after ``rst_n`` rises. Outputs are registered, so they take their reset values one cycle
 later still, and in the first 3 cycles after ``rst_n`` falls they can still show the state from before
-the reset. The block then clears its flow tables in 128 cycles and returns the plane credits after
+the reset. The minimum length follows from that path. The reset passes four flops from the pin to the
+last register that it clears (two synchronizer stages, the distribution register and the unit's own
+register), which takes 4 cycles. Because ``rst_n`` is asynchronous, the first synchronizer stage can
+miss the first edge of a low period, which adds 1 cycle, and 1 more cycle is kept as margin.
+
+The block then clears its flow tables in 128 cycles and returns the plane credits after
 that. ``STATUS`` reads 1 from then on. No port accepts a transfer while the logic behind it is in
 reset:
 

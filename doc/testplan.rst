@@ -196,7 +196,7 @@ All eleven take about 3.5 s of simulation together on the full design.
      -
    * - ``+test=reset +seed=3``
      - Random flop contents and random inputs before the first reset, then a reset of the minimum
-       length (4 cycles). Three resets in mid-traffic with credits in use and channel tags
+       length (6 cycles). Three resets in mid-traffic with credits in use and channel tags
        outstanding, two of them at the minimum length. The controllers acknowledge 30 to 90 cycles
        late and send the acknowledgements of old tags after the reset, which must be dropped and
        counted. After each reset an AHB transfer waits on the bus and must be taken in the first

@@ -33,7 +33,7 @@ package wsb_tb_pkg;
   localparam int PLANE_CREDITS = 4;
   localparam int PARK_LIMIT    = 60;
   localparam int LATENCY_LIMIT = 9;
-  localparam int RESET_CYCLES  = 4;
+  localparam int RESET_CYCLES  = 6;
   localparam int RESET_DELAY   = 3;
   localparam int CLEAR_CYCLES  = 128;
   localparam int CREDIT_DELAY  = 8;
