@@ -166,7 +166,8 @@ scripts that the run used.
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
-``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst`` and ``second-pass.rst``.
+``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``, ``second-pass.rst`` and
+``reset-gatesim.rst``.
 
 Records
 -------
@@ -177,3 +178,4 @@ Records
 - Workload throughput (``workload-throughput.rst``)
 - Surviving mutants of the slice and the bench cases that catch them (``slice-mutants.rst``)
 - Second pass: power grids and make signoff from a clean checkout (``second-pass.rst``)
+- Reset test on the final netlist and the minimum reset length (``reset-gatesim.rst``)

@@ -20,7 +20,11 @@ slices merged and its H-tree on M6 and M7, but its detailed route ends after its
 (56,378 router violations), so routing, DRC, LVS shorts, timing, slew and clocks stay open on
 `signoff/pending`; with the denser top grid its static drop fell from 19.4% to 4.2% on VDD and
 from 20.0% to 15.2% on VSS. In that run the top's verdict was SIGNOFF FAIL: the final netlist failed one gate-level reset
-test, not yet diagnosed, and its figures differed from the recorded ones. With the reset test
+test, and its figures differed from the recorded ones. The reset failure comes from a race between the
+bench and the netlist in the simulation without delays. The bench lowers `scan_en` one edge after
+`rst_n`, so the synchronizer's first flop shifts in its scan input and one reset cycle is lost
+(`runs/reset-gatesim.rst`). The same record raised the minimum reset length from 4 to 6 cycles
+(interface document, Reset), because 4 cycles were no longer than the reset's path of four flops. With the reset test
 listed, a `--record` re-run on the same build ends SIGNOFF OPEN (see "Top level"). Nothing is
 signed off yet.
 
@@ -36,7 +40,7 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
-| Bench runs | all pass on RTL and both netlists | slice: 22 of 22 gate-level items; top: 21 of 22, the final netlist fails the reset test from three start states (open) | sign-off, second pass |
+| Bench runs | all pass on RTL and both netlists | slice: 22 of 22 gate-level items; top: 21 of 22, the final netlist fails the reset test from three start states (open); with the 6-cycle minimum the RTL passes from all five starts and the final netlist still fails from three | sign-off, second pass; `checks/reset_gatesim/run.sh` on the second pass's netlist |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
 | Mutants caught | at least 85% | top 93.3% (28 of 30), slice 90% (27 of 30; the other 3 change nothing at the ports) | function-level checks of each level, bench of b09a3b2 |
 | Setup at SS and FF, 5% OCV | met, per level and flat | slice +0.4 ps at SS; top -575.5 / -62.1 ps (route of one detailed iteration); flat -575.5 / -62.1 ps | sign-off and `check-flat-timing`, second pass |
