@@ -47,9 +47,9 @@ module wagga_sb_tb;
   logic              ahb_hreadyout;
   logic              ahb_hresp;
   logic [31:0]       ahb_hrdata;
-  logic              scan_en;
-  logic              test_mode;
-  logic [19:0]       scan_in;
+  logic              scan_en = 1'b0;
+  logic              test_mode = 1'b0;
+  logic [19:0]       scan_in = '0;
   logic [19:0]       scan_out;
 
   // model outputs, replaced by noise before the first reset
@@ -78,9 +78,11 @@ module wagga_sb_tb;
   logic [3:0][4:0]   noise_ack_tag;
   logic [52:0]       noise_ahb;
   logic [21:0]       noise_test;
+  logic [21:0]       test_value;
 
-  // The resets are variables written next to rst_n: a continuous assignment from a variable written by
-  // the test process is only settled at the next edge in Verilator, one cycle late.
+  // The resets and the scan inputs are variables written next to rst_n: a continuous assignment from a
+  // variable written by the test process is only settled at the next edge in Verilator, one cycle late.
+  // A late scan_en made the final netlist's scan flops shift at the first reset edge.
   assign pl_hdr_valid  = scramble ? noise_hdr_valid : send_hdr_valid;
   assign pl_hdr        = scramble ? noise_hdr : send_hdr;
   assign pl_dat_valid  = scramble ? noise_dat_valid : send_dat_valid;
@@ -95,9 +97,6 @@ module wagga_sb_tb;
   assign ahb_hsize     = scramble ? noise_ahb[18:16] : master_hsize;
   assign ahb_hwdata    = scramble ? noise_ahb[50:19] : master_hwdata;
   assign ahb_hready    = scramble ? noise_ahb[51] : ahb_hreadyout;
-  assign scan_en       = scramble ? noise_test[0] : 1'b0;
-  assign test_mode     = scramble ? noise_test[1] : 1'b0;
-  assign scan_in       = scramble ? noise_test[21:2] : '0;
 
   wagga_sb dut (
     .clk            (clk),
@@ -663,7 +662,11 @@ module wagga_sb_tb;
         noise_ack_tag[p] <= 5'(random32());
       end
       noise_ahb <= {21'(random32()), random32()};
-      noise_test <= 22'(random32());
+      test_value = 22'(random32());
+      noise_test <= test_value;
+      scan_en <= test_value[0];
+      test_mode <= test_value[1];
+      scan_in <= test_value[21:2];
     end
   end
 
@@ -705,6 +708,9 @@ module wagga_sb_tb;
     rst_n <= 1'b0;
     block_rst_n <= 1'b0;
     link_rst_n <= 1'b0;
+    scan_en <= 1'b0;
+    test_mode <= 1'b0;
+    scan_in <= '0;
     repeat (low_cycles) @(posedge clk);
     rst_n <= 1'b1;
     block_rst_n <= 1'b1;

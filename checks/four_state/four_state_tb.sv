@@ -4,7 +4,7 @@
 
 module four_state_tb;
 
-  localparam int RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 6;
   localparam int RESET_ACTS = 4;
   localparam int IDLE_CYCLES = 400;
   localparam int CONTROLS = 23;
