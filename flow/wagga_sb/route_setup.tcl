@@ -44,9 +44,14 @@ proc repair_timing {args} {
 # run read -385 ps and the top's registers 417 to 608 ps (473 to 676 without). Overflow left over
 # the west half of S2 after 30 iterations is left to detailed routing.
 rename global_route global_route_stock
+# global_route resets the resistance-aware switch at every call, so the incremental route after repair
+# would put each net that repair split or touched on the layers of a plain route. It gets the switch too.
 proc global_route {args} {
-  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+  if {"-start_incremental" in $args} {
     return [global_route_stock {*}$args]
+  }
+  if {"-end_incremental" in $args} {
+    return [global_route_stock {*}$args -resistance_aware -critical_nets_percentage 20]
   }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
