@@ -11,7 +11,10 @@ read_constraints $level
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Global placement
-global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
+# The top's own cells fill about 45% of its free rows, so a lower target density spreads them over
+# the regions that the floorplan gives them instead of packing the rows next to their pins.
+set density [dict get {wsb_slice 0.68 wagga_sb 0.55} $level]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # Stitch scan chains by location
 # rst_n of the slice comes from a register at the top, so only the top has a synchronizer.

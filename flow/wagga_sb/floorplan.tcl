@@ -37,15 +37,21 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Slices
 # S0 and S1 stand in the north-west arm, S2 and S3 mirrored in the band under the notch, so that
 # all four clock pins face the boundary between arm and band. Slices are 12 um apart.
+# S0 and S1 sit 10 um from the west edge, which leaves 24 um between S1 and the notch for channel
+# ports 0 and 1. No plane link pin faces S0, so the strip west of it carries only S0's arrivals.
 set block [ord::get_db_block]
 # Each origin is on the 48 nm track grid of M4 and M5, so the slice pins land on top-level tracks.
-place_macro -macro_name u_slice0 -location {16.224 122.592} -orientation R0
-place_macro -macro_name u_slice1 -location {116.784 122.592} -orientation R0
+place_macro -macro_name u_slice0 -location {10.176 122.592} -orientation R0
+place_macro -macro_name u_slice1 -location {110.736 122.592} -orientation R0
 place_macro -macro_name u_slice2 -location {237.6 5.976} -orientation MX
 place_macro -macro_name u_slice3 -location {338.16 5.976} -orientation MX
 
 # Plane buffers
-# Two facing pairs, MY then R0, each pair sharing a 12 um access channel.
+# Two facing pairs, MY then R0, each pair sharing a 12 um access channel. They stand on the south
+# edge and 40 um from the west edge, so that the plane ingress units have a region of their own by
+# the plane link pins and the band under S0 and S1 is 35 um high. The second pass had them 16 um from
+# both edges, with the ingress units packed into a 14 um strip and its first detailed-route iteration
+# at about 1,200 violations in every 20 um of the band.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
@@ -56,8 +62,8 @@ set buffers [lsort -dictionary $buffers]
 if {[llength $buffers] != 4} {
   utl::error FLW 30 "expected four fakeram7_256x256, found $buffers"
 }
-set buffer_y 16.224
-foreach name $buffers x {16.2 61.452 98.712 143.964} orientation {MY R0 MY R0} {
+set buffer_y 3.264
+foreach name $buffers x {40.392 85.644 122.904 168.156} orientation {MY R0 MY R0} {
   place_macro -macro_name $name -location [list $x $buffer_y] -orientation $orientation
 }
 foreach inst [$block getInsts] {
@@ -94,10 +100,10 @@ proc port_names {patterns} {
   return $names
 }
 
-# Plane links: a quarter of the west edge each, plane 0 at the north.
-# Planes 2 and 3, whose buffers stand furthest east, take the southern quarters, which keeps the
-# longest pin-to-buffer run near 200 um instead of 290 um.
-set quarter [expr {$height / 4}]
+# Plane links: a quarter each of the west edge below the notch line, plane 0 at the north.
+# The arm's part of the edge is left free, because the ingress units of the second pass packed the
+# 14 um strip beside S0 solid. Planes 2 and 3, whose buffers stand furthest east, take the southern quarters.
+set quarter [expr {$notch_y / 4}]
 foreach plane {3 2 1 0} slot {0 1 2 3} {
   set ports [port_names [list pl${plane}_hdr_valid pl${plane}_hdr\[*\] pl${plane}_hdr_credit \
     pl${plane}_dat_valid pl${plane}_dat\[*\] pl${plane}_dat_credit pl${plane}_rsp_valid pl${plane}_rsp\[*\]]]
@@ -105,19 +111,25 @@ foreach plane {3 2 1 0} slot {0 1 2 3} {
 }
 
 # Channel ports 0 and 1 on the west-facing notch edge, 2 and 3 on the south-facing one
-foreach port {0 1} from [list [expr {$notch_y + 1}] [expr {$notch_y + ($height - $notch_y) / 2}]] {
+# Each pair takes the part of its edge nearest the notch corner (60 um and 110 um), where the channel
+# ports meet the plane buffers' read arbitration in one cycle. Spread over the whole edges, channel
+# port 3 stretched from the notch corner to S3, and its queue-to-credit loop crossed S2 twice (about
+# 400 um of wire at global route).
+set span 60
+foreach port {0 1} from [list [expr {$notch_y + 1}] [expr {$notch_y + $span / 2}]] {
   set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
     ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
-  place_edge_pins $ports M4 east $notch_x $from [expr {$from + ($height - $notch_y) / 2 - 1}]
+  place_edge_pins $ports M4 east $notch_x $from [expr {$from + $span / 2 - 1}]
 }
-foreach port {2 3} from [list [expr {$notch_x + 1}] [expr {$notch_x + ($width - $notch_x) / 2}]] {
+set span 110
+foreach port {2 3} from [list [expr {$notch_x + 1}] [expr {$notch_x + $span / 2}]] {
   set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
     ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
-  place_edge_pins $ports M5 north $notch_y $from [expr {$from + ($width - $notch_x) / 2 - 1}]
+  place_edge_pins $ports M5 north $notch_y $from [expr {$from + $span / 2 - 1}]
 }
 
-# South edge: test and reset west of the clock, AHB-Lite east of it, below the register block
-place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*] rst_n}] M5 south 0 150 215
+# South edge: test and reset between the plane buffers and the clock, AHB-Lite east of it, below the register block
+place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*] rst_n}] M5 south 0 203 221
 place_pin -pin_name clk -layer M5 -location [list 223.548 0.042] -pin_size {0.024 0.084}
 place_edge_pins [port_names {ahb_*}] M5 south 0 229 305
 

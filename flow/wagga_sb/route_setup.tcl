@@ -61,17 +61,17 @@ proc global_route {args} {
   global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
 }
 
-# Detailed route: the H-tree's guides, the first iteration only, and a database before fill
-# With 14 threads the router's iterations on the top took 29, 42, 31, 28 and about 16 minutes and
-# left 52,259, 16,201, 14,047, 6,593 and about 5,700 violations, so it does not end within a working
-# session. The first pass takes the route after its first iteration to fill, GDS and sign-off, where
-# its violations stand open, and the routed database can be taken further from there.
+# Detailed route: the H-tree's guides, at most 20 iterations, and a database before fill
+# On the first pass's floorplan the router's first five iterations took 29, 42, 31, 28 and about 16
+# minutes with 14 threads and left 52,259, 16,201, 14,047, 6,593 and about 5,700 violations. The
+# second pass's first iteration left most of its 56,378 at the slices' pin rows and in the packed
+# strips. The limit keeps a route that does not converge within a working session.
 rename detailed_route detailed_route_stock
 proc detailed_route {args} {
   htree_guides $::guide_nets
   set index [lsearch -exact $args -droute_end_iter]
   if {$index >= 0} {
-    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 0]
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] 20]
   }
   detailed_route_stock {*}$args
   write_db $::env(WSB_BUILD)/detailed_route.odb
