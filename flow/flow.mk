@@ -19,7 +19,7 @@ WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check bumps flow-clean WSB_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-rails bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -39,6 +39,11 @@ top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds $(TOP)/final.v
 top-check: $(TOP)/place.odb
 	$(call openroad,$(TOP),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wagga_sb WSB_DB=$<)
+
+# Both rails of every top row segment reach an M5 strap of their net (RAILS_DB picks another database)
+RAILS_DB ?= $(TOP)/floorplan.odb
+top-rails: $(RAILS_DB)
+	$(call openroad,$(TOP),rails,$(WSB_ROOT)/scripts/check_rails.tcl,WSB_DB=$< WSB_REPORT=$(TOP)/reports/rails.rpt)
 
 flow-clean:
 	rm -rf $(SLICE) $(TOP)
