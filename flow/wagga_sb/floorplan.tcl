@@ -136,22 +136,59 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
   -halo_width_x 2 -halo_width_y 2
 
 # Power grid
-# M1 and M2 rails and M5 straps over the top's rows and the plane buffers. M6 straps every 10.8 um
-# feed the M5 straps and the slices' M5 supply pins; their offset keeps them 3.6 um or more from the
-# H-tree's branch and leaves (y 113.6 to 114.5). M7 straps every 21.6 um, 1.088 um wide, stand 2 um
-# or more from the trunk (x 220.9) and from the leaves' M7 drops of the first pass's route (x 35.2,
-# 59.9, 200.2, 234.3, 281.4 and 382.0), and the first lies in the strip west of S0. M8 and M9 carry power only, at a 5.4 um pitch.
-# The first pass's grid (M6 every 21.6 um, M7 every 43.2 um and 0.544 um wide, M8 and M9 every
-# 21.6 um) dropped 19.4% in its sign-off run, at the slices and across the standard-cell areas alike.
+# M1 and M2 rails and M5 straps over the top's rows and the plane buffers, M6 and M7 straps, and an
+# M8 and M9 mesh at a 5.4 um pitch that carries power only. M7 straps every 21.6 um, 1.088 um wide,
+# stand 2 um or more from the trunk (x 220.9) and from the leaves' M7 drops of the first pass's route
+# (x 35.2, 59.9, 200.2, 234.3, 281.4 and 382.0).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Find the middle of the slices' supply pins
+# The sign-off solver feeds a block's current into each supply pin at its middle, and a slice's M5
+# pins run its full height at 2.14 ohm/um. An M6 pair must therefore cross every slice there, or up
+# to 3 mA a pin runs along the pin to the next crossing (29 mV at S1 with M6 every 10.8 um).
+set slices {}
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wsb_slice"} continue
+  lappend slices $inst
+  set box [[$inst findITerm VDD] getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$middle ni $middles} {
+    lappend middles $middle
+  }
+}
+set middles [lsort -integer $middles]
+if {![llength $slices] || [llength $middles] > 2} {
+  utl::error FLW 31 "expected the slices in one or two rows, found supply pin middles at $middles"
+}
+
+# Pitch and offset of the M6 pairs
+# Take the pitch nearest 10.8 um that puts a whole number of pitches between the two slice rows, so
+# that one uniform grid crosses both rows at their middle (10.601 um for the rows 116.616 um apart).
+# The straps are 0.544 um wide, the widest in the M6 width table, because the strip between S1 and
+# the notch has no M7 strap of its own and is fed along M6 (9.0 mV there, 9.9 mV with 0.416 um).
+set m6_width 0.544
+set m6_spacing 0.096
+set m6_pitch 10.8
+if {[llength $middles] == 2} {
+  set rows_apart [expr {([lindex $middles 1] - [lindex $middles 0]) / 1000.0}]
+  set m6_pitch [expr {round(1000 * $rows_apart / max(1, round($rows_apart / 10.8))) / 1000.0}]
+}
+set core_y [expr {[[$block getCoreArea] yMin] / 1000.0}]
+set m6_first [expr {[lindex $middles 0] / 1000.0 - ($m6_width + $m6_spacing) / 2 - $core_y}]
+set m6_offset [expr {$m6_first - floor($m6_first / $m6_pitch) * $m6_pitch}]
+puts [format "floorplan: M6 pairs every %.3f um from %.3f um, slice pin middles at %s" $m6_pitch \
+  [expr {$core_y + $m6_offset}] [lmap middle $middles {format %.3f [expr {$middle / 1000.0}]}]]
+
+# Build the grid
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 10.8
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.096 -pitch 21.6 -offset 7.56
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
@@ -162,11 +199,62 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name slices -macro -cells wsb_slice -halo {2 2 2 2}
+
+# Give the slices their own M7 straps
+# Each slice draws about 47 mA a rail. Over the slices the M7 pairs stand 7.2 um apart instead of
+# 21.6 um, which takes the slices' drop from 17 to 9 mV, and they end at the slice's edge, clear of
+# the tree's leaves and taps between the rows.
+# The halos are 1 um, inside the rows' 2 um keep-out: with 2 um, pdngen left out the stacks to the
+# first rail outside a macro and cut the M5 straps back, so that rail reached its nearest strap only
+# 98 um away (15.2% on VSS above S3).
+define_pdn_grid -name slices -macro -cells wsb_slice -halo {1 1 1 1}
+add_pdn_stripe -grid slices -layer M7 -width 1.088 -spacing 0.096 -pitch 7.2 -offset 2.7
 add_pdn_connect -grid slices -layers {M5 M6}
-define_pdn_grid -name plane_buffers -macro -cells fakeram7_256x256 -halo {2 2 2 2}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
+define_pdn_grid -name plane_buffers -macro -cells fakeram7_256x256 -halo {1 1 1 1}
 add_pdn_connect -grid plane_buffers -layers {M4 M5}
 pdngen
+
+# Check the M6 pairs at the slices and at the H-tree's branch
+# The branch runs midway between the slice rows' clock pins, and the M6 straps keep 2 um from its
+# wires, which lie within 0.45 um of that line.
+set clock_pins {}
+foreach inst $slices {
+  set box [[$inst findITerm clk] getBBox]
+  lappend clock_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set branch_y [expr {([tcl::mathfunc::min {*}$clock_pins] + [tcl::mathfunc::max {*}$clock_pins]) / 2}]
+foreach name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
+        lappend straps $wire
+      }
+    }
+  }
+  foreach inst $slices {
+    set box [[$inst findITerm $name] getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set crossed 0
+    foreach wire $straps {
+      if {[$wire xMin] <= [$box xMin] && [$wire xMax] >= [$box xMax] && abs(([$wire yMin] + [$wire yMax]) / 2 - $middle) < 500} {
+        set crossed 1
+      }
+    }
+    if {!$crossed} {
+      utl::error FLW 32 "no $name M6 strap crosses [$inst getName] within 0.5 um of its pins' middle"
+    }
+  }
+  if {[llength $clock_pins] > 1} {
+    foreach wire $straps {
+      if {[$wire yMax] > $branch_y - 2450 && [$wire yMin] < $branch_y + 2450} {
+        utl::error FLW 33 "$name M6 strap at y [expr {[$wire yMin] / 1000.0}] lies within 2 um of the H-tree's branch"
+      }
+    }
+  }
+}
 
 # Area before and after scan
 proc cell_area {} {
