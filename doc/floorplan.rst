@@ -343,13 +343,18 @@ Power
      - straps over the top's rows and the plane buffers
    * - top
      - M6
-     - 0.288, 10.8
-     - straps, joined to the top's M5 straps and the slice pins; the nearest lie 4.0 um below and
-       5.2 um above the H-tree's branch (y = 113.6 to 114.5)
+     - 0.544, 10.601
+     - straps, joined to the top's M5 straps and the slice pins; one pair crosses each slice row at
+       the middle of its supply pins, and the nearest lie 4.3 um below and 4.2 um above the H-tree's
+       branch (y = 113.6 to 114.5)
    * - top
      - M7
      - 1.088, 21.6
      - straps, 3.2 um or more from the trunk (x = 220.9); the first lies in the strip west of S0
+   * - top, over each slice
+     - M7
+     - 1.088, 7.2
+     - straps of the slices' macro grid, ending at the slice's edge
    * - top
      - M8, M9
      - 1.6, 5.4
@@ -358,6 +363,62 @@ Power
 The static IR drop limit of 2% is shared as 0.5% inside the slice and 1.5% at the top. Via
 arrays between M6 and M7 use a 0.34 um cut pitch, and between M8 and M9 a 0.114 um cut pitch,
 because the default arrays break the kit's via spacing rules.
+
+The M6 pitch and offset are worked out from the slices by the floorplan script. The pitch is the
+one nearest 10.8 um that fits a whole number of times between the two slice rows' pin middles
+(116.616 um apart, so 11 pitches of 10.601 um), and the offset puts a VDD and VSS pair across each
+row there. The sign-off solver feeds each block supply pin at its middle, and a slice's M5 pin has
+2.14 ohm/um, so a pair that misses the middle by 2 um costs about 10 mV. The script stops with an
+error when a slice is not crossed within 0.5 um of its pin middle, or when an M6 strap comes within
+2 um of the H-tree's branch, which runs midway between the slice rows' clock pins.
+
+The macro grids of the slices and plane buffers have a 1 um halo, inside the rows' 2 um keep-out.
+With a 2 um halo, pdngen left out the via stacks to the first rail beside a macro and cut the M5
+straps back to the next rail of their net. Points of the VSS rail at y = 107.46 above S2 and S3
+were then 97.9 um from the nearest stack, and of the VSS rail at y = 120.42 below S0 and S1 51.3 um.
+``make top-rails`` checks every row segment of the top against this: both of its rails must
+reach a via stack to an M5 strap of their net within 10.8 um of every point, and the segments are
+listed in ``reports/rails.rpt`` of the top's build folder.
+
+The table below gives the static drop at the top from the second pass's sign-off run and from the
+project's own probe. The probe is a PSM script run outside ``signoff``. It rebuilds the grid with
+the floorplan script's power grid section on the second pass's final database and applies the
+sign-off run's instance powers, bump sources and layer resistances. On the old grid it reads the
+same worst drops as that sign-off run (29.1 mV and 106 mV). The new grid has not been through
+``make signoff`` yet, so its figures are the probe's and not sign-off's, and its effect on the
+route over M6 and M7 is unchecked.
+
+.. list-table:: Static drop at the top (limit 1.5%, 10.5 mV)
+   :header-rows: 1
+
+   * - Grid
+     - Run
+     - VDD
+     - VSS
+   * - second pass (M6 0.288 um every 10.8 um, M7 every 21.6 um, 2 um halos)
+     - sign-off, second pass
+     - 4.16% (29.1 mV at ``u_slice1``)
+     - 15.2% (106 mV at ``_55885_``, x = 427.1, y = 107.5)
+   * - second pass
+     - own probe
+     - 4.15%
+     - 15.20%
+   * - new grid without the slices' M7 straps
+     - own probe
+     - 2.47% (17.3 mV at ``u_slice1``)
+     - 2.42% (17.0 mV at ``u_slice1``)
+   * - new grid with 0.416 um M6 straps
+     - own probe
+     - 1.46%
+     - 1.42%
+   * - new grid
+     - own probe
+     - 1.27% (8.9 mV at the ch0 and ch1 strip, x = 222.2, y = 168.8)
+     - 1.29% (9.0 mV, same place)
+
+With the new grid the slices read 6.3 to 8.5 mV on VDD and 8.3 to 8.6 mV on VSS. The worst point
+is now the strip of channel ports 0 and 1 between S1 and the notch, which has no M7 strap of its
+own and is fed along M6.
 
 The first pass had 0.12 um slice straps at an offset of 0.3 um, which crossed each of the hold
 buffer's payload register files once, and at the top M6 every 21.6 um, M7 every 43.2 um (0.544 um)
