@@ -354,7 +354,7 @@ Power
    * - top, over each slice
      - M7
      - 1.088, 7.2
-     - straps of the slices' macro grid, ending at the slice's edge
+     - straps of the slices' macro grid, ending within 1.2 um of the slice's edge
    * - top
      - M8, M9
      - 1.6, 5.4

@@ -202,7 +202,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Give the slices their own M7 straps
 # Each slice draws about 47 mA a rail. Over the slices the M7 pairs stand 7.2 um apart instead of
-# 21.6 um, which takes the slices' drop from 17 to 9 mV, and they end at the slice's edge, clear of
+# 21.6 um, which takes the slices' drop from 17 to 9 mV, and they end within 1.2 um of the slice, clear of
 # the tree's leaves and taps between the rows.
 # The halos are 1 um, inside the rows' 2 um keep-out: with 2 um, pdngen left out the stacks to the
 # first rail outside a macro and cut the M5 straps back, so that rail reached its nearest strap only
