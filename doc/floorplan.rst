@@ -194,11 +194,11 @@ on a real L, not on a rectangle with the notch blocked.
      - Orientation
      - Region
    * - ``u_slice0``
-     - 16.224, 122.592
+     - 10.176, 122.592
      - R0
      - north-west arm
    * - ``u_slice1``
-     - 116.784, 122.592
+     - 110.736, 122.592
      - R0
      - north-west arm
    * - ``u_slice2``
@@ -210,19 +210,19 @@ on a real L, not on a rectangle with the notch blocked.
      - MX
      - band under the notch
    * - plane buffer 0
-     - 16.2, 16.224
+     - 40.392, 3.264
      - MY
      - south band
    * - plane buffer 1
-     - 61.452, 16.224
+     - 85.644, 3.264
      - R0
      - south band
    * - plane buffer 2
-     - 98.712, 16.224
+     - 122.904, 3.264
      - MY
      - south band
    * - plane buffer 3
-     - 143.964, 16.224
+     - 168.156, 3.264
      - R0
      - south band
 
@@ -232,6 +232,65 @@ boundary between the arm and the band. Each slice origin lies on the 48 nm track
 (for MX, offset by half a track), so the slice pins land on top-level tracks. Every macro has a
 2 um keep-out for cells.
 
+The regions follow the data flow. The plane ingress units sit in a 40 um region along the west edge
+below the notch line, next to their pins and west of the plane buffers, which stand on the south
+edge. The band between the plane buffers and S0 and S1 (35 um) holds the response router and the
+plane buffers' row logic. The channel ports sit near the notch corner, where their issue queues meet
+the plane buffers' read arbitration in one cycle, so their pins take the parts of the notch edges
+nearest the corner. The strip west of S0 carries only S0's arrivals. The second pass had the plane
+buffers 16 um from the south and west edges and the plane pins along the whole west edge, which
+packed the ingress units into a 14 um strip beside S0 and the buffers' logic into a 20 um band. Its
+first detailed-route iteration left about 1,200 violations in every 20 um of that band, and 9,600 in
+the 60 um of the band above S2 where the slice pins stood two tracks apart.
+
+.. list-table:: Placed cell area of the top's units by region (placement trial of the second-pass
+   netlist on this floorplan)
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Cells (um2)
+     - Share of the box
+     - Main units
+   * - ingress region
+     - 0 to 40, 0 to 119
+     - 2,110
+     - 44%
+     - the four plane ingress units (about 540 um2 each, plane 0 shares the band)
+   * - band under S0 and S1
+     - 40 to 201, 87 to 121
+     - 2,325
+     - 42%
+     - response router (784), channel port 0's issue queue, plane buffers 0 and 1
+   * - buffer access channels
+     - 73 to 86 and 156 to 169, 0 to 87
+     - 320 and 342
+     - 28% and 30%
+     - plane buffers' row logic
+   * - hub west of S2
+     - 201 to 237, 0 to 105
+     - 1,279
+     - 34%
+     - plane buffers 2 and 3, channel ports 0 and 2, register block
+   * - strip between S1 and the notch
+     - 199 to 224, 119 to 225
+     - 829
+     - 31%
+     - channel port 1
+   * - band above S2 and S3
+     - 237 to 430, 105 to 119
+     - 1,030
+     - 38%
+     - issue queues of channel ports 2 and 3
+   * - strip west of S0
+     - 0 to 10, 119 to 225
+     - 71
+     - 7%
+     - S0's arrival path
+
+The boxes include the 2 um keep-outs, which hold no rows. Units are found by the names of their
+registers, and each unnamed gate joins the unit that most of its neighbours belong to.
+
 .. list-table:: Top pins
    :header-rows: 1
 
@@ -240,14 +299,15 @@ boundary between the arm and the band. Each slice origin lies on the 48 nm track
      - Ports
    * - west
      - M4
-     - ``pl3_*``, ``pl2_*``, ``pl1_*`` and ``pl0_*``, a quarter of the edge each from the south
+     - ``pl3_*``, ``pl2_*``, ``pl1_*`` and ``pl0_*``, a quarter each of the edge below y = 118.8
+       from the south
    * - notch, west-facing (x = 223.56)
      - M4
-     - ``ch0_*`` (south half), ``ch1_*`` (north half)
+     - ``ch0_*`` (y 119.8 to 148.8), ``ch1_*`` (y 148.8 to 177.8)
    * - notch, south-facing (y = 118.8)
      - M5
-     - ``ch2_*`` (west half), ``ch3_*`` (east half)
-   * - south, x 150 to 215
+     - ``ch2_*`` (x 224.6 to 278.6), ``ch3_*`` (x 278.6 to 332.6)
+   * - south, x 203 to 221
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``
    * - south, x = 223.548
