@@ -149,7 +149,8 @@ issue credit only when a successor can be found for it (a match in the tag array
 bucket now in stage B, or a table write of its bucket now in stage C). A timeout needs one response
 credit. Credits are taken at the end of stage A, and those that the decision leaves unused come back at
 the end of stage B. The adder of each credit counter is built before the decision, which only selects
-between the count with and without the return.
+between the count with and without the return. A credit pulse from the top counts for stage A in the
+cycle after its capture register has taken it, which is a cycle before the counter holds it.
 
 Outcome timing
 ~~~~~~~~~~~~~~
@@ -164,14 +165,14 @@ Outcome timing
      - ``iss_valid`` or ``rsp_valid`` in cycle 4, ``arr_credit`` in cycle 2
    * - header that parks
      - its tag array entry is visible to the stage A match from cycle 4
-   * - ``cmt_valid`` of an issued request
-     - commit in stage A in cycle 3, ``rsp_valid`` (commit) and, if a successor was parked,
-       ``iss_valid`` of the successor both in cycle 6
+   * - ``cmt_valid`` of an issued request, with no other commit waiting
+     - commit in stage A in cycle 2, ``rsp_valid`` (commit) and, if a successor was parked,
+       ``iss_valid`` of the successor both in cycle 5
    * - parked header whose age reaches 2 at an epoch tick
      - retry on ``rsp_valid`` a few cycles after the tick, as soon as stage A has a slot and a
        response credit
    * - ``iss_credit`` or ``rsp_credit`` pulse
-     - usable by stage A in cycle 2
+     - usable by stage A in cycle 1
    * - ``cfg_valid`` of a read
      - ``cfg_rvalid`` in cycle 2
 
@@ -346,10 +347,18 @@ The tracker has ``TRACK_ENTRIES`` (32) entries, and the index of an entry is the
 
 An acknowledgement is accepted when its entry is valid and not yet acknowledged, and otherwise dropped
 and counted in ``DROPPED_ACKS``. An accepted tag joins a waiting set, and the lowest waiting tag becomes
-the commit candidate in the next cycle, with its entry read into a register for stage A. Free tags come
-from a pool in the same way. A tag leaves the pool when it becomes the free candidate. It returns when
-its commit leaves no successor, or when the arrival that reserved it was not issued. A commit that
-releases a successor gives its own tag to the successor, so commits never wait for a free tag.
+the commit candidate in the next cycle, with its entry read into a register for stage A. When no tag
+waits and the candidate register is free, the accepted tag skips the set and becomes the candidate at
+the edge that ends its acceptance. Free tags come from a pool in the same way. A tag leaves the pool
+when it becomes the free candidate. It returns when its commit leaves no successor, or when the arrival
+that reserved it was not issued, and it goes straight to the free candidate register when the pool is
+empty. A commit that releases a successor gives its own tag to the successor, so commits never wait
+for a free tag.
+
+The tags are the slice's credits for requests at the channel, and with the controller's
+acknowledgement latency they bound the throughput. Counted from the cycle in which ``cmt_valid`` is
+on the pins, a tag is free for a new arrival in stage A in cycle 5, against cycle 7 before the two
+shortcuts above.
 
 Credits
 -------
@@ -371,10 +380,10 @@ Credits
      - the response router, one ``rsp_credit`` pulse for each response it passes on
 
 The top sizes its channel port and response queues from the same two constants of ``wsb_pkg``. A
-request holds its issue credit from stage A until the pulse that returns it has been captured, which is
-about 5 cycles plus the top's return time, and a commit response holds a response credit for the same
-time. At one header every two cycles a slice therefore needs more than 4 of each. With a 3-cycle return
-in the top, 4 credits give 0.30 headers per cycle and 8 credits give the full 0.50 (the stage A limit).
+request takes its issue credit in stage A (cycle 1) and, when the channel port passes it on at once,
+stage A can use the credit again in cycle 7, so the loop is 6 cycles. A response holds its response
+credit for the same loop through the response router. The top's document derives the depth of both
+queues from these loops.
 
 Reset and table clear
 ---------------------

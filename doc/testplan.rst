@@ -164,7 +164,7 @@ All eleven take about 3.5 s of simulation together on the full design.
    * - ``+test=wrap``
      - Four flows from sequence 138 past 255 to 2. Copies of the request in flight and of sequences
        1, 5, 100, 128 and 129 behind, and of sequence 250, get error. A header 127 ahead parks until
-       its 127 predecessors commit.
+       its 127 predecessors commit, with ``EPOCH`` at 4095 so that it cannot time out first.
      -
    * - ``+test=credits``
      - Controllers that withhold their credits under traffic, ``CHAN_CREDITS`` against the

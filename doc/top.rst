@@ -166,9 +166,10 @@ Plane ingress
 -------------
 
 The ingress works on the head of its header queue. The head is steered in the cycle in which the
-slice's arrival credit counter is not zero and, for a write, a row is ready and fewer than four earlier
-writes of the plane still wait for beats. Every header is steered in the order of arrival, so a header
-waiting for a credit holds back the headers behind it on the same plane.
+slice's arrival credit counter is not zero or a credit pulse from that slice has just been captured
+and, for a write, a row is ready and fewer than four earlier writes of the plane still wait for beats.
+Every header is steered in the order of arrival, so a header waiting for a credit holds back the
+headers behind it on the same plane.
 
 The steering register is one bus per plane that reaches the arrival ports of all four slices, with a
 valid bit for each slice. It carries the fields of ``arr_hdr_t``, with the tag and bucket from the key
@@ -176,7 +177,9 @@ mix and the row of a write.
 
 The arrival credit counters start at zero. Each slice returns ``ARR_DEPTH`` (4) credits for each plane
 once its table is clear, and one more each time it takes a header from that plane's arrival queue. The
-ingress registers the credit pulses before it counts them.
+ingress registers the credit pulses before it counts them. A captured pulse lets a header be steered
+in the cycle in which it is added to the count, so a header that leaves a slice queue in cycle t can be
+replaced by one steered in cycle t + 2.
 
 A plane credit goes back to the sender in the cycle after its header is steered (or its beat is sent),
 so a header sent in cycle 0 frees its credit on the pins in cycle 2 and the sender can use it in

@@ -130,7 +130,8 @@ module wsb_plane_ingress
     end
   end
 
-  assign slice_open = arrival_count[head_slice] != '0;
+  // A captured credit pulse opens the slice at once, a cycle before the count holds it.
+  assign slice_open = (arrival_count[head_slice] != '0) || credit_seen[head_slice];
 
   // Take the spare row while the plane buffer has not yet seen last cycle's take.
   assign row_valid = row_take ? spare_valid : offer_valid;

@@ -89,6 +89,8 @@ module wsb_slice_pipeline
   logic                   rsp_credit_in;
   logic [ISS_COUNT_W-1:0] iss_count;
   logic [RSP_COUNT_W-1:0] rsp_count;
+  logic                   iss_ready;
+  logic                   rsp_ready;
   logic [ISS_COUNT_W-1:0] iss_base;
   logic [RSP_COUNT_W-1:0] rsp_base;
   logic                   iss_return;
@@ -160,6 +162,11 @@ module wsb_slice_pipeline
 
   // Stage A
 
+  // A returned credit counts in the cycle after its pulse is captured, one
+  // cycle before the counter holds it.
+  assign iss_ready = (iss_count != '0) || iss_credit_in;
+  assign rsp_ready = (rsp_count != '0) || rsp_credit_in;
+
   // pick a plane round robin
   always_comb begin
     pick = rr_ptr;
@@ -180,10 +187,10 @@ module wsb_slice_pipeline
   assign commit_near_c = (commit_entry.bucket == b_bucket);
   assign commit_near_w = (commit_entry.bucket == c_bucket);
   assign commit_may_issue = match_valid || (b_arrival && commit_near_c) || (c_write && commit_near_w);
-  assign a_commit = ready && commit_ready && (rsp_count != '0) && ((iss_count != '0) || !commit_may_issue);
-  assign a_evict = ready && !a_commit && evict_ready && (rsp_count != '0);
+  assign a_commit = ready && commit_ready && rsp_ready && (iss_ready || !commit_may_issue);
+  assign a_evict = ready && !a_commit && evict_ready && rsp_ready;
   assign a_arrival = ready && !a_commit && !a_evict && any_head && free_ready
-                  && (iss_count != '0) && (rsp_count != '0);
+                  && iss_ready && rsp_ready;
   assign a_take = a_commit || a_evict || a_arrival;
   assign a_take_issue = a_arrival || (a_commit && commit_may_issue);
 

@@ -41,13 +41,16 @@ module wsb_slice_tracker
   track_entry_t      entry [N];
   logic              accept;
   logic [N-1:0]      accept_mask;
+  logic [N-1:0]      wait_mask;
   logic [N-1:0]      set_mask;
   logic [N-1:0]      done_mask;
   logic [N-1:0]      return_mask;
   logic [N-1:0]      commit_mask;
   logic [N-1:0]      free_mask;
   logic              commit_load;
+  logic              commit_direct;
   logic              free_load;
+  logic              free_direct;
   logic              next_commit_ready;
   logic [CTAG_W-1:0] next_commit_tag;
   logic              next_free_ready;
@@ -76,17 +79,25 @@ module wsb_slice_tracker
   assign commit_load = !commit_ready || take_commit;
   assign free_load = !free_ready || take_free;
 
+  // With nothing waiting, an accepted acknowledgement becomes the commit
+  // candidate at once, and a returned tag becomes the free candidate at once,
+  // so neither spends a cycle in its set before the search finds it.
+  assign commit_direct = commit_load && !next_commit_ready && accept;
+  assign free_direct = free_load && !next_free_ready && c_free;
+
   always_comb begin
     accept_mask = '0;
+    wait_mask = '0;
     set_mask = '0;
     done_mask = '0;
     return_mask = '0;
     commit_mask = '0;
     free_mask = '0;
     accept_mask[ack_tag] = accept;
+    wait_mask[ack_tag] = accept && !commit_direct;
     set_mask[c_ctag] = c_set;
     done_mask[c_ctag] = c_set || c_free;
-    return_mask[c_ctag] = c_free;
+    return_mask[c_ctag] = c_free && !free_direct;
     commit_mask[next_commit_tag] = commit_load && next_commit_ready;
     free_mask[next_free_tag] = free_load && next_free_ready;
   end
@@ -101,7 +112,7 @@ module wsb_slice_tracker
     end else begin
       valid <= (valid & ~done_mask) | set_mask;
       acked <= (acked & ~done_mask) | accept_mask;
-      waiting <= (waiting & ~commit_mask) | accept_mask;
+      waiting <= (waiting & ~commit_mask) | wait_mask;
       pool <= (pool & ~free_mask) | return_mask;
     end
   end
@@ -141,6 +152,9 @@ module wsb_slice_tracker
     if (!rst_n) begin
       commit_ready <= 1'b0;
       commit_tag <= '0;
+    end else if (commit_direct) begin
+      commit_ready <= 1'b1;
+      commit_tag <= ack_tag;
     end else if (commit_load) begin
       commit_ready <= next_commit_ready;
       commit_tag <= next_commit_tag;
@@ -148,7 +162,9 @@ module wsb_slice_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (commit_load) begin
+    if (commit_direct) begin
+      commit_entry <= entry[ack_tag];
+    end else if (commit_load) begin
       commit_entry <= entry[next_commit_tag];
     end
   end
@@ -167,6 +183,9 @@ module wsb_slice_tracker
     if (!rst_n) begin
       free_ready <= 1'b0;
       free_tag <= '0;
+    end else if (free_direct) begin
+      free_ready <= 1'b1;
+      free_tag <= c_ctag;
     end else if (free_load) begin
       free_ready <= next_free_ready;
       free_tag <= next_free_tag;

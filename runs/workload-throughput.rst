@@ -45,7 +45,61 @@ first beat is landing.
      - reads ahead of row writes, 4 plane credits
      - 1,981 (seeds 1 and 2), 1,973 (seed 3)
 
-The margin is small. With seed 3 the run misses the requirement by 7 headers per 1,000 cycles, so
-the throughput holds for the committed run and not for every random pattern. The rest of the loss
-is the credit loop between a slice and the top, which a shorter credit return inside the slice
-would remove without deeper queues. That change has not been made.
+The margin was small. With seed 3 the run missed the requirement by 7 headers per 1,000 cycles, so
+the throughput held for the committed run and not for every random pattern.
+
+Shorter credit return
+---------------------
+
+At seeds 1 to 5 the workload read 1,981, 1,981, 1,973, 1,978 and 1,966, so three of five seeds
+missed 1,980. Counters in a scratch copy of the slice split the idle stage A cycles of the four
+slices in the steady window (cycles 1,300 to 8,100, seed 5): 166 without a free channel tag, 61
+without an issue credit, 41 with every arrival queue empty, and 15 with a commit that waited for an
+issue credit. The empty queues follow the other stalls, because a plane whose head waits for a
+stalled slice's arrival credit feeds no other slice. The channel tags are the slice's credits for
+requests at the channel. A tag taken in stage A came back to stage A in the seventh cycle after its
+acknowledgement was on the slice pins, and an issue or response credit in the seventh cycle after
+it was taken, one cycle of which was spent between the capture register and the counter.
+
+Four return paths were shortened by one cycle each, without deeper queues:
+
+- an accepted acknowledgement becomes the commit candidate at once when no other commit waits,
+- a returned tag goes straight to the free candidate register when the pool is empty,
+- a captured ``iss_credit`` or ``rsp_credit`` pulse counts for stage A before the counter holds it,
+- a captured arrival credit pulse opens the slice in the ingress before the count holds it.
+
+The workload at seeds 1 to 5 (``+test=workload +seed=N``, the bench built by Verilator as in
+``make trace-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before
+     - After
+   * - 1
+     - 1,981
+     - 1,987
+   * - 2
+     - 1,981
+     - 1,983
+   * - 3
+     - 1,973
+     - 1,986
+   * - 4
+     - 1,978
+     - 1,983
+   * - 5
+     - 1,966
+     - 1,986
+
+The lowest of the five rose from 1,966 to 1,983. The margin is still small. Over seeds 1 to 16 the
+mean rose from 1,977 to 1,984, and two of those seeds (11 and 16) still read 1,976 and 1,979. Each
+shortcut alone moved the mean by 0 to 4, which is near the spread between seeds, so their shares are
+not known apart. Fewer issue or response credits cost throughput (see the queue depths in the top's
+document), so the credits stay at 12.
+
+The wrap run failed once with the new timing: its header 127 ahead of the expected sequence timed
+out, because its 127 predecessors take about 1,800 cycles and the run had set a 1,024-cycle epoch,
+so the outcome depended on the phase of the epoch tick. The run now sets a 4,096-cycle epoch for
+that case, and its check (one commit and no retry) is unchanged.

@@ -1555,6 +1555,9 @@ module wagga_sb_tb;
     begin
       int last;
       int next;
+      // The predecessors take about 1,800 cycles, so a 1,024-cycle epoch would let the parked
+      // header time out for some phases of the epoch tick. Lengthen the epoch to rule that out.
+      set_epoch(4095);
       reserve_ahead(src[2], addr[2], 1, 127, last);
       send(last, 0);
       step(20);
