@@ -86,6 +86,86 @@ has exactly as many entries as its sender has credits.
      - 8 and a discard flag
      - counted in the ingress
 
+Queue depths
+~~~~~~~~~~~~
+
+A sender that sends every cycle needs as many credits as the cycles from spending a credit to
+spending it again, so a queue needs no more entries than that loop at its sender's full rate, plus
+the cycles in which its head waits. The plane header and data queues have the 4 credits that the
+interface document gives the plane links, and they are not derived here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 36 32
+
+   * - Queue
+     - Sender
+     - Loop at full rate
+     - Depth
+   * - slice arrival queue (in the slice)
+     - ingress
+     - steered in cycle 0, popped by stage A in cycle 2, credit captured in cycle 3, steered again
+       in cycle 4: 4 cycles at one header a cycle
+     - 4, as the loop needs
+   * - channel issue queue
+     - slice
+     - credit taken in stage A in cycle 1, popped in cycle 5, usable in stage A in cycle 7: 6 cycles,
+       plus the cycles in which the head waits for its plane buffer read or behind a write
+     - 12, see below
+   * - response queue
+     - slice
+     - credit taken in stage A in cycle 1, sent in cycle 5, usable in stage A in cycle 7: 6 cycles,
+       plus the cycles in which the head waits for its plane's arbiter
+     - 12, see below
+   * - pending rows
+     - ingress (top internal)
+     - a write steered in cycle 0 has its second beat paired in cycle 3 when its beats come with the
+       header, so at one write every two cycles 2 rows would do. A beat may come after its header,
+       and 4 rows let a plane send its 4 credited headers ahead of their beats
+     - 4, tied to the header credits
+
+The heads of both slice-to-top queues wait in normal operation. In the workload (seed 3, counters in
+a scratch copy) each channel port popped about 3,870 times in 8,000 cycles, and its head waited for a
+plane buffer read in about 1,400 cycles and behind a write in about 850. A response queue head waits
+while its plane's arbiter serves another slice, and it holds back the heads behind it for other
+planes. Those waits lengthen the loop beyond its 6 cycles, and the workload shows by how much:
+
+.. list-table:: Workload, mean of seeds 1 to 16, headers per 1,000 cycles
+   :header-rows: 1
+
+   * - Issue credits
+     - Response credits
+     - Mean
+     - Lowest
+   * - 12
+     - 12
+     - 1,984
+     - 1,976
+   * - 9
+     - 12
+     - 1,973
+     - 1,961
+   * - 6
+     - 12
+     - 1,911
+     - 1,901
+   * - 12
+     - 9
+     - 1,979
+     - 1,966
+   * - 12
+     - 6
+     - 1,902
+     - 1,889
+   * - 6
+     - 6
+     - 1,854
+     - 1,841
+
+Every smaller depth lowers both the mean and the lowest seed, so neither queue is deeper than its
+loop needs at the required throughput, and both keep 12 entries (``ISS_CREDITS`` and ``RSP_CREDITS``).
+The runs were made on copies of this RTL that differ only in the two constants.
+
 A read and a write
 ------------------
 
