@@ -34,7 +34,7 @@ um2 each, with the clock tree and repair), the top's floorplan report of the fir
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,981 (1,973 with another seed) | bench `workload`, c79ae50 |
+| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,983 to 1,987 at seeds 1 to 5 (1,976 at the lowest of seeds 1 to 16) | bench `workload`, 0353d53 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency`, c79ae50 |
 | Bench runs | all pass on RTL and both netlists | slice: 22 of 22 gate-level items; top: 21 of 22, the final netlist fails the reset test from three start states (open) | sign-off, second pass |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | slice sign-off, second build; `make ci` |
