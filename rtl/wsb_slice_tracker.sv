@@ -49,8 +49,10 @@ module wsb_slice_tracker
   logic [N-1:0]      free_mask;
   logic              commit_load;
   logic              commit_direct;
+  logic [CTAG_W-1:0] commit_index;
   logic              free_load;
   logic              free_direct;
+  logic [CTAG_W-1:0] free_index;
   logic              next_commit_ready;
   logic [CTAG_W-1:0] next_commit_tag;
   logic              next_free_ready;
@@ -84,6 +86,8 @@ module wsb_slice_tracker
   // so neither spends a cycle in its set before the search finds it.
   assign commit_direct = commit_load && !next_commit_ready && accept;
   assign free_direct = free_load && !next_free_ready && c_free;
+  assign commit_index = commit_direct ? ack_tag : next_commit_tag;
+  assign free_index = free_direct ? c_ctag : next_free_tag;
 
   always_comb begin
     accept_mask = '0;
@@ -152,20 +156,15 @@ module wsb_slice_tracker
     if (!rst_n) begin
       commit_ready <= 1'b0;
       commit_tag <= '0;
-    end else if (commit_direct) begin
-      commit_ready <= 1'b1;
-      commit_tag <= ack_tag;
     end else if (commit_load) begin
-      commit_ready <= next_commit_ready;
-      commit_tag <= next_commit_tag;
+      commit_ready <= next_commit_ready || commit_direct;
+      commit_tag <= commit_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_direct) begin
-      commit_entry <= entry[ack_tag];
-    end else if (commit_load) begin
-      commit_entry <= entry[next_commit_tag];
+    if (commit_load) begin
+      commit_entry <= entry[commit_index];
     end
   end
 
@@ -183,12 +182,9 @@ module wsb_slice_tracker
     if (!rst_n) begin
       free_ready <= 1'b0;
       free_tag <= '0;
-    end else if (free_direct) begin
-      free_ready <= 1'b1;
-      free_tag <= c_ctag;
     end else if (free_load) begin
-      free_ready <= next_free_ready;
-      free_tag <= next_free_tag;
+      free_ready <= next_free_ready || free_direct;
+      free_tag <= free_index;
     end
   end
 
