@@ -512,7 +512,9 @@ boxes), so they are gate counts of the Yosys cell library, not ASAP7 cells.
      - 116
 
 At 64 entries the hold buffer has about 9,500 of those cells, the in-flight tracker 4,400, the pipeline
-with its decision 3,900, the registers 1,500 and the four queues 4,700.
+with its decision 3,900, the registers 1,500 and the four queues 4,700. The shortcuts of the commit and
+free candidates, added to the tracker later, bring the count at 64 entries to 25,012 cells with the
+same 5,848 flops.
 
 A rough timing check was run on a Yosys and ABC mapping to the ASAP7 SS libraries (0.63 V), buffered and
 sized by OpenROAD without placement, with the register files' 218 ps clock to output, 35 ps of
