@@ -69,12 +69,12 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
   -halo_width_x 2 -halo_width_y 2
 
 # Power grid
-# M1 and M2 follow the rows. The M5 straps are the supply pins of the slice and cross the
-# register files' M4 supply bars. They are 0.216 um wide, and their offset of 2.7 um puts two VDD and
-# two VSS straps across each register file (8.36 um wide). The first build's straps of 0.12 um at an
-# offset of 0.3 um crossed the hold buffer's payload files once each, and its sign-off run read 0.65%
-# of static drop there against the slice's 0.5%. Straps at a 2.7 um pitch instead left the routing
-# stage's incremental global route with overflow (GRT-0232) after repair.
+# M1 and M2 follow the rows. The M5 straps are the supply pins of the slice and cross the register
+# files' M4 supply bars. A VDD and a VSS strap, 0.216 um wide, stand every 2.7 um, so that no row
+# end beside a register file halo lies more than about 1.4 um of rail from its strap. With a pitch of
+# 5.4 um the static drop peaked at 0.50% on VSS, on the M1 and M2 rails of a clock buffer at such a
+# row end. The straps and their vias take room that the global router does not count, which the
+# routing stage reserves for them (route_setup.tcl).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -82,7 +82,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name slice -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
