@@ -132,7 +132,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.hash
 
 # Slice routing and fill
 $(SLICE)/route.hash: $(SLICE)/cts.odb WSB_FORCE
-	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/wsb_slice/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
 
 $(SLICE)/route.odb: $(SLICE)/route.hash
 	$(call openroad,$(SLICE),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wsb_slice)
