@@ -13,67 +13,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Take the register files off the clock
-# The tree builder would put their clock pins on a macro tree of their own, which arrives well
-# before the flops. They are hung on a leaf of the register tree once it is built.
+# Give each register file a clock buffer of its own
+# A register file's two clock pins take 50 fF. Hung on a leaf of the finished tree they slowed it by
+# about 100 ps, and hung two levels above a leaf they slowed the four branches below that net by 10
+# to 15 ps against the other twelve, which spread the flops. Each buffer is therefore placed beside
+# its register file before the tree is built, so that the tree builder balances it with the clock
+# gates as a sink of the clock net.
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
-set macro_pins {}
+set macros {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+    dict lappend macros [[$iterm getInst] getName] $iterm
   }
 }
-foreach iterm $macro_pins {
-  $iterm disconnect
+if {[dict size $macros] != 4} {
+  utl::error FLW 30 "expected four register files on clk, found [dict size $macros]"
 }
-puts "cts: [llength $macro_pins] register file clock pins taken off clk"
-
-# Build the tree
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-
-# Return true when a clock net is reached from clk through buffers only
-proc ungated {net} {
-  while {$net ne "NULL"} {
-    if {[$net getName] eq "clk"} { return 1 }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-# Collect the ungated leaf buffers of the register tree
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
-  }
-  if {$flops && [ungated $net]} {
-    lappend leaves $inst
-  }
-}
-if {![llength $leaves]} {
-  utl::error FLW 30 "no ungated leaf of the register tree was found"
-}
-
-# Give each register file a leaf buffer of its own
-# Its two clock pins (50 fF) add about 60 ps below a leaf, and the register files need 50 ps of hold,
-# so the buffer is fed two levels above the nearest leaf and clocks them a little before the flops.
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macros {}
-foreach iterm $macro_pins {
-  dict lappend macros [[$iterm getInst] getName] $iterm
-}
 dict for {name pins} $macros {
   set px 0
   set py 0
@@ -82,32 +39,31 @@ dict for {name pins} $macros {
     incr px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $pins]}]
     incr py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $pins]}]
   }
-  set nearest {}
-  set distance 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set d [expr {abs($x - $px) + abs($y - $py)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} { set feed [[[$iterm getInst] findITerm A] getNet] }
-  }
   set buffer [odb::dbInst_create $block $master "clkbuf_regfile_[llength [$block getInsts]]"]
   set net [odb::dbNet_create $block "[$buffer getName]_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
   foreach iterm $pins {
+    $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation {*}[$nearest getLocation]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  # Place the buffer 3 um out from the pin edge, past the halo
+  set macro_box [[[lindex $pins 0] getInst] getBBox]
+  set step [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {$px < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set step [expr {-$step}]
+  }
+  $buffer setLocation [expr {$px + $step}] $py
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s from %s" $name [$buffer getName] [$feed getName]]
+  puts [format "cts: %s clocked by %s" $name [$buffer getName]]
 }
+detailed_placement
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Legalize the tree buffers
 estimate_parasitics -placement
@@ -131,8 +87,8 @@ report_stage_timing cts_tree
 
 # Repair setup and hold
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair,
-# because each of them replaces about two BUFx2. Hold is repaired to 10 ps above the requirement,
-# which flat timing with the top takes back.
+# because each of them replaces about two BUFx2. Hold is repaired to 10 ps above the requirement
+# here, and to more at the routing stage.
 repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -max_buffer_percent 20 -verbose
