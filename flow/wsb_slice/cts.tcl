@@ -75,6 +75,88 @@ set ::clock_tree_built 1
 read_constraints wsb_slice
 estimate_parasitics -placement
 
+# Balance the gated branches
+# The tree builder balances the branches behind the 116 clock gates against the register tree only
+# coarsely, by whole delay buffers above groups of up to four gates. On placement parasitics at SS
+# the earliest flops behind gates then arrived 27 ps before the register tree's mean, and all flops
+# spread from 279.5 to 323.8 ps. Each gate whose flops arrive on average more than 8 ps (half a
+# buffer) before the register tree's mean gets a BUFx2 ahead of its clock pin, round by round.
+# Gates that arrive late are left alone, since moving them up the tree overshot by a whole stage.
+
+# Return the clock gate above a clock net, or "" for the register tree
+proc clock_gate {net} {
+  set name [$net getName]
+  if {[info exists ::gate_of_net($name)]} {
+    return $::gate_of_net($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    } else {
+      set gate [clock_gate [[$inst findITerm A] getNet]]
+    }
+  }
+  set ::gate_of_net($name) $gate
+  return $gate
+}
+
+# Return the flops' late arrivals in ps, grouped by clock gate
+proc gate_arrivals {} {
+  array unset ::gate_of_net
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      utl::error FLW 31 "no clock arrives at [get_full_name $pin]"
+    }
+    dict lappend groups [clock_gate [$iterm getNet]] [sta::time_sta_ui [$path arrival]]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delays 0
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set groups [gate_arrivals]
+  set target [mean [dict get $groups ""]]
+  set arrivals [concat {*}[dict values $groups]]
+  puts [format "cts: balance round %d, register tree mean %.1f ps, flops %.1f to %.1f ps" $round $target \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set early 0
+  dict for {name arrivals} $groups {
+    if {$name eq "" || [mean $arrivals] > $target - 8.0} continue
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clkdelay_[incr delays]"]
+    set delayed [odb::dbNet_create $block "[$buffer getName]_net"]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin connect $delayed
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr early
+  }
+  if {!$early} break
+}
+puts "cts: $delays delay buffers ahead of clock gates"
+detailed_placement
+estimate_parasitics -placement
+
 # Report the tree
 set file $::env(WSB_BUILD)/reports/cts.clock.rpt
 file delete -force $file
