@@ -308,10 +308,16 @@ its pending rows. These rows wait there, in the order of the write headers, for 
      - its SRAM write, in the first cycle without a read
    * - written
      - SRAM write
-     - the channel port's read is granted, and the row is freed at that edge
+     - the channel port's read is granted, and the row returns to the bitmap at the next edge
    * - discarded
      - a retry or error response for the write while the row is pending or being written
-     - its SRAM write slot, and the row is freed at that edge
+     - its SRAM write slot, and the row returns to the bitmap at the next edge
+
+A read or a discarded line's slot frees its row through a register (``freed_valid`` and ``freed_row``),
+so the row returns to the bitmap one edge later. The read grant depends on a channel port's queue head,
+which can stand across the top from the plane buffer, and a placement trial's worst path ran from channel
+port 3's issue queue through plane buffer 0's grant into its bitmap (-82.4 ps at SS after the clock
+tree). The register costs nothing in throughput, since the ingress draws its rows from the two kept ready.
 
 The response router sends a release (row and valid) to the plane buffer when it sends a retry or error
 response for a write. If the row is already written, it is freed at once. If the row still waits for its

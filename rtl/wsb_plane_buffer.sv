@@ -86,6 +86,8 @@ module wsb_plane_buffer
 
   logic                   done_valid;
   logic [ROW_W-1:0]       done_row;
+  logic                   freed_valid;
+  logic [ROW_W-1:0]       freed_row;
   logic [ROWS-1:0]        take_onehot;
   logic [ROWS-1:0]        done_onehot;
   logic [ROWS-1:0]        release_onehot;
@@ -282,8 +284,22 @@ module wsb_plane_buffer
   assign done_valid = read_fire | write_free;
   assign done_row   = read_fire ? winner_row : write_row;
 
+  // The freed row reaches the bitmap one edge later, because the read grant depends on a channel
+  // port's queue head across the top.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+    end else begin
+      freed_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_row <= done_row;
+  end
+
   assign take_onehot    = ROWS'(take) << found_row;
-  assign done_onehot    = ROWS'(done_valid) << done_row;
+  assign done_onehot    = ROWS'(freed_valid) << freed_row;
   assign release_onehot = ROWS'(release_now) << release_row;
 
   always_ff @(posedge clk) begin
