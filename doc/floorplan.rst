@@ -235,9 +235,8 @@ boundary between the arm and the band. Each slice origin lies on the 48 nm track
 The regions follow the data flow. The plane ingress units sit in a 40 um region along the west edge
 below the notch line, next to their pins and west of the plane buffers, which stand on the south
 edge. The band between the plane buffers and S0 and S1 (35 um) holds the response router and the
-plane buffers' row logic. The channel ports sit near the notch corner, where their issue queues meet
-the plane buffers' read arbitration in one cycle, so their pins take the parts of the notch edges
-nearest the corner. The strip west of S0 carries only S0's arrivals. The second pass had the plane
+plane buffers' row logic. The channel ports sit along the notch edges, each port on half of its edge. The
+strip west of S0 carries only S0's arrivals. The second pass had the plane
 buffers 16 um from the south and west edges and the plane pins along the whole west edge, which
 packed the ingress units into a 14 um strip beside S0 and the buffers' logic into a 20 um band. Its
 first detailed-route iteration left about 1,200 violations in every 20 um of that band, and 9,600 in
@@ -303,10 +302,10 @@ registers, and each unnamed gate joins the unit that most of its neighbours belo
        from the south
    * - notch, west-facing (x = 223.56)
      - M4
-     - ``ch0_*`` (y 119.8 to 148.8), ``ch1_*`` (y 148.8 to 177.8)
+     - ``ch0_*`` (south half), ``ch1_*`` (north half)
    * - notch, south-facing (y = 118.8)
      - M5
-     - ``ch2_*`` (x 224.6 to 278.6), ``ch3_*`` (x 278.6 to 332.6)
+     - ``ch2_*`` (west half), ``ch3_*`` (east half)
    * - south, x 203 to 221
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``

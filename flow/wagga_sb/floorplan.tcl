@@ -111,17 +111,16 @@ foreach plane {3 2 1 0} slot {0 1 2 3} {
 }
 
 # Channel ports 0 and 1 on the west-facing notch edge, 2 and 3 on the south-facing one
-# Each pair takes the part of its edge nearest the notch corner (60 um and 110 um), where the channel
-# ports meet the plane buffers' read arbitration in one cycle. Spread over the whole edges, channel
-# port 3 stretched from the notch corner to S3, and its queue-to-credit loop crossed S2 twice (about
-# 400 um of wire at global route).
-set span 60
+# Each port takes half of its edge. In a placement trial with both pairs packed into the 60 um and
+# 110 um nearest the notch corner, worst setup at global route fell from -132.5 to -188.9 ps and its
+# total from -52.7 to -116.6 ns, and the static drop peaked among the output drivers at the corner.
+set span [expr {$height - $notch_y}]
 foreach port {0 1} from [list [expr {$notch_y + 1}] [expr {$notch_y + $span / 2}]] {
   set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
     ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
   place_edge_pins $ports M4 east $notch_x $from [expr {$from + $span / 2 - 1}]
 }
-set span 110
+set span [expr {$width - $notch_x}]
 foreach port {2 3} from [list [expr {$notch_x + 1}] [expr {$notch_x + $span / 2}]] {
   set ports [port_names [list ch${port}_req_valid ch${port}_req\[*\] ch${port}_req_credit \
     ch${port}_dat_valid ch${port}_dat\[*\] ch${port}_ack_valid ch${port}_ack_tag\[*\]]]
