@@ -439,7 +439,7 @@ Power
      - straps over the top's rows and the plane buffers
    * - top
      - M6
-     - 0.544, 10.601
+     - 0.416, 10.601
      - straps, joined to the top's M5 straps and the slice pins; one pair crosses each slice row at
        the middle of its supply pins, and the nearest lie 4.3 um below and 4.2 um above the H-tree's
        branch (y = 113.6 to 114.5)
@@ -515,6 +515,14 @@ route over M6 and M7 is unchecked.
 With the new grid the slices read 6.3 to 8.5 mV on VDD and 8.3 to 8.6 mV on VSS. The worst point
 is now the strip of channel ports 0 and 1 between S1 and the notch, which has no M7 strap of its
 own and is fed along M6.
+
+On the redesigned floorplan (S0 and S1 6 um further west, plane buffers on the south edge) the M6
+straps are 0.416 um wide. Over the slices M6 is the only horizontal layer of the top, and the
+arrivals of S3 cross S2 there. In two placement trials of the second-pass netlist on this floorplan,
+global route after the clock tree still had 111 overflowing gcell edges over S2 after 15 iterations
+with 0.544 um straps and 21 with 0.416 um. The own probe read the trials' placements at 1.21% and
+1.23% (0.544 um) and 1.45% and 1.35% (0.416 um) on VDD and VSS, the worst at the middle of S0's
+supply pins. That margin is thin, and these are probe figures on a placed database.
 
 The first pass had 0.12 um slice straps at an offset of 0.3 um, which crossed each of the hold
 buffer's payload register files once, and at the top M6 every 21.6 um, M7 every 43.2 um (0.544 um)

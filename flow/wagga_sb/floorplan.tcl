@@ -178,9 +178,11 @@ if {![llength $slices] || [llength $middles] > 2} {
 # Pitch and offset of the M6 pairs
 # Take the pitch nearest 10.8 um that puts a whole number of pitches between the two slice rows, so
 # that one uniform grid crosses both rows at their middle (10.601 um for the rows 116.616 um apart).
-# The straps are 0.544 um wide, the widest in the M6 width table, because the strip between S1 and
-# the notch has no M7 strap of its own and is fed along M6 (9.0 mV there, 9.9 mV with 0.416 um).
-set m6_width 0.544
+# The straps are 0.416 um wide. Over the slices M6 is the top's only horizontal layer, and with 0.544 um
+# straps a trial's global route after the clock tree still had 111 overflowing edges over S2 after 15
+# iterations, against 21 with 0.416 um. The own drop probe read 1.45% (VDD) and 1.35% (VSS) on that
+# trial's placement with 0.416 um, and 1.21% and 1.23% with 0.544 um.
+set m6_width 0.416
 set m6_spacing 0.096
 set m6_pitch 10.8
 if {[llength $middles] == 2} {
