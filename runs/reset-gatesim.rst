@@ -200,6 +200,15 @@ the same way (52 error lines). The failure on the final netlist is therefore a r
 a simulation without delays. It is not a fault of the netlist or of the clock tree. It stays open
 until the bench drives the scan inputs as it drives the resets.
 
+Bench fix
+---------
+
+The bench now drives ``scan_en``, ``test_mode`` and ``scan_in`` as variables, written by its noise
+process while the random start lasts and cleared next to ``rst_n`` by the reset task (commit
+97b3ae6). With it, ``checks/reset_gatesim/run.sh`` on the same sign-off models of the second pass's
+final netlist, at the 6-cycle minimum, gives BENCH PASS with 0 error lines from each of sign-off's
+four starts (ones, seed 1, seed 2, seed 3). The default start was not run again.
+
 What was not run
 ----------------
 
