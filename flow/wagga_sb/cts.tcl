@@ -247,14 +247,16 @@ proc delay_loads {net iterms count} {
 }
 
 # Match the top's local trees and the slices
-# A slice's own tree adds its insertion delay behind its clock pin, 240 to 322 ps at SS in the routed
-# slice, so its registers see the clock in an 82 ps window centred 281 ps after the slice pin. The
+# A slice's own tree adds its insertion delay behind its clock pin. The third build's tree stage puts
+# its flops 314 to 347 ps behind the pin at SS on placement parasitics (mean 331 ps), and the second
+# build's routed flops arrived 25 ps earlier than its tree stage's estimate (mean 279 against 304 ps),
+# so its registers see the clock in a window centred about 306 ps after the slice pin. The
 # slice taps and the top taps sit on the same H-tree leaves, so the target for the top's registers is
 # that centre. Delay is added where many registers share it: ahead of a clock gate, at the root of a
 # tap's ungated tree, or at a leaf, and a late clock gate is fed from higher in its tree. Delay on a
 # shared branch adds no skew between the registers behind it, and keeps the unshared clock path
 # between neighbouring registers short, which hold across them depends on.
-set slice_centre 281.0
+set slice_centre 306.0
 set stage_delay 26.0
 proc slice_pin_arrival {} {
   set times {}
