@@ -62,8 +62,9 @@ channel ports face it on the notch's two inner edges.
 Pins
 ----
 
-Every signal pin sits on the die edge. The positions are read from the hand-off LEF of the second
-pass.
+Every signal pin sits on the die edge. The spans below follow the floorplan script of the third
+pass (``flow/wagga_sb/floorplan.tcl``). The notch spans and the AHB-Lite span are unchanged from
+the second pass's hand-off LEF.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,8 @@ pass.
    * - west (x = 0)
      - M4
      - ``pl3_*``, ``pl2_*``, ``pl1_*``, ``pl0_*``, 244 pins each
-     - y 1.1 to 55.1, 57.3 to 111.3, 113.6 to 167.6, 169.8 to 223.8
+     - quarters of y 0 to 118.8, each 1 um short of its ends (1 to 28.7, 30.7 to 58.4, 60.4 to 88.1,
+       90.1 to 117.8); the arm's part of the edge carries no pins
    * - notch, west-facing (x = 223.56)
      - M4
      - ``ch0_*``, ``ch1_*``, 229 pins each
@@ -87,7 +89,7 @@ pass.
    * - south (y = 0)
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``rst_n``
-     - x 150.7 to 214.2
+     - x 203 to 221
    * - south (y = 0)
      - M5
      - ``clk``
@@ -119,8 +121,9 @@ Your bump plan must place a bump of the right net over every one of those sites,
 static IR drop was analysed with them as its only sources.
 
 The static IR drop limit is 2%, 0.5% inside the slice and 1.5% at the top. In the second pass the
-top reads 4.16% on VDD and 15.2% on VSS, and the slice 0.50171% on VSS, so the IR drop is open at
-both levels.
+top read 4.16% on VDD and 15.2% on VSS, and the slice 0.50171% on VSS. The third pass's grid reads
+1.45% and 1.35% at the top in the project's own probe on a placed trial (``runs/closure.rst``), which
+is not a sign-off figure, so the IR drop stays open until a sign-off run reads it.
 
 Clock
 -----
@@ -201,7 +204,7 @@ Reset
 
 ``rst_n`` is active low and asynchronous at the pin. It must be asserted together with the block's
 link partners, the four plane senders and the four channel controllers, which restart their credit
-counts at zero while it is asserted. Hold it low for at least 4 cycles of ``clk``. The sequence
+counts at zero while it is asserted. Hold it low for at least 6 cycles of ``clk``. The sequence
 after ``rst_n`` rises:
 
 .. list-table::
