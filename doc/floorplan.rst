@@ -331,8 +331,8 @@ Power
      - rails on every row
    * - slice
      - M5
-     - 0.216, 5.4 (offset 2.7)
-     - straps, the slice's supply pins; two VDD and two VSS straps cross each register file's M4 bars
+     - 0.216, 2.7 (offset 2.7)
+     - straps, the slice's supply pins; three VDD and three VSS straps cross each register file's M4 bars
    * - top
      - M1, M2
      - 0.018, 0.54
@@ -362,9 +362,13 @@ because the default arrays break the kit's via spacing rules.
 The first pass had 0.12 um slice straps at an offset of 0.3 um, which crossed each of the hold
 buffer's payload register files once, and at the top M6 every 21.6 um, M7 every 43.2 um (0.544 um)
 and M8 and M9 every 21.6 um. Its sign-off runs read 0.65% at the slice's payload register files and
-19.4% at the top, at the slices and across the standard-cell areas alike. Slice straps every 2.7 um
-left the slice's incremental global route after repair with overflow, so the slice keeps the 5.4 um
-pitch with wider straps.
+19.4% at the top, at the slices and across the standard-cell areas alike. With 0.216 um slice
+straps every 5.4 um the slice's drop peaked at 0.50% on VSS, at a clock buffer on a row end beside a
+register file's halo, about 3 um of rail from the nearest strap. Straps every 2.7 um halve that
+distance. The global router counts the straps and their via stacks in its resources, so the slice's
+routing stage derates M3 to M5 only by what the platform's 25% leaves beside the measured blockage of
+the grid (15.1%, 3.3% and 19.9%). With the full 25% on top of the grid, the incremental route after
+repair overflowed (GRT-0232).
 
 Bumps stand 43.2 um apart in columns and rows, VDD and VSS rows offset by half a pitch
 (``scripts/bump_sites.tcl``, ``make bumps``). A pad reaches 7 um either side of its centre and feeds
@@ -518,14 +522,16 @@ placed database to the targets above: utilization, macro orientation and keep-ou
 pin sides and layers, the routing layer ceiling and the scan chains.
 
 The slice clock tree is built on the placed slice with clock wires estimated on M5 (19 ohm/um in
-place of the platform's 51). The register files' clock pins are taken off ``clk`` before the tree is
-built, because the tree builder would give them a macro tree of their own. Afterwards each register
-file gets a ``BUFx12`` of its own, fed two levels above the nearest ungated leaf, so that its two
-clock pins (25 fF each) arrive close to the flops and the 50 ps hold of the register file inputs
-costs few buffers. The SDC is then read again with the tree built, so the port budgets move to the
-mean arrival at the registers. Setup and hold are repaired at both corners with 10 ps of hold margin.
-The ``HB`` delay cells are freed for the hold repair, which needs about half as many of them as of
-``BUFx2``.
+place of the platform's 51). Each register file gets a ``BUFx12`` of its own beside its clock pins
+(25 fF each) before the tree is built, and the tree builder balances that buffer with the clock gates
+as a sink of ``clk``. A buffer added to the finished tree instead loaded one branch and delayed its
+flops by 10 to 15 ps. The tree builder balances the branches behind the 116 clock gates only by whole
+delay buffers, so the stage then puts a ``BUFx2`` ahead of every gate whose flops arrive on average
+more than 8 ps before the register tree's mean, round by round. The SDC is read again with the tree
+built, so the port budgets move to the mean arrival at the registers. Setup and hold are repaired at
+both corners with 10 ps of hold margin, and with 20 ps at the routing stage, because flat timing
+reads hold inside the slice 4 to 6 ps worse than the slice alone. The ``HB`` delay cells are freed
+for the hold repair, which needs about half as many of them as of ``BUFx2``.
 
 Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
 route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
