@@ -15,8 +15,9 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # It stops with an error on any overflow left after the congestion iterations.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 # A level's own settings, such as the layers of its clock nets, the nets whose guide layers are
-# printed and the hold margin of the repair below
+# printed and the margins of the repair below
 set guide_nets {}
+set setup_margin 0
 set hold_margin 10
 set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
 if {[file exists $level_setup]} {
@@ -38,7 +39,7 @@ report_stage_timing global_route
 # Repair on global route parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
 

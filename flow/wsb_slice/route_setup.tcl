@@ -113,8 +113,12 @@ foreach layer {M3 M4 M5} {
   puts [format "route: %s supply blockage %.1f %%, layer adjustment %.3f" $layer [expr {100 * $share}] $adjustment]
 }
 
-# Hold margin of the repair on global route parasitics
-# Of a 10 ps margin, legalization, the incremental route and extraction left -0.4 ps at sign-off,
-# and flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone, so the slice
-# repairs hold to 20 ps.
+# Margins of the repair on global route parasitics
+# Of a 10 ps hold margin, legalization, the incremental route and extraction left -0.4 ps at
+# sign-off, and flat timing reads hold inside a slice 4 to 6 ps worse than the slice alone, so the
+# slice repairs hold to 20 ps. The hold buffers on the arrival inputs also lie on the paths into the
+# queues' clock gates, whose clock pins are about 150 ps earlier than the flops. With no setup margin
+# the repair left those paths at -12.1 ps after legalization and the incremental route, so hold
+# repair keeps 10 ps of setup slack.
+set setup_margin 10
 set hold_margin 20
