@@ -164,9 +164,22 @@ scripts that the run used.
      - 58,545 placed (sign-off's count)
      - L in 429.8 x 224.91 um, 59.8% with the slices by their contents
 
+   * - slice closure
+     - 311b839
+     - ``wsb_slice``
+     - repaired global route; detailed route unfinished when recorded
+     - -1.0 / +184.2 (global route parasitics)
+     - -1.0
+     - +32.4 / +15.5
+     - 0, and none after repair
+     - 3,813 router violations after the third iteration
+     - 31,262 (the legalizer's count after repair)
+     - 88.56 x 99.36 um, 68%
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
-``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst`` and ``second-pass.rst``.
+``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``, ``second-pass.rst``
+and ``slice-closure.rst``.
 
 Records
 -------
@@ -177,3 +190,4 @@ Records
 - Workload throughput (``workload-throughput.rst``)
 - Surviving mutants of the slice and the bench cases that catch them (``slice-mutants.rst``)
 - Second pass: power grids and make signoff from a clean checkout (``second-pass.rst``)
+- Slice closure: static drop, hold margin and clock spread (``slice-closure.rst``)
