@@ -247,16 +247,15 @@ proc delay_loads {net iterms count} {
 }
 
 # Match the top's local trees and the slices
-# A slice's own tree adds its insertion delay behind its clock pin. The third build's tree stage puts
-# its flops 314 to 347 ps behind the pin at SS on placement parasitics (mean 331 ps), and the second
-# build's routed flops arrived 25 ps earlier than its tree stage's estimate (mean 279 against 304 ps),
-# so its registers see the clock in a window centred about 306 ps after the slice pin. The
+# A slice's own tree adds its insertion delay behind its clock pin. In the routed third slice build
+# its flops arrive 294.0 to 326.5 ps behind the pin at SS on extracted parasitics (mean 310.2 ps), so
+# its registers see the clock in a window centred 310 ps after the slice pin. The
 # slice taps and the top taps sit on the same H-tree leaves, so the target for the top's registers is
 # that centre. Delay is added where many registers share it: ahead of a clock gate, at the root of a
 # tap's ungated tree, or at a leaf, and a late clock gate is fed from higher in its tree. Delay on a
 # shared branch adds no skew between the registers behind it, and keeps the unshared clock path
 # between neighbouring registers short, which hold across them depends on.
-set slice_centre 306.0
+set slice_centre 310.0
 set stage_delay 26.0
 proc slice_pin_arrival {} {
   set times {}
