@@ -242,8 +242,8 @@ packed the ingress units into a 14 um strip beside S0 and the buffers' logic int
 first detailed-route iteration left about 1,200 violations in every 20 um of that band, and 9,600 in
 the 60 um of the band above S2 where the slice pins stood two tracks apart.
 
-.. list-table:: Placed cell area of the top's units by region (placement trial of the second-pass
-   netlist on this floorplan)
+.. list-table:: Placed cell area of the top's units by region (third-pass netlist, top placed against
+   the slice's tree-stage views)
    :header-rows: 1
 
    * - Region
@@ -253,38 +253,38 @@ the 60 um of the band above S2 where the slice pins stood two tracks apart.
      - Main units
    * - ingress region
      - 0 to 40, 0 to 119
-     - 2,110
-     - 44%
-     - the four plane ingress units (about 540 um2 each, plane 0 shares the band)
+     - 2,135
+     - 45%
+     - the four plane ingress units (about 550 um2 each, plane 0 shares the band)
    * - band under S0 and S1
      - 40 to 201, 87 to 121
-     - 2,325
+     - 2,312
      - 42%
-     - response router (784), channel port 0's issue queue, plane buffers 0 and 1
+     - response router (736), channel port 0's issue queue, plane buffers 0 and 1
    * - buffer access channels
      - 73 to 86 and 156 to 169, 0 to 87
-     - 320 and 342
-     - 28% and 30%
+     - 334 and 344
+     - 30% and 30%
      - plane buffers' row logic
    * - hub west of S2
      - 201 to 237, 0 to 105
-     - 1,279
+     - 1,301
      - 34%
-     - plane buffers 2 and 3, channel ports 0 and 2, register block
+     - plane buffers 2 and 3, channel ports 2 and 3, register block
    * - strip between S1 and the notch
      - 199 to 224, 119 to 225
-     - 829
-     - 31%
-     - channel port 1
+     - 883
+     - 33%
+     - channel port 1, part of channel port 0
    * - band above S2 and S3
      - 237 to 430, 105 to 119
-     - 1,030
-     - 38%
+     - 1,044
+     - 39%
      - issue queues of channel ports 2 and 3
    * - strip west of S0
      - 0 to 10, 119 to 225
-     - 71
-     - 7%
+     - 65
+     - 6%
      - S0's arrival path
 
 The boxes include the 2 um keep-outs, which hold no rows. Units are found by the names of their
