@@ -9,6 +9,17 @@
 set_routing_layers -clock M2-M7
 set guide_nets {htree_trunk htree_branch htree_west_leaf htree_east_leaf}
 
+# Route the local trees without non-default rules
+# The tree builder gives the root nets of the 356 local trees double spacing. Where global route
+# keeps an overflow it drops one such rule (GRT-0273) and starts its 30 iterations again, and a
+# trial on the third pass's floorplan was in its third round after 77 iterations. The H-tree keeps
+# its rule and its own guides.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $guide_nets} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Open M6 and M7 fully
 # Over the slices M6 is the only horizontal layer left, and with the platform's 25% reserve the wires
 # from the west half to S3, the channel ports and the north edges of S2 and S3 overflowed there
