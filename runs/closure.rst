@@ -19,13 +19,13 @@ the build of this pass's slice and top in a working build folder (the third-pass
      - Cause and fix (commit)
    * - routing, DRC
      - 56,378 router violations after one iteration; 7,796 DRC markers
-     - see the third-pass build
+     - slice 0 and DRC pass; top not detail-routed in this pass
      - Pin access at the slices' two-track pin rows and in strips packed solid: slice pins four tracks
        apart (9dbade2); top regions redesigned and placement density 0.55 (136e6ab, c7825c1); up to 20
        detailed-route iterations
    * - setup at global route
      - -57.9 ps, then -333.4 ps after repair
-     - see the third-pass build
+     - -135.8 ps before repair (third-pass netlist, tree-stage slice views)
      - The incremental route after repair ran without resistance-aware layers (68d1f19); the row
        free of the plane buffers now ends at a register (3d4b2b4); the loop from a channel port's
        queue head through a plane buffer's grant stays open
@@ -45,12 +45,12 @@ the build of this pass's slice and top in a working build folder (the third-pass
      - The slice's credit and tag returns are a cycle shorter (0353d53, 2d1eacf)
    * - slice hold and drop
      - -0.43 ps at FF; 0.50171% VSS
-     - see the third-pass build
+     - hold met; 0.23% VDD, 0.24% VSS; setup -5.3 ps at SS on 3 endpoints
      - Hold margin of 20 ps at routing, straps every 2.7 um with the global router's reserve set from
        the grid's measured blockage (c48aac0, 2c2d0bd)
    * - clock skew, slice
-     - flops 240 to 322 ps behind the slice pin (82 ps)
-     - 319 to 345 ps on placement parasitics at the tree stage
+     - flops 252.9 to 302.5 ps behind the slice pin at SS (49.6 ps)
+     - 294.0 to 327.2 ps (33.2 ps), both on extracted parasitics without derates
      - Register-file clock buffers placed before the tree and early clock gates delayed (22a3e3c,
        de3f6f5)
 
@@ -207,3 +207,105 @@ combination was kept partly because it met 1,980 at seeds 1 to 5, the seeds that
 queue depths are derived in ``doc/top.rst``: the issue and response loops are 6 cycles, but each
 channel port's head waits about 1,400 of 8,000 cycles for a plane buffer read, and with 9 or 6 entries
 the workload's mean over 16 seeds fell to between 1,902 and 1,979, so both keep 12.
+
+Slice
+-----
+
+The slice was built twice in this pass in the working build folder with ``make slice-final`` (6
+threads), on the third-pass RTL. The first build had the 2.7 um straps, the register files' clock
+buffers placed before the tree, the delayed early clock gates and the four-track pins. Its detailed
+route ended at 0 violations after 9 iterations (12,789 after the first). Its routing stage read setup
+-12.5 ps at SS on extracted parasitics (TNS -94.7 ps) and hold +41.0 and +12.4 ps at SS and FF. Its
+flops arrive 294.0 to 326.5 ps behind the slice pin at SS on extracted parasitics (mean 310.2 ps),
+against 252.9 to 302.5 ps in the second build, measured the same way. ``signoff run`` on it was
+stopped after 548 s, when the second build began to overwrite its files; the checks that had ended:
+
+.. list-table:: Sign-off of the slice's first third-pass build (stopped after 548 s)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, lvs, placement, equiv, routing, crossings, grid, macros, bench,
+       power, coverage, parasitics, corners, rtl
+     - pass
+   * - ir
+     - 0.23% (VDD) and 0.24% (VSS), within 0.5%; fails only because its pending row is no longer
+       needed
+   * - electrical
+     - one pin over the 320 ps slew limit (``_39032_/A``, 324.3 ps at FF)
+   * - slack
+     - setup -12.47 ps at SS (``u_tracker.commit_entry[24]`` to ``commit_entry[25]``, 16 of 12,096
+       endpoints, -94.7 ps in all); hold met
+
+The setup miss comes from hold buffers on the arrival inputs that the routing stage's hold repair
+placed on paths into the queues' clock gates. The second build keeps 10 ps of setup slack in that
+repair (311b839); its repaired global route read setup -1.8 ps (TNS -1.9 ps) and hold +42.2 and +14.4
+ps, and its detailed route also ended at 0 violations.
+
+Top on the third-pass netlist
+-----------------------------
+
+The top was built from the third-pass RTL in a development folder with the committed scripts (10 to
+12 threads), against views written from the first slice build's tree stage (``abstract.tcl`` with the
+view stage ``cts``), so that it could start before the routed slice was ready. Its figures are
+therefore estimates for the top, and the build is not the one that ``make`` would make.
+
+.. list-table:: Top, third-pass netlist on the new floorplan
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - setup -13.9 ps at SS, ideal clocks; floorplan check: utilization 58.5% of all levels against
+       its own limit of 58% (fails), channels 12.0 um; ``make top-rails`` passes (furthest point 5.3
+       um from a stack)
+   * - tree
+     - top registers 462.7 to 623.0 ps at SS, slice registers centred at 537.3 ps; setup -96.5 ps
+       (TNS -6.4 ns), hold -18.5 and -32.7 ps at SS and FF after the stage's hold repair
+   * - global route
+     - 8 overflowing gcell edges after 30 iterations (19 min); setup -135.8 ps (TNS -21.5 ns), hold
+       -59.1 and -67.5 ps before repair
+   * - repair and detailed route
+     - not reached: the repair of slew and capacitance on global-route parasitics
+       (``repair_design``, 63,382 nets) had not ended after 20 minutes when the pass ended, and the
+       run was stopped. An earlier attempt of the same stage ended without a message during the same
+       repair, with the machine fully loaded; that cause was not found
+
+The first attempt's global route kept dropping the local trees' non-default rules one at a time
+(GRT-0273) and restarting, and was stopped in its third round after 77 iterations; the routing stage
+now takes the rules off the local trees (the H-tree keeps its own). The worst setup paths at global
+route are channel port 3's queue head through plane buffer 1's read arbitration, into the SRAM's
+inputs (-135.8 ps) and back into the queue's pointers and request credit count (-134.0 ps). The
+free-row path of the trials is gone.
+
+Not done in this pass
+---------------------
+
+- The top's detailed route on the new floorplan, and so the finding that it finishes to 0 violations
+  within about two hours. No sign-off run of the top.
+- The global router's per-layer adjustment was not set from measured blockage at the top. The second
+  pass's detailed-route failures were pin access at the slices' pin rows and in packed strips, which
+  the capacity model does not see; the pins and regions were changed instead.
+- The loop through the plane buffers' read grant: neither a placement region for the channel ports'
+  queue heads and the arbiters nor a registered grant (which would add a cycle to a write's latency)
+  was tried.
+- A clock ECO after routing, and the top's local trees matched on the router's layers.
+- Flat timing, the clock-tree check and the other own checks on a third-pass top.
+- New tests for the mutants that survive at each level (two each).
+
+Sign-off of the second third-pass build
+---------------------------------------
+
+``signoff run signoff/wsb_slice.toml`` on the second build (commit 4e241de, ``-j 4``, its own
+``--out``): lock, placement, grid, size, structure, design, equiv, crossings, lvs, routing, coverage,
+parasitics, corners, bench, macros, rtl, exceptions, constrained, clocks, sdc, power, gatesim (22 of
+22) and drc pass. ir reads 0.23% (VDD) and 0.24% (VSS) and fails only on its pending row, which is
+now removed. electrical fails on one pin, ``_39032_/A`` at 326.4 ps against 320 ps: a BUFx2 on
+``iss_req[51]`` fed by a TIELOx1 cell that synthesis shares among 34 loads, which repair leaves alone;
+the flow has no tie-fanout repair yet. slack is open: setup -5.34 ps at SS on 3 of 12,096 endpoints,
+``u_tracker.commit_entry[28]`` to ``commit_entry[30]``, through the commit shortcut added for
+throughput. The second build's flops arrive 294.0 to 327.2 ps behind the slice pin at SS (mean
+310.4 ps). The run ends SIGNOFF FAIL (24 passed; failed ir, electrical and record, the last because
+the cell area moved from 4,595 to 4,823.2 um2). With the pending rows brought up to date (6f4e4e3), a
+re-run with ``--record`` on the same build ends SIGNOFF OPEN, 25 passed, open slack and electrical, and
+``runs/signoff.csv`` holds its figures (``runs/excerpts/slice-signoff-third-pass.txt``).

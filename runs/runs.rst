@@ -176,6 +176,54 @@ scripts that the run used.
      - 31,262 (the legalizer's count after repair)
      - 88.56 x 99.36 um, 68%
 
+   * - third pass, slice build 1
+     - 5a408fa
+     - ``wsb_slice``
+     - GDS; sign-off stopped after 548 s
+     - -12.5 / +204.3 (routing stage, extracted); sign-off -12.47 at SS
+     - -94.7
+     - +41.0 / +12.4
+     - none reported
+     - 0 router violations after 9 iterations
+     - not counted
+     - 88.56 x 99.36 um
+
+   * - third pass, slice build 2
+     - 4e241de
+     - ``wsb_slice``
+     - GDS, sign-off (SIGNOFF FAIL: ir row to remove, electrical, record; open: slack)
+     - -5.3 / +208.4 (routing stage, extracted); sign-off -5.34 at SS
+     - -12.4
+     - +39.8 / +12.4
+     - none reported
+     - 0 router violations; DRC pass
+     - cell area 4,823.2 um2 (sign-off)
+     - 88.56 x 99.36 um
+
+   * - third pass, top trials t1 to t6
+     - 136e6ab to 3432ff4 (second-pass netlist)
+     - ``wagga_sb``
+     - placement and global route (t5, t6 after the tree)
+     - -132.5 to -188.9 at global route (ideal clocks); see ``closure.rst``
+     - -52.7 to -135.0 ns
+     - not repaired
+     - 0 to 38 edges (no tree); 26 to 111 after 15 iterations (tree)
+     - not routed
+     - about 49,000 placed
+     - L in 429.8 x 224.91 um
+
+   * - third pass, top t8
+     - 4e241de and route_setup of this pass (third-pass netlist, slice tree-stage views)
+     - ``wagga_sb``
+     - global route; stopped in the repair that follows it
+     - -135.8 / +232.3 at global route
+     - -21,468.9
+     - -59.1 / -67.5 before repair
+     - 8 edges after 30 iterations
+     - not detail-routed
+     - 58.5% of all levels at placement
+     - L in 429.8 x 224.91 um
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``, ``second-pass.rst``,
