@@ -269,12 +269,12 @@ therefore estimates for the top, and the build is not the one that ``make`` woul
      - not reached: the repair of slew and capacitance on global-route parasitics
        (``repair_design``, 63,382 nets) had not ended after 1 h 50 min when the pass ended, and the
        run was stopped. Two more routing runs of the same folder were found still running beside it
-       at the end (the one with the non-default rules, in its fifth round of global route after 2 h
+       at the end (the one with the non-default rules, in its tenth round of global route, 288 iterations, after 2 h
        28 min, and a repeat started later), because a stop by name had missed them, so this repair
        shared the machine with them and its time is no measure of the stage
 
 The first attempt's global route kept dropping the local trees' non-default rules one at a time
-(GRT-0273) and restarting: it was still running in its fifth round after 2 h 28 min; the routing stage
+(GRT-0273) and restarting: it was still running in its tenth round (288 iterations, nine rules dropped) after 2 h 28 min; the routing stage
 now takes the rules off the local trees (the H-tree keeps its own). The worst setup paths at global
 route are channel port 3's queue head through plane buffer 1's read arbitration, into the SRAM's
 inputs (-135.8 ps) and back into the queue's pointers and request credit count (-134.0 ps). The
