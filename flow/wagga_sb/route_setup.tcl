@@ -55,14 +55,20 @@ proc repair_timing {args} {
 # run read -385 ps and the top's registers 417 to 608 ps (473 to 676 without). Overflow left over
 # the west half of S2 after 30 iterations is left to detailed routing.
 rename global_route global_route_stock
-# global_route resets the resistance-aware switch at every call, so the incremental route after repair
-# would put each net that repair split or touched on the layers of a plain route. It gets the switch too.
+# global_route sets every switch and the iteration count afresh at each call, -start_incremental
+# included: without flags that call turned the resistance-aware switch and -allow_congestion off and
+# set 50 congestion iterations. The repair then reroutes the nets it touches at each parasitics update,
+# and with a few overflowing edges left each update ran the congestion iterations again: repair_design
+# on the third pass's trial t8 (8 edges left) printed no row in 1 h 50 min. Both incremental calls
+# therefore keep the switches, and the updates during repair run two iterations.
 proc global_route {args} {
   if {"-start_incremental" in $args} {
-    return [global_route_stock {*}$args]
+    return [global_route_stock {*}$args -congestion_iterations 2 -allow_congestion \
+      -resistance_aware -critical_nets_percentage 20]
   }
   if {"-end_incremental" in $args} {
-    return [global_route_stock {*}$args -resistance_aware -critical_nets_percentage 20]
+    return [global_route_stock {*}$args -congestion_iterations 30 -allow_congestion \
+      -resistance_aware -critical_nets_percentage 20]
   }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
