@@ -18,14 +18,15 @@ SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib
 WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-rails bumps flow-clean WSB_FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check top-rails bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place: $(SLICE)/place.odb
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
+slice-eco: $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
 slice-check: $(SLICE)/place.odb
@@ -36,6 +37,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.gds $(TOP)/final.v
 top-check: $(TOP)/place.odb
 	$(call openroad,$(TOP),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wagga_sb WSB_DB=$<)
@@ -142,14 +144,21 @@ $(SLICE)/route.hash: $(SLICE)/cts.odb WSB_FORCE
 $(SLICE)/route.odb: $(SLICE)/route.hash
 	$(call openroad,$(SLICE),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wsb_slice)
 
+# Slice ECO on the routed database: tie loads near the slew limit and SLVT swaps on setup paths
+$(SLICE)/eco.hash: $(SLICE)/route.odb WSB_FORCE
+	$(call stamp,$^ $(SLICE)/reports/route.spef $(WSB_ROOT)/flow/scripts/eco.tcl $(WSB_ROOT)/flow/wsb_slice/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+
+$(SLICE)/eco.odb: $(SLICE)/eco.hash
+	$(call openroad,$(SLICE),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wsb_slice)
+
 # Slice database, netlist and GDS
 # The GDS is merged by the ORFS target, which wants the DEF in its own results folder because the
 # layer file finds the LEFs relative to the DEF.
-$(SLICE)/final.hash: $(SLICE)/route.odb WSB_FORCE
+$(SLICE)/final.hash: $(SLICE)/eco.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
 
 $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.def &: $(SLICE)/final.hash
-	$(call openroad,$(SLICE),final,$(WSB_ROOT)/flow/scripts/final.tcl)
+	$(call openroad,$(SLICE),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=eco)
 
 $(SLICE)/final.gds: $(SLICE)/final.def
 	cp $< $(SLICE)/orfs/results/asap7/wsb_slice/base/6_final.def
@@ -170,12 +179,19 @@ $(TOP)/route.hash: $(TOP)/cts.odb WSB_FORCE
 $(TOP)/route.odb: $(TOP)/route.hash
 	$(call openroad,$(TOP),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wagga_sb)
 
+# Top ECO on the routed database, as at the slice
+$(TOP)/eco.hash: $(TOP)/route.odb WSB_FORCE
+	$(call stamp,$^ $(TOP)/reports/route.spef $(WSB_ROOT)/flow/scripts/eco.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call openroad,$(TOP),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wagga_sb)
+
 # Top database, netlist and GDS, with the slice's GDS merged in
-$(TOP)/final.hash: $(TOP)/route.odb WSB_FORCE
+$(TOP)/final.hash: $(TOP)/eco.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.def &: $(TOP)/final.hash
-	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl)
+	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=eco)
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	cp $< $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.def

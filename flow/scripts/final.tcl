@@ -3,7 +3,9 @@
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 
 read_corner_libraries {slow fast}
-read_db $::env(WSB_BUILD)/route.odb
+# The stage that the final database comes from (the ECO stage in the flow)
+set from [expr {[info exists ::env(WSB_FROM)] ? $::env(WSB_FROM) : "route"}]
+read_db $::env(WSB_BUILD)/$from.odb
 global_connect
 write_db $::env(WSB_BUILD)/final.odb
 
