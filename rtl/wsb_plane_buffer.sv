@@ -40,7 +40,6 @@ module wsb_plane_buffer
   logic [PENDING_WRITES-1:0] pending_valid;
   logic [PENDING_WRITES-1:0] pending_discard;
   logic [PENDING_WRITES-1:0] pending_match;
-  logic [PENDING_WRITES-1:0] pending_wait;
   logic [PENDING_W-1:0]   pending_write_ptr;
   logic [PENDING_W-1:0]   pending_read_ptr;
   logic                   pending_pop;
@@ -76,6 +75,7 @@ module wsb_plane_buffer
   logic                   read_any;
   logic [1:0]             read_winner;
   logic [ROW_W-1:0]       winner_row;
+  logic [3:0]             row_ready;
   logic                   winner_ready;
   logic                   read_open;
   logic                   read_fire;
@@ -228,13 +228,20 @@ module wsb_plane_buffer
   );
 
   // Every issued write owns an allocated row, so a row that is neither pending nor in the row
-  // write register has been written.
-  for (genvar slot = 0; slot < PENDING_WRITES; slot++) begin : pending_check
-    assign pending_wait[slot] = pending_valid[slot] & (pending_row[slot] == winner_row);
+  // write register has been written. Each port's row is checked while the arbiter picks, because
+  // the grant is on a path that starts at a channel port's queue head across the top.
+  for (genvar port = 0; port < 4; port++) begin : port_check
+    logic [PENDING_WRITES-1:0] pending_wait;
+
+    for (genvar slot = 0; slot < PENDING_WRITES; slot++) begin : pending_check
+      assign pending_wait[slot] = pending_valid[slot] & (pending_row[slot] == read_row[port]);
+    end
+
+    assign row_ready[port] = !(|pending_wait) & !(write_valid & (write_row == read_row[port]));
   end
 
   assign winner_row   = read_row[read_winner];
-  assign winner_ready = !(|pending_wait) & !(write_valid & (write_row == winner_row));
+  assign winner_ready = row_ready[read_winner];
 
   // A read goes ahead of a waiting row write, which takes the next free cycle. The write is due
   // when the first beat of the next line arrives, because that beat overwrites the lower half.
