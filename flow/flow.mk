@@ -16,6 +16,8 @@ SLICE_TIMING := $(SLICE)/views/wsb_slice.lef $(SLICE)/views/wsb_slice_slow.lib $
 SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib
 
 WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
+# The slice reads only its own sources, so that a change in a top unit does not build the slice again
+WSB_SLICE_RTL_FILES := $(strip $(foreach file,$(WSB_RTL_FILES),$(if $(filter wsb_pkg.sv wsb_clock_gate.sv wsb_ram_hold.sv wsb_ram_table.sv wsb_slice%,$(notdir $(file))),$(file))))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
@@ -61,7 +63,7 @@ endef
 define orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(WSB_ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(WSB_BUILD)/$(1)/orfs NUM_CORES=$(WSB_THREADS) DONT_USE_CELLS='$(WSB_DONT_USE)' \
-	  WSB_RTL_FILES='$(WSB_RTL_FILES)' $(2)
+	  WSB_RTL_FILES='$(if $(filter wsb_slice,$(1)),$(WSB_SLICE_RTL_FILES),$(WSB_RTL_FILES))' $(2)
 endef
 
 # Run one of our own stages in openroad with the level's ORFS settings
@@ -73,7 +75,7 @@ endef
 
 # Synthesis
 $(SLICE)/synth.hash: WSB_FORCE
-	$(call stamp,$(WSB_RTL_FILES) $(WSB_ROOT)/constraints/wsb_slice.sdc $(WSB_ROOT)/flow/wsb_slice/config.mk,$(WSB_DONT_USE))
+	$(call stamp,$(WSB_SLICE_RTL_FILES) $(WSB_ROOT)/constraints/wsb_slice.sdc $(WSB_ROOT)/flow/wsb_slice/config.mk,$(WSB_DONT_USE))
 
 $(SLICE)/synth.v: $(SLICE)/synth.hash
 	rm -rf $(SLICE)/orfs
