@@ -326,8 +326,13 @@ a newer write from taking the row while late beats of the refused write are stil
 beats still arrive, because the source sends every write's beats whatever the response.
 
 The plane buffer keeps no written bit for each row. A row that an issued write reads is allocated, so
-it has been written exactly when it is neither among the pending rows nor in the row write register,
-and the read check compares the chosen port's row with those five rows.
+it has been written exactly when it is neither among the pending rows nor in the row write register.
+The read check compares every port's row with those five rows while the arbiter picks, and then takes
+the chosen port's result. The grant sits on the top's longest path (a channel port's queue head, the
+grant and the SRAM address), and comparing only the chosen port's row put the compare behind the
+arbiter: channel port 3's queue head to plane buffer 1's address read -135.8 ps at global route on one
+trial. With the compares side by side, setup at placement rose from +1.4 to +54.0 ps and after the
+clock tree from -92.5 to -25.4 ps (SS).
 
 Reads
 ~~~~~
