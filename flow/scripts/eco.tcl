@@ -9,8 +9,8 @@
 #   - cells on the paths that miss setup in the functional mode, or come within the margin, are
 #     swapped to their SLVT twin. The three threshold voltages of the library share one layout
 #     for each cell, so a swap moves no pin and needs no new wire.
-# Only the nets of the new tie cells are routed again. Where nothing is to mend, the routed database
-# is copied as it is.
+# Where a tie cell is added, every signal net is routed again from its guides, the new nets from an
+# incremental global route. Where nothing is to mend, the routed database is written as it is.
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 set level $::env(WSB_LEVEL)
@@ -99,8 +99,23 @@ proc slvt_twin {master_name} {
   }
   return $twin
 }
+# Count the standard cells and the SLVT ones, fill, tap and decap cells aside
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $name] || ![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} continue
+  incr cell_count
+  if {$flavor eq "SL"} {
+    incr slvt_count
+  }
+}
+# The specification allows 32% SLVT cells, and the swaps stop at 30% to leave room for hold repair
+set slvt_limit [expr {int(0.30 * $cell_count)}]
+puts "eco: $slvt_count of $cell_count cells are SLVT before the swaps"
+
 set swapped 0
-for {set pass 0} {$pass < 100} {incr pass} {
+for {set pass 0} {$pass < 100 && $slvt_count < $slvt_limit} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
   if {[llength $paths] == 0} break
@@ -126,16 +141,17 @@ for {set pass 0} {$pass < 100} {incr pass} {
       set twin [slvt_twin [[$inst getMaster] getName]]
       if {$twin eq ""} continue
       set master [$db findMaster $twin]
-      if {$master eq "NULL"} continue
+      if {$master eq "NULL" || $slvt_count >= $slvt_limit} continue
       puts "eco: $inst_name [[$inst getMaster] getName] to $twin"
       replace_cell $sta_inst [lindex [get_lib_cells */$twin] 0]
       incr swapped
       incr changed
+      incr slvt_count
     }
   }
   if {$changed == 0} break
 }
-puts "eco: $swapped cells swapped to SLVT"
+puts "eco: $swapped cells swapped to SLVT, now $slvt_count of $cell_count"
 report_stage_timing eco_swapped
 
 # Legalize and route the new tie cells
@@ -153,12 +169,22 @@ if {[llength $new_ties]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  foreach name [lsort -unique $touched] {
-    set wire [[$block findNet $name] getWire]
+
+  # Route every signal net again from its guides
+  # A detailed route that kept the other nets' wires stalled: on the slice it read 781, 775 and 775
+  # violations in its first three iterations, since the routed database, read in a new session, has
+  # about 300 markers of the router's own checks (end-of-line keep-outs on M2 and M3) that sign-off's
+  # DRC does not flag. From the guides alone it converges as the routing stage does.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
+  puts "eco: wires of $destroyed nets removed"
   source $::env(PLATFORM_DIR)/fastroute.tcl
   set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
   set guide_nets {}
