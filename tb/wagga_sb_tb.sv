@@ -807,6 +807,15 @@ module wagga_sb_tb;
     wait (!watching);
   endtask
 
+  // slices of the responses on one plane, in the order of the pins
+  bit turn_watch = 0;
+  int turn_plane = 0;
+  int turn_slices [$];
+
+  always @(posedge clk)
+    if (turn_watch && pl_rsp_valid[turn_plane])
+      turn_slices.push_back(slice_of(sb.r[int'(pl_rsp[turn_plane][14:2])].key));
+
   // wait until every request has its final answer
   task automatic drain(input int limit, input string phase);
     watch(0, 0, 0, limit, phase);
@@ -1583,6 +1592,64 @@ module wagga_sb_tb;
     audit("wrap");
   endtask
 
+  // Commits of all four slices meet on one plane, 12 a slice, acknowledged in the same cycles on every
+  // channel. The plane takes one response a cycle from the slices in turn, so until the first slice
+  // has sent its last, every four responses in a row come from four different slices.
+  task automatic response_turns(input int plane);
+    int rid [48];
+    int sent [4];
+    int limit;
+    string order;
+    $display("credits: commits of all four slices meet on plane %0d", plane);
+    hold_acks = 4'hf;
+    for (int i = 0; i < 48; i++) begin
+      logic [6:0] src;
+      src = new_src();
+      send_new(src, flow_addr(src, i % 4, new_bucket(i % 4)), 0, plane, rid[i]);
+      if (i % 4 == 3)
+        step(1);
+    end
+    for (int i = 0; i < 48; i++)
+      wait_issue(rid[i], 400);
+    step(10);
+
+    // acknowledge all 48 together and log the slice of each response
+    for (int i = 0; i < 48; i++)
+      void'(chan_ack(i % 4, rid[i], cycle + 10));
+    hold_acks = '0;
+    turn_slices.delete();
+    turn_plane = plane;
+    turn_watch = 1;
+    drain(2000, $sformatf("commit turns on plane %0d", plane));
+    turn_watch = 0;
+
+    // check the turns up to the first slice that has sent all 12
+    sent = '{0, 0, 0, 0};
+    limit = turn_slices.size();
+    foreach (turn_slices[i]) begin
+      sent[turn_slices[i]]++;
+      if (sent[turn_slices[i]] == 12 && limit == turn_slices.size())
+        limit = i + 1;
+    end
+    order = "";
+    foreach (turn_slices[i])
+      order = {order, $sformatf("%0d", turn_slices[i])};
+    $display("credits: slices of the responses on plane %0d: %s", plane, order);
+    if (turn_slices.size() != 48)
+      fail($sformatf("credits: %0d of 48 commits seen on plane %0d", turn_slices.size(), plane));
+    for (int i = 3; i < limit; i++) begin
+      logic [3:0] seen;
+      seen = '0;
+      for (int k = i - 3; k <= i; k++)
+        seen[turn_slices[k]] = 1'b1;
+      if (seen != 4'hf) begin
+        fail($sformatf("credits: responses %0d to %0d on plane %0d are not from four slices in turn (%s)",
+                       i - 3, i, plane, order));
+        break;
+      end
+    end
+  endtask
+
   // credits: channel credit stalls, beat timing, and a retried write with late beats
 
   task automatic test_credits();
@@ -1826,6 +1893,10 @@ module wagga_sb_tb;
       traffic_planes = 4'hf;
       drain(6000, "commit burst on plane 0");
     end
+
+    // every plane takes the slices in turn
+    for (int p = 0; p < 4; p++)
+      response_turns(p);
 
     // 240 parked writes leave 16 of the 256 rows of plane 0, so a row lost by any case above shows here
     $display("credits: %0d parked writes from plane 0 in every slice, then 16 writes that can issue", PARK_LIMIT);
