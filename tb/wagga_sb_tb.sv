@@ -1592,6 +1592,75 @@ module wagga_sb_tb;
     audit("wrap");
   endtask
 
+  // Count the requests that a slice issues without channel credits, then issue exactly that many
+  // again, so that the next header waits for an issue credit while its predecessor commits.
+  task automatic commit_without_credits(input int slice);
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    int capacity;
+    int fillers;
+    int busy;
+    int next;
+    int limit;
+    logic [6:0] src;
+    logic [39:0] addr;
+    $display("credits: commit of a request while channel %0d withholds its credits and its successor waits", slice);
+    hold_credits[slice] = 1'b1;
+    read_counter(slice, CNT_ISSUES, start_count);
+    capacity = -chan_credits(slice);
+    for (int i = 0; i < 40; i++) begin
+      src = new_src();
+      send_new(src, flow_addr(src, slice, new_bucket(slice)), 0, 1 + i % 3, scratch_rid);
+      if (i % 4 == 3)
+        step(1);
+    end
+    step(200);
+    read_counter(slice, CNT_ISSUES, end_count);
+    capacity += int'(end_count - start_count);
+    $display("credits: slice %0d issues %0d requests beyond the block's channel credits", slice, capacity);
+    if (capacity <= 0 || end_count - start_count >= 32'd40)
+      fail($sformatf("credits: slice %0d issued %0d of 40 requests with no channel credit returned", slice,
+                     end_count - start_count));
+    hold_credits[slice] = 1'b0;
+    drain(2000, "issue capacity");
+
+    hold_acks[slice] = 1'b1;
+    src = new_src();
+    addr = flow_addr(src, slice, new_bucket(slice));
+    make_request(src, addr, 0, busy);
+    make_request(src, addr, 0, next);
+    send(busy, 0);
+    wait_issue(busy, 100);
+    hold_credits[slice] = 1'b1;
+    step(20);
+    read_counter(slice, CNT_ISSUES, start_count);
+    fillers = capacity + chan_credits(slice);
+    for (int i = 0; i < fillers; i++) begin
+      logic [6:0] other;
+      other = new_src();
+      send_new(other, flow_addr(other, slice, new_bucket(slice)), 0, 1 + i % 3, scratch_rid);
+      if (i % 4 == 3)
+        step(1);
+    end
+    limit = cycle + 300;
+    do begin
+      step(10);
+      read_counter(slice, CNT_ISSUES, end_count);
+    end while (end_count - start_count != 32'(fillers) && cycle < limit);
+    if (end_count - start_count != 32'(fillers))
+      fail($sformatf("credits: slice %0d issued %0d of %0d requests", slice, end_count - start_count, fillers));
+    send(next, 0);
+    step(20);
+    if (!chan_ack(slice, busy, cycle + 2))
+      fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
+    wait_response(busy, 1, 40);
+    expect_first(busy, STATUS_COMMIT, $sformatf("commit with the credits of channel %0d withheld", slice));
+    hold_credits[slice] = 1'b0;
+    hold_acks[slice] = 1'b0;
+    chan_release(slice);
+    drain(2000, "commit without channel credits");
+  endtask
+
   // Commits of all four slices meet on one plane, 12 a slice, acknowledged in the same cycles on every
   // channel. The plane takes one response a cycle from the slices in turn, so until the first slice
   // has sent its last, every four responses in a row come from four different slices.
@@ -1682,6 +1751,10 @@ module wagga_sb_tb;
     for (int c = 0; c < 4; c++)
       expected |= chan_credits(c) << (8 * c);
     ahb.expect_read(REG_CHAN_CREDITS, 32'(expected), "CHAN_CREDITS after the stall");
+
+    // commit while the channel withholds its credits, in every slice
+    for (int c = 0; c < 4; c++)
+      commit_without_credits(c);
 
     $display("credits: channel 3 holding 255 credits");
     chan_grant(3, 255 - chan_credits(3));
@@ -1799,74 +1872,6 @@ module wagga_sb_tb;
       chan_release(2);
       auto_resend = 1;
       drain(2000, "second beat around the retry");
-    end
-
-    // Count the requests that slice 0 issues without channel credits, then issue exactly that many
-    // again, so that the next header waits for an issue credit while its predecessor commits.
-    $display("credits: commit of a request while channel 0 withholds its credits and its successor waits");
-    begin
-      logic [31:0] start_count;
-      logic [31:0] end_count;
-      int capacity;
-      int fillers;
-      int busy;
-      int next;
-      int limit;
-      logic [6:0] src;
-      logic [39:0] addr;
-      hold_credits[0] = 1'b1;
-      read_counter(0, CNT_ISSUES, start_count);
-      capacity = -chan_credits(0);
-      for (int i = 0; i < 40; i++) begin
-        src = new_src();
-        send_new(src, flow_addr(src, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
-        if (i % 4 == 3)
-          step(1);
-      end
-      step(200);
-      read_counter(0, CNT_ISSUES, end_count);
-      capacity += int'(end_count - start_count);
-      $display("credits: slice 0 issues %0d requests beyond the block's channel credits", capacity);
-      if (capacity <= 0 || end_count - start_count >= 32'd40)
-        fail($sformatf("credits: slice 0 issued %0d of 40 requests with no channel credit returned", end_count - start_count));
-      hold_credits[0] = 1'b0;
-      drain(2000, "issue capacity");
-
-      hold_acks[0] = 1'b1;
-      src = new_src();
-      addr = flow_addr(src, 0, new_bucket(0));
-      make_request(src, addr, 0, busy);
-      make_request(src, addr, 0, next);
-      send(busy, 0);
-      wait_issue(busy, 100);
-      hold_credits[0] = 1'b1;
-      step(20);
-      read_counter(0, CNT_ISSUES, start_count);
-      fillers = capacity + chan_credits(0);
-      for (int i = 0; i < fillers; i++) begin
-        logic [6:0] other;
-        other = new_src();
-        send_new(other, flow_addr(other, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
-        if (i % 4 == 3)
-          step(1);
-      end
-      limit = cycle + 300;
-      do begin
-        step(10);
-        read_counter(0, CNT_ISSUES, end_count);
-      end while (end_count - start_count != 32'(fillers) && cycle < limit);
-      if (end_count - start_count != 32'(fillers))
-        fail($sformatf("credits: slice 0 issued %0d of %0d requests", end_count - start_count, fillers));
-      send(next, 0);
-      step(20);
-      if (!chan_ack(0, busy, cycle + 2))
-        fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
-      wait_response(busy, 1, 40);
-      expect_first(busy, STATUS_COMMIT, "commit with the channel's credits withheld");
-      hold_credits[0] = 1'b0;
-      hold_acks[0] = 1'b0;
-      chan_release(0);
-      drain(2000, "commit without channel credits");
     end
 
     // meet the commits of all slices on plane 0
