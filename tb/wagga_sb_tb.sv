@@ -2296,6 +2296,56 @@ module wagga_sb_tb;
     end
   endtask
 
+  // Three flows of a bucket are at the controller and the fourth went idle in the current epoch, so a
+  // new flow must take the idle way although no way is older. The new flow's second header, sent while
+  // its first is in flight, must find it and not open it again.
+  task automatic reuse_in_current_epoch(input int slice);
+    int bucket;
+    logic [6:0] src [5];
+    logic [39:0] addr [5];
+    int rid [5];
+    int next;
+    int probe;
+    logic [31:0] opened;
+    $display("timeout: slice %0d, a new flow takes the one idle way, used in the current epoch", slice);
+    bucket = new_bucket(slice);
+    for (int i = 0; i < 5; i++) begin
+      src[i] = new_src();
+      addr[i] = flow_addr(src[i], slice, bucket);
+    end
+    send_new(src[3], addr[3], 0, 0, rid[3]);
+    drain(200, "idle flow of the current epoch");
+
+    // hold three flows at the controller, then open the new one
+    hold_acks[slice] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send_new(src[i], addr[i], 1'(i % 2), i + 1, rid[i]);
+      wait_issue(rid[i], 100);
+    end
+    read_counter(slice, CNT_FLOWS_OPENED, opened);
+    send_new(src[4], addr[4], 1, 0, rid[4]);
+    wait_issue(rid[4], 100);
+    make_request(src[4], addr[4], 0, next);
+    send(next, 2);
+    step(20);
+    expect_held(slice, 1, "second header of the new flow");
+    check_opened(slice, opened, 1, "new flow beside three busy flows and one idle flow");
+
+    // release the acknowledgements, then the busy flows must still know their next sequence
+    hold_acks[slice] = 1'b0;
+    chan_release(slice);
+    drain(400, "new flow in the idle way");
+    auto_resend = 0;
+    for (int i = 0; i < 3; i++) begin
+      make_request(src[i], addr[i], 0, probe);
+      send_at(probe, i, cycle + 2, cycle + 2, cycle + 2, 0);
+      wait_response(probe, 1, 200);
+      expect_first(probe, STATUS_COMMIT, "busy flow kept in the bucket");
+    end
+    auto_resend = 1;
+    drain(400, "flows kept beside the new flow");
+  endtask
+
   // timeout: parked headers of unknown flows, and reuse of the oldest idle way
 
   task automatic test_timeout();
@@ -2394,6 +2444,11 @@ module wagga_sb_tb;
       auto_resend = 1;
       drain(1000, "reused flow");
     end
+
+    // An epoch of 65536 cycles keeps every flow of these cases in the current epoch.
+    set_epoch(65535);
+    for (int c = 0; c < 4; c++)
+      reuse_in_current_epoch(c);
 
     // Flows last used one epoch apart keep their order of age across the wrap of the epoch number. Each
     // round starts 9 epochs after the one before, so the four rounds see all four epoch numbers.
