@@ -2,8 +2,10 @@ Wagga-SB test plan
 ==================
 
 The top-level testbench ``wagga_sb_tb`` checks Wagga-SB at its pins against the Wagga-SB interface
-document. It was written from that document alone, without the RTL. The design stands once as
-``dut``. Around it are the link partners that the interface document describes, and a scoreboard
+document. It was written from that document alone, without the RTL. The one exception is the turn
+order of responses on a plane, which the interface document does not give and which the ``credits``
+run takes from the top-level design document (Top level, Response router). The design stands once
+as ``dut``. Around it are the link partners that the interface document describes, and a scoreboard
 that holds the expected outcome of every request of every flow.
 
 .. list-table::
@@ -177,13 +179,17 @@ All eleven take about 3.5 s of simulation together on the full design.
        parked writes from plane 0 in every slice, which leave 16 of the plane's 256 rows. The next
        write of each of these flows gets retry and must give its own row back, and with the channel
        credits used up, 16 new writes from plane 0 must all be issued (``ISSUES``), so that a row
-       lost or freed twice by any earlier case fails the run. With the credits of channel 0 withheld,
-       the run counts how many requests slice 0 issues (``ISSUES``), issues exactly that many again,
-       and sends the next header of a flow whose request is at the controller, so that the header
-       waits for an issue credit. The acknowledgement of that request must give its commit within 40
-       cycles, because a commit that releases nothing needs no issue credit. Last, 20 requests from
+       lost or freed twice by any earlier case fails the run. For each channel in turn, with its
+       credits withheld, the run counts how many requests its slice issues (``ISSUES``), issues
+       exactly that many again, and sends the next header of a flow whose request is at the
+       controller, so that the header waits for an issue credit. The acknowledgement of that request
+       must give its commit within 40 cycles, because a commit that releases nothing needs no issue
+       credit. This comes before channel 3 is given 255 credits. Then 20 requests from
        plane 0 in every slice are acknowledged together while planes 1 to 3 keep sending, so that
-       every slice runs out of response credits with arrivals waiting.
+       every slice runs out of response credits with arrivals waiting. Last, on each plane in turn,
+       12 reads of every slice are acknowledged in the same cycles on all four channels. The router
+       takes the slices in turn (Top level, Response router), so until one slice has sent its last
+       commit, every four responses in a row on that plane must come from four different slices.
      - DR11
    * - ``+test=regs``
      - ``ID``, ``STATUS``, ``EPOCH`` and ``CHAN_CREDITS`` at reset, ``EPOCH`` written and read, writes
@@ -212,7 +218,11 @@ All eleven take about 3.5 s of simulation together on the full design.
        get retry 64 to 152 cycles after they arrive, and ``TIMEOUTS`` counts them. A bucket of four
        idle flows then gets a new flow, which must reuse the way used longest ago. The other three
        flows keep their expected sequence, and the reused flow's next header without ``head`` gets
-       retry. With ``EPOCH`` 127, four flows in one bucket are last used 128 cycles apart, the last
+       retry. With ``EPOCH`` 65535, in each slice, three flows of a bucket wait at the controller
+       and the fourth went idle in the current epoch. A new flow must take the idle way. Its second
+       header, sent while the first is in flight, must park without opening the flow again
+       (``FLOWS_OPENED`` rises by 1, ``HELD`` reads 1), and the three flows keep their expected
+       sequence. With ``EPOCH`` 127, four flows in one bucket are last used 128 cycles apart, the last
        two 3 cycles apart, and a new flow must take the way of the oldest. The other three keep
        their expected sequence. The four rounds start 9 epochs apart, so the oldest flow's stamp
        takes each of the four epoch numbers and the age wraps past 3. With ``EPOCH`` 63 again, 64
@@ -262,51 +272,66 @@ mutant breaks.
 With those cases, the slice's function-level checks (signoff 1.6d, ``signoff run
 signoff/wsb_slice.toml --only lock,design,bench,coverage,mutants`` on commit b09a3b2) catch 27 of 30
 mutants of the whole slice (90%, against at least 85%) and 19 of 20 of its control logic (95%,
-against at least 70%). The four that survive change nothing at the ports, so no test can catch them:
+against at least 70%). At the top, the same check caught 28 of 30 and 19 of 20, on the commit that
+records the top's first pass and with the bench of commit 82cc3f7.
+
+In the third pass the check caught 28 of 30 and 19 of 20 at each level again, with three survivors
+at each. One of them changes what the ports show: at the top, a mutant of plane 2's response arbiter
+never moves its pointer, so slice 0 always goes first. The ``credits`` run now checks the turn order
+on every plane. The next draw at the top left a new survivor in control logic, which holds back in
+slice 2 a commit that releases nothing while the slice has no issue credit. The ``credits`` run had
+checked that commit in slice 0 alone, and now checks it in every slice. That change moved cases
+within the ``credits`` run, and a slice mutant that the run had caught by chance survived: the way
+select takes the idle ways of age 1 even when there are none, so a new flow in a bucket whose only
+idle way was used in the current epoch is issued but not entered. The ``timeout`` run now has a case
+for that bucket in every slice. Each of the three cases fails on a copy of the RTL with the mutant
+put in by hand, and the run records Top mutants and Slice mutants give the runs and the figures.
+With the three cases (signoff 1.6d, commit 537a513) the check catches 28 of 30 mutants of the whole
+design and 20 of 20 of its control logic at the top, and 28 of 30 and 19 of 20 in the slice.
+
+The other survivors change nothing at the ports for any input that the interface document allows,
+for the reasons below, so a bench that keeps to that document cannot catch them. None of them was
+proved equivalent, and they stay listed as survivors.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
+   * - Level, draw
      - Change
      - Why the ports do not show it
-   * - all
+   * - top, all
+     - ``wsb_slice_tracker.sv:156`` (printed as line 141 by earlier runs): bit 4 of the reset value of
+       ``u_slice0.u_tracker.commit_tag`` inverted
+     - The register holds 16 instead of 0 during reset and in the first cycle after it, while
+       ``commit_ready`` is 0, and loads the candidate index in that cycle. Stage A takes a commit,
+       and with it ``commit_tag``, only while ``commit_ready`` is 1.
+   * - top, all
+     - ``wsb_clock_gate.sv:10``: ``CLK`` inverted at the clock gate of tag array entry 10 of
+       ``u_slice3``
+     - The entry is then written with the same data at the falling edge in the middle of its park's
+       stage C, instead of at the rising edge that ends it. Its valid bit is set only at that rising
+       edge. Every match and every freed entry's lookup needs the valid bit, and an eviction candidate
+       is never parked again while it waits (Scoreboard slice, Hold buffer), so no read sees the
+       early write.
+   * - slice, all
      - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted at its flop's output
      - The clear counter then visits the four rows of each group in another order (2, 1, 0, 3, 6, 5,
        4, 7 and so on), but it still writes all 128 rows and stops after 128 cycles, before stage A
        takes its first op.
-   * - all
-     - ``wsb_ram_table.sv:13``: the flow table's read enable stuck at 1
+   * - slice, all
+     - ``wsb_ram_table.sv:13``: the read enable of ``u_table_low`` stuck at 1
      - The table is then also read in cycles without an op. Stage B uses the row only for an op that
        stage A took, and such an op enables the read anyway.
-   * - all
+   * - slice, all (b09a3b2 only)
      - ``wsb_slice_tracker.sv:88``: ``c_free`` stuck at 0 in ``c_set || c_free`` (``done_mask``)
      - A tag freed without a successor keeps ``valid`` and ``acked`` set instead of clearing both.
        An acknowledgement is accepted only while ``valid`` is set and ``acked`` is clear, so it is
        dropped in both cases, and the next issue with that tag clears ``acked`` as before.
-   * - control
+   * - slice, control
      - ``wsb_slice_queue.sv:75``: ``rst_n`` of queue 0 stuck at 1 for ``held_valid``
      - The arbiter takes nothing during reset and the store is reset to empty, so a held header
        moves into the store in the second cycle of reset and the reset then empties the store. Every
-       reset of 2 cycles or more clears it, and the interface asks for at least 4.
-
-At the top, the same check (signoff 1.6d, ``--only lock,design,bench,coverage,mutants``) caught 28
-of 30 mutants of the whole design (93.3%) and 19 of 20 of its control logic (95%), both on the commit
-that records the top's first pass and with the bench of commit 82cc3f7. The same three survived:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Change
-   * - all
-     - ``wsb_slice_tracker.sv:141``: bit 4 of a constant inverted in the reset branch of
-       ``u_slice0.u_tracker.commit_tag``
-   * - all
-     - ``wsb_clock_gate.sv:10``: a clock gate's ``CLK`` inverted at ``u_slice3.u_hold.g_tag[10]``
-   * - control
-     - ``wsb_response_router.sv:91``: ``plane_output[2].u_arbiter.any`` inverted as the condition of
-       ``first <= winner + 2'd1``
+       reset of 2 cycles or more clears it, and the interface asks for at least 6.
 
 Trace
 -----

@@ -226,8 +226,8 @@ scripts that the run used.
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
-``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``, ``second-pass.rst``,
-``reset-gatesim.rst``, ``slice-closure.rst`` and ``closure.rst``.
+``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
+``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst`` and ``closure.rst``.
 
 Records
 -------
@@ -237,6 +237,7 @@ Records
 - Slice clock tree and routing, first run (``slice-route.rst``)
 - Workload throughput (``workload-throughput.rst``)
 - Surviving mutants of the slice and the bench cases that catch them (``slice-mutants.rst``)
+- Surviving mutants of the top and the bench cases that catch them (``top-mutants.rst``)
 - Second pass: power grids and make signoff from a clean checkout (``second-pass.rst``)
 - Reset test on the final netlist and the minimum reset length (``reset-gatesim.rst``)
 - Slice closure: static drop, hold margin and clock spread (``slice-closure.rst``)

@@ -82,3 +82,69 @@ each. The top's check with the new bench still catches 28 of 30 and 19 of 20, wi
 survivors as before. The new cases also pass with seeds 2 to 7 and in the trace replay through the
 reference model. They were not run on the netlists, because gate-level runs of the final slice
 netlist still fail on ``scan_out``.
+
+Third pass
+----------
+
+The third pass's check on the RTL of commit 2d1eacf caught 28 of 30 mutants of the whole slice and
+19 of 20 of its control logic, with survivors 8, 12 and 93 (``clear_row[1]`` inverted, the table's
+read enable stuck at 1, and the reset of queue 0's ``held_valid`` lost). None of them shows at the
+ports, and the test plan (Mutants) gives the reason for each. The same three survived with the bench
+of commit 863bb99, which adds the top's turn-order case.
+
+The bench of commit 8778bfb runs the ``credits`` run's commit without channel credits in every slice,
+before channel 3 is given 255 credits. ``signoff run signoff/wsb_slice.toml --only
+lock,design,coverage,mutants --out build/signoff/mut_slice2`` then left a fourth survivor:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 136 s
+           note: survivor 1 (all): rtl/wsb_slice_decision.sv:132: 'oldest[1] != '0' stuck at 1 as the condition of 'victim = oldest[1];', in the logic of u_pipeline.u_decision.victim
+
+The ``credits`` run had caught this mutant by chance, in a bucket state that its moved cases no longer
+make. With it, a bucket without an empty way whose only idle ways were used in the current epoch
+selects no way. The new flow is issued and counted in ``FLOWS_OPENED`` but not entered, so its next
+header opens it again. The interface document (Normal operation) says that a new flow takes an unused
+way first, else the idle way used longest ago, so that bucket must give its idle way to the new flow.
+
+The ``timeout`` run got a case for it in every slice (commit 537a513). With ``EPOCH`` 65535, three
+flows of a bucket wait at the controller and the fourth went idle in the current epoch. The new flow
+must be issued, its second header must park, ``FLOWS_OPENED`` must rise by exactly 1, and the three
+other flows must keep their expected sequence. A copy of ``rtl/wsb_slice_decision.sv`` outside the
+repository, with the condition forced true in ``wagga_sb_tb.dut.u_slice0.u_pipeline.u_decision`` alone,
+fails it:
+
+.. code-block:: text
+
+   ERROR cycle 1692: new flow beside three busy flows and one idle flow: slice 0 opened 2 flows, expected 1
+   BENCH FAIL
+
+The check's own run of this mutant fails in all four slices, because it changes every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All mutants
+     - Control logic
+     - Survivors
+   * - third pass, RTL of 2d1eacf
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 8, 12, 93
+   * - 863bb99 (``--out build/signoff/mut_slice``)
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 8, 12, 93
+   * - 8778bfb (``mut_slice2``)
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 1, 8, 12, 93
+   * - 537a513 (``mut_slice3``)
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 8, 12, 93
+
+Lines and branches stay at 100% in every row. The ``timeout`` run grows from 12,223 to 13,425 cycles,
+passes with seeds 2 to 7, and its trace passes the reference model (3,976 checks, 0 failed). The three
+survivors were not proved equivalent, and the new case was run on the RTL only.
