@@ -807,6 +807,15 @@ module wagga_sb_tb;
     wait (!watching);
   endtask
 
+  // slices of the responses on one plane, in the order of the pins
+  bit turn_watch = 0;
+  int turn_plane = 0;
+  int turn_slices [$];
+
+  always @(posedge clk)
+    if (turn_watch && pl_rsp_valid[turn_plane])
+      turn_slices.push_back(slice_of(sb.r[int'(pl_rsp[turn_plane][14:2])].key));
+
   // wait until every request has its final answer
   task automatic drain(input int limit, input string phase);
     watch(0, 0, 0, limit, phase);
@@ -1583,6 +1592,133 @@ module wagga_sb_tb;
     audit("wrap");
   endtask
 
+  // Count the requests that a slice issues without channel credits, then issue exactly that many
+  // again, so that the next header waits for an issue credit while its predecessor commits.
+  task automatic commit_without_credits(input int slice);
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    int capacity;
+    int fillers;
+    int busy;
+    int next;
+    int limit;
+    logic [6:0] src;
+    logic [39:0] addr;
+    $display("credits: commit of a request while channel %0d withholds its credits and its successor waits", slice);
+    hold_credits[slice] = 1'b1;
+    read_counter(slice, CNT_ISSUES, start_count);
+    capacity = -chan_credits(slice);
+    for (int i = 0; i < 40; i++) begin
+      src = new_src();
+      send_new(src, flow_addr(src, slice, new_bucket(slice)), 0, 1 + i % 3, scratch_rid);
+      if (i % 4 == 3)
+        step(1);
+    end
+    step(200);
+    read_counter(slice, CNT_ISSUES, end_count);
+    capacity += int'(end_count - start_count);
+    $display("credits: slice %0d issues %0d requests beyond the block's channel credits", slice, capacity);
+    if (capacity <= 0 || end_count - start_count >= 32'd40)
+      fail($sformatf("credits: slice %0d issued %0d of 40 requests with no channel credit returned", slice,
+                     end_count - start_count));
+    hold_credits[slice] = 1'b0;
+    drain(2000, "issue capacity");
+
+    hold_acks[slice] = 1'b1;
+    src = new_src();
+    addr = flow_addr(src, slice, new_bucket(slice));
+    make_request(src, addr, 0, busy);
+    make_request(src, addr, 0, next);
+    send(busy, 0);
+    wait_issue(busy, 100);
+    hold_credits[slice] = 1'b1;
+    step(20);
+    read_counter(slice, CNT_ISSUES, start_count);
+    fillers = capacity + chan_credits(slice);
+    for (int i = 0; i < fillers; i++) begin
+      logic [6:0] other;
+      other = new_src();
+      send_new(other, flow_addr(other, slice, new_bucket(slice)), 0, 1 + i % 3, scratch_rid);
+      if (i % 4 == 3)
+        step(1);
+    end
+    limit = cycle + 300;
+    do begin
+      step(10);
+      read_counter(slice, CNT_ISSUES, end_count);
+    end while (end_count - start_count != 32'(fillers) && cycle < limit);
+    if (end_count - start_count != 32'(fillers))
+      fail($sformatf("credits: slice %0d issued %0d of %0d requests", slice, end_count - start_count, fillers));
+    send(next, 0);
+    step(20);
+    if (!chan_ack(slice, busy, cycle + 2))
+      fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
+    wait_response(busy, 1, 40);
+    expect_first(busy, STATUS_COMMIT, $sformatf("commit with the credits of channel %0d withheld", slice));
+    hold_credits[slice] = 1'b0;
+    hold_acks[slice] = 1'b0;
+    chan_release(slice);
+    drain(2000, "commit without channel credits");
+  endtask
+
+  // Commits of all four slices meet on one plane, 12 a slice, acknowledged in the same cycles on every
+  // channel. The plane takes one response a cycle from the slices in turn, so until the first slice
+  // has sent its last, every four responses in a row come from four different slices.
+  task automatic response_turns(input int plane);
+    int rid [48];
+    int sent [4];
+    int limit;
+    string order;
+    $display("credits: commits of all four slices meet on plane %0d", plane);
+    hold_acks = 4'hf;
+    for (int i = 0; i < 48; i++) begin
+      logic [6:0] src;
+      src = new_src();
+      send_new(src, flow_addr(src, i % 4, new_bucket(i % 4)), 0, plane, rid[i]);
+      if (i % 4 == 3)
+        step(1);
+    end
+    for (int i = 0; i < 48; i++)
+      wait_issue(rid[i], 400);
+    step(10);
+
+    // acknowledge all 48 together and log the slice of each response
+    for (int i = 0; i < 48; i++)
+      void'(chan_ack(i % 4, rid[i], cycle + 10));
+    hold_acks = '0;
+    turn_slices.delete();
+    turn_plane = plane;
+    turn_watch = 1;
+    drain(2000, $sformatf("commit turns on plane %0d", plane));
+    turn_watch = 0;
+
+    // check the turns up to the first slice that has sent all 12
+    sent = '{0, 0, 0, 0};
+    limit = turn_slices.size();
+    foreach (turn_slices[i]) begin
+      sent[turn_slices[i]]++;
+      if (sent[turn_slices[i]] == 12 && limit == turn_slices.size())
+        limit = i + 1;
+    end
+    order = "";
+    foreach (turn_slices[i])
+      order = {order, $sformatf("%0d", turn_slices[i])};
+    $display("credits: slices of the responses on plane %0d: %s", plane, order);
+    if (turn_slices.size() != 48)
+      fail($sformatf("credits: %0d of 48 commits seen on plane %0d", turn_slices.size(), plane));
+    for (int i = 3; i < limit; i++) begin
+      logic [3:0] seen;
+      seen = '0;
+      for (int k = i - 3; k <= i; k++)
+        seen[turn_slices[k]] = 1'b1;
+      if (seen != 4'hf) begin
+        fail($sformatf("credits: responses %0d to %0d on plane %0d are not from four slices in turn (%s)",
+                       i - 3, i, plane, order));
+        break;
+      end
+    end
+  endtask
+
   // credits: channel credit stalls, beat timing, and a retried write with late beats
 
   task automatic test_credits();
@@ -1615,6 +1751,10 @@ module wagga_sb_tb;
     for (int c = 0; c < 4; c++)
       expected |= chan_credits(c) << (8 * c);
     ahb.expect_read(REG_CHAN_CREDITS, 32'(expected), "CHAN_CREDITS after the stall");
+
+    // commit while the channel withholds its credits, in every slice
+    for (int c = 0; c < 4; c++)
+      commit_without_credits(c);
 
     $display("credits: channel 3 holding 255 credits");
     chan_grant(3, 255 - chan_credits(3));
@@ -1734,74 +1874,6 @@ module wagga_sb_tb;
       drain(2000, "second beat around the retry");
     end
 
-    // Count the requests that slice 0 issues without channel credits, then issue exactly that many
-    // again, so that the next header waits for an issue credit while its predecessor commits.
-    $display("credits: commit of a request while channel 0 withholds its credits and its successor waits");
-    begin
-      logic [31:0] start_count;
-      logic [31:0] end_count;
-      int capacity;
-      int fillers;
-      int busy;
-      int next;
-      int limit;
-      logic [6:0] src;
-      logic [39:0] addr;
-      hold_credits[0] = 1'b1;
-      read_counter(0, CNT_ISSUES, start_count);
-      capacity = -chan_credits(0);
-      for (int i = 0; i < 40; i++) begin
-        src = new_src();
-        send_new(src, flow_addr(src, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
-        if (i % 4 == 3)
-          step(1);
-      end
-      step(200);
-      read_counter(0, CNT_ISSUES, end_count);
-      capacity += int'(end_count - start_count);
-      $display("credits: slice 0 issues %0d requests beyond the block's channel credits", capacity);
-      if (capacity <= 0 || end_count - start_count >= 32'd40)
-        fail($sformatf("credits: slice 0 issued %0d of 40 requests with no channel credit returned", end_count - start_count));
-      hold_credits[0] = 1'b0;
-      drain(2000, "issue capacity");
-
-      hold_acks[0] = 1'b1;
-      src = new_src();
-      addr = flow_addr(src, 0, new_bucket(0));
-      make_request(src, addr, 0, busy);
-      make_request(src, addr, 0, next);
-      send(busy, 0);
-      wait_issue(busy, 100);
-      hold_credits[0] = 1'b1;
-      step(20);
-      read_counter(0, CNT_ISSUES, start_count);
-      fillers = capacity + chan_credits(0);
-      for (int i = 0; i < fillers; i++) begin
-        logic [6:0] other;
-        other = new_src();
-        send_new(other, flow_addr(other, 0, new_bucket(0)), 0, 1 + i % 3, scratch_rid);
-        if (i % 4 == 3)
-          step(1);
-      end
-      limit = cycle + 300;
-      do begin
-        step(10);
-        read_counter(0, CNT_ISSUES, end_count);
-      end while (end_count - start_count != 32'(fillers) && cycle < limit);
-      if (end_count - start_count != 32'(fillers))
-        fail($sformatf("credits: slice 0 issued %0d of %0d requests", end_count - start_count, fillers));
-      send(next, 0);
-      step(20);
-      if (!chan_ack(0, busy, cycle + 2))
-        fail($sformatf("credits: the controller does not hold %s", sb.describe(busy)));
-      wait_response(busy, 1, 40);
-      expect_first(busy, STATUS_COMMIT, "commit with the channel's credits withheld");
-      hold_credits[0] = 1'b0;
-      hold_acks[0] = 1'b0;
-      chan_release(0);
-      drain(2000, "commit without channel credits");
-    end
-
     // meet the commits of all slices on plane 0
     $display("credits: commits of all four slices to plane 0 while planes 1 to 3 keep sending");
     begin
@@ -1826,6 +1898,10 @@ module wagga_sb_tb;
       traffic_planes = 4'hf;
       drain(6000, "commit burst on plane 0");
     end
+
+    // every plane takes the slices in turn
+    for (int p = 0; p < 4; p++)
+      response_turns(p);
 
     // 240 parked writes leave 16 of the 256 rows of plane 0, so a row lost by any case above shows here
     $display("credits: %0d parked writes from plane 0 in every slice, then 16 writes that can issue", PARK_LIMIT);
@@ -2220,6 +2296,56 @@ module wagga_sb_tb;
     end
   endtask
 
+  // Three flows of a bucket are at the controller and the fourth went idle in the current epoch, so a
+  // new flow must take the idle way although no way is older. The new flow's second header, sent while
+  // its first is in flight, must find it and not open it again.
+  task automatic reuse_in_current_epoch(input int slice);
+    int bucket;
+    logic [6:0] src [5];
+    logic [39:0] addr [5];
+    int rid [5];
+    int next;
+    int probe;
+    logic [31:0] opened;
+    $display("timeout: slice %0d, a new flow takes the one idle way, used in the current epoch", slice);
+    bucket = new_bucket(slice);
+    for (int i = 0; i < 5; i++) begin
+      src[i] = new_src();
+      addr[i] = flow_addr(src[i], slice, bucket);
+    end
+    send_new(src[3], addr[3], 0, 0, rid[3]);
+    drain(200, "idle flow of the current epoch");
+
+    // hold three flows at the controller, then open the new one
+    hold_acks[slice] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send_new(src[i], addr[i], 1'(i % 2), i + 1, rid[i]);
+      wait_issue(rid[i], 100);
+    end
+    read_counter(slice, CNT_FLOWS_OPENED, opened);
+    send_new(src[4], addr[4], 1, 0, rid[4]);
+    wait_issue(rid[4], 100);
+    make_request(src[4], addr[4], 0, next);
+    send(next, 2);
+    step(20);
+    expect_held(slice, 1, "second header of the new flow");
+    check_opened(slice, opened, 1, "new flow beside three busy flows and one idle flow");
+
+    // release the acknowledgements, then the busy flows must still know their next sequence
+    hold_acks[slice] = 1'b0;
+    chan_release(slice);
+    drain(400, "new flow in the idle way");
+    auto_resend = 0;
+    for (int i = 0; i < 3; i++) begin
+      make_request(src[i], addr[i], 0, probe);
+      send_at(probe, i, cycle + 2, cycle + 2, cycle + 2, 0);
+      wait_response(probe, 1, 200);
+      expect_first(probe, STATUS_COMMIT, "busy flow kept in the bucket");
+    end
+    auto_resend = 1;
+    drain(400, "flows kept beside the new flow");
+  endtask
+
   // timeout: parked headers of unknown flows, and reuse of the oldest idle way
 
   task automatic test_timeout();
@@ -2318,6 +2444,11 @@ module wagga_sb_tb;
       auto_resend = 1;
       drain(1000, "reused flow");
     end
+
+    // An epoch of 65536 cycles keeps every flow of these cases in the current epoch.
+    set_epoch(65535);
+    for (int c = 0; c < 4; c++)
+      reuse_in_current_epoch(c);
 
     // Flows last used one epoch apart keep their order of age across the wrap of the epoch number. Each
     // round starts 9 epochs after the one before, so the four rounds see all four epoch numbers.
