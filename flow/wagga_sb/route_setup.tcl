@@ -67,8 +67,10 @@ proc global_route {args} {
       -resistance_aware -critical_nets_percentage 20]
   }
   if {"-end_incremental" in $args} {
-    return [global_route_stock {*}$args -congestion_iterations 30 -allow_congestion \
-      -resistance_aware -critical_nets_percentage 20]
+    global_route_stock {*}$args -congestion_iterations 30 -allow_congestion -resistance_aware \
+      -critical_nets_percentage 20
+    ensure_routes
+    return
   }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
@@ -76,6 +78,22 @@ proc global_route {args} {
   }
   estimate_parasitics -placement
   global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
+}
+
+# Route all nets again where the global routes were lost
+# On trial g1 the incremental route after repair ended with overflow, and the parasitics estimate that
+# follows antenna repair then stopped (EST-0005, no global routes) after two hours of repair.
+proc ensure_routes {} {
+  if {![grt::have_routes]} {
+    puts "route: no global routes left, so all nets are routed again"
+    estimate_parasitics -placement
+    global_route_stock -congestion_iterations 30 -allow_congestion -resistance_aware -critical_nets_percentage 20
+  }
+}
+rename repair_antennas repair_antennas_stock
+proc repair_antennas {args} {
+  repair_antennas_stock {*}$args
+  ensure_routes
 }
 
 # Detailed route: the H-tree's guides, at most 20 iterations, and a database before fill
