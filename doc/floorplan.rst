@@ -707,6 +707,8 @@ Flow
      - ``wsb_slice/cts.odb``, with the clock tree and setup and hold repaired on the propagated clock
    * - ``slice-route``
      - ``wsb_slice/route.odb``, routed and filled, with ``global_route.odb`` kept before detailed routing
+   * - ``slice-eco``, ``top-eco``
+     - ``LEVEL/eco.odb``, the routed database with the ECO below
    * - ``slice-final``
      - ``wsb_slice/final.odb``, ``final.gds`` and ``final.v``, and the views refreshed from them
    * - ``slice-abstract``
@@ -737,7 +739,16 @@ for the hold repair, which needs about half as many of them as of ``BUFx2``.
 
 Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
 route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
-from extracted parasitics, and the database is written before extraction. The slice views are
+from extracted parasitics, and the database is written before extraction.
+
+The ECO stage then reads the routed database with those parasitics. Each cell on a path within 5 ps of
+a setup miss in the ``func`` mode is swapped to its SLVT twin, which has the same layout, so no wire
+changes; the swaps stop at 30% SLVT cells. A standard-cell load of a tie cell whose input slew is
+within 20 ps of the 320 ps limit gets a tie cell of its own, because synthesis shares one tie cell among
+all constant inputs. Where a tie cell is added, every signal net is routed again from its guides, and
+a new net that the incremental global route leaves without a guide gets one over its pins' gcells. A
+route that kept the other nets' wires did not converge, since the routed database, read into a new
+session, shows router markers that sign-off's DRC does not flag. The slice views are
 written from ``final.odb`` with extracted parasitics and the propagated tree. CI writes them from
 the placed slice instead (``SLICE_VIEW_STAGE=place``), so that the top can be synthesized without
 routing the slice.

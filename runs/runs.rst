@@ -224,10 +224,71 @@ scripts that the run used.
      - 58.5% of all levels at placement
      - L in 429.8 x 224.91 um
 
+   * - fourth pass, slice ECO 1
+     - 7ab5126 to c8f077e (ECO stage)
+     - ``wsb_slice``
+     - ECO on the third pass's routed slice (one tie cell, 77 SLVT swaps), every signal net routed
+       again from its guides; sign-off (SIGNOFF FAIL: the new tie net open)
+     - +6.5 / +207.5 (ECO stage, extracted); sign-off +6.5 at SS
+     - 0
+     - +28.2 / +12.6 (ECO stage); sign-off +11.9
+     - none reported
+     - 0 router violations after 8 iterations; DRC pass; one net open (routing, LVS, parasitics)
+     - cell area 4,823.3 um2 (sign-off)
+     - 88.56 x 99.36 um
+   * - fourth pass, slice ECO 2
+     - 5e11221 (ECO stage with guides for new nets)
+     - ``wsb_slice``
+     - ECO as above, then ``make slice-final``; sign-off SIGNOFF PASS, 28 checks passed
+     - +9.0 / +207.4 (ECO stage, extracted); sign-off +9.0 at SS
+     - 0
+     - +25.0 / +12.5 (ECO stage); sign-off +12.0
+     - none reported
+     - 0 router violations after 8 iterations; DRC and LVS pass
+     - cell area 4,823.3 um2 (sign-off)
+     - 88.56 x 99.36 um
+   * - fourth pass, top s8
+     - ac4f9ff (third-pass RTL)
+     - ``wagga_sb``
+     - global route and ``repair_design``; stopped in hold repair to make room for g1
+     - +1.4 at placement; -92.5 after the tree; -161.9 / +224.7 at global route
+     - -26,517.6 at global route
+     - +10.2 / -2.5 after the tree; -41.5 / -65.9 at global route before repair
+     - 7 edges after 30 iterations
+     - not detail-routed
+     - 60% (design area over the core, after the tree)
+     - L in 429.8 x 224.91 um
+   * - fourth pass, top g1
+     - 237edbc (read check), 4 threads to the tree, 10 for routing
+     - ``wagga_sb``
+     - global route, ``repair_design`` (17 min) and hold repair (about an hour, -25.5 ps left); stopped
+       with EST-0005 before detailed route
+     - +54.0 at placement; -25.4 after the tree; -179.8 / +211.5 at global route
+     - -182.0 after the tree; -21,757.4 at global route
+     - +14.2 / +7.9 after the tree; -81.4 / -106.4 at global route before repair
+     - 19 edges after 30 iterations
+     - not detail-routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - fourth pass, top g4
+     - 237edbc, routing stage without its repair at global route, 10 threads
+     - ``wagga_sb``
+     - detailed route, 12 iterations in 82 minutes; killed by the kernel for memory (32 GB) beside the
+       slice ECO and CI
+     - -179.8 / +211.5 at global route (not repaired)
+     - -21,757.4 at global route
+     - -81.4 / -106.4 at global route (not repaired)
+     - 19 edges after 30 iterations
+     - 39,555 after the first iteration, 960 after the twelfth, nearly all M6 and V6 over the slices'
+       north edges (S2, S3) and south edges (S0, S1)
+     - not counted
+     - L in 429.8 x 224.91 um
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
-``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst`` and ``closure.rst``.
+``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst`` and
+``closure-fourth.rst``.
 
 Records
 -------
@@ -242,3 +303,4 @@ Records
 - Reset test on the final netlist and the minimum reset length (``reset-gatesim.rst``)
 - Slice closure: static drop, hold margin and clock spread (``slice-closure.rst``)
 - Third pass: closure by class (``closure.rst``)
+- Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
