@@ -25,10 +25,10 @@ wsb_slice,core_area_um2,8398.08
 wsb_slice,die_area_um2,8799.32
 wsb_slice,excepted_endpoints,0
 wsb_slice,exceptions,2
-wsb_slice,hold_slack_ns,0.012283
+wsb_slice,hold_slack_ns,0.012019
 wsb_slice,period_ns,1.111
 wsb_slice,power_mw,33.5853
-wsb_slice,setup_slack_ns,-0.005338
+wsb_slice,setup_slack_ns,0.008993
 wsb_slice,synth_cells,23367
 wsb_slice,timed_endpoints,24528
 wsb_slice,wire_length_um,180259
