@@ -172,7 +172,14 @@ floorplan routes at all. With 10 threads the router read:
      - 3.3
      - 2 to 3 each
 
-The second pass's first iteration on the old floorplan had left 56,378. The report of the tenth
+The second pass's first iteration on the old floorplan had left 56,378.
+
+Derating M6 at global route, so that the router spreads its M6 wires, does not help: trial g7 (g4
+with M6 derated by 0.15) ended global route with 3,136 overflowing edges (2,197 on M6, against 19 in
+all on g1) after 30 iterations that took over an hour, and setup at -371.8 ps. M6 over the slices is
+full at the demand that the top has, so the next step is less demand there (fewer nets across the
+slices, or narrower M6 straps over them), not a lower capacity. g7 was stopped in its first
+detailed-route iteration. The report of the tenth
 iteration holds 1,033 markers: 736 on M6, 166 on V6 and 63 on M7, mostly shorts (406), end-of-line
 keep-outs (330) and cut spacing (153). They lie over the slices' edges that face the band: x = 240 to
 420 um at y = 80 to 120 um (S2 and S3), and x = 0 to 200 um at y = 120 to 160 um (S0 and S1), where M6
