@@ -283,6 +283,17 @@ scripts that the run used.
        north edges (S2, S3) and south edges (S0, S1)
      - not counted
      - L in 429.8 x 224.91 um
+   * - fourth pass, top g7
+     - 237edbc, g4 with M6 derated by 0.15 at global route, 10 threads
+     - ``wagga_sb``
+     - global route (over an hour); stopped in the first detailed-route iteration
+     - -371.8 at global route (not repaired)
+     - -96,940.5 at global route
+     - -255.9 at SS at global route (not repaired)
+     - 3,136 edges after 30 iterations (2,197 on M6)
+     - not counted
+     - not counted
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
