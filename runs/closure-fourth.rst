@@ -6,7 +6,7 @@ top's worst path in the plane buffer's read check, and works on the top's routin
 at global route had never finished on the third pass's floorplan. The slice was built in the working
 build folder (the third pass's second build, then the ECO below). The top ran as trials in development
 folders with the committed scripts: the old RTL in the working build (s8), and the new RTL from its
-synthesis (g1) with variants of the routing stage (g2 to g5). No ``make signoff`` from a clean checkout
+synthesis (g1) with variants of the routing stage (g2 to g7). No ``make signoff`` from a clean checkout
 ran in this pass.
 
 Slice ECO
@@ -189,7 +189,9 @@ killed it for memory after the twelfth iteration, once CI started beside it and 
 Not run in this pass
 --------------------
 
-- A detailed route of the top with repair at global route, and with the fallback route above.
+- A detailed route of the top with repair at global route, and with the fallback route above. Trial
+  g6 (the committed routing stage on g1's tree-stage database, 4 threads) was still in hold repair
+  after about an hour and was stopped at the end of the pass.
 - The own checks of ``make own-checks``, which need a routed top.
 - ``make signoff`` from a clean checkout.
 
