@@ -124,7 +124,8 @@ incremental route that every parasitics update calls (``updateDirtyRoutes``, Fas
 history), so the cost of repair follows the overflow that global route leaves. The incremental route
 at the end of repair then ended with congestion, and the parasitics estimate after antenna repair
 stopped with EST-0005 (no global routes). The routing stage now routes all nets again where no global
-routes are left.
+routes are left. On trial g6 the routes were still there after the incremental route and were gone
+after antenna repair, which is where the fallback ran.
 
 Global-route trials on g1's tree-stage database (2 threads, 30 iterations) judged two settings
 against g1 (critical nets 20%, lower layers derated by 0.20, 19 edges, -179.8 ps):
@@ -189,9 +190,12 @@ killed it for memory after the twelfth iteration, once CI started beside it and 
 Not run in this pass
 --------------------
 
-- A detailed route of the top with repair at global route, and with the fallback route above. Trial
-  g6 (the committed routing stage on g1's tree-stage database, 4 threads) was still in hold repair
-  after about an hour and was stopped at the end of the pass.
+- A detailed route of the top with repair at global route. Trial g6 ran the committed routing stage
+  on g1's tree-stage database (4 threads). Its repair matched g1 (466 buffers; 189 hold buffers,
+  -25.5 ps left), and its incremental route ended with congestion but kept its routes. Antenna repair
+  then left none (the platform has no diode cell), so the fallback routed all nets again. That route
+  was still running when the trial was stopped at the end of the pass, so no timing after repair
+  and no detailed route came from it.
 - The own checks of ``make own-checks``, which need a routed top.
 - ``make signoff`` from a clean checkout.
 
