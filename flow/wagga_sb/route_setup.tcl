@@ -90,10 +90,21 @@ proc ensure_routes {} {
     global_route_stock -congestion_iterations 30 -allow_congestion -resistance_aware -critical_nets_percentage 20
   }
 }
+# Antenna repair is left out at the top
+# Neither the technology LEF nor the cell LEFs of the platform carry antenna rules or areas, so the
+# repair has nothing to check. On trial g6 of the fourth pass it still dropped every global route,
+# which cost a second global route of all nets (about 21 minutes) before detailed routing.
+# The repair runs as before if a layer of the technology has an antenna rule.
 rename repair_antennas repair_antennas_stock
 proc repair_antennas {args} {
-  repair_antennas_stock {*}$args
-  ensure_routes
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      repair_antennas_stock {*}$args
+      ensure_routes
+      return
+    }
+  }
+  puts "route: antenna repair left out, since no layer of the technology has an antenna rule"
 }
 
 # Detailed route: the H-tree's guides, at most 20 iterations, and a database before fill
