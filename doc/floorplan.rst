@@ -749,7 +749,12 @@ all constant inputs. Where a tie cell is added, every signal net is routed again
 a new net that the incremental global route leaves without a guide gets one over its pins' gcells. A
 route that kept the other nets' wires did not converge, since the routed database, read into a new
 session, shows router markers that sign-off's DRC does not flag. The slice views are
-written from ``final.odb`` with extracted parasitics and the propagated tree. CI writes them from
+written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
+session and from the SDC without the clock port's driving cell. The abstract's obstructions on M1 to
+M5 are clipped to the slice outline: the writer covers the bounding box of all shapes, and the clock
+pin reaches 0.144 um below the south edge, so the obstructions did too, and the top could reach the
+south pins only by a via from M6. Most of the top's detailed-route markers in the fourth pass stood
+on the M6 track next to those edges (``runs/closure-fifth.rst``). CI writes them from
 the placed slice instead (``SLICE_VIEW_STAGE=place``), so that the top can be synthesized without
 routing the slice.
 

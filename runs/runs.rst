@@ -294,12 +294,68 @@ scripts that the run used.
      - not counted
      - not counted
      - L in 429.8 x 224.91 um
+   * - fifth pass, top s9
+     - 2233c5a, make top-route in the working build, 10 threads
+     - ``wagga_sb``
+     - detailed route, stopped in its eleventh iteration at the end of the session
+     - -22.3 / +225.4 at global route before repair; -221.8 / +237.2 after it
+     - -136.0 before repair; -20,472.8 after it
+     - -36.1 / -45.7 before repair; -22.3 / -57.6 after it (1,133 hold buffers)
+     - none after 30 iterations; 2 edges after the incremental route of repair
+     - 42,431 after the first iteration, 97 after the ninth, 80 after the tenth, in the band above S2
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - fifth pass, trial a1
+     - g1's tree-stage database (237edbc), committed routing settings, 2 threads
+     - ``wagga_sb``
+     - global route (clock arrivals read before and after)
+     - -179.8 / +211.5 at global route
+     - -21,757.4 at global route
+     - -81.4 / -106.4 at global route
+     - 19 edges after 30 iterations
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - fifth pass, trials c0 and c1
+     - s9's tree-stage database, clock nets on M2 to M7 (c0) and on M4 to M7 (c1), 2 threads
+     - ``wagga_sb``
+     - global route (clock arrivals read before and after)
+     - c0 -22.3 / +225.4, c1 -34.9 / +224.8 at global route
+     - c0 -136.0, c1 -452.7
+     - c0 -36.1 / -45.7, c1 -36.4 / -46.0
+     - none after 30 iterations in both
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - fifth pass, trial p1
+     - s9's floorplan, registers of channel ports 2 and 3's issue queues fixed in the hub and the band
+       through global placement, 4 threads
+     - ``wagga_sb``
+     - clock tree; stopped in global route
+     - +47.3 / +270.1 at placement; -79.1 / +226.7 after the tree
+     - -3,518.5 after the tree
+     - -59.3 / -67.9 after the tree (s9: +11.6 / +6.0)
+     - not reached
+     - not routed
+     - 50,993 at placement
+     - L in 429.8 x 224.91 um
+   * - fifth pass, trial t1
+     - s9's repaired database (global_route.odb), a fresh global route of all nets, 2 threads
+     - ``wagga_sb``
+     - global route
+     - -203.6 / +222.1 at global route
+     - -32,448.7
+     - -82.4 / -106.5
+     - 5 edges after 30 iterations
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
-``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst`` and
-``closure-fourth.rst``.
+``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
+``closure-fourth.rst`` and ``closure-fifth.rst``.
 
 Records
 -------
@@ -315,3 +371,4 @@ Records
 - Slice closure: static drop, hold margin and clock spread (``slice-closure.rst``)
 - Third pass: closure by class (``closure.rst``)
 - Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
+- Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)

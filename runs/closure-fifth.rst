@@ -1,0 +1,181 @@
+Closure, fifth pass
+===================
+
+The fifth pass finds why the top's detailed route stalled over the slices' edges, fixes it in the
+slice abstract, and runs the top through the committed flow in the working build folder (``make
+top-route`` and on, 10 threads, run s9). Trials ran beside it in development folders: a1 (clock
+arrivals at global route), p1 (issue queues placed next to the plane buffers) and t1 (a fresh global
+route after repair). No ``make signoff`` from a clean checkout ran in this pass.
+
+Top: the slices' south pins were reached only from M6
+-----------------------------------------------------
+
+The fourth pass put the markers left by trial g4's detailed route "over the slices' edges that face
+the band", from a count in 20 um bins. Counted by y in 1 um bins, the tenth iteration's 1,033 markers
+lie on two lines: 494 at y = 105 um (the edge of S2 and S3, which are mirrored) and 456 at y = 122.6
+um (the edge of S0 and S1), 950 in all. They are shorts, end-of-line keep-outs and cut spacing on the
+M6 track next to the edge, between nets of neighbouring slice pins (for example
+``channel_unit[1].u_port.issue_req[35]``, ``[6]``, ``[67]`` and ``[72]`` at x = 179.6 to 180.1 um,
+y = 122.624 um). The x spans of the markers match the slices' south pin groups (``cfg_*`` and
+``iss_*``/``rsp_*``).
+
+The cause is in the slice abstract. ``write_abstract_lef -bloat_occupied_layers`` covers the bounding
+box of all the slice's shapes with obstructions on M1 to M5, and the clock pin, 0.288 um long and
+centred on the south edge, reaches 0.144 um below it. The obstructions therefore ran 0.144 um past
+the edge where the 213 south pins stand on M5 every 0.192 um, so the top could not reach a pin along
+M5 from outside and had to drop a via from M6 onto each one. A register file's obstructions end at its
+edge, which is why its M4 pins route. ``flow/wsb_slice/abstract.tcl`` now clips the obstructions to
+the slice outline after writing the abstract (11 rectangles, the clock pin itself is a pin shape and
+stays; 2233c5a). Nothing of the slice but the clock pin lies outside its outline.
+
+The same strip of obstruction cost capacity at global route along the slices' edges, where the
+slices' M5 pin nets enter. With the clipped abstract and nothing else changed, the top's global route
+(run s9) ends without overflow, against 19 overflowing edges on g1 and g4:
+
+.. list-table:: Global route of the top before repair, same RTL and scripts
+   :header-rows: 1
+
+   * - Figure
+     - g1 (fourth pass, bloated abstract)
+     - s9 (clipped abstract)
+   * - overflowing gcell edges after 30 iterations
+     - 19 (12 on M6)
+     - 0
+   * - setup at SS
+     - -179.8 ps (TNS -21.8 ns)
+     - -22.3 ps (TNS -136.0 ps)
+   * - hold at SS, FF
+     - -81.4, -106.4 ps
+     - -36.1, -45.7 ps
+   * - runtime
+     - 21 min
+     - 19 min
+
+The run's earlier stages read: placement +31.5 ps at SS (ideal clocks), and after the tree and its
+hold repair -14.3 ps at SS with hold +11.6 / +6.0 ps.
+
+Top: clock arrivals at global route
+-----------------------------------
+
+Trial a1 read every register's clock arrival at SS on g1's tree-stage database, first on the tree
+stage's estimate (clock wires at M5's resistance) and then on global-route parasitics (g1, with the
+bloated abstract). On average the registers arrive 10.6 ps earlier at global route, with a spread by
+unit:
+
+- the west units (plane ingress units, plane buffers 0 and 1, the response router) 15 to 37 ps
+  earlier, and the four SRAMs of the plane buffers 22 to 29 ps earlier (480 to 484 ps on the estimate,
+  451 to 463 ps at global route);
+- channel port 2 35 ps later, and the register block 30 ps later;
+- single clock nets in the crowded band above S2 and S3 much later: the leaves of the top tap 2's tree
+  95 to 98 ps, and the gated slot clocks of channel port 3's issue queue up to 163 ps (slot 9, 555.7 to
+  718.8 ps). These nets were among the sources of the overflowing edges.
+
+That is why hold at global route fell to -81.4 ps on g1 (a launch at 443.8 ps into slot 9 at 718.6
+ps). Trials c0 and c1 read the same arrivals on s9's tree-stage database, with the clipped abstract:
+c0 with the committed routing settings (it repeats s9's global route exactly: no overflow, -22.3 ps,
+hold -36.1 / -45.7 ps) and c1 with the local trees' nets on M4 to M7 instead of M2 to M7.
+
+.. list-table:: Register clock arrivals at SS, tree-stage estimate against global route
+   :header-rows: 1
+
+   * - Trial
+     - Mean shift
+     - Shift, range and standard deviation
+     - Registers over 60 ps off
+     - Range at global route
+     - SRAMs at global route
+   * - a1 (g1, bloated abstract, 19 edges)
+     - -10.6 ps
+     - -74.6 to +163.7 ps, 27.8 ps
+     - 105
+     - 448.0 to 719.1 ps
+     - 451.1 to 462.8 ps
+   * - c0 (s9, clock nets on M2 to M7)
+     - -18.4 ps
+     - -57.7 to +46.8 ps, 15.6 ps
+     - 0
+     - 441.7 to 574.6 ps
+     - 453.6 to 467.5 ps
+   * - c1 (s9, clock nets on M4 to M7)
+     - -19.8 ps
+     - -58.6 to +45.6 ps, 15.7 ps
+     - 0
+     - 439.7 to 573.5 ps
+     - 452.2 to 466.2 ps
+
+Without overflow the local trees keep their shape at global route, and their layers make no
+difference (c1: setup -34.9 ps, hold -36.4 / -46.0 ps, no overflow). The clock nets are left on M2
+to M7.
+
+Top: repair at global route
+---------------------------
+
+In run s9 the committed repair sequence ran quickly, since global route left no overflow:
+``repair_design`` resized 209 cells and added 361 buffers for 448 slew misses, and hold repair added
+1,133 hold buffers for 825 endpoints (-45.7 ps at FF) and ended at +10.0 ps in its own view. Both
+together took about 20 minutes, against 17 minutes and about an hour on g1.
+
+The incremental route at the end then ended with 2 overflowing edges (above S2, x = 268 um, y = 104
+to 114 um), and setup on the estimate after it read -221.8 ps (TNS -20.5 ns) with hold -22.3 / -57.6
+ps. The worst path is again channel port 3's issue queue to plane buffer 1's SRAM address: its crossing
+(``place9842``, a BUFx5) now drives 60.1 fF and the next gate takes 253.8 ps, and the SRAM's clock
+arrives at 408.7 ps against a launch at 526.2 ps.
+
+Trial t1 asked whether a fresh global route of all nets would undo the loss. On the repaired database
+it ended with 5 overflowing edges, setup -203.6 ps (TNS -32.4 ns) and hold -82.4 / -106.5 ps: no
+better. Its worst path (channel port 3's read select to its credit count) launches at 627.5 ps and
+captures at 480.8 ps. The loss comes with the clock arrivals of channel port 3's issue queue, which
+move by up to 140 ps from one global route to the next: 487.1 ps at the worst path before repair,
+526.2 ps after the incremental route and 627.5 ps in t1. As trial a1 saw on g1, the local clock nets
+in the band above S2 and S3 are routed there like signal nets, on M2 to M7, and their detours set the
+skew. Both routes after repair overflow in that band (2 of 2 and 3 of 5 edges, at x = 245 to 268 um,
+y = 104 to 114 um), and the clock of channel port 3's issue queue, whose registers lie along it,
+arrives later; whether its nets detour there was not traced net by net. Repair itself hardly touched the band: counted
+on the databases before and after it, hold repair put 908 of its 1,134 new hold buffers in the
+ingress region and 152 in the band under S0 and S1, and the band above S2 and S3 (x = 237 to 430 um,
+y = 105 to 119 um) went from 5,844 to 5,867 cells (44% of its area, 9 new hold buffers). Why so small
+a change makes it overflow again is not known yet; the band routes at the edge of its capacity. Next:
+give that band margin (less of the issue queues' logic in it, or a slice outline that leaves it more
+height, since the slice starts at 57%), and route the local trees' nets there so that they cannot
+detour, judged by the spread of the clock arrivals over two global routes. The detailed route of s9
+runs on the incremental route's guides.
+
+Top: issue queues next to the plane buffers (trial p1)
+------------------------------------------------------
+
+Every channel port's issue queue and every plane buffer's read arbiter form one loop in a cycle: a
+queue's head state goes to the four plane buffers' arbiters, and the grants come back as each queue's
+pop. In the working build the queues of channel ports 2 and 3 sit in the band above S2 and S3 (centres
+at x = 269 and 359 um), 70 to 320 um east of the plane buffers (x = 40 to 201 um), and s9's worst path
+at the tree stage is channel port 3's queue count to channel port 2's read select (-14.3 ps).
+
+Trial p1 placed the registers of those two queues on fixed sites in the hub west of S2 (channel port
+3, x = 204 to 235 um) and in the east of the band under S1 (channel port 2, x = 140 to 222 um), freed
+them after global placement, and ran the committed placement and tree stages. The global placer's own
+regions stopped with GPL-0304 (a target density of -0 in the region), which is why the trial fixed the
+registers instead.
+
+.. list-table:: Trial p1 against s9 (setup at SS)
+   :header-rows: 1
+
+   * - Stage
+     - s9
+     - p1
+   * - placement (ideal clocks)
+     - +31.5 ps
+     - +47.3 ps
+   * - clock tree, after hold repair
+     - -14.3 ps (TNS -58.9 ps)
+     - -79.1 ps (TNS -3,518 ps)
+
+At the tree stage p1's worst path runs from channel port 3's queue, now in the hub, through the
+arbiters to channel port 1's read select in the strip north of the notch: the loop moved with the
+queues that stayed where they were. The loop would have to hold all four queues together next to the
+arbiters, which the band and the hub have no room for at the density that routed. p1 was stopped in
+its global route to free memory for s9's detailed route. The floorplan is unchanged.
+
+Top: detailed route
+-------------------
+
+Run s9's detailed route (10 threads) read 42,431 violations after its first iteration (19 minutes,
+33.4 GB peak).

@@ -8,38 +8,37 @@ top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `
 plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
 `fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
 
-![Top level: placement of the current floorplan, third pass (no routed top exists yet)](runs/top_place_third.png)
+![Top level: placement after repair at global route, fifth pass, run s9 (no routed top exists yet); picture by scripts/layout_picture.py](runs/top_place_fifth.png)
 
 **Not signed off.** Neither level has a SIGNOFF PASS from one `make signoff`. At the top, routing,
 DRC, LVS, timing, clock slew and skew, static drop and the gate-level reset test are open from the
-second pass's sign-off run, and neither the third nor the fourth pass has a routed top or a sign-off
-run of it. At the slice, the sign-off run on its fourth-pass build (the third pass's routed slice
-with the new ECO stage, in a working build folder) gives SIGNOFF PASS with 28 checks passed, but not
-yet from one `make signoff` from a clean checkout. Every open item stands in `signoff/pending` with
-its figure, and `runs/closure-fourth.rst` and `runs/closure.rst` give each class's cause and what
-was done.
+second pass's sign-off run, and no later pass has finished a routed top or run sign-off on one. At
+the slice, the sign-off run on its fourth-pass build (the third pass's routed slice with the ECO
+stage, in a working build folder) gives SIGNOFF PASS with 28 checks passed, but not yet from one
+`make signoff` from a clean checkout. Every open item stands in `signoff/pending` with its figure,
+and `runs/closure-fifth.rst`, `runs/closure-fourth.rst` and `runs/closure.rst` give each class's
+cause and what was done.
 
 ## Status
 
-Fourth pass. The slice's last two misses were taken by a scripted ECO on its routed database (`make
-slice-eco`): cells on paths within 5 ps of a setup miss are swapped to their SLVT twin, whose layout
-is the same, and a tie load near the slew limit gets a tie cell of its own. `signoff run` on the
-result gives SIGNOFF PASS with 28 checks passed, setup +9.0 ps and hold +12.0 ps at their worst
-corners (`runs/excerpts/slice-signoff-fourth-pass.txt`).
+Fifth pass. The top's detailed route had stalled on the M6 track beside the slices' south edges: the
+slice abstract's obstructions reached 0.144 um past that edge (the clock pin's overhang), so the top
+could reach the slices' M5 pins only from M6. The abstract is now clipped to the slice outline
+(2233c5a). With nothing else changed, the top's global route ends without overflow (19 edges before)
+at -22.3 ps of setup at SS before repair (-179.8 ps before), and the detailed route of run s9 fell
+from 42,431 violations after its first iteration to 97 after the ninth and 80 after the tenth (none
+of them on the slices' edges; they sit in the band above S2). That run did not end within the
+session: from the tenth iteration on, each took about 45 minutes on one thread, and it was stopped,
+so the top still has no routed database and no sign-off run.
 
-The top's worst path is shorter at the tree stage: the plane buffer now checks every channel port's
-row while its arbiter picks (237edbc), which took setup at SS after the tree from -92.5 to -25.4 ps
-on the same floorplan. Global route still costs about 150 ps, because the plane buffers' clocks
-arrive early on its parasitics and repair at that stage fixes only hold. The repair at global route
-now runs (its incremental route keeps its switches), but it is slow while global route leaves
-overflow, and on trial g1 the incremental route at its end kept no routes. The routing stage now
-routes all nets again in that case, which has not yet run. A detailed route of the top without that
-repair went from 39,555 violations after the first iteration to 960 after the twelfth, nearly all on
-M6 and V6 over the slices' north and south edges; that run was killed by the kernel for memory (32
-GB) before it ended. The top has no routed database and no sign-off run in this pass.
+Repair at global route is now quick without overflow (about 20 minutes, 1,133 hold buffers), but the
+incremental route after it overflows again in the band above S2 and S3, and setup on the estimate
+fell to -221.8 ps: the clock arrivals of channel port 3's issue queue, whose registers lie along that
+band, moved by up to 140 ps from one global route to the next (`runs/closure-fifth.rst`). The slice
+is unchanged from the fourth pass.
 
 No `make signoff` from a clean checkout ran in this pass. The figures below name their run, and
-`runs/closure-fourth.rst` gives the pass's runs, the failed ones too.
+`runs/closure-fifth.rst` gives the pass's runs, the failed ones too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,16 +47,16 @@ No `make signoff` from a clean checkout ran in this pass. The figures below name
 | Bench runs | all pass on RTL and both netlists | RTL: 14 of 14 bench items at d6b1606; slice netlists: 22 of 22 gate-level items (fourth-pass slice ECO); top final netlist: the reset test passes from all four starts on the second pass's netlist with the fixed bench, and the top has no new final netlist | `signoff run`, d6b1606 and the slice ECO build; `checks/reset_gatesim/run.sh`, 97b3ae6 |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | `make ci`, 162bda5 |
 | Mutants caught | at least 85% | top 93.3% (28 of 30; control 20 of 20), slice 93.3% (28 of 30; control 19 of 20). Five survivors (top 0 and 13, slice 8, 12 and 93) show nothing at the ports for any input the interface allows, as the test plan explains; none is proved equivalent | `signoff run --only ...,mutants`, 537a513 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +9.0 ps at SS, FF met; top -25.4 ps at SS after the tree and -179.8 ps at global route before repair (g1), not extracted; flat not run | slice sign-off, fourth pass; top trial g1, 237edbc |
-| Hold at SS and FF | met | slice +12.0 ps; top -25.5 ps left after hold repair at global route (g1) | as above |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +9.0 ps at SS, FF met; top -14.3 ps at SS after the tree, -22.3 ps at global route before repair and -221.8 ps after it (s9), not extracted; flat not run | slice sign-off, fourth pass; top run s9, 2233c5a |
+| Hold at SS and FF | met | slice +12.0 ps; top -36.1 / -45.7 ps at global route before repair, -22.3 / -57.6 ps on the estimate after it (s9, 1,133 hold buffers) | as above |
 | Insertion delay, skew | at most 600 ps, 100 ps | not measured on a third-pass top; second pass 383.3 to 607.8 ps, skew 163.8 ps. Slice flops 294.0 to 327.2 ps behind the slice pin (was 252.9 to 302.5) | `check-clock-tree`, second pass; own STA on the slice's final database, third pass |
 | Clock slew at register pins | at most 60 ps at TT | slice met; top 166.7 ps in the second pass, not measured since | sign-off, second pass |
 | Tap spread at SS | at most 20 ps | 5.4 ps in the second pass | `check-clock-tree`, second pass |
 | SLVT share of cells | at most 32% | 7.52% in the second pass; the slice ECO raised the slice from 2,464 to 2,541 of 31,527 cells (8.1%) | `check-cell-shares`, second pass; ECO stage log, fourth pass |
 | Hold-buffer share of cell area | at most 10% | 7.51% in the second pass | `check-cell-shares`, second pass |
 | Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.23% (VDD) and 0.24% (VSS); top 1.45% (VDD) and 1.35% (VSS) in the own probe on a placed trial, not a sign-off figure | slice sign-off, third pass; own probe, 3432ff4 |
-| DRC, router violations | none | slice 0 router violations, DRC pass; top 960 router violations after 12 detailed-route iterations (g4, killed before the end), nearly all M6 and V6 over the slices' edges | slice ECO and sign-off, fourth pass; top trial g4 |
-| Utilization of the L at the start | 53% | 52.9% from synthesized areas; the placed top reads 58.5% with the slices' tree-stage views, over the floorplan check's own limit of 58% | `doc/floorplan.rst`; `check_floorplan.tcl` on the third-pass top placement |
+| DRC, router violations | none | slice 0 router violations, DRC pass; top 80 router violations after 10 detailed-route iterations (s9, stopped before the end), in the band above S2 (960 after 12 in the fourth pass's g4) | slice ECO and sign-off, fourth pass; top run s9, 2233c5a |
+| Utilization of the L at the start | 53% | 52.9% from synthesized areas; the placed top reads 59.6% with the routed slice's views (75.8% with the slices counted as blocks), over the floorplan check's own limit of 58% | `doc/floorplan.rst`; `make top-check` on run s9's placement, 2233c5a |
 | Plain channels between slices | at most 12 um | 12.0 um | `check_floorplan.tcl` on the third-pass top placement |
 
 "Second pass" is the run of `make signoff` from a clean checkout of commit 12d4964 with 14 threads
@@ -73,8 +72,8 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 Own checks: the reset reproduction on the second pass's netlist passes; `make top-rails` fails on the
 second pass's database (two rows, as it should) and passes on the third pass's floorplan; the
-floorplan check of the top's placement fails on utilization (58.5% against 58%, third pass). The own
-checks of `make own-checks` were not run in the third or fourth pass, since no top was finished.
+floorplan check of the top's placement fails on utilization (59.6% against 58% on run s9's placement, 58.5% in the third pass). The own
+checks of `make own-checks` were not run in the third, fourth or fifth pass, since no top was finished.
 
 ## Using the repository
 
@@ -119,5 +118,6 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/design_review.rst` | the review findings and what covers each |
 | `doc/integration.rst` | integration notes: outline, pins, layers, power hook-up, clock, I/O timing, reset, scan and open items |
 | `runs/runs.rst` | the table of runs and their records |
+| `runs/closure-fifth.rst` | the fifth pass: the slice abstract's obstructions, the top's global route and detailed route |
 | `runs/closure-fourth.rst` | the fourth pass: the slice ECO, the plane buffer's read check and the top's routing stage |
 | `runs/closure.rst` | the third pass: misses by class, causes, fixes and what is still open |
