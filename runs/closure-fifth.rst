@@ -174,8 +174,164 @@ queues that stayed where they were. The loop would have to hold all four queues 
 arbiters, which the band and the hub have no room for at the density that routed. p1 was stopped in
 its global route to free memory for s9's detailed route. The floorplan is unchanged.
 
+Trial h1 tried a hold margin of 30 ps at the tree stage (10 ps in the flow) on s9's tree, so that
+repair at global route would have less to do. Hold repair then found 24,231 endpoints under the
+margin (-99.2 ps at its start) and after 31 minutes stood at -15.7 ps with 1,118 buffers, moving by a
+few buffers a minute; it was stopped.
+
 Top: detailed route
 -------------------
 
-Run s9's detailed route (10 threads) read 42,431 violations after its first iteration (19 minutes,
-33.4 GB peak).
+Run s9's detailed route (10 threads) is the first on this floorplan with the clipped abstract and the
+repair at global route. It ended with no violations after 17 iterations, in 2 h 54 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - violations
+     - 42,431
+     - 9,398
+     - 7,535
+     - 1,234
+     - 619
+     - 294
+     - 187
+     - 132
+     - 97
+   * - minutes
+     - 18.9
+     - 20.8
+     - 11.3
+     - 7.6
+     - 3.0
+     - 2.1
+     - 1.9
+     - 1.6
+     - 1.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - kind
+     - guide tiles
+     - guide tiles
+     - guide tiles
+     - guide tiles
+     - stubborn tiles
+     - guide tiles
+     - guide tiles
+     - stubborn tiles
+   * - violations
+     - 80
+     - 76
+     - 53
+     - 53
+     - 6
+     - 6
+     - 6
+     - 0
+   * - minutes
+     - 39.1
+     - 19.3
+     - 20.6
+     - 18.9
+     - 4.8
+     - 0
+     - 0
+     - 2.0
+
+The run peaked at 35.2 GB. In the guide-tile iterations one tile kept a single thread busy for most of
+each iteration (a stack sample showed one worker in its end-of-line checks and the others waiting,
+and the process used one core), so four of them cost 98 minutes for 44 violations; the stubborn-tile
+iterations used 7 to 8 threads and cleared the rest in 7 minutes. The sixth iteration's report holds
+294 markers, all at x = 235 to 310 um and y = 108 to 116 um, in the band above S2: end-of-line keep-outs, shorts and spacing on M2 to M4 (61 keep-outs
+on M4, 35 shorts on M2, 30 keep-outs on M2, 25 spacing on M3), and none on M6 or at a slice's edge.
+
+That band is the fullest strip of the top. On s9's repaired database its rows (x = 237 to 430 um, y
+= 107 to 117 um) hold 55 to 72% of cell area in 10 um bins, with 11 to 13 signal pins per um2, and
+take the pins of S2's and S3's north edges from below and of channel ports 2 and 3 from above. The
+floorplan check on s9's placement reads 59.6% of all levels against its own limit of 58%.
+
+Top: timing after the route, and the ECO
+----------------------------------------
+
+The routing stage's extraction reads setup -299.2 ps at SS (TNS -32.3 ns; +220.2 ps at FF) and hold
+-36.0 / -48.4 ps (SS / FF). The worst path is the one that global route after repair showed:
+channel port 3's read select (clock at 574.7 ps) through two crossings into plane buffer 1's SRAM
+address (clock at 473.3 ps). ``place9842`` (BUFx5) drives 67.2 fF and the next gate takes 308.4 ps,
+and ``place9464`` (BUFx2) drives 33.3 fF and the next gate takes 174.3 ps. The top repairs only hold
+at global route, so nothing rebuffered them. With global route free of overflow, repair there takes
+about 20 minutes, so setup repair at that stage (rebuffering these crossings) is the next step.
+
+``make top-eco`` added no tie cell, so nothing was routed again, and swapped 452 cells on the worst
+paths to their SLVT twin (SLVT 5,669 to 6,121 of 61,725 cells). On its extraction setup at SS went from
+-299.2 to -133.9 ps (TNS -32.3 to -7.7 ns); hold at FF went from -48.4 to -54.3 ps. It leaves 803
+electrical misses: 797 pins over the 320 ps slew limit (the worst the scan enables of plane ingress 3's
+beat registers, 897 ps; 40 of them are register clock pins) and 6 drivers over 92.16 fF (the worst
+``place11258``, 109.5 fF). Repair at global route had cleared 448 slew misses on its estimate; the
+routed wires are longer.
+
+Top: sign-off run and own checks
+--------------------------------
+
+``make top-final`` wrote the final database, netlist and GDS with the slices merged from the ECO
+database, and ``signoff run signoff/wagga_sb.toml`` ran on them (the working build; the slice is the
+fourth pass's signed-off build). It is the first sign-off run of a routed top since the second pass:
+
+- routing, LVS and static drop pass, and the sign-off command asked for their pending rows to go
+  (``nothing fails under the pending row``); they were removed;
+- the gate-level items pass on the new final netlist, the reset test among them, so the
+  ``wagga_sb:gatesim`` row was removed too;
+- slack: setup -133.9 ps at SS in ``func`` (169 of 34,416 endpoints, 7.8 ns in all; channel port 3's
+  read select to channel port 1's store count), met at TT and FF; hold -36.0, -46.1 and -51.8 ps at
+  SS, TT and FF (25, 67 and 235 endpoints);
+- electrical: 797 pins over the slew limit at SS, 292 at TT and 270 at FF, and 6 drivers over
+  92.16 fF, as the ECO stage reported.
+
+The project's own checks on the same databases (``make check-scan-slice check-scan-top
+check-four-state check-four-state-netlist check-flat-timing check-clock-tree check-cell-shares
+check-outline``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS: the slice's 4 chains (5,848 flops) and all 20 chains of the block (38,918 flops) flushed
+   * - four-state reset
+     - PASS on the RTL and on the synthesized netlists (23 control outputs known after reset)
+   * - flat timing
+     - FAIL: setup -431.9 ps at SS in ``func`` (TNS -24.4 ns), +109.0 ps in ``shift``, +12.7 ps at FF;
+       hold -36.0 ps at SS and -51.8 ps at FF. The SS ``func`` session also failed its own
+       cross-check at ``u_slice3/arr_hdr[34]`` (-344.5 ps through the pin, -360.9 ps at its loads).
+       The worst flat paths are the arrivals from the plane ingress units to S3, which miss the top's
+       700 ps budget.
+   * - clock tree
+     - FAIL: at SS insertion 420.5 to 695.9 ps (limit 600), skew 213.0 ps over 38,918 flops (limit
+       100), tap spread 21.1 ps (limit 20), the local tree of top tap 2 102.2 ps off the slices'; at FF
+       skew 173.1 ps and tap spread 16.7 ps. The latest register is in channel port 3's issue queue.
+   * - cell shares
+     - FAIL: SLVT 8.67% of cells; hold buffers 10.60% of cell area over all levels (limit 10%), 6.55% at
+       the top and 12.82% in the slice
+   * - outline
+     - PASS: 61.5% of the L by the levels' contents, 77.6% with the slices as blocks

@@ -8,16 +8,15 @@ top level `wagga_sb`, which holds four hardened copies of the scoreboard slice `
 plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its flow table in two
 `fakeregfile_128x64` and its hold buffer in two `fakeregfile_64x64`, so the block has 20 SRAMs.
 
-![Top level: placement after repair at global route, fifth pass, run s9 (no routed top exists yet); picture by scripts/layout_picture.py](runs/top_place_fifth.png)
+![Top level: the routed and filled top of run s9, fifth pass (not signed off); picture by `make pictures`](runs/top_final.png)
 
-**Not signed off.** Neither level has a SIGNOFF PASS from one `make signoff`. At the top, routing,
-DRC, LVS, timing, clock slew and skew, static drop and the gate-level reset test are open from the
-second pass's sign-off run, and no later pass has finished a routed top or run sign-off on one. At
-the slice, the sign-off run on its fourth-pass build (the third pass's routed slice with the ECO
-stage, in a working build folder) gives SIGNOFF PASS with 28 checks passed, but not yet from one
-`make signoff` from a clean checkout. Every open item stands in `signoff/pending` with its figure,
-and `runs/closure-fifth.rst`, `runs/closure-fourth.rst` and `runs/closure.rst` give each class's
-cause and what was done.
+**Not signed off.** Neither level has a SIGNOFF PASS from one `make signoff`. The slice's fourth-pass
+build (in a working build folder) gives SIGNOFF PASS with 28 checks passed. The top was routed to the
+end for the first time in the fifth pass (run s9, in the working build): its sign-off run passes
+routing, LVS, static drop and the gate-level runs, and is open on setup (-133.9 ps at SS), hold
+(-36.0 to -51.8 ps), slew and capacitance (797 and 6 pins), and the clock and DRC items below. The own
+checks fail on flat timing, the clock tree and the hold-buffer share. Every open item stands in
+`signoff/pending` with its figure, and `runs/closure-fifth.rst` gives the pass's runs and causes.
 
 ## Status
 
@@ -25,17 +24,17 @@ Fifth pass. The top's detailed route had stalled on the M6 track beside the slic
 slice abstract's obstructions reached 0.144 um past that edge (the clock pin's overhang), so the top
 could reach the slices' M5 pins only from M6. The abstract is now clipped to the slice outline
 (2233c5a). With nothing else changed, the top's global route ends without overflow (19 edges before)
-at -22.3 ps of setup at SS before repair (-179.8 ps before), and the detailed route of run s9 fell
-from 42,431 violations after its first iteration to 97 after the ninth and 80 after the tenth (none
-of them on the slices' edges; they sit in the band above S2). That run did not end within the
-session: from the tenth iteration on, each took about 45 minutes on one thread, and it was stopped,
-so the top still has no routed database and no sign-off run.
+at -22.3 ps of setup at SS before repair (-179.8 ps before), and `make top-route` (run s9, 10 threads)
+routed the top to 0 violations in 17 detailed-route iterations (2 h 54 min; 42,431 after the first).
+The ECO stage swapped 452 cells to SLVT (setup -299.2 to -133.9 ps), and the top went through
+`make top-final` and `signoff run`.
 
-Repair at global route is now quick without overflow (about 20 minutes, 1,133 hold buffers), but the
-incremental route after it overflows again in the band above S2 and S3, and setup on the estimate
-fell to -221.8 ps: the clock arrivals of channel port 3's issue queue, whose registers lie along that
-band, moved by up to 140 ps from one global route to the next (`runs/closure-fifth.rst`). The slice
-is unchanged from the fourth pass.
+What is open at the top has two main causes. Repair at global route fixes only hold, and the long
+crossings from channel port 3's issue queue to the plane buffers' SRAM addresses are left as the
+placer buffered them (a BUFx5 on 67.2 fF). The incremental route after that repair also overflows
+again in the band above S2 and S3, the fullest strip of the top (55 to 72% of its rows), and the
+clock of channel port 3's issue queue arrives up to 140 ps later there, which sets the clock tree's
+skew (213.0 ps at SS) and insertion (695.9 ps). The slice is unchanged from the fourth pass.
 
 No `make signoff` from a clean checkout ran in this pass. The figures below name their run, and
 `runs/closure-fifth.rst` gives the pass's runs, the failed ones too.
@@ -44,18 +43,18 @@ No `make signoff` from a clean checkout ran in this pass. The figures below name
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,983 to 1,987 at seeds 1 to 5 (1,976 at the lowest of seeds 1 to 16) | bench `workload`, 0353d53 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | bench `latency` in `signoff run --only lock,design,bench`, 3d4b2b4 |
-| Bench runs | all pass on RTL and both netlists | RTL: 14 of 14 bench items at d6b1606; slice netlists: 22 of 22 gate-level items (fourth-pass slice ECO); top final netlist: the reset test passes from all four starts on the second pass's netlist with the fixed bench, and the top has no new final netlist | `signoff run`, d6b1606 and the slice ECO build; `checks/reset_gatesim/run.sh`, 97b3ae6 |
+| Bench runs | all pass on RTL and both netlists | RTL: 14 of 14 bench items at d6b1606; slice netlists: 22 of 22 gate-level items (fourth-pass slice ECO); top final netlist: the gate-level items pass, the reset test among them | `signoff run`, d6b1606 and the slice ECO build; top sign-off of run s9, 2233c5a |
 | Coverage (in CI) | at least 90% of lines and branches | 100% and 100%, slice and top | `make ci`, 162bda5 |
 | Mutants caught | at least 85% | top 93.3% (28 of 30; control 20 of 20), slice 93.3% (28 of 30; control 19 of 20). Five survivors (top 0 and 13, slice 8, 12 and 93) show nothing at the ports for any input the interface allows, as the test plan explains; none is proved equivalent | `signoff run --only ...,mutants`, 537a513 |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +9.0 ps at SS, FF met; top -14.3 ps at SS after the tree, -22.3 ps at global route before repair and -221.8 ps after it (s9), not extracted; flat not run | slice sign-off, fourth pass; top run s9, 2233c5a |
-| Hold at SS and FF | met | slice +12.0 ps; top -36.1 / -45.7 ps at global route before repair, -22.3 / -57.6 ps on the estimate after it (s9, 1,133 hold buffers) | as above |
-| Insertion delay, skew | at most 600 ps, 100 ps | not measured on a third-pass top; second pass 383.3 to 607.8 ps, skew 163.8 ps. Slice flops 294.0 to 327.2 ps behind the slice pin (was 252.9 to 302.5) | `check-clock-tree`, second pass; own STA on the slice's final database, third pass |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +9.0 ps at SS, FF met; top -133.9 ps at SS (169 endpoints), met at TT and FF; flat -431.9 ps at SS (arrivals from the ingress to S3), +12.7 ps at FF | slice sign-off, fourth pass; top sign-off and `check-flat-timing` of run s9, 2233c5a |
+| Hold at SS and FF | met | slice +12.0 ps; top -36.0 ps at SS, -51.8 ps at FF; flat the same | as above |
+| Insertion delay, skew | at most 600 ps, 100 ps | 420.5 to 695.9 ps at SS, skew 213.0 ps (173.1 ps at FF); the latest register is in channel port 3's issue queue | `check-clock-tree` on run s9, 2233c5a |
 | Clock slew at register pins | at most 60 ps at TT | slice met; top 166.7 ps in the second pass, not measured since | sign-off, second pass |
-| Tap spread at SS | at most 20 ps | 5.4 ps in the second pass | `check-clock-tree`, second pass |
-| SLVT share of cells | at most 32% | 7.52% in the second pass; the slice ECO raised the slice from 2,464 to 2,541 of 31,527 cells (8.1%) | `check-cell-shares`, second pass; ECO stage log, fourth pass |
-| Hold-buffer share of cell area | at most 10% | 7.51% in the second pass | `check-cell-shares`, second pass |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.23% (VDD) and 0.24% (VSS); top 1.45% (VDD) and 1.35% (VSS) in the own probe on a placed trial, not a sign-off figure | slice sign-off, third pass; own probe, 3432ff4 |
-| DRC, router violations | none | slice 0 router violations, DRC pass; top 80 router violations after 10 detailed-route iterations (s9, stopped before the end), in the band above S2 (960 after 12 in the fourth pass's g4) | slice ECO and sign-off, fourth pass; top run s9, 2233c5a |
+| Tap spread at SS | at most 20 ps | 21.1 ps (16.7 ps at FF) | `check-clock-tree` on run s9, 2233c5a |
+| SLVT share of cells | at most 32% | 8.67% over all levels (top 9.92% after the ECO's 452 swaps, slice 8.06%) | `check-cell-shares` on run s9, 2233c5a |
+| Hold-buffer share of cell area | at most 10% | 10.60% over all levels (top 6.55%, slice 12.82%) | `check-cell-shares` on run s9, 2233c5a |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.23% (VDD) and 0.24% (VSS); top 1.08% (VDD, 7.55 mV) and 1.22% (VSS, 8.55 mV) | slice sign-off, third pass; top sign-off of run s9, 2233c5a |
+| DRC, router violations | none | slice 0 router violations, DRC pass; top 0 router violations after 17 iterations, routing check passed; DRC: see `signoff/pending` | slice ECO and sign-off, fourth pass; top run s9 and its sign-off, 2233c5a |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; the placed top reads 59.6% with the routed slice's views (75.8% with the slices counted as blocks), over the floorplan check's own limit of 58% | `doc/floorplan.rst`; `make top-check` on run s9's placement, 2233c5a |
 | Plain channels between slices | at most 12 um | 12.0 um | `check_floorplan.tcl` on the third-pass top placement |
 
