@@ -295,15 +295,16 @@ scripts that the run used.
      - not counted
      - L in 429.8 x 224.91 um
    * - fifth pass, top s9
-     - 2233c5a, make top-route in the working build, 10 threads
+     - 2233c5a, make top-route, top-eco and top-final in the working build, 10 threads, then signoff run
      - ``wagga_sb``
-     - detailed route, stopped in its eleventh iteration at the end of the session
-     - -22.3 / +225.4 at global route before repair; -221.8 / +237.2 after it
-     - -136.0 before repair; -20,472.8 after it
-     - -36.1 / -45.7 before repair; -22.3 / -57.6 after it (1,133 hold buffers)
+     - final, sign-off run
+     - -22.3 / +225.4 at global route before repair; -221.8 / +237.2 after it; extracted -299.2 /
+       +220.2 after the route and -133.9 / +220.2 after the ECO (sign-off: -133.9 at SS)
+     - -136.0 before repair; -32,330.2 after the route; -7,739.0 after the ECO
+     - -36.1 / -45.7 before repair; -36.0 / -54.3 after the ECO (sign-off: -36.0 / -51.8)
      - none after 30 iterations; 2 edges after the incremental route of repair
-     - 42,431 after the first iteration, 97 after the ninth, 80 after the tenth, in the band above S2
-     - not counted
+     - 0 after 17 iterations (42,431 after the first); sign-off routing and LVS passed
+     - 61,725 standard cells
      - L in 429.8 x 224.91 um
    * - fifth pass, trial a1
      - g1's tree-stage database (237edbc), committed routing settings, 2 threads
@@ -338,6 +339,17 @@ scripts that the run used.
      - not reached
      - not routed
      - 50,993 at placement
+     - L in 429.8 x 224.91 um
+   * - fifth pass, trial b1
+     - s9's tree-stage database, clock nets on M4 to M7 and the routing stage's repair, 2 threads
+     - ``wagga_sb``
+     - global route and repair
+     - -34.9 / +224.8 before repair; -468.6 / +43.4 after it
+     - -452.7 before repair; -72,876.7 after it
+     - -36.4 / -46.0 before repair; -140.9 / -156.7 after it (1,134 hold buffers)
+     - none after 30 iterations; overflow left after the incremental route
+     - not routed
+     - not counted
      - L in 429.8 x 224.91 um
    * - fifth pass, trial t1
      - s9's repaired database (global_route.odb), a fresh global route of all nets, 2 threads
