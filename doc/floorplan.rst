@@ -750,11 +750,12 @@ a new net that the incremental global route leaves without a guide gets one over
 route that kept the other nets' wires did not converge, since the routed database, read into a new
 session, shows router markers that sign-off's DRC does not flag. The slice views are
 written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
-session and from the SDC without the clock port's driving cell. The abstract's obstructions on M1 to
-M5 are clipped to the slice outline: the writer covers the bounding box of all shapes, and the clock
-pin reaches 0.144 um below the south edge, so the obstructions did too, and the top could reach the
-south pins only by a via from M6. Most of the top's detailed-route markers in the fourth pass stood
-on the M6 track next to those edges (``runs/closure-fifth.rst``). CI writes them from
+session and from the SDC without the clock port's driving cell. Each of the abstract's obstructions
+on M1 to M5 is the slice outline itself. The writer covers the bounding box of all shapes instead:
+the clock pin reaches 0.144 um below the south edge, so the obstructions did too, and the top could
+reach the south pins only by a via from M6 (most of the top's detailed-route markers in the fourth
+pass stood on the M6 track next to those edges); and the shapes end 0.337 um short of the north
+edge, where the top then routed M4 wires inside the outline (``runs/closure-fifth.rst``). CI writes them from
 the placed slice instead (``SLICE_VIEW_STAGE=place``), so that the top can be synthesized without
 routing the slice.
 

@@ -26,7 +26,9 @@ the edge where the 213 south pins stand on M5 every 0.192 um, so the top could n
 M5 from outside and had to drop a via from M6 onto each one. A register file's obstructions end at its
 edge, which is why its M4 pins route. ``flow/wsb_slice/abstract.tcl`` now clips the obstructions to
 the slice outline after writing the abstract (11 rectangles, the clock pin itself is a pin shape and
-stays; 2233c5a). Nothing of the slice but the clock pin lies outside its outline.
+stays; 2233c5a). Nothing of the slice but the clock pin lies outside its outline. The clipped
+obstructions still ended where the slice's shapes end, 0.337 um short of the north edge, which the
+sign-off run below found; each obstruction is now the outline itself.
 
 The same strip of obstruction cost capacity at global route along the slices' edges, where the
 slices' M5 pin nets enter. With the clipped abstract and nothing else changed, the top's global route
@@ -104,8 +106,10 @@ hold -36.1 / -45.7 ps) and c1 with the local trees' nets on M4 to M7 instead of 
      - 452.2 to 466.2 ps
 
 Without overflow the local trees keep their shape at global route, and their layers make no
-difference (c1: setup -34.9 ps, hold -36.4 / -46.0 ps, no overflow). The clock nets are left on M2
-to M7.
+difference there (c1: setup -34.9 ps, hold -36.4 / -46.0 ps, no overflow). Through the routing
+stage's repair (trial b1, same settings as c1) the M4 to M7 setting did much worse than s9: after
+the incremental route setup read -468.6 ps and hold -140.9 / -156.7 ps. The clock nets are left on
+M2 to M7.
 
 Top: repair at global route
 ---------------------------
@@ -178,6 +182,14 @@ Trial h1 tried a hold margin of 30 ps at the tree stage (10 ps in the flow) on s
 repair at global route would have less to do. Hold repair then found 24,231 endpoints under the
 margin (-99.2 ps at its start) and after 31 minutes stood at -15.7 ps with 1,118 buffers, moving by a
 few buffers a minute; it was stopped.
+
+Trial f1 gave the band above S2 and S3 3.024 um more height by placing S2 and S3 that much lower
+(origin y = 2.952 um in place of 5.976 um; the AHB pins stay on the south edge under S2). The floorplan script
+accepted it (M6 pairs every 10.876 um). It was worse than s9 at every stage it reached: placement
+-2.3 ps (s9 +31.5), the tree -52.0 ps (s9 -14.3), global route 3 overflowing edges and -247.0 ps with
+hold -21.8 / -53.8 ps (s9: none, -22.3 ps). It was stopped in repair, and the floorplan is unchanged.
+Why the lower slices cost timing was not traced; no rows are left under S2 and S3, and the AHB pins
+there stand 2.95 um from S2.
 
 Top: detailed route
 -------------------
@@ -335,3 +347,23 @@ check-outline``):
        the top and 12.82% in the slice
    * - outline
      - PASS: 61.5% of the L by the levels' contents, 77.6% with the slices as blocks
+
+DRC at sign-off
+~~~~~~~~~~~~~~~
+
+The deck ran on 198 of the die's 989 windows and found 393 markers in 3 rules, all in the top's own
+wiring (the second pass: 7,796 in 24 rules). Traced in the final DEF:
+
+- 296 of M4.W.3 (an M4 width an even multiple of the minimum), first at x = 322.5, y = 7.3 um: M4
+  wires of the top run along y = 5.9 to 6.2 um from x = 236 to 334 um (for example ``net11441`` and
+  ``plane_arr_credit[15]``), inside S2's outline (which starts at y = 5.976 um). S2 is mirrored, so
+  the 0.337 um at the slice's north edge that the clipped obstructions left open lie at its bottom,
+  and the router used them. The abstract's obstructions now cover the whole outline (above); the top
+  has not been routed with it yet.
+- 95 of M7.W.2 (M7 wider than 640 nm across), at y = 111.7 to 111.8 um in the band above S2: short
+  pieces of the grid's 1.088 um M7 straps there (for example VSS at x = 289.44 um from y = 108.2 to
+  115.3 um, VDD at x = 290.62 um from y = 106.4 to 117.3 um). Not yet mended.
+- 2 of M5.W.3 (an M5 width an even multiple of the minimum), at S0's clock pin (x = 54.44 um, y =
+  122.45 to 122.74 um): the slice's clock pin is 0.048 um wide, twice M5's minimum, and reaches
+  0.144 um out of the slice, where the top's ``slice_clk_0`` wire joins it. Mending it changes the
+  slice's pins, so the slice must be routed again.

@@ -2,15 +2,19 @@
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 
-# Clip the abstract's obstructions to the slice outline
-# write_abstract_lef -bloat_occupied_layers covers the bounding box of all shapes, and the clock pin
-# reaches 0.144 um below the south edge, so the M1 to M5 obstructions did too. The top could then
-# reach the south pins on M5 only by a via from M6: on trial g4 of the fourth pass, 950 of the 1,033
-# violations left after ten detailed-route iterations were M6 shorts, end-of-line keep-outs and V6
-# cut spacing on the M6 tracks next to the south edges of the four slices (y = 105.3 and 122.6 um).
-# Clipped to the outline, the obstructions end at the edge, as a register file's do, and the M5 pins
-# are reached along M5 from outside. No shape of the slice but the clock pin lies outside its outline.
-proc clip_obstructions {path block} {
+# Set the abstract's obstructions to the slice outline
+# write_abstract_lef -bloat_occupied_layers covers the bounding box of all shapes, not the outline.
+# The clock pin reaches 0.144 um below the south edge, so the M1 to M5 obstructions did too, and the
+# top could reach the south pins on M5 only by a via from M6: on trial g4 of the fourth pass, 950 of
+# the 1,033 violations left after ten detailed-route iterations were M6 shorts, end-of-line keep-outs
+# and V6 cut spacing on the M6 tracks next to the south edges of the four slices (y = 105.3 and 122.6
+# um). Clipped to the outline (fifth pass, run s9), the top routed to the end, but the obstructions
+# then ended 0.337 um short of the north edge, where the slice's shapes end, and the top routed M4
+# wires in that strip inside S2's outline (296 markers of M4.W.3 at sign-off). Each obstruction
+# rectangle therefore becomes the outline itself, as a register file's does: the M5 pins are reached
+# along M5 from outside, and nothing of the top enters the slice below M6. No shape of the slice but
+# the clock pin lies outside its outline, and that pin stays a pin shape.
+proc outline_obstructions {path block} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set x0 [expr {double([$die xMin]) / $dbu}]
@@ -29,8 +33,7 @@ proc clip_obstructions {path block} {
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
       set in_obs 0
     } elseif {$in_obs && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head a b c d tail]} {
-      set box [list [expr {$a < $x0 ? [format %g $x0] : $a}] [expr {$b < $y0 ? [format %g $y0] : $b}] \
-        [expr {$c > $x1 ? [format %g $x1] : $c}] [expr {$d > $y1 ? [format %g $y1] : $d}]]
+      set box [list [format %g $x0] [format %g $y0] [format %g $x1] [format %g $y1]]
       if {$box ne [list $a $b $c $d]} {
         incr clipped
       }
@@ -44,7 +47,7 @@ proc clip_obstructions {path block} {
   set file [open $path w]
   puts -nonewline $file [join $out "\n"]
   close $file
-  puts "abstract: $clipped obstruction rectangles clipped to the outline $x0 $y0 $x1 $y1"
+  puts "abstract: $clipped obstruction rectangles set to the outline $x0 $y0 $x1 $y1"
 }
 
 # Load one corner only, because with several loaded every view takes the slow clock-to-output
@@ -74,5 +77,5 @@ write_timing_model -library_name wsb_slice_$corner -cell_name wsb_slice $::env(W
 if {$corner eq "slow"} {
   set lef $::env(WSB_BUILD)/views/wsb_slice.lef
   write_abstract_lef -bloat_occupied_layers $lef
-  clip_obstructions $lef [ord::get_db_block]
+  outline_obstructions $lef [ord::get_db_block]
 }
