@@ -317,7 +317,19 @@ fourth pass's signed-off build). It is the first sign-off run of a routed top si
   read select to channel port 1's store count), met at TT and FF; hold -36.0, -46.1 and -51.8 ps at
   SS, TT and FF (25, 67 and 235 endpoints);
 - electrical: 797 pins over the slew limit at SS, 292 at TT and 270 at FF, and 6 drivers over
-  92.16 fF, as the ECO stage reported.
+  92.16 fF, as the ECO stage reported;
+- clocks: clock slew 438.9 ps at TT against 60 ps (703 of 15,526 register clock pins, the worst in
+  channel port 3's issue queue in the band above S2), port skew 99.7 / 92.0 / 86.8 ps at SS / TT / FF
+  against 55.6 ps;
+- DRC: 393 markers in 3 rules (below);
+- the outline goal (``die_area_um2`` at most 96,667) passes at 96,666;
+- record: the main figures moved from the recorded second-pass ones (setup -575.5 to -133.9 ps,
+  wire length 1.086 to 1.126 m, synthesized cells 44,881 to 46,281, cell area 10,251 to 10,548 um2).
+  They were recorded from a run of the size, slack, routing and power items with ``--record``.
+
+``SIGNOFF FAIL wagga_sb``: 21 checks passed; failed gatesim, routing, IR and LVS only because their
+pending rows had nothing left to hold open, and record; open DRC, slack, clocks and electrical
+(``runs/excerpts/top-signoff-fifth-pass.txt``). The run took 30 minutes.
 
 The project's own checks on the same databases (``make check-scan-slice check-scan-top
 check-four-state check-four-state-netlist check-flat-timing check-clock-tree check-cell-shares
@@ -367,3 +379,20 @@ wiring (the second pass: 7,796 in 24 rules). Traced in the final DEF:
   122.45 to 122.74 um): the slice's clock pin is 0.048 um wide, twice M5's minimum, and reaches
   0.144 um out of the slice, where the top's ``slice_clk_0`` wire joins it. Mending it changes the
   slice's pins, so the slice must be routed again.
+
+Not run in this pass, and next
+------------------------------
+
+- ``make signoff`` from a clean checkout did not run. The top's routing stage alone took about 3 h 40 min
+  in s9 (detailed route 2 h 54 min at 10 threads), and the slice's took about 3 h in the third
+  pass, so one clean run does not yet fit in a working session.
+- The top was not routed on the abstract whose obstructions cover the whole outline (a0ebdb5); the
+  DRC markers inside S2's outline are expected to go with it, which is unchecked.
+- The slice budgets table in ``doc/floorplan.rst`` still gives the second pass's flat slacks; this
+  pass's flat timing (s9) failed its own cross-check, and ``make check-slice-budgets`` was not run on
+  it.
+- Next, at their causes: setup repair at global route for the long crossings from the issue queues
+  to the plane buffers, now that repair there is quick; margin for the band above S2 and S3 (55 to
+  72% of its rows), so that the incremental route after repair leaves no overflow and the clocks
+  there keep their arrival; repair of slew and capacitance on extracted parasitics in the ECO stage;
+  a slice clock pin of minimum width inside the outline; the short M7 straps above S2.

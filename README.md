@@ -49,7 +49,7 @@ No `make signoff` from a clean checkout ran in this pass. The figures below name
 | Setup at SS and FF, 5% OCV | met, per level and flat | slice +9.0 ps at SS, FF met; top -133.9 ps at SS (169 endpoints), met at TT and FF; flat -431.9 ps at SS (arrivals from the ingress to S3), +12.7 ps at FF | slice sign-off, fourth pass; top sign-off and `check-flat-timing` of run s9, 2233c5a |
 | Hold at SS and FF | met | slice +12.0 ps; top -36.0 ps at SS, -51.8 ps at FF; flat the same | as above |
 | Insertion delay, skew | at most 600 ps, 100 ps | 420.5 to 695.9 ps at SS, skew 213.0 ps (173.1 ps at FF); the latest register is in channel port 3's issue queue | `check-clock-tree` on run s9, 2233c5a |
-| Clock slew at register pins | at most 60 ps at TT | slice met; top 166.7 ps in the second pass, not measured since | sign-off, second pass |
+| Clock slew at register pins | at most 60 ps at TT | slice met; top 438.9 ps (703 of 15,526 pins, in the band above S2); port skew 99.7 ps at SS against 55.6 ps | top sign-off of run s9, 2233c5a |
 | Tap spread at SS | at most 20 ps | 21.1 ps (16.7 ps at FF) | `check-clock-tree` on run s9, 2233c5a |
 | SLVT share of cells | at most 32% | 8.67% over all levels (top 9.92% after the ECO's 452 swaps, slice 8.06%) | `check-cell-shares` on run s9, 2233c5a |
 | Hold-buffer share of cell area | at most 10% | 10.60% over all levels (top 6.55%, slice 12.82%) | `check-cell-shares` on run s9, 2233c5a |
