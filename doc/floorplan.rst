@@ -577,95 +577,97 @@ only keeps its own paths clean against an edge at the mean arrival.
      - 376
      - 65 / 45
      - 0
-     - -301.1 / +95.2
+     - -431.9 / +101.4
    * - ``arr_credit``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +379.5 / +93.0
+     - +352.3 / +72.5
    * - ``iss_valid``, ``iss_req``, ``iss_plane``, ``iss_row``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +551.0 / +31.9
+     - +524.0 / +27.6
    * - ``iss_credit``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +347.5 / +168.6
+     - +371.1 / +141.6
    * - ``cmt_valid``, ``cmt_tag``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +555.0 / +96.8
+     - +582.3 / +102.7
    * - ``rsp_valid``, ``rsp_plane``, ``rsp_data``, ``rsp_write``, ``rsp_row``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +496.5 / +48.5
+     - +436.4 / +53.3
    * - ``rsp_credit``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +333.3 / +149.1
+     - -161.2 / +131.6
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +213.6 / +120.5
+     - -139.3 / +102.1
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +559.2 / +50.9
+     - +495.8 / +28.7
    * - ``rst_n``
      - in
      - 300
      - 776
      - 65 / 45
      - 0
-     - +405.8 / +101.1
+     - +386.3 / +111.8
    * - ``scan_in``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +8,822.9 / +86.7 (shift)
+     - +8,769.9 / +100.8 (shift)
    * - ``scan_out``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +9,041.8 / +146.5 (shift)
+     - +9,028.5 / +130.8 (shift)
 
 The top's setup budget is the port delay of the slice's SDC (its maximum), and the slice keeps the
 rest of the 1076 ps. The hold budget is the boundary hold budget above, which the top carries, and
 the slice's minimum port delays are 0. The last column is the worst slack over the four slices at
 any pin of the group, in the flat timing of both levels with extracted parasitics (setup in the
 ``func`` mode, and in ``shift`` for the scan ports; hold over both modes). It comes from ``make
-check-slice-budgets``, which reads the slice pin tables that ``check-flat-timing`` writes, on the
-second pass (``make signoff`` of commit 12d4964). In that run the SS ``func`` session wrote its
-table but ended FAIL on its own cross-check, which disagreed by 2.4 ps at ``u_slice3/arr_hdr[31]``.
-Every group meets hold at the slice pins, and the arrivals from the ingress (``arr_hdr``, worst at
-``u_slice3/arr_hdr[27]``) miss setup at SS by 301.1 ps.
+check-slice-budgets``, which reads the slice pin tables that ``check-flat-timing`` writes, on the fifth
+pass's routed top (run s9, a working build at commit 2233c5a). In that run the SS ``func`` session
+wrote its table but ended FAIL on its own cross-check, which disagreed by 16.4 ps at
+``u_slice3/arr_hdr[34]``. Every group meets hold at the slice pins. Three groups miss setup at SS:
+the arrivals from the ingress (worst ``u_slice3/arr_hdr[252]``, -431.9 ps), which cross the L to S3;
+``rsp_credit`` (-161.2 ps, ``u_slice3``); and the configuration writes (-139.3 ps, ``u_slice0``).
+The second pass read -301.1 ps on the arrivals and met setup on the other groups.
 
 At the top, every boundary net must show a minimum arrival at the slice pin of at least 65 ps (SS)
 and 45 ps (FF) above the slice's own hold requirement, and the flat timing across both levels must

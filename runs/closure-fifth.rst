@@ -388,9 +388,9 @@ Not run in this pass, and next
   pass, so one clean run does not yet fit in a working session.
 - The top was not routed on the abstract whose obstructions cover the whole outline (a0ebdb5); the
   DRC markers inside S2's outline are expected to go with it, which is unchecked.
-- The slice budgets table in ``doc/floorplan.rst`` still gives the second pass's flat slacks; this
-  pass's flat timing (s9) failed its own cross-check, and ``make check-slice-budgets`` was not run on
-  it.
+- ``make check-slice-budgets`` on s9's flat timing fails: the arrivals to S3 (-431.9 ps),
+  ``rsp_credit`` (-161.2 ps) and the configuration writes (-139.3 ps) miss setup at SS; every group
+  meets hold. The table in ``doc/floorplan.rst`` now gives these figures.
 - Next, at their causes: setup repair at global route for the long crossings from the issue queues
   to the plane buffers, now that repair there is quick; margin for the band above S2 and S3 (55 to
   72% of its rows), so that the incremental route after repair leaves no overflow and the clocks
