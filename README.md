@@ -69,10 +69,13 @@ the top's limits) with its north-east quarter (206.24 x 106.11 um) notched out; 
 um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9% of it (derivation in
 `doc/floorplan.rst`).
 
-Own checks: the reset reproduction on the second pass's netlist passes; `make top-rails` fails on the
-second pass's database (two rows, as it should) and passes on the third pass's floorplan; the
-floorplan check of the top's placement fails on utilization (59.6% against 58% on run s9's placement, 58.5% in the third pass). The own
-checks of `make own-checks` were not run in the third, fourth or fifth pass, since no top was finished.
+Own checks on run s9 (the fifth pass's routed top, with the fourth pass's slice): scan shift through
+all 20 chains (38,918 flops) and through the slice's 4 chains, four-state reset on the RTL and the
+netlists, and the outline pass; flat timing (setup -431.9 ps at SS, hold -51.8 ps at FF, and its own
+cross-check off by 16.4 ps), the clock tree, the hold-buffer share (10.60%) and the slice budgets
+fail. The floorplan check of the top's placement fails on utilization (59.6% against 58% on run s9's
+placement). `make top-rails` fails on the second pass's database (two rows, as it should) and passes
+on the third pass's floorplan.
 
 ## Using the repository
 
