@@ -325,7 +325,8 @@ fourth pass's signed-off build). It is the first sign-off run of a routed top si
 - the outline goal (``die_area_um2`` at most 96,667) passes at 96,666;
 - record: the main figures moved from the recorded second-pass ones (setup -575.5 to -133.9 ps,
   wire length 1.086 to 1.126 m, synthesized cells 44,881 to 46,281, cell area 10,251 to 10,548 um2).
-  They were recorded from a run of the size, slack, routing and power items with ``--record``.
+  They were recorded in ``runs/signoff.csv`` from runs of the size, slack, routing and power items
+  and of the placement item with ``--record`` on the same databases.
 
 ``SIGNOFF FAIL wagga_sb``: 21 checks passed; failed gatesim, routing, IR and LVS only because their
 pending rows had nothing left to hold open, and record; open DRC, slack, clocks and electrical

@@ -3,19 +3,19 @@ wagga_sb,bench_cycles,8642
 wagga_sb,bench_headers_per_kcycle,1981
 wagga_sb,bench_latency_read_cycles,9
 wagga_sb,bench_latency_write_cycles,9
-wagga_sb,cell_area_um2,10251
+wagga_sb,cell_area_um2,10548.3
 wagga_sb,core_area_um2,95253.7
 wagga_sb,die_area_um2,96666.3
 wagga_sb,excepted_endpoints,60
 wagga_sb,exceptions,5
-wagga_sb,hold_slack_ns,-0.04453
+wagga_sb,hold_slack_ns,-0.051763
 wagga_sb,max_delays_ns,0.555
 wagga_sb,period_ns,1.111
-wagga_sb,power_mw,185.277
-wagga_sb,setup_slack_ns,-0.575501
-wagga_sb,synth_cells,44881
+wagga_sb,power_mw,188.781
+wagga_sb,setup_slack_ns,-0.133924
+wagga_sb,synth_cells,46281
 wagga_sb,timed_endpoints,70703
-wagga_sb,wire_length_um,1.08611e+06
+wagga_sb,wire_length_um,1.12595e+06
 wsb_slice,bench_cycles,8619
 wsb_slice,bench_headers_per_kcycle,1987
 wsb_slice,bench_latency_read_cycles,9
