@@ -81,7 +81,7 @@ on the third pass's floorplan.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 776 s on 15 cores in its last run, beside other work |
+| `make ci` | the test command: every check that runs on a landing (below), 721 s on 15 cores in its last run (a0ebdb5), beside other work |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
