@@ -3,9 +3,11 @@ Closure, fifth pass
 
 The fifth pass finds why the top's detailed route stalled over the slices' edges, fixes it in the
 slice abstract, and runs the top through the committed flow in the working build folder (``make
-top-route`` and on, 10 threads, run s9). Trials ran beside it in development folders: a1 (clock
-arrivals at global route), p1 (issue queues placed next to the plane buffers) and t1 (a fresh global
-route after repair). No ``make signoff`` from a clean checkout ran in this pass.
+top-route``, ``top-eco`` and ``top-final`` at 10 threads, then ``signoff run`` and the own checks:
+run s9). Trials ran beside it in development folders: a1, c0 and c1 (clock arrivals at global
+route), p1 (issue queues placed next to the plane buffers), f1 (S2 and S3 lower), t1 (a fresh global
+route after repair), h1 (a larger hold margin at the tree stage) and b1 (clock nets on M4 to M7
+through repair). No ``make signoff`` from a clean checkout ran in this pass.
 
 Top: the slices' south pins were reached only from M6
 -----------------------------------------------------
@@ -30,11 +32,13 @@ stays; 2233c5a). Nothing of the slice but the clock pin lies outside its outline
 obstructions still ended where the slice's shapes end, 0.337 um short of the north edge, which the
 sign-off run below found; each obstruction is now the outline itself.
 
-The same strip of obstruction cost capacity at global route along the slices' edges, where the
-slices' M5 pin nets enter. With the clipped abstract and nothing else changed, the top's global route
-(run s9) ends without overflow, against 19 overflowing edges on g1 and g4:
+Global route changed as much. Run s9 differs from the fourth pass's g1 in the slice's views only:
+the clipped abstract, and the timing views of the slice after its ECO (g1 was placed against the
+third pass's slice). Its global route ends without overflow, against 19 overflowing edges on g1 and
+g4 (12 on M6 over the west part of S2, the rest in the band above S2 and beside plane buffer 3).
+Which of the two differences made this was not tested apart:
 
-.. list-table:: Global route of the top before repair, same RTL and scripts
+.. list-table:: Global route of the top before repair, same RTL and top scripts
    :header-rows: 1
 
    * - Figure

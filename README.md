@@ -23,8 +23,9 @@ checks fail on flat timing, the clock tree and the hold-buffer share. Every open
 Fifth pass. The top's detailed route had stalled on the M6 track beside the slices' south edges: the
 slice abstract's obstructions reached 0.144 um past that edge (the clock pin's overhang), so the top
 could reach the slices' M5 pins only from M6. The abstract is now clipped to the slice outline
-(2233c5a). With nothing else changed, the top's global route ends without overflow (19 edges before)
-at -22.3 ps of setup at SS before repair (-179.8 ps before), and `make top-route` (run s9, 10 threads)
+(2233c5a). With that abstract and the ECO'd slice's views, the top's global route ends without
+overflow (19 edges before) at -22.3 ps of setup at SS before repair (-179.8 ps before; which of the
+two changes made this was not tested apart), and `make top-route` (run s9, 10 threads)
 routed the top to 0 violations in 17 detailed-route iterations (2 h 54 min; 42,431 after the first).
 The ECO stage swapped 452 cells to SLVT (setup -299.2 to -133.9 ps), and the top went through
 `make top-final` and `signoff run`.
