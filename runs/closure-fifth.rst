@@ -72,12 +72,13 @@ unit:
   earlier, and the four SRAMs of the plane buffers 22 to 29 ps earlier (480 to 484 ps on the estimate,
   451 to 463 ps at global route);
 - channel port 2 35 ps later, and the register block 30 ps later;
-- single clock nets in the crowded band above S2 and S3 much later: the leaves of the top tap 2's tree
-  95 to 98 ps, and the gated slot clocks of channel port 3's issue queue up to 163 ps (slot 9, 555.7 to
-  718.8 ps). These nets were among the sources of the overflowing edges.
+- single clock nets much later: leaves of top tap 2's tree 95 to 98 ps, and the gated slot clocks of
+  channel port 3's issue queue, whose registers lie along the band above S2 and S3, up to 163 ps
+  (slot 9, 555.7 to 718.8 ps). Slot clock nets of channel ports 2 and 3 are among the nets that g4's
+  congestion reports list at the crowded gcells of that band.
 
-That is why hold at global route fell to -81.4 ps on g1 (a launch at 443.8 ps into slot 9 at 718.6
-ps). Trials c0 and c1 read the same arrivals on s9's tree-stage database, with the clipped abstract:
+On g1 the worst hold path at global route (-81.4 ps) ends on such a register: a launch at 443.8 ps
+into slot 9 at 718.6 ps. Trials c0 and c1 read the same arrivals on s9's tree-stage database, with the clipped abstract:
 c0 with the committed routing settings (it repeats s9's global route exactly: no overflow, -22.3 ps,
 hold -36.1 / -45.7 ps) and c1 with the local trees' nets on M4 to M7 instead of M2 to M7.
 
