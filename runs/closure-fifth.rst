@@ -135,11 +135,11 @@ it ended with 5 overflowing edges, setup -203.6 ps (TNS -32.4 ns) and hold -82.4
 better. Its worst path (channel port 3's read select to its credit count) launches at 627.5 ps and
 captures at 480.8 ps. The loss comes with the clock arrivals of channel port 3's issue queue, which
 move by up to 140 ps from one global route to the next: 487.1 ps at the worst path before repair,
-526.2 ps after the incremental route and 627.5 ps in t1. As trial a1 saw on g1, the local clock nets
-in the band above S2 and S3 are routed there like signal nets, on M2 to M7, and their detours set the
-skew. Both routes after repair overflow in that band (2 of 2 and 3 of 5 edges, at x = 245 to 268 um,
+526.2 ps after the incremental route and 627.5 ps in t1. The local clock nets are routed like signal
+nets, on M2 to M7. Both routes after repair overflow in that band (2 of 2 and 3 of 5 edges, at x = 245 to 268 um,
 y = 104 to 114 um), and the clock of channel port 3's issue queue, whose registers lie along it,
-arrives later; whether its nets detour there was not traced net by net. Repair itself hardly touched the band: counted
+arrives later; whether its nets detour there was not traced net by net. Repair itself hardly touched
+the band: counted
 on the databases before and after it, hold repair put 908 of its 1,134 new hold buffers in the
 ingress region and 152 in the band under S0 and S1, and the band above S2 and S3 (x = 237 to 430 um,
 y = 105 to 119 um) went from 5,844 to 5,867 cells (44% of its area, 9 new hold buffers). Why so small
@@ -154,8 +154,8 @@ Top: issue queues next to the plane buffers (trial p1)
 
 Every channel port's issue queue and every plane buffer's read arbiter form one loop in a cycle: a
 queue's head state goes to the four plane buffers' arbiters, and the grants come back as each queue's
-pop. In the working build the queues of channel ports 2 and 3 sit in the band above S2 and S3 (centres
-at x = 269 and 359 um), 70 to 320 um east of the plane buffers (x = 40 to 201 um), and s9's worst path
+pop. The queues of channel ports 2 and 3 sit in the band above S2 and S3 (centres at x = 269 and 359
+um in g1's placement), 70 to 320 um east of the plane buffers (x = 40 to 201 um), and s9's worst path
 at the tree stage is channel port 3's queue count to channel port 2's read select (-14.3 ps).
 
 Trial p1 placed the registers of those two queues on fixed sites in the hub west of S2 (channel port
@@ -179,8 +179,9 @@ registers instead.
 
 At the tree stage p1's worst path runs from channel port 3's queue, now in the hub, through the
 arbiters to channel port 1's read select in the strip north of the notch: the loop moved with the
-queues that stayed where they were. The loop would have to hold all four queues together next to the
-arbiters, which the band and the hub have no room for at the density that routed. p1 was stopped in
+queues that stayed where they were. Holding all four queues together next to the arbiters would add
+about 1,200 um2 of queue registers to the hub and the band under S0 and S1 (39% and 47% of their
+area in s9); that was not tried. p1 was stopped in
 its global route to free memory for s9's detailed route. The floorplan is unchanged.
 
 Trial h1 tried a hold margin of 30 ps at the tree stage (10 ps in the flow) on s9's tree, so that
