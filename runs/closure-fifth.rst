@@ -179,9 +179,9 @@ registers instead.
 
 At the tree stage p1's worst path runs from channel port 3's queue, now in the hub, through the
 arbiters to channel port 1's read select in the strip north of the notch: the loop moved with the
-queues that stayed where they were. Holding all four queues together next to the arbiters would add
-about 1,200 um2 of queue registers to the hub and the band under S0 and S1 (39% and 47% of their
-area in s9); that was not tried. p1 was stopped in
+queues that stayed where they were. Holding all four queues together next to the arbiters would put the
+registers of channel ports 1 to 3's queues (about 450 um2 each) into the hub and the band under S0
+and S1, which hold cells on 39% and 47% of their area in s9; that was not tried. p1 was stopped in
 its global route to free memory for s9's detailed route. The floorplan is unchanged.
 
 Trial h1 tried a hold margin of 30 ps at the tree stage (10 ps in the flow) on s9's tree, so that
