@@ -57,7 +57,7 @@ No `make signoff` from a clean checkout ran in this pass. The figures below name
 | Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.23% (VDD) and 0.24% (VSS); top 1.08% (VDD, 7.55 mV) and 1.22% (VSS, 8.55 mV) | slice sign-off, third pass; top sign-off of run s9, 2233c5a |
 | DRC, router violations | none | slice 0 router violations, DRC pass; top 0 router violations after 17 iterations, routing check passed; DRC: see `signoff/pending` | slice ECO and sign-off, fourth pass; top run s9 and its sign-off, 2233c5a |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; the placed top reads 59.6% with the routed slice's views (75.8% with the slices counted as blocks), over the floorplan check's own limit of 58% | `doc/floorplan.rst`; `make top-check` on run s9's placement, 2233c5a |
-| Plain channels between slices | at most 12 um | 12.0 um | `check_floorplan.tcl` on the third-pass top placement |
+| Plain channels between slices | at most 12 um | 12.0 um | `make top-check` on run s9's placement, 2233c5a |
 
 "Second pass" is the run of `make signoff` from a clean checkout of commit 12d4964 with 14 threads
 (`runs/second-pass.rst`). The fourth pass's runs are recorded in `runs/closure-fourth.rst`, the third
