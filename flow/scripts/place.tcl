@@ -16,6 +16,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set density [dict get {wsb_slice 0.68 wagga_sb 0.55} $level]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
+# One tie cell for each constant input, placed at its load
+# Synthesis shares one tie cell among all constant inputs. On the fourth pass's slice one load of a
+# shared tie net read 326.3 ps of input slew after routing, over the 320 ps limit, and the ECO stage's
+# new tie cell then cost a detailed route of every net (2 h at 6 threads).
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
 # Stitch scan chains by location
 # rst_n of the slice comes from a register at the top, so only the top has a synchronizer.
 stitch_scan_chains 4 [dict get {wsb_slice {} wagga_sb {rst_n}} $level]

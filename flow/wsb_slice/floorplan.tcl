@@ -61,7 +61,10 @@ set_io_pin_constraint -region left:* -pin_names [get_ports {arr_valid[*] arr_hdr
 set_io_pin_constraint -region bottom:2-36 -pin_names [get_ports {cfg_* rst_n scan_*}]
 set_io_pin_constraint -region bottom:52-86 -pin_names [get_ports {iss_valid iss_req[*] iss_plane[*] iss_row[*] rsp_valid rsp_plane[*] rsp_data[*] rsp_write rsp_row[*]}]
 set_io_pin_constraint -region right:2-26 -pin_names [get_ports {cmt_valid cmt_tag[*] iss_credit rsp_credit}]
-place_pin -pin_name clk -layer M5 -location [list 44.268 0] -pin_size {0.048 0.288}
+# The clock pin lies inside the outline and is 0.072 um wide. Centred on the edge and 0.048 um wide, it
+# reached 0.144 um outside the slice, and the sign-off deck flagged it at the top (M5.W.3: an M5 width
+# may not be an even multiple of the 0.024 um minimum), where the top's wiring lands on it.
+place_pin -pin_name clk -layer M5 -location [list 44.268 0.144] -pin_size {0.072 0.288}
 # Pins stand four tracks apart. At two tracks the top's detailed router met most of its violations at the
 # slices' pin rows, where it reaches each M5 pin from M6 (1,297 M6, 616 M7 and 332 V6 markers in its first
 # iteration along 60 um of S2's issue edge).
