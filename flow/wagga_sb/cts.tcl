@@ -691,14 +691,17 @@ if {[info exists ::env(WSB_CTS_TREE_ONLY)]} {
   exit
 }
 
-# Repair setup and hold
+# Repair setup, then hold
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair.
+# Setup: the first passes repaired hold only here, because setup repair ran over 570 iterations at -85
+# to -100 ps without gain on the long crossings of the L of their floorplans. On the fifth pass's
+# floorplan the misses after the tree are local: a placement at 4 threads (trial x1 of the sixth pass)
+# left channel port 3's issue queue count loop at -170.8 ps, with a BUFx3 on 38.2 fF and the counter's
+# bits 85 ps apart in clock arrival, where run s9 at 10 threads had -14.3 ps. Setup repair took that
+# to +5.7 ps in 109 s, and hold repair after it kept +5.9 ps (trial x3).
 repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Hold only: the setup misses left after the tree are long crossings of the L (a channel port's issue
-# queue to plane buffer 0, about 1 ns of logic and wire), which sizing no longer shortens. On the first
-# builds setup repair ran over 570 iterations at -85 to -100 ps without gain, whatever -max_passes or
-# -max_iterations said, and they are left for the RTL and the floorplan to cut.
+repair_timing -setup -setup_margin 0 -max_passes 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 
 # Legalize

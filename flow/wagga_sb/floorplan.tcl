@@ -148,7 +148,7 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 
 # Power grid
 # M1 and M2 rails and M5 straps over the top's rows and the plane buffers, M6 and M7 straps, and an
-# M8 and M9 mesh at a 5.4 um pitch that carries power only. M7 straps every 21.6 um, 1.088 um wide,
+# M8 and M9 mesh at a 5.4 um pitch that carries power only. M7 straps every 21.6 um, two pairs of 0.544 um,
 # stand 2 um or more from the trunk (x 220.9) and from the leaves' M7 drops of the first pass's route
 # (x 35.2, 59.9, 200.2, 234.3, 281.4 and 382.0).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -202,7 +202,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 0.096 -pitch 21.6 -offset 7.56
+# Each M7 pair of the first passes, 1.088 um wide, is two pairs of 0.544 um: the sign-off deck allows M7
+# at most 0.64 um wide (M7.W.2), and flagged every strap of the fifth pass that its windows reached (95).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 7.56
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 8.84
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
@@ -214,14 +217,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Give the slices their own M7 straps
-# Each slice draws about 47 mA a rail. Over the slices the M7 pairs stand 7.2 um apart instead of
+# Each slice draws about 47 mA a rail. Over the slices two M7 pairs stand every 7.2 um instead of
 # 21.6 um, which takes the slices' drop from 17 to 9 mV, and they end within 1.2 um of the slice, clear of
 # the tree's leaves and taps between the rows.
 # The halos are 1 um, inside the rows' 2 um keep-out: with 2 um, pdngen left out the stacks to the
 # first rail outside a macro and cut the M5 straps back, so that rail reached its nearest strap only
 # 98 um away (15.2% on VSS above S3).
 define_pdn_grid -name slices -macro -cells wsb_slice -halo {1 1 1 1}
-add_pdn_stripe -grid slices -layer M7 -width 1.088 -spacing 0.096 -pitch 7.2 -offset 2.7
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.096 -pitch 7.2 -offset 2.7
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.096 -pitch 7.2 -offset 3.98
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
