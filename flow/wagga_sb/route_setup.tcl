@@ -34,17 +34,32 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # tap tree, 50 iterations took 53 minutes and left 4 edges.
 set_global_routing_layer_adjustment M2-M5 0.20
 
-# Repair hold alone at the top, as at its clock tree stage: setup repair cannot shorten the long
-# crossings that miss, and ran for hours on them. The shared routing stage calls repair_timing with
-# -setup and -hold, so the top drops -setup here.
-rename repair_timing repair_timing_with_setup
+# Repair setup as well as hold at the top, in bounded passes, and repair slew and capacitance with a
+# margin
+# The first passes repaired hold only here, since setup repair ran for hours on the long crossings of
+# the L. On the fifth pass's floorplan global route before repair read -22.3 ps at SS (run s9), and
+# after the hold-only repair and its incremental route -221.8 ps, with a BUFx5 left on 67.2 fF on the
+# crossing from channel port 3's issue queue to plane buffer 1's SRAM address (-299.2 ps once
+# extracted). Repair on the routed database of s9 took setup from -133.9 to +0.8 ps in about
+# 10 minutes. The routed wires are longer than global route's: s9 left 797 pins over the slew limit
+# after a repair at global route that had cleared 448 on its estimate, so slew and capacitance are
+# repaired to 10% inside their limits.
+rename repair_timing repair_timing_stock
 proc repair_timing {args} {
-  set setup [lsearch -exact $args -setup]
-  if {$setup >= 0} {
-    set args [lreplace $args $setup $setup]
+  if {"-setup" in $args && "-max_passes" ni $args} {
+    lappend args -max_passes 50
   }
-  puts "route: the top repairs hold only"
-  repair_timing_with_setup {*}$args
+  repair_timing_stock {*}$args
+}
+rename repair_design repair_design_stock
+proc repair_design {args} {
+  if {"-slew_margin" ni $args} {
+    lappend args -slew_margin 10
+  }
+  if {"-cap_margin" ni $args} {
+    lappend args -cap_margin 10
+  }
+  repair_design_stock {*}$args
 }
 
 # Global route: resistance-aware layers, at most 30 iterations, and a few overflowing edges allowed
