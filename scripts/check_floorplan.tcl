@@ -276,17 +276,21 @@ if {[catch {
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set layer [[$box getTechLayer] getName]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # A pin stands on an edge when its shape reaches that edge (the slice's clock pin lies inside the
+    # outline, 0.288 um long, with its south side on the edge)
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
     set found ""
-    if {abs($x - $xmin) < 0.1} { set found west }
-    if {abs($x - $xmax) < 0.1} { set found east }
-    if {abs($y - $ymin) < 0.1} { set found south }
-    if {abs($y - $ymax) < 0.1} { set found north }
+    if {$x0 - $xmin < 0.1} { set found west }
+    if {$xmax - $x1 < 0.1} { set found east }
+    if {$y0 - $ymin < 0.1} { set found south }
+    if {$ymax - $y1 < 0.1} { set found north }
     if {[llength $notch] == 2} {
       lassign $notch nx ny
-      if {abs($x - $nx) < 0.1 && $y > $ny} { set found notch_west }
-      if {abs($y - $ny) < 0.1 && $x > $nx} { set found notch_south }
+      if {abs($x1 - $nx) < 0.1 && $y0 > $ny} { set found notch_west }
+      if {abs($y1 - $ny) < 0.1 && $x0 > $nx} { set found notch_south }
     }
     set expected_layer [expr {$found in {west east notch_west} ? "M4" : "M5"}]
     incr checked
