@@ -362,12 +362,67 @@ scripts that the run used.
      - not routed
      - not counted
      - L in 429.8 x 224.91 um
+   * - sixth pass, release build r1, slice
+     - 97ae3fc, clean clone, empty build folder, make slice-final, 6 threads, then signoff run
+     - ``wsb_slice``
+     - final, sign-off run (SIGNOFF PASS)
+     - extracted -41.5 / +180.7 after the route, +5.2 / +203.1 after the ECO (sign-off: +0.8 / +198.9)
+     - -171.6 after the route, 0 after the ECO
+     - +34.8 / +12.3 after the route, +30.0 / +10.8 after the ECO (sign-off: +30.0 / +13.1)
+     - not reported
+     - 0 router violations; sign-off DRC passed on 36 of 90 windows
+     - 32,052 placed
+     - 88.56 x 99.36 um
+   * - sixth pass, trial x1
+     - 97ae3fc scripts with the M7 straps of 8606d9c, the fifth pass's slice views, 4 threads
+     - ``wagga_sb``
+     - clock tree (global route stopped)
+     - -99.2 / +230.8 at placement; -173.2 / +173.7 after the tree (hold-only repair)
+     - -487.0 at placement; -5,111.3 after the tree
+     - -16.6 / -31.1 after the tree
+     - not reached
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - sixth pass, trial x2
+     - as x1, with a placement blockage of 40% density over the band above S2 and S3 (hard, then soft)
+     - ``wagga_sb``
+     - placement failed twice (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - sixth pass, trial x3
+     - x1's tree before repair, repair with setup first, 4 threads
+     - ``wagga_sb``
+     - clock tree (global route stopped for the release build)
+     - -170.8 before repair, +5.7 after setup repair, +5.9 / +214.6 after hold repair
+     - 0 after repair
+     - +13.1 / +2.3 after repair
+     - not reached
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - sixth pass, trials e1 and e2
+     - s9's ECO database and extraction, the repair stage (``flow/wagga_sb/repair.tcl``), 4 threads
+     - ``wagga_sb``
+     - repair, then detailed route of the changed nets (stopped, e1 by DRT-1231, e2 at 50% of the first iteration)
+     - -133.9 / +220.2 before repair; +0.8 / +232.5 after it, changed nets without wires
+     - -7,739.0 before repair; 0 after it
+     - -36.0 / -54.3 before repair; +18.3 / +5.0 after it
+     - not reported
+     - 19,778 at 50% of the first iteration (e2)
+     - 1,119 new or resized cells
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst`` and ``closure-fifth.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst`` and ``closure-sixth.rst``.
 
 Records
 -------
@@ -384,3 +439,4 @@ Records
 - Third pass: closure by class (``closure.rst``)
 - Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
 - Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)
+- Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)

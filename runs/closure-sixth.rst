@@ -1,0 +1,108 @@
+Closure, sixth pass
+===================
+
+The sixth pass mends the three DRC rules that the fifth pass's sign-off run found, adds a repair
+stage on the routed top's extraction, repairs setup at the top's tree and global-route stages, and
+starts the release build: a clean checkout with an empty build folder, which builds the slice and
+the top through the committed flow with ``make``. Trials ran beside it in development folders from
+the fifth pass's databases or from a placement of their own: e1 and e2 (the repair stage on run s9's
+routed database), x1 (the top at 4 threads through the tree), x2 (a density limit over the band above
+S2 and S3) and x3 (setup repair at the tree stage, on x1's tree).
+
+DRC: what the fifth pass's markers were
+---------------------------------------
+
+M7.W.2. The deck's rule is ``m7.sized(-320.nm, 0).sized(320.nm, 0)``, "Max. horizontal width of M7:
+640nm": any M7 shape wider than 0.64 um in x. The fifth pass's 95 markers are not short pieces of
+straps, as its record said, but whole straps, for example VSS at x = 2.187 um from y = 115.28 to
+223.28 um: every 1.088 um M7 strap in the 198 windows that the deck ran. Each 1.088 um pair of the top
+grid and of the slices' macro grid is now two pairs of 0.544 um at the same pitch (8606d9c), the same
+metal in M7. A trial floorplan built them without a message from the grid generator.
+
+M5.W.3. The slice's clock pin was 0.048 um wide, twice M5's minimum, which the deck's rule forbids (an
+M5 width may not be an even multiple of the minimum up to 480 nm), and it stood centred on the south
+edge, 0.144 um outside the slice, where the top's wire lands on it. It is now 0.072 um wide and inside
+the outline (97ae3fc). This changes the slice, which is built again in the release build.
+
+M4.W.3. The top's M4 wires inside S2's outline (296 markers) came from the clipped abstract of the
+fifth pass; the abstract's obstructions cover the whole outline since a0ebdb5. The release build
+routes the top on that abstract for the first time.
+
+Slice: one tie cell for each constant input
+-------------------------------------------
+
+Synthesis shares one tie cell among all constant inputs, and the flow had no tie repair before
+routing. The fourth pass's slice ECO found one load of a shared tie net at 326.3 ps of input slew, over
+the 320 ps limit; its new tie cell made the ECO stage route every net again (2 h 0 min at 6 threads).
+Placement now gives each constant input a tie cell of its own (``repair_tie_fanout``, 97ae3fc): 37
+TIELO and 256 TIEHI cells in a development placement of the slice, 8 TIELO at the top.
+
+Release build: the slice
+------------------------
+
+The release build runs in ``/var/cache`` from a clean clone of 97ae3fc with an empty build folder:
+``make slice-final WSB_THREADS=6``, then ``signoff run signoff/wsb_slice.toml`` (run r1). The slice
+went from synthesis to its final views in 6,230 s (1 h 44 min): its detailed route converged to 0
+violations in 1 h 23 min, and its ECO stage added no tie cell and swapped 90 cells to SLVT, so nothing
+was routed again (the fourth pass's ECO took 2 h 0 min). On the flow's extraction the routing stage
+read setup -41.5 ps at SS and the ECO stage +5.2 ps, hold +30.0 ps (SS) and +10.8 ps (FF).
+
+``SIGNOFF PASS wsb_slice``: 27 checks passed (run r1's sign-off took 6 min). Its figures: setup
++0.8 ps at SS, +198.9 ps at FF; hold +30.0 ps at SS, +13.1 ps at FF; clock skew 38.3 ps and clock slew
+29.6 ps; port skew 20.1 ps; static drop 0.24% (1.68 mV); 32,052 cells placed, 4,861.8 um2 of cells,
+0 router violations; DRC passed on the 36 of 90 windows that the deck drew. Setup at SS passes by
+0.8 ps, which is no margin: the ECO stage's swaps aim at 5 ps on the flow's own extraction, which
+reads 4.4 ps more than sign-off's here.
+
+Top: the tree stage repairs setup
+---------------------------------
+
+Trial x1 placed the top with the committed scripts at 4 threads (run s9 had 10). Placement read
+-99.2 ps at SS (s9: +31.5 ps) and the tree stage -173.2 ps (s9: -14.3 ps), on channel port 3's issue
+queue count loop: ``store_count[2]`` to ``store_count[1]`` through 20 gates, a BUFx3 on 38.2 fF
+(149.2 ps in the NAND2 behind it), and the two bits of the counter 85 ps apart in clock arrival
+(523.8 and 438.3 ps). The tree stage repaired hold only, a choice of the first passes, when setup
+repair ran over 570 iterations without gain on the crossings of their floorplans. Trial x3 ran the
+stage's repair again from x1's tree with setup first: -170.8 to +5.7 ps in 109 s, and after hold repair
++5.9 ps setup and +13.1 ps hold at SS (+2.3 ps hold at FF). The tree stage now does so (8606d9c).
+
+The placement's timing depends on the thread count (timing-driven global placement), so the same
+scripts gave -99.2 ps at 4 threads and +31.5 ps at 10. The release build pins its thread count.
+
+Top: no density limit over the band
+-----------------------------------
+
+Trial x2 put a placement blockage with a density limit of 40% over the band above S2 and S3 (x =
+223.56 to 428.72 um, y = 105.336 to 117.72 um) in the floorplan. The detailed placer treats such a
+blockage as a full one, hard or soft: placement stopped with DPL-0036 on the output buffers of channel
+ports 2 and 3, whose pins lie on the band's north edge. A limit that only global placement sees
+would need a change in the placement script, which the slice shares.
+
+Top: repair on the routed database
+----------------------------------
+
+The routing stage repairs on global-route parasitics, and s9's routed wires were longer: after its
+ECO stage it left 797 pins over the slew limit, 6 drivers over their capacitance limit, setup at
+-133.9 ps and hold at -36.0 ps (SS) and -54.3 ps (FF, on the flow's own extraction). A new top stage
+(``flow/wagga_sb/repair.tcl``, ``make top-repair``) reads the ECO stage's database and extraction,
+repairs slew, capacitance, setup and hold there, legalizes the new and resized cells with every other
+cell locked, removes the wires of the nets that touch them, routes those nets globally and in detail
+with every other wire kept, fills, and extracts again.
+
+On s9's ECO database (trial e1, 4 threads): ``repair_design`` found 659 slew and 1 capacitance
+violations and inserted 232 buffers and resized 288 cells; ``repair_timing`` then took setup from
+-133.9 to +0.8 ps and hold to +18.3 ps at SS and +5.0 ps at FF, on the extraction for every net it
+left alone and without wires for those it changed (EST-0027; placement estimates beside the
+extraction stop the incremental global route with EST-0104, trial e2's first try). 1,119 cells were
+new or resized, and the wires of 1,424 nets were removed. The detailed route stopped 12 minutes into
+its first iteration with DRT-1231 (``u_router.slice_queue[3].u_queue.store_slot[1].slot_data[10]``'s
+scan enable pin has no access point), a register that the repair had not touched. The stage now
+removes the wire of such a pin's net and starts the route again, up to six times.
+
+Trial e2 ran the stage again with that retry. The route stopped at the same pin after 30% of its
+first iteration (7,310 violations), removed the wire of ``net13384`` and started again, and the new
+route read 13,341 violations at 20% and 19,778 at 50% of its first iteration, about what a route of
+every net reads in its first iteration (42,431 on s9), at 32 GB for 4 threads. It was stopped there,
+after 52 minutes, to leave the memory to the release build. How long the stage's route takes to
+converge is therefore not known. The stage is in the flow (``make top-repair``, 8648196); the
+routing stage's repair now aims to leave it less to do (below).
