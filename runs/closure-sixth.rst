@@ -106,3 +106,55 @@ every net reads in its first iteration (42,431 on s9), at 32 GB for 4 threads. I
 after 52 minutes, to leave the memory to the release build. How long the stage's route takes to
 converge is therefore not known. The stage is in the flow (``make top-repair``, 8648196); the
 routing stage's repair now aims to leave it less to do (below).
+
+Release build: the top, through global route
+--------------------------------------------
+
+The release build's ``make signoff WSB_THREADS=10`` started at 20:18 on the same build folder, with
+the checkout fast-forwarded to 8648196 (the slice's inputs unchanged since 97ae3fc, so make skipped
+the slice's stages). The top's stages, from the logs of that run (r1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Setup at SS / FF (ps)
+     - Hold at SS / FF (ps)
+     - Notes
+   * - placement
+     - 20:27
+     - +7.8 / (ideal clocks)
+     - +9.8 / (ideal clocks)
+     - x1's placement at 4 threads read -99.2 ps
+   * - tree
+     - 20:35
+     - -40.0 before repair, +0.2 / +234.9 after
+     - -79.8 before repair, +8.9 / -9.3 after
+     - setup repaired first, then hold
+   * - global route, before repair
+     - about 20:57
+     - -416.6 / +115.6
+     - -49.7 / -74.2
+     - 1 overflowing M6 edge after 30 iterations (18 min 32 s); wire 1,259,127 um
+   * - repair at global route
+     - 22:09
+     - -235.2 after repair_design, -39.1 after setup repair, -100.1 / +222.2 after hold repair and the incremental route
+     - +13.6 / -41.5 after it
+     - repair_design: 640 slew misses, 641 buffers in 488 nets, 288 cells resized; setup repair: 140
+       buffers, 614 cells resized (394 by threshold voltage), 10 cloned, 53 endpoints left;
+       6 overflowing edges (1 each) after the incremental route, at x = 255 um, y = 105 to 119 um
+
+The worst path before repair ran from plane buffer 2's ``read_busy`` to channel port 2's
+``dat[95]``: a BUFx3 placed by the placement stage's repair drove 22 loads over 22.1 fF (349.7 ps),
+followed by an OAI21x1 on 36.5 fF (592 ps of slew) and an AO221x1 on 33.8 fF. The placement
+stage buffered these nets on its own estimate, and the routes are longer: repair_design at global
+route took -416.6 to -235.2 ps. The launching register's clock also arrived 79 ps after the
+capturing one (562.7 against 483.4 ps), through three delay buffers that the tree stage put ahead of
+top tap 1's register tree. After repair the worst path is channel port 3's issue queue
+``entry_valid`` to channel port 1's ``credit_count`` (-100.1 ps), the read arbitration that spans the
+channel ports. Against run s9 the repaired route reads -100.1 ps setup (s9: -221.8 ps) and -41.5 ps
+hold at FF (s9: -57.6 ps), and the repair took 1 h 12 min (s9: about 20 minutes), most of it in
+repair_design with its margin and in hold repair.
+
+The detailed route started at 22:12 and was running when this record was written.
