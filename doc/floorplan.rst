@@ -445,11 +445,13 @@ Power
        branch (y = 113.6 to 114.5)
    * - top
      - M7
-     - 1.088, 21.6
-     - straps, 3.2 um or more from the trunk (x = 220.9); the first lies in the strip west of S0
+     - 0.544, 21.6 (two pairs)
+     - straps, 3.2 um or more from the trunk (x = 220.9); the first lies in the strip west of S0.
+       Each place holds two VDD and VSS pairs of 0.544 um, 1.28 um apart, because the deck allows
+       M7 at most 0.64 um wide (M7.W.2)
    * - top, over each slice
      - M7
-     - 1.088, 7.2
+     - 0.544, 7.2 (two pairs)
      - straps of the slices' macro grid, ending within 1.2 um of the slice's edge
    * - top
      - M8, M9
@@ -743,6 +745,9 @@ Routing stops when global routing leaves overflow. Setup and hold are repaired o
 route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
 from extracted parasitics, and the database is written before extraction.
 
+Placement gives every constant input a tie cell of its own (``repair_tie_fanout``), since
+synthesis shares one tie cell among them all.
+
 The ECO stage then reads the routed database with those parasitics. Each cell on a path within 5 ps of
 a setup miss in the ``func`` mode is swapped to its SLVT twin, which has the same layout, so no wire
 changes; the swaps stop at 30% SLVT cells. A standard-cell load of a tie cell whose input slew is
@@ -750,11 +755,22 @@ within 20 ps of the 320 ps limit gets a tie cell of its own, because synthesis s
 all constant inputs. Where a tie cell is added, every signal net is routed again from its guides, and
 a new net that the incremental global route leaves without a guide gets one over its pins' gcells. A
 route that kept the other nets' wires did not converge, since the routed database, read into a new
-session, shows router markers that sign-off's DRC does not flag. The slice views are
+session, shows router markers that sign-off's DRC does not flag.
+
+At the top the tree stage repairs setup and then hold, and the repair at global route takes setup as
+well as hold, in at most 50 passes, with slew and capacitance kept 10% inside their limits. A repair
+stage follows the ECO stage there (``flow/wagga_sb/repair.tcl``): on the ECO stage's extraction it
+repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell
+locked, removes the wires of the nets that touch them, routes those nets globally and in detail with
+every other wire kept, and extracts again. Where the detailed router finds a pin without an access
+point it removes that pin's net's wire too and starts again. How long its detailed route takes to
+converge on a full repair is not yet known (``runs/closure-sixth.rst``). The slice views are
 written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
-session and from the SDC without the clock port's driving cell. Each of the abstract's obstructions
+session and from the SDC without the clock port's driving cell. The slice's clock pin is 0.072 um
+wide and lies inside the outline, its south side on the edge. Each of the abstract's obstructions
 on M1 to M5 is the slice outline itself. The writer covers the bounding box of all shapes instead:
-the clock pin reaches 0.144 um below the south edge, so the obstructions did too, and the top could
+the clock pin, which reached 0.144 um below the south edge until the sixth pass, took the
+obstructions with it, and the top could
 reach the south pins only by a via from M6 (most of the top's detailed-route markers in the fourth
 pass stood on the M6 track next to those edges); and the shapes end 0.337 um short of the north
 edge, where the top then routed M4 wires inside the outline (``runs/closure-fifth.rst``). CI writes them from
