@@ -107,6 +107,21 @@ after 52 minutes, to leave the memory to the release build. How long the stage's
 converge is therefore not known. The stage is in the flow (``make top-repair``, 8648196); the
 routing stage's repair now aims to leave it less to do (below).
 
+Slice: where its hold buffers stand
+-----------------------------------
+
+The own cell-share check failed in the fifth pass on the hold-buffer share (10.60% over all levels,
+12.82% in the slice). The release build's slice holds 6,279 hold cells (named ``hold<N>`` or HB
+delay cells) of 640.5 um2, 13.17% of its 4,861.8 um2 of cells, counted on r1's final slice database.
+Walking each hold cell's fan-in back through buffers, 87% of that area lies on paths from a register
+and 13% on paths from an input port (``arr_hdr`` 11%): the input budgets are not the cause. Walking
+each one's fan-out to its first register pin, about three quarters of the area ends on a scan input
+(SI): the slice queues' entries 28%, the tracker's entries 16%, the hold unit's tags 13% and bucket 7%,
+against 11% on the queues' D pins. These are shift paths between neighbours in a chain that hang on
+different clock branches (the queues' entries are behind clock gates). The top's tree stage already
+orders each chain by clock branch; the slice's does not. That is the next step for the share, and it
+changes the slice.
+
 Release build: the top, through global route
 --------------------------------------------
 
