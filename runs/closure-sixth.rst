@@ -119,8 +119,16 @@ each one's fan-out to its first register pin, about three quarters of the area e
 (SI): the slice queues' entries 28%, the tracker's entries 16%, the hold unit's tags 13% and bucket 7%,
 against 11% on the queues' D pins. These are shift paths between neighbours in a chain that hang on
 different clock branches (the queues' entries are behind clock gates). The top's tree stage already
-orders each chain by clock branch; the slice's does not. That is the next step for the share, and it
-changes the slice.
+orders each chain by clock branch; the slice's does not.
+
+Trial sc ran the slice's tree stage twice from r1's slice placement at 4 threads: once as committed
+(it reproduced r1's tree stage: 4,087 hold cells, 416.9 um2, 8.99% of 4,638.6 um2 of cells), and once
+with the top's chain ordering (the same code) before repair. Ordered, the chains hang on 200 to 222
+clock nets each and 204 long steps got a buffer; hold repair then found 1,492 endpoints to mend
+instead of 4,252 and left 1,412 hold cells, 144.0 um2, 3.29% of 4,380.5 um2, with setup +21.9 ps
+(+19.7 ps unordered) and hold +21.6 / +9.6 ps (+25.0 / +8.9 ps) at SS / FF on placement parasitics.
+It changes the slice, so it waits until the release build, which was made with the committed slice,
+has finished.
 
 Release build: the top, through global route
 --------------------------------------------
