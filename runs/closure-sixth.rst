@@ -130,6 +130,19 @@ instead of 4,252 and left 1,412 hold cells, 144.0 um2, 3.29% of 4,380.5 um2, wit
 It changes the slice, so it waits until the release build, which was made with the committed slice,
 has finished.
 
+Top: the long clock nets
+------------------------
+
+Run s9's sign-off found clock slew of 438.9 ps at TT on 703 register clock pins, the worst in channel
+port 3's issue queue. On r1's tree before repair, 104 clock nets that drive registers span more than
+60 um (half-perimeter of their pins) and carry 1,020 register clock pins; 224 span more than 40 um.
+In s9's tree the slot clocks of channel port 3's issue queue reached 119.7 um, and each slot's 102
+registers lay from x = 222 to 424 um: 8 in the hub, 78 in the band above S2 and S3 and 16 in the
+channel between S2 and S3. Trial ck built r1's tree with sink clusters of at most 30 um and 10 sinks:
+the same 104 nets and 1,020 pins, so the long nets are not the clusters' diameter but the tree
+builder's topology for sparse gated registers. A split of such nets after the tree, or registers of
+one slot kept together, is left for a later pass.
+
 Release build: the top, through global route
 --------------------------------------------
 
@@ -180,4 +193,5 @@ channel ports. Against run s9 the repaired route reads -100.1 ps setup (s9: -221
 hold at FF (s9: -57.6 ps), and the repair took 1 h 12 min (s9: about 20 minutes), most of it in
 repair_design with its margin and in hold repair.
 
-The detailed route started at 22:12 and was running when this record was written.
+The detailed route started at 22:12. Its first iteration ended with 42,758 violations (s9: 42,431),
+and it was in its second iteration when this record was written.

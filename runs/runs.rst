@@ -417,6 +417,50 @@ scripts that the run used.
      - 19,778 at 50% of the first iteration (e2)
      - 1,119 new or resized cells
      - L in 429.8 x 224.91 um
+   * - sixth pass, trial dr1
+     - e2's database before its detailed route, 5 threads
+     - ``wagga_sb``
+     - detailed route of the repair stage, first two iterations (stopped in the second)
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - 22,892 after the first iteration, 12,952 at 50% of the second
+     - 1,119 new or resized cells
+     - L in 429.8 x 224.91 um
+   * - sixth pass, trial sc
+     - r1's slice placement, the slice's tree stage as committed and with the chains ordered by clock branch, 4 threads
+     - ``wsb_slice``
+     - clock tree
+     - +19.7 / +208.3 as committed, +21.9 / +174.8 ordered
+     - 0
+     - +25.0 / +8.9 as committed, +21.6 / +9.6 ordered
+     - not reached
+     - not routed
+     - hold cells 4,087 (8.99% of cell area) as committed, 1,412 (3.29%) ordered
+     - 88.56 x 99.36 um
+   * - sixth pass, trial ck
+     - r1's top placement, the tree with sink clusters of at most 30 um and 10 sinks, 4 threads
+     - ``wagga_sb``
+     - clock tree before repair
+     - -25.3 / +212.5 (r1: -40.0 / +213.0)
+     - -481.5 (r1: -151.5)
+     - -102.5 / -87.3 (r1: -79.8 / -77.2)
+     - not reached
+     - not routed
+     - 104 clock nets with registers spanning over 60 um, 1,020 register clock pins on them (r1: 104, 1,020)
+     - L in 429.8 x 224.91 um
+   * - sixth pass, release build r1, top
+     - 8648196 (slice from 97ae3fc, the same inputs), make signoff, 10 threads, in the same build folder
+     - ``wagga_sb``
+     - detailed route (running when the pass ended)
+     - +7.8 at placement; +0.2 / +234.9 after the tree; -416.6 / +115.6 at global route before repair; -100.1 / +222.2 after it
+     - -44,063.4 before repair; -6,728.6 after it
+     - +8.9 / -9.3 after the tree; -49.7 / -74.2 before repair; +13.6 / -41.5 after it
+     - 1 edge after 30 iterations; 6 edges after the incremental route of repair
+     - 42,758 after the first iteration
+     - not counted
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
