@@ -761,10 +761,10 @@ At the top the tree stage repairs setup and then hold, and the repair at global 
 well as hold, in at most 50 passes, with slew and capacitance kept 10% inside their limits. A repair
 stage follows the ECO stage there (``flow/wagga_sb/repair.tcl``): on the ECO stage's extraction it
 repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell
-locked, removes the wires of the nets that touch them, routes those nets globally and in detail with
-every other wire kept, and extracts again. Where the detailed router finds a pin without an access
-point it removes that pin's net's wire too and starts again. How long its detailed route takes to
-converge on a full repair is not yet known (``runs/closure-sixth.rst``). The slice views are
+locked, routes the nets that touch them globally, guides any new net that the global route left
+without guides, and then routes every signal net again from its guides, as the routing stage does,
+and extracts again. A detailed route that kept the other nets' wires cost about as much and stopped at
+pins without access points (``runs/closure-sixth.rst``). The slice views are
 written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
 session and from the SDC without the clock port's driving cell. The slice's clock pin is 0.072 um
 wide and lies inside the outline, its south side on the edge. Each of the abstract's obstructions

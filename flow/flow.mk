@@ -189,8 +189,8 @@ $(TOP)/eco.hash: $(TOP)/route.odb WSB_FORCE
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call openroad,$(TOP),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wagga_sb)
 
-# Top repair on the routed database: slew, capacitance, hold and setup on extracted parasitics, with
-# only the changed nets routed again
+# Top repair on the routed database: slew, capacitance, hold and setup on extracted parasitics, then
+# every signal net routed again from its guides
 $(TOP)/repair.hash: $(TOP)/eco.odb WSB_FORCE
 	$(call stamp,$^ $(TOP)/reports/eco.spef $(WSB_ROOT)/flow/wagga_sb/repair.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 

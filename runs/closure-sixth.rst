@@ -103,9 +103,18 @@ Trial e2 ran the stage again with that retry. The route stopped at the same pin 
 first iteration (7,310 violations), removed the wire of ``net13384`` and started again, and the new
 route read 13,341 violations at 20% and 19,778 at 50% of its first iteration, about what a route of
 every net reads in its first iteration (42,431 on s9), at 32 GB for 4 threads. It was stopped there,
-after 52 minutes, to leave the memory to the release build. How long the stage's route takes to
-converge is therefore not known. The stage is in the flow (``make top-repair``, 8648196); the
-routing stage's repair now aims to leave it less to do (below).
+after 52 minutes, to leave the memory to the release build. Trial dr1 ran that route again from e2's
+database with the stopping pin's net unrouted: 22,892 violations after the first iteration (50
+minutes at 5 threads) and 12,952 halfway through the second, against 42,431 and 9,398 for s9's route
+of every net at 10 threads. Keeping the other wires therefore saved about half of the first
+iteration and little after it, and cost two stops at pins without access points. The stage now
+routes the changed nets globally, guides any new net that the global route leaves without guides (as
+the ECO stage does), removes every signal wire and routes every signal net again from its guides,
+as the routing stage does. Trial rs ran that version on r1's slice ECO database (4 threads) up to the
+detailed route: 275 new or resized cells, 541 nets touching them, 32,071 wires removed, setup +5.2 to
++10.5 ps and hold +30.0 / +10.8 to +38.6 / +20.0 ps before routing; it was stopped there, since its
+route beside the release build's would have overrun the memory. The stage is in the flow (``make
+top-repair``).
 
 Slice: where its hold buffers stand
 -----------------------------------

@@ -4,16 +4,14 @@
 # fifth pass left 797 pins over the slew limit at SS, 6 drivers over their capacitance limit, and hold
 # misses of -36.0 ps at SS and -51.8 ps at FF after its ECO stage. This stage reads the ECO stage's
 # database and extraction, repairs slew, capacitance, hold and setup on those parasitics, and routes
-# only what it changed:
+# again:
 #   - new and resized cells are legalized with every other cell locked in place;
-#   - the wires of every net that touches a new or resized cell are removed, and those nets get an
-#     incremental global route and a detailed route that keeps every other wire.
+#   - the nets that touch a new or resized cell get an incremental global route, and every signal net
+#     is then routed in detail again from its guides, as in the routing stage.
 # Where nothing is to mend, the database is written as it is.
 # On run s9's database (trials e1 and e2 of the sixth pass, 4 threads) the repair took setup from
-# -133.9 to +0.8 ps and hold to +18.3 / +5.0 ps (SS / FF) with 1,119 new or resized cells, whose 1,424
-# nets lost their wires. The detailed route that followed read 19,778 violations halfway through its
-# first iteration, about what a route of every net reads, and needed 32 GB: the fewer misses the
-# routing stage leaves, the shorter this stage is.
+# -133.9 to +0.8 ps and hold to +18.3 / +5.0 ps (SS / FF) with 1,119 new or resized cells. Its detailed
+# route costs about what the routing stage's does (below).
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 set level $::env(WSB_LEVEL)
@@ -84,7 +82,7 @@ if {[llength $changed]} {
   }
   check_placement -verbose
 
-  # Remove the wires of every net that touches them
+  # Global route of the nets that touch them
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -93,23 +91,71 @@ if {[llength $changed]} {
       dict set nets [$net getName] $net
     }
   }
-  set destroyed 0
+  puts "repair: [dict size $nets] nets touch them"
+  global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/repair.congestion.rpt
+
+  # Guide the new nets that the incremental route left without guides
+  # A net that lies within one gcell gets no guide, and the detailed router leaves it open without a
+  # violation (the slice's first ECO). Such a net gets guides on M1 to M3 over the gcells of its pins.
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set tech [[ord::get_db] getTech]
   dict for {name net} $nets {
+    if {[llength [$net getGuides]]} continue
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set gx0 [lindex $xs [expr {max(0, [lsearch -bisect -integer $xs $x0])}]]
+    set gy0 [lindex $ys [expr {max(0, [lsearch -bisect -integer $ys $y0])}]]
+    set gx1 [lindex $xs [expr {[lsearch -bisect -integer $xs $x1] + 1}]]
+    set gy1 [lindex $ys [expr {[lsearch -bisect -integer $ys $y1] + 1}]]
+    if {$gx1 eq ""} { set gx1 [[$block getDieArea] xMax] }
+    if {$gy1 eq ""} { set gy1 [[$block getDieArea] yMax] }
+    set box [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
+    foreach layer {M1 M2 M3} via {M2 M3 M2} {
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+      if {$layer eq "M1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    puts "repair: $name guided on M1 to M3 over its pins' gcells"
+  }
+
+  # Remove every signal wire, so that every net is routed again from its guides
+  # With the other nets' wires kept (trials e1 and e2 on run s9's database), the router read 22,892
+  # violations after its first iteration and 12,952 halfway through its second, at 32 GB, against
+  # 42,431 and 9,398 for a route of every net, so keeping them saved little; and it stopped twice at a
+  # pin without access point (DRT-1231) of a register that the repair had not touched. From the guides
+  # alone the route is the routing stage's, which converged on s9 in 17 iterations.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "repair: wires of $destroyed of [dict size $nets] touched nets removed"
-  global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/repair.congestion.rpt
+  puts "repair: wires of $destroyed nets removed"
+  # The H-tree keeps its own guides on M6 and M7 (the level's routing settings)
+  if {[info commands htree_guides] ne ""} {
+    htree_guides $guide_nets
+  }
 
   write_db $::env(WSB_BUILD)/repair_global_route.odb
 
-  # Detailed route of the nets without wires, every other wire kept
-  # On run s9's database the router stopped 12 minutes into its first iteration (DRT-1231) at a scan
-  # enable pin of a register that the repair had not touched, whose net kept its wire. Each time it
-  # stops so, the wire of that pin's net is removed as well and the route starts again.
+  # Detailed route
+  # Each time the router stops at a pin without access point (DRT-1231), the wire of that pin's net
+  # is removed as well, if it has one, and the route starts again.
   set router [expr {[info commands detailed_route_stock] ne "" ? "detailed_route_stock" : "detailed_route"}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin

@@ -31,9 +31,10 @@ the slice's ECO stage no longer routes every net again (the slice now builds in 
 6 threads, against about 5 h). The top's tree stage and its repair at global route now repair setup
 as well as hold (at the tree: -170.8 to +5.9 ps on a 4-thread placement, trial x3), and a new stage
 (`make top-repair`) repairs slew, capacitance, setup and hold on the routed top's extraction and
-routes again only the nets it changed. On run s9's database that repair reached +0.8 ps setup and
-+18.3 / +5.0 ps hold before routing, but its detailed route read 19,778 violations halfway through
-its first iteration and was stopped, so its routed result is not known. None of these changes has
+routes the top again. On run s9's database that repair reached +0.8 ps setup and +18.3 / +5.0 ps
+hold before routing; a detailed route that kept the other nets' wires read 22,892 violations after
+its first iteration, about half of what a route of every net reads, so the stage now routes every
+signal net again from its guides, as the routing stage does. Its routed result is not yet known. None of these changes has
 been through a sign-off run of the top yet.
 
 The top's open items have these causes, from run s9 and this pass's trials: the placer's buffering
@@ -91,7 +92,7 @@ on the third pass's floorplan.
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
 | `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final` | the slice's clock tree, routing, ECO on the routed database (SLVT swaps on setup paths, tie cells for loads near the slew limit), and final database, netlist, GDS and views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) |
-| `make top-cts`, `make top-route`, `make top-eco`, `make top-repair`, `make top-final` | the top's H-tree and local trees, routing, ECO as at the slice, repair of slew, capacitance, setup and hold on the routed top's extraction with only the changed nets routed again, and final database, netlist and GDS with the slices merged |
+| `make top-cts`, `make top-route`, `make top-eco`, `make top-repair`, `make top-final` | the top's H-tree and local trees, routing, ECO as at the slice, repair of slew, capacitance, setup and hold on the routed top's extraction with every signal net then routed again from its guides, and final database, netlist and GDS with the slices merged |
 | `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, then the project's own checks; prints its wall time (outside CI; 9,069 s with `WSB_THREADS=14`) |
 | `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`) and outline (`check-outline`); see `checks/README.rst` and `checks/measures.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases and sign-off outputs, with a manifest; also the last step of `make signoff` |
