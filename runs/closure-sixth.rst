@@ -104,8 +104,8 @@ first iteration (7,310 violations), removed the wire of ``net13384`` and started
 route read 13,341 violations at 20% and 19,778 at 50% of its first iteration, about what a route of
 every net reads in its first iteration (42,431 on s9), at 32 GB for 4 threads. It was stopped there,
 after 52 minutes, to leave the memory to the release build. Trial dr1 ran that route again from e2's
-database with the stopping pin's net unrouted: 22,892 violations after the first iteration (50
-minutes at 5 threads) and 12,952 halfway through the second, against 42,431 and 9,398 for s9's route
+database with the stopping pin's net unrouted: 22,892 violations after the first iteration (24 min 36 s
+at 5 threads) and 12,952 halfway through the second, against 42,431 and 9,398 for s9's route
 of every net at 10 threads. Keeping the other wires therefore saved about half of the first
 iteration and little after it, and cost two stops at pins without access points. The stage now
 routes the changed nets globally, guides any new net that the global route leaves without guides (as
