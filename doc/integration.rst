@@ -8,8 +8,10 @@ clock and time the block in the chip. The behaviour at the ports is specified in
 document, which stays the binding statement where the two overlap.
 
 The block is not signed off. The views below come from the second pass, the ``make signoff`` run of
-commit 12d4964, whose top-level route stops after its first detailed iteration. Every open item is
-listed at the end of this guide.
+commit 12d4964, whose top-level route stops after its first detailed iteration; ``make handoff`` has
+not run on a later build. The open items at the end of this guide give the latest measured figures:
+the slice from the sixth pass's release build (signed off), the top from the fifth pass's routed
+run s9.
 
 Hand-off views
 --------------
@@ -260,35 +262,40 @@ Open items
 ----------
 
 The sign-off items stand in ``signoff/pending`` with their figures, causes and next steps, and the
-project's own checks that fail are recorded with the second pass in the runs folder. At the second
-pass they are:
+project's own checks that fail are recorded in the runs folder. The slice has no open item: the
+sixth pass's release build (run r1, commit 97ae3fc) gives ``SIGNOFF PASS wsb_slice``, with setup at
+SS passing by 0.8 ps. The top's latest figures come from run s9 of the fifth pass (commit 2233c5a,
+routed to 0 router violations); the sixth pass changed the grid's M7 straps, the slice's clock pin
+and the repairs, and the top built with them had not been signed off when this guide was written.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, check
-     - Figure in the second pass
-   * - ``wsb_slice``, IR drop
-     - 0.50171% on VSS against 0.5%
-   * - ``wsb_slice``, slack
-     - hold -0.43 ps at FF on one scan path
-   * - ``wagga_sb``, routing, DRC, LVS
-     - detailed route stopped after its first iteration: 56,378 router violations, 7,796 DRC
-       markers, 1,217 shorts
+     - Latest figure
    * - ``wagga_sb``, slack
-     - setup -575.5 ps at SS, -232.6 ps at TT, -62.1 ps at FF; hold -39.7 ps at SS, -44.5 ps at FF
+     - setup -133.9 ps at SS (169 endpoints), met at TT and FF; hold -36.0 ps at SS, -46.1 ps at TT,
+       -51.8 ps at FF
    * - ``wagga_sb``, clocks
-     - clock slew 166.7 ps at TT against 60 ps; port skew 88.4 ps at SS against 55.6 ps
+     - clock slew 438.9 ps at TT against 60 ps (703 register clock pins); port skew 99.7 ps at SS
+       against 55.6 ps
    * - ``wagga_sb``, electrical
-     - 674 pins over the slew limit at SS, 3 drivers over the capacitance limit
-   * - ``wagga_sb``, IR drop
-     - 4.16% on VDD and 15.2% on VSS against 1.5%
-   * - ``wagga_sb``, gate-level simulation
-     - the reset test fails on the final netlist from three of four start states
+     - 797 pins over the slew limit at SS, 6 drivers over the capacitance limit
+   * - ``wagga_sb``, DRC
+     - 393 markers in 3 rules (M4.W.3, M7.W.2, M5.W.3), whose causes the sixth pass changed
    * - flat timing (``check-flat-timing``)
-     - setup -575.5 ps at SS and -62.1 ps at FF, hold -65.7 ps at SS and -60.8 ps at FF
+     - setup -431.9 ps at SS (arrivals from the plane ingress units to S3), +12.7 ps at FF; hold
+       -36.0 ps at SS and -51.8 ps at FF
    * - clock tree (``check-clock-tree``)
-     - insertion delay up to 607.8 ps and skew 163.8 ps at SS; tap spread 5.4 ps meets its limit
+     - insertion delay 420.5 to 695.9 ps and skew 213.0 ps at SS; tap spread 21.1 ps
+   * - cell shares (``check-cell-shares``)
+     - hold buffers 10.60% of cell area over all levels against 10% (the release build's slice alone
+       13.17%, counted on its final database)
+   * - slice budgets (``check-slice-budgets``)
+     - arrivals to S3 -431.9 ps, ``rsp_credit`` -161.2 ps, configuration writes -139.3 ps at SS
+
+Routing, LVS, static drop (1.08% on VDD, 1.22% on VSS) and the gate-level runs, the reset test among
+them, pass at the top in run s9.
 
 Until these close, treat the timing views as those of an unfinished route. The outline is fixed
 from RTL freeze on.
