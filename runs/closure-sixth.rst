@@ -202,5 +202,12 @@ channel ports. Against run s9 the repaired route reads -100.1 ps setup (s9: -221
 hold at FF (s9: -57.6 ps), and the repair took 1 h 12 min (s9: about 20 minutes), most of it in
 repair_design with its margin and in hold repair.
 
-The detailed route started at 22:12. Its first iteration ended with 42,758 violations (s9: 42,431),
-and it was in its second iteration when this record was written.
+The detailed route started at 22:12 and converged to 0 violations in 1 h 26 min 53 s (s9: 2 h 54 min,
+17 iterations): 42,758 after the first iteration (s9: 42,431), 10,531 after the second, 143 after the
+ninth (s9: 97) and 0 after the thirteenth, at a peak of 35.4 GB. On the routing stage's extraction it
+read setup -193.7 ps at SS (s9: -299.2 ps) and hold -2.1 ps at SS and -52.5 ps at FF (s9: -36.0 and
+-48.4 ps). The ECO stage added no tie cell and swapped cells to SLVT on the worst paths: setup
+-154.1 ps, hold -7.3 ps (SS) and -58.0 ps (FF), and 393 electrical misses left (s9: 803). The repair
+stage then took setup to -49.6 ps and hold to +12.1 ps at SS on that extraction, with 686 new or
+resized cells and 1,418 nets touching them; it removed the wires of 61,357 nets and was routing them
+again from their guides when this record was written.

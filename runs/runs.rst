@@ -453,12 +453,12 @@ scripts that the run used.
    * - sixth pass, release build r1, top
      - 8648196 (slice from 97ae3fc, the same inputs), make signoff, 10 threads, in the same build folder
      - ``wagga_sb``
-     - detailed route (running when the pass ended)
-     - +7.8 at placement; +0.2 / +234.9 after the tree; -416.6 / +115.6 at global route before repair; -100.1 / +222.2 after it
-     - -44,063.4 before repair; -6,728.6 after it
-     - +8.9 / -9.3 after the tree; -49.7 / -74.2 before repair; +13.6 / -41.5 after it
+     - repair stage's detailed route (running when the pass ended)
+     - +7.8 at placement; +0.2 / +234.9 after the tree; -416.6 / +115.6 at global route before repair; -100.1 / +222.2 after it; extracted -193.7 / +208.1 after the route, -154.1 / +218.4 after the ECO; -49.6 at SS after the repair stage's repair, before its route
+     - -44,063.4 before repair; -6,728.6 after it; -16,170.6 after the route; -6,532.3 after the ECO; -771.7 after the repair stage's repair
+     - +8.9 / -9.3 after the tree; -49.7 / -74.2 before repair; +13.6 / -41.5 after it; -2.1 / -52.5 after the route; -7.3 / -58.0 after the ECO; +12.1 at SS after the repair stage's repair
      - 1 edge after 30 iterations; 6 edges after the incremental route of repair
-     - 42,758 after the first iteration
+     - 0 after 13 iterations in 1 h 26 min 53 s (42,758 after the first)
      - not counted
      - L in 429.8 x 224.91 um
 

@@ -14,8 +14,9 @@ plane buffers (`fakeram7_256x256`) and the top's own logic. Each slice has its f
 The release build, a clean clone with an empty build folder, has built the slice (`make
 slice-final`, run r1 at 97ae3fc, 6 threads, 1 h 44 min), and its sign-off run gives `SIGNOFF PASS
 wsb_slice` with 27 checks passed, setup at SS passing by 0.8 ps. The same build's `make signoff`
-(8648196, 10 threads) was building the top when this pass ended, so the top's figures below still come
-from the fifth pass's run s9 (a working build): open on setup (-133.9 ps at SS), hold (-36.0 to
+(8648196, 10 threads) was building the top when this pass ended: its detailed route converged to 0
+violations in 1 h 27 min, and its repair stage was routing again. The top's figures below therefore
+still come from the fifth pass's run s9 (a working build): open on setup (-133.9 ps at SS), hold (-36.0 to
 -51.8 ps), slew and capacitance (797 and 6 pins), clocks and DRC. The own checks fail on flat
 timing, the clock tree and the hold-buffer share. Every open item stands in `signoff/pending` with
 its figure, and `runs/closure-sixth.rst` gives this pass's runs and causes.
