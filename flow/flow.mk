@@ -190,7 +190,8 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call openroad,$(TOP),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wagga_sb)
 
 # Top repair on the routed database: slew, capacitance, hold and setup on extracted parasitics, then
-# every signal net routed again from its guides
+# every signal net routed again from its guides. Not part of the chain to the final database: on the
+# release build's top (run r1) the new route read setup -257.1 ps at SS against the ECO stage's -154.1 ps.
 $(TOP)/repair.hash: $(TOP)/eco.odb WSB_FORCE
 	$(call stamp,$^ $(TOP)/reports/eco.spef $(WSB_ROOT)/flow/wagga_sb/repair.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
@@ -198,11 +199,11 @@ $(TOP)/repair.odb: $(TOP)/repair.hash
 	$(call openroad,$(TOP),repair,$(WSB_ROOT)/flow/wagga_sb/repair.tcl,WSB_LEVEL=wagga_sb)
 
 # Top database, netlist and GDS, with the slice's GDS merged in
-$(TOP)/final.hash: $(TOP)/repair.odb WSB_FORCE
+$(TOP)/final.hash: $(TOP)/eco.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.def &: $(TOP)/final.hash
-	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=repair)
+	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=eco)
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	cp $< $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.def

@@ -12,6 +12,9 @@
 # On run s9's database (trials e1 and e2 of the sixth pass, 4 threads) the repair took setup from
 # -133.9 to +0.8 ps and hold to +18.3 / +5.0 ps (SS / FF) with 1,119 new or resized cells. Its detailed
 # route costs about what the routing stage's does (below).
+# The stage is run only as `make top-repair`. On the release build's top (run r1) the repair reached
+# -49.6 ps before routing, and the new route of every net read -257.1 ps on its extraction, against
+# -154.1 ps for the ECO stage's database, because the repair had been made on the old wires.
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
 set level $::env(WSB_LEVEL)
