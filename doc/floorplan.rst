@@ -579,97 +579,102 @@ only keeps its own paths clean against an edge at the mean arrival.
      - 376
      - 65 / 45
      - 0
-     - -431.9 / +101.4
+     - -564.0 / +114.4
    * - ``arr_credit``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +352.3 / +72.5
+     - +462.1 / +93.7
    * - ``iss_valid``, ``iss_req``, ``iss_plane``, ``iss_row``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +524.0 / +27.6
+     - +503.4 / +28.4
    * - ``iss_credit``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +371.1 / +141.6
+     - +399.8 / +151.6
    * - ``cmt_valid``, ``cmt_tag``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +582.3 / +102.7
+     - +572.2 / +105.5
    * - ``rsp_valid``, ``rsp_plane``, ``rsp_data``, ``rsp_write``, ``rsp_row``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +436.4 / +53.3
+     - +484.8 / +44.6
    * - ``rsp_credit``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - -161.2 / +131.6
+     - +89.4 / +108.6
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - -139.3 / +102.1
+     - +22.4 / +102.8
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +495.8 / +28.7
+     - +511.6 / +41.6
    * - ``rst_n``
      - in
      - 300
      - 776
      - 65 / 45
      - 0
-     - +386.3 / +111.8
+     - +387.8 / +103.3
    * - ``scan_in``
      - in
      - 700
      - 376
      - 65 / 45
      - 0
-     - +8,769.9 / +100.8 (shift)
+     - +8,774.3 / +118.1 (shift)
    * - ``scan_out``
      - out
      - 700
      - 376
      - 65 / 45
      - 0
-     - +9,028.5 / +130.8 (shift)
+     - +9,057.6 / +125.4 (shift)
 
 The top's setup budget is the port delay of the slice's SDC (its maximum), and the slice keeps the
 rest of the 1076 ps. The hold budget is the boundary hold budget above, which the top carries, and
 the slice's minimum port delays are 0. The last column is the worst slack over the four slices at
 any pin of the group, in the flat timing of both levels with extracted parasitics (setup in the
 ``func`` mode, and in ``shift`` for the scan ports; hold over both modes). It comes from ``make
-check-slice-budgets``, which reads the slice pin tables that ``check-flat-timing`` writes, on the fifth
-pass's routed top (run s9, a working build at commit 2233c5a). In that run the SS ``func`` session
-wrote its table but ended FAIL on its own cross-check, which disagreed by 16.4 ps at
-``u_slice3/arr_hdr[34]``. Every group meets hold at the slice pins. Three groups miss setup at SS:
-the arrivals from the ingress (worst ``u_slice3/arr_hdr[252]``, -431.9 ps), which cross the L to S3;
-``rsp_credit`` (-161.2 ps, ``u_slice3``); and the configuration writes (-139.3 ps, ``u_slice0``).
-The second pass read -301.1 ps on the arrivals and met setup on the other groups.
+check-slice-budgets``, which reads the slice pin tables that ``check-flat-timing`` writes, on the
+release build's final databases (run r1, commit 560d7b0). Each of the four sessions wrote its table
+and then ended FAIL on its own cross-check, which disagreed by up to 39.3 ps at
+``u_slice3/arr_hdr[17]``. Every group meets hold at the slice pins, and every group but one meets
+setup. The arrivals from the ingress miss by 564.0 ps at SS and 104.6 ps at FF (worst
+``u_slice3/arr_hdr[84]``, from plane 0's ingress on the west edge). A BUFx4 beside S1 drives that
+pin on one unbuffered net of 563 um that also feeds S1 and S2, so the slew at S3's pin is 1.6 ns at
+SS, and the slice's first cell behind the pin (an HB4xp67 hold buffer) takes 1,168 ps. The top's own sign-off reads the pin through the
+slice's timing view, whose setup times are scalars taken at the slice's own input drive and whose pins
+have no transition limit, so neither the top's repair nor its sign-off sees the slew. The fifth pass
+read -431.9 ps on this group, and also missed on ``rsp_credit`` and the configuration writes, which
+the release build meets.
 
 At the top, every boundary net must show a minimum arrival at the slice pin of at least 65 ps (SS)
 and 45 ps (FF) above the slice's own hold requirement, and the flat timing across both levels must

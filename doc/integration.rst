@@ -7,11 +7,9 @@ power mesh on M8 and M9, and one clock, ``clk``. This guide gives what you need 
 clock and time the block in the chip. The behaviour at the ports is specified in the interface
 document, which stays the binding statement where the two overlap.
 
-The block is not signed off. The views below come from the second pass, the ``make signoff`` run of
-commit 12d4964, whose top-level route stops after its first detailed iteration; ``make handoff`` has
-not run on a later build. The open items at the end of this guide give the latest measured figures:
-the slice from the sixth pass's release build (signed off), the top from the fifth pass's routed
-run s9.
+The block is not signed off. The views and figures below come from release 1.0, the release build's
+``make signoff`` and ``make handoff`` (run r1, final databases at commit 560d7b0). The slice is signed
+off there and the top is not. The open items at the end of this guide list what is still missing.
 
 Hand-off views
 --------------
@@ -122,10 +120,8 @@ and 35 VSS sites in ten columns each, VDD rows at y = 21.6 + 43.2 k and VSS rows
 Your bump plan must place a bump of the right net over every one of those sites, because the block's
 static IR drop was analysed with them as its only sources.
 
-The static IR drop limit is 2%, 0.5% inside the slice and 1.5% at the top. In the second pass the
-top read 4.16% on VDD and 15.2% on VSS, and the slice 0.50171% on VSS. The third pass's grid reads
-1.45% and 1.35% at the top in the project's own probe on a placed trial (``runs/closure.rst``), which
-is not a sign-off figure, so the IR drop stays open until a sign-off run reads it.
+The static IR drop limit is 2%, 0.5% inside the slice and 1.5% at the top. In the release build the
+sign-off reads 0.24% (1.68 mV) in the slice and 1.26% (8.79 mV) at the top, so the two add to 1.50%.
 
 Clock
 -----
@@ -145,18 +141,17 @@ The insertion delay that you see at the block's clock pin:
      - TT
      - FF
    * - ``wagga_sb`` Liberty, clock tree path, min to max (rise)
-     - 190.3 to 563.1 ps
-     - 153.4 to 433.8 ps
-     - 132.0 to 360.7 ps
-   * - flat timing over all 38,882 flops (``check-clock-tree``)
-     - 383.3 to 607.8 ps
+     - 213.9 to 631.2 ps
+     - 173.9 to 508.4 ps
+     - 150.8 to 444.7 ps
+   * - flat timing over all 38,918 flops (``check-clock-tree``)
+     - 436.9 to 680.0 ps
      - not run
-     - 241.8 to 386.5 ps
+     - 280.0 to 474.9 ps
 
-The Liberty rows come from ``make handoff`` on the second pass's build, and the flat rows from the
-second pass's ``check-clock-tree``. The Liberty view times the slices as blocks, so its clock tree
+Both rows come from the release build. The Liberty view times the slices as blocks, so its clock tree
 path does not reach the flops inside them. Use the flat figure for the chip's clock balancing, and
-note that it misses the specification's 600 ps and the 100 ps skew limit (skew 163.8 ps at SS).
+note that it misses the specification's 600 ps and the 100 ps skew limit (skew 175.9 ps at SS).
 
 I/O timing
 ----------
@@ -197,9 +192,9 @@ use the Liberty views, whose arcs count from ``clk``.
 
 The block's timing takes every input as driven by a BUFx2_ASAP7_75t_R and loads every output
 with 4 fF. The
-channel ports are the tightest because the controller sits in the notch beside them. In the second
-pass one channel output misses setup by 52.8 ps at SS (``ch3_dat[4]``), and the registers on port
-paths spread 88.4 ps at SS around the mean arrival against 55.6 ps.
+channel ports are the tightest because the controller sits in the notch beside them. In the release
+build every port meets its delays at every corner, but the registers on port paths spread 96.7 ps at
+SS around the mean arrival against 55.6 ps (``u_registers.cfg_wdata[27]`` is the latest).
 
 Reset
 -----
@@ -244,58 +239,53 @@ Both must be 0 in operation, and ``scan_out`` is then 0. Every scan flop is an `
      - Inverting
    * - 0, 2
      - top
-     - 3,872
-     - no
+     - 3,881
+     - yes
    * - 1, 3
      - top
-     - 3,873
-     - yes
+     - 3,882
+     - no
    * - 4 + 4 s to 7 + 4 s
      - slice s (0 to 3)
      - 1,462
      - no
 
-The lengths are those that ``check-scan-top`` traced in the second pass, where a shift through all
-twenty chains (38,882 flops) passed on the final netlists.
+The lengths are those that ``check-scan-top`` traced on the release build, where a shift through all
+twenty chains (38,918 flops) passed on the final netlists.
 
 Open items
 ----------
 
-The sign-off items stand in ``signoff/pending`` with their figures, causes and next steps, and the
-project's own checks that fail are recorded in the runs folder. The slice has no open item: the
-sixth pass's release build (run r1, commit 97ae3fc) gives ``SIGNOFF PASS wsb_slice``, with setup at
-SS passing by 0.8 ps. The top's latest figures come from run s9 of the fifth pass (commit 2233c5a,
-routed to 0 router violations); the sixth pass changed the grid's M7 straps, the slice's clock pin
-and the repairs, and the top built with them had not been signed off when this guide was written.
+The sign-off items stand in ``signoff/pending`` with their figures and causes, and ``doc/release.rst``
+gives the release build's verdicts. The slice has no open item: it gives ``SIGNOFF PASS wsb_slice``,
+with setup at SS passing by 0.8 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, check
-     - Latest figure
+     - Release build r1
    * - ``wagga_sb``, slack
-     - setup -133.9 ps at SS (169 endpoints), met at TT and FF; hold -36.0 ps at SS, -46.1 ps at TT,
-       -51.8 ps at FF
+     - setup -154.1 ps at SS (138 endpoints), met at TT and FF; hold -7.3 ps at SS, -38.1 ps at TT,
+       -56.2 ps at FF
    * - ``wagga_sb``, clocks
-     - clock slew 438.9 ps at TT against 60 ps (703 register clock pins); port skew 99.7 ps at SS
+     - clock slew 315.0 ps at TT against 60 ps (584 register clock pins); port skew 96.7 ps at SS
        against 55.6 ps
    * - ``wagga_sb``, electrical
-     - 797 pins over the slew limit at SS, 6 drivers over the capacitance limit
+     - 392 pins over the slew limit at SS, 1 driver over its capacitance limit
    * - ``wagga_sb``, DRC
-     - 393 markers in 3 rules (M4.W.3, M7.W.2, M5.W.3), whose causes the sixth pass changed
+     - 296 markers of M4.W.3, inside the slices' outlines (the slice grid's M4 via pads)
    * - flat timing (``check-flat-timing``)
-     - setup -431.9 ps at SS (arrivals from the plane ingress units to S3), +12.7 ps at FF; hold
-       -36.0 ps at SS and -51.8 ps at FF
+     - setup -564.0 ps at SS and -104.6 ps at FF (arrivals from the plane ingress units to S3); hold
+       -7.3 ps at SS and -56.2 ps at FF
    * - clock tree (``check-clock-tree``)
-     - insertion delay 420.5 to 695.9 ps and skew 213.0 ps at SS; tap spread 21.1 ps
+     - insertion delay 436.9 to 680.0 ps and skew 175.9 ps at SS; tap spread 1.7 ps
    * - cell shares (``check-cell-shares``)
-     - hold buffers 10.60% of cell area over all levels against 10% (the release build's slice alone
-       13.17%, counted on its final database)
+     - hold buffers 10.54% of cell area over all levels against 10% (slice 13.17%)
    * - slice budgets (``check-slice-budgets``)
-     - arrivals to S3 -431.9 ps, ``rsp_credit`` -161.2 ps, configuration writes -139.3 ps at SS
+     - arrivals to the slices -564.0 ps at SS; every other group met
 
-Routing, LVS, static drop (1.08% on VDD, 1.22% on VSS) and the gate-level runs, the reset test among
-them, pass at the top in run s9.
+Routing, LVS, static drop and the gate-level runs, the reset test among them, pass at the top.
 
-Until these close, treat the timing views as those of an unfinished route. The outline is fixed
+Until these close, treat the timing views as those of an unfinished closure. The outline is fixed
 from RTL freeze on.

@@ -453,7 +453,7 @@ scripts that the run used.
    * - sixth pass, release build r1, top
      - 8648196 (slice from 97ae3fc, the same inputs), make signoff, 10 threads, in the same build folder
      - ``wagga_sb``
-     - repair stage's detailed route (running when the pass ended)
+     - repair stage's route, ended in the seventh pass: 1 router violation after 20 iterations (1 h 49 min), setup -257.1 at SS and hold +9.8 / -39.0 on its extraction, not used
      - +7.8 at placement; +0.2 / +234.9 after the tree; -416.6 / +115.6 at global route before repair; -100.1 / +222.2 after it; extracted -193.7 / +208.1 after the route, -154.1 / +218.4 after the ECO; -49.6 at SS after the repair stage's repair, before its route
      - -44,063.4 before repair; -6,728.6 after it; -16,170.6 after the route; -6,532.3 after the ECO; -771.7 after the repair stage's repair
      - +8.9 / -9.3 after the tree; -49.7 / -74.2 before repair; +13.6 / -41.5 after it; -2.1 / -52.5 after the route; -7.3 / -58.0 after the ECO; +12.1 at SS after the repair stage's repair
@@ -461,12 +461,55 @@ scripts that the run used.
      - 0 after 13 iterations in 1 h 26 min 53 s (42,758 after the first)
      - not counted
      - L in 429.8 x 224.91 um
-
+   * - seventh pass, release build r1, final and sign-off
+     - 560d7b0 (the top's stages up to the ECO stage from 8648196, the slice from 97ae3fc), make signoff, 10 threads, in the same build folder
+     - ``wagga_sb``
+     - sign-off run, own checks and hand-off (3,491 s)
+     - -154.1 / +193.4 (sign-off); flat -564.0 / -104.6
+     - -6,531.0 (sign-off)
+     - -7.3 / -56.2 (sign-off and flat)
+     - as above
+     - 0 router violations; 296 markers of M4.W.3
+     - 60,935 top cells, 10,486.3 um2; 189,143 over all levels
+     - L in 429.8 x 224.91 um
+   * - seventh pass, trial gap
+     - r1's global-route, tree-stage and routed databases, estimates written as SPEF and compared net by net
+     - both
+     - analysis
+     - top at global route -100.1 with the platform's layer values, -177.1 with capacitance times 1.16, -202.3 with a fitted factor by layer; extracted -193.7
+     - -6,728.6, -22,557.8, -26,177.7; extracted -16,170.6
+     - -41.5, -56.9, -69.4 (worst corner); extracted -52.5 at FF
+     - not rerouted
+     - not routed
+     - nets over 10 fF: extraction 1.14 to 1.18 times the estimate's capacitance at the top, 0.99 to 1.03 in the slice
+     - as r1
+   * - seventh pass, trial tap
+     - r1's top placement, each unit's sinks on the top tap nearest the unit's centre, 4 threads
+     - ``wagga_sb``
+     - clock tree before repair
+     - -59.2 / +192.1 (r1: -40.0 / +213.0)
+     - -1,508.6 (r1: -151.5)
+     - -107.2 / -90.8 (r1: -79.8 / -77.2)
+     - not reached
+     - not routed
+     - 408 sinks away from their nearest tap; 170 clock nets over 60 um (r1: 162)
+     - L in 429.8 x 224.91 um
+   * - seventh pass, trial bd
+     - r1's top placement, the tree's branches buffered at most 40 um apart, 4 threads
+     - ``wagga_sb``
+     - clock tree before repair
+     - -38.2 / +216.8
+     - -150.8
+     - -81.4 / -77.5
+     - not reached
+     - not routed
+     - 195 clock nets over 60 um (r1: 162), the same longest nets
+     - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst``, ``closure-fifth.rst`` and ``closure-sixth.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst`` and ``closure-seventh.rst``.
 
 Records
 -------
@@ -484,3 +527,4 @@ Records
 - Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
 - Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)
 - Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)
+- Seventh pass: the release build's end, global route against the extraction, the long clock nets (``closure-seventh.rst``)
