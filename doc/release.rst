@@ -80,7 +80,10 @@ stages whose scripts they changed.
      - 3,491 s
 
 Without the repair stage the build takes about 6 h 10 min at these thread counts (6,230 + 12,493 +
-3,491 s). No stage was rebuilt by hand.
+3,491 s). No stage was rebuilt by hand. At the release commit, which adds only documents, ``make
+slice-final top-final`` in the same folder rebuilt nothing, and ``make handoff`` wrote the views again
+in 1 min 45 s with the release commit in the manifest. Run once with an empty flow folder
+(``HANDOFF_FLOW``), ``make handoff`` stopped with ``handoff: missing ...`` and ``handoff: FAIL``.
 
 Verdicts
 --------
