@@ -92,7 +92,11 @@ add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
-add_pdn_connect -grid register_files -layers {M4 M5}
+# Join each register file bar with one VIA45 (M4 pad 0.046 x 0.024 um). pdngen stretches any via
+# array to the whole 0.216 x 0.096 um crossing, and the top's deck, which does not draw the register
+# files inside a slice, flagged both ends of each such pad as an even multiple of the M4 minimum
+# width (M4.W.3, run r1).
+add_pdn_connect -grid register_files -layers {M4 M5} -fixed_vias VIA45 -max_columns 1
 pdngen
 
 # Area before and after scan
