@@ -466,7 +466,7 @@ Hold is not repaired before the clock tree, so the fast-corner hold misses of th
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst``, ``closure-fifth.rst`` and ``closure-sixth.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst`` and ``register-file-vias.rst``.
 
 Records
 -------
@@ -484,3 +484,4 @@ Records
 - Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
 - Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)
 - Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)
+- Register file vias and M4.W.3 at the top (``register-file-vias.rst``)
