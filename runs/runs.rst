@@ -509,7 +509,8 @@ Hold is not repaired before the clock tree, so the fast-corner hold misses of th
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst`` and ``closure-seventh.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst`` and
+``register-file-vias.rst``.
 
 Records
 -------
@@ -528,3 +529,4 @@ Records
 - Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)
 - Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)
 - Seventh pass: the release build's end, global route against the extraction, the long clock nets (``closure-seventh.rst``)
+- Register file vias and M4.W.3 at the top (``register-file-vias.rst``)
