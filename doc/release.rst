@@ -158,7 +158,7 @@ Each item stands in ``signoff/pending`` with its figure and cause.
 - Top clocks: clock slew 315 ps at TT against 60 ps, port skew 96.7 ps against 55.6 ps, flat skew
   175.9 ps against 100 ps and insertion up to 680.0 ps against 600 ps.
 - DRC: 296 markers of M4.W.3, which are the slice grid's M4 via pads at the register files' supply
-  pins.
+  bars. They stand alone at the top, where the register files inside the slices have no layout.
 - Flat timing and slice budgets: the arrivals into the slices miss by 564.0 ps at SS, because the
   slice's timing view has no transition limit and the top leaves long nets into the slices
   unbuffered. The flat check's own cross-check also disagrees by up to 39.3 ps on one slice pin.

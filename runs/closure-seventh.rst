@@ -89,10 +89,14 @@ runs, the own checks and ``make handoff`` in 3,491 s:
 
 The M7 and M5 rules that s9 broke are gone. The 296 markers of M4.W.3 are the same count as s9's,
 although r1's slices have the full-outline abstract, so the fifth pass's cause (top wires in the
-clipped abstract's gap) was wrong. Every marker lies inside a slice's outline, and the first ones
-traced are 0.216 x 0.096 um M4 pads of the slice grid's M4 to M5 via arrays at the register files'
-supply pins (``via4_5_216_96_2_1_250_58`` in the slice DEF). The slice's own DRC run drew 36 of its
-90 windows and none of these. The flat timing's arrivals into S3 (``arr_hdr``) miss by 564.0 ps, which
+clipped abstract's gap) was wrong. All 296 markers are the two ends of 148 M4 pads, 0.216 x 0.096 um,
+of the slice grid's M4 to M5 via arrays at the register files' supply bars
+(``via4_5_216_96_2_1_250_58`` in the slice DEF); ``runs/register-file-vias.rst`` maps each one. The
+slice's own DRC does not flag them, even in windows that hold the register files (two more draws,
+``--seed 1`` and ``2``), because there the deck draws each register file's LEF pins and the pad lies
+inside its bar. Inside a slice placed at the top the register files are empty cells, so each pad
+stands alone. The slice grid now joins each bar with one VIA45, whose pad is 0.046 x 0.024 um
+(df210ac); this was checked on the slice floorplan only, and no DRC has run on it yet. The flat timing's arrivals into S3 (``arr_hdr``) miss by 564.0 ps, which
 ``doc/floorplan.rst`` traces to the slice view's missing transition limit. The slice taps now agree
 within 1.7 ps, and the tap spread target is met.
 
