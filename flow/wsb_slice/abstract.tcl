@@ -73,7 +73,36 @@ if {$stage eq "place"} {
   read_constraints wsb_slice
 }
 
-write_timing_model -library_name wsb_slice_$corner -cell_name wsb_slice $::env(WSB_BUILD)/views/wsb_slice_$corner.lib
+set view $::env(WSB_BUILD)/views/wsb_slice_$corner.lib
+write_timing_model -library_name wsb_slice_$corner -cell_name wsb_slice $view
+
+# Give every input pin the standard cells' transition limit (320 ps)
+# write_timing_model writes no limit, and its setup times are scalars taken at the slice's own input
+# drive. On the release build (run r1) the top's repair and sign-off therefore left a 563 um net into
+# S3's arr_hdr[84] unbuffered: 1.6 ns of slew at the pin, and -564.0 ps of setup in flat timing
+# where the top's own view met it.
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set limited 0
+set in_pin 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\(} $line]} {
+    set in_pin 1
+  } elseif {$in_pin && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend out "${indent}max_transition : 320;"
+    incr limited
+    set in_pin 0
+  } elseif {[regexp {^\s*direction :} $line]} {
+    set in_pin 0
+  }
+}
+set file [open $view w]
+puts -nonewline $file [join $out "\n"]
+close $file
+puts "abstract: transition limit on $limited input pins of $view"
 if {$corner eq "slow"} {
   set lef $::env(WSB_BUILD)/views/wsb_slice.lef
   write_abstract_lef -bloat_occupied_layers $lef
