@@ -42,7 +42,10 @@ repair_design
 repair_timing -setup -setup_margin 0 -max_passes 50
 
 # Legalize
-detailed_placement
+# Repair can put a buffer on a macro: with the slices' transition limit, repair_design placed a
+# BUFx16f over a plane buffer, 9 um from its edge, and the legalizer found no site within its default
+# reach of 500 sites and 100 rows (DPL-0036).
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 
