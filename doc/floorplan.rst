@@ -676,7 +676,10 @@ setup. The arrivals from the ingress miss by 564.0 ps at SS and 104.6 ps at FF (
 pin on one unbuffered net of 563 um that also feeds S1 and S2, so the slew at S3's pin is 1.6 ns at
 SS, and the slice's first cell behind the pin (an HB4xp67 hold buffer) takes 1,168 ps. The top's own sign-off reads the pin through the
 slice's timing view, whose setup times are scalars taken at the slice's own input drive and whose pins
-have no transition limit, so neither the top's repair nor its sign-off sees the slew. The fifth pass
+have no transition limit, so neither the top's repair nor its sign-off sees the slew. The slice's views
+now give every input pin the standard cells' limit of 320 ps, so that the top buffers these nets
+(trial next of the seventh pass: no slice input pin over 320 ps on its placement, against 1,350 of
+2,200 on r1's). The fifth pass
 read -431.9 ps on this group, and also missed on ``rsp_credit`` and the configuration writes, which
 the release build meets.
 

@@ -187,6 +187,41 @@ is: the repair at global route, which sees the layers, is where the long nets ar
 The top's routing settings now scale every layer's capacitance by 1.16 before global route
 (trial cal, from r1's tree-stage database at 10 threads). Its result is below once it has routed.
 
+Slice pins: a transition limit in the slice's views
+---------------------------------------------------
+
+The flat timing's worst path (``doc/floorplan.rst``, section Slice budgets) enters S3 at
+``arr_hdr[84]`` with 1.6 ns of slew, which neither the top's repair nor its sign-off saw: the slice's
+timing view, from ``write_timing_model``, gives each input pin a scalar setup time and no transition
+limit, and the SDC sets none. The abstract stage now gives every input pin of the slice's views the
+standard cells' limit of 320 ps (``max_transition : 320``, 4450f0d). In trial next the top was built again from
+synthesis on r1's slice with these views, at 8 threads. Its placement stage found 62 slew and 1
+capacitance violations before repair, and then one new buffer (a BUFx16f placed over plane buffer 1,
+9 um from its edge) was out of the legalizer's default reach (DPL-0036), so placement now legalizes
+within 1500 sites and 300 rows (e17db6f). On the placement estimate the slice input pins then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed top
+     - Slice input pins
+     - Worst slew (ps)
+     - Pins over 320 ps
+   * - release build r1
+     - 2,200
+     - 836.8 (``u_slice3/arr_hdr[302]``)
+     - 1,350
+   * - trial next, views with the limit
+     - 2,200
+     - 311.7 (``u_slice1/arr_hdr[483]``)
+     - 0
+
+The placement at 8 threads read +59.0 ps at SS (r1 at 10 threads: +7.8 ps) and the tree stage +1.9 ps
+after repair. Its global route then read -523.5 ps and hold -218.2 ps before repair, with the
+calibrated capacitance: channel port 3's count registers in the channel between S2 and S3 were
+clocked at 786 ps, 346 ps after the reset register that feeds them, which is the long clock net of
+the next section on this placement.
+
 The long clock nets
 -------------------
 
@@ -204,8 +239,23 @@ Trial tap hung each unit's sinks (the first three levels of the register's name)
 nearest the unit's centre, so that a unit's own loops share one tree. 408 sinks moved away from their
 nearest tap. Before repair the tree read setup -59.2 ps and hold -107.2 / -90.8 ps (SS / FF), against
 -40.0 ps and -79.8 / -77.2 ps for r1's tree, and the registers spread from 465.5 to 583.6 ps (r1: 471.7
-to 576.9 ps). It was worse on every figure and is not taken. The cause, the tree builder's topology
-for sinks spread in an L around the band, is still open.
+to 576.9 ps). It was worse on every figure and is not taken.
+
+Trial bd gave the tree builder a buffer distance of 40 um (``-distance_between_buffers 40``). Before
+repair it read setup -38.2 ps and hold -81.4 / -77.5 ps, and the same long nets came out with the same
+half-perimeters, so the option does not reach these nets. Trial split cut every clock net after the
+tree: each load more than 40 um from its driver went to a BUFx12 of its own, one for each group of
+far loads within 30 um. 226 nets took 255 buffers, and the nets over 60 um with registers on them
+fell from 104 (1,020 register pins) to 13 (117 pins). Before repair it read setup -43.5 ps, TNS
+-279.0 ps and hold -76.6 / -62.8 ps. But the long wire stays between the driver and each new buffer,
+so the wire's own delay, which is most of the 159 ps, stays too, and the split is not taken.
+
+The tree stage's estimate is what lets such a net through. On r1's tree the routed clock nets of over
+20 fF carry 1.41 times the capacitance of the tree stage's estimate (``set_wire_rc -clock -layer
+M5``) and 0.85 times its resistance. ``clknet_2_0__leaf_top_clk_2_regs`` reads 39.3 fF on the estimate
+and 66.4 fF routed, with the same resistance (5.3 and 5.2 kohm). A tree built and balanced on the
+routed capacitance, or a topology that keeps each top tap's sinks within reach of one branch, is
+left for the next pass.
 
 Slice: scan chains by clock branch
 ----------------------------------

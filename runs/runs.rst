@@ -505,6 +505,17 @@ scripts that the run used.
      - not routed
      - 195 clock nets over 60 um (r1: 162), the same longest nets
      - L in 429.8 x 224.91 um
+   * - seventh pass, trial split
+     - r1's top placement, each clock load over 40 um from its driver moved to a new BUFx12 for each 30 um group, 4 threads
+     - ``wagga_sb``
+     - clock tree before repair
+     - -43.5 / +204.6
+     - -279.0
+     - -76.6 / -62.8
+     - not reached
+     - not routed
+     - 255 buffers on 226 nets; clock nets over 60 um with registers 13 with 117 register pins (r1: 104 with 1,020)
+     - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
