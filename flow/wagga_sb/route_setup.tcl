@@ -34,6 +34,27 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # tap tree, 50 iterations took 53 minutes and left 4 edges.
 set_global_routing_layer_adjustment M2-M5 0.20
 
+# Scale the layers' wire capacitance to the routed top's extraction
+# On the release build's top (run r1) the global-route estimate after repair read -100.1 ps at SS, and
+# the extraction of the routed top -193.7 ps. Net by net, the extraction's capacitance of the nets
+# over 10 fF was 14 to 18% above the estimate, and their resistance within 3% (a fit by layer puts
+# most of the difference on M4, M6 and M7). With every layer's capacitance times 1.16,
+# the estimate of the same database read -177.1 ps at SS and -56.9 ps of hold at FF (extraction:
+# -193.7 and -52.5 ps), so the repair at global route works on that.
+set ::wire_cap_scale 1.16
+rename set_layer_rc set_layer_rc_stock
+proc set_layer_rc {args} {
+  set index [lsearch -exact $args -capacitance]
+  if {$index >= 0 && "-layer" in $args} {
+    set value [lindex $args [expr {$index + 1}]]
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] [expr {$value * $::wire_cap_scale}]]
+  }
+  set_layer_rc_stock {*}$args
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+rename set_layer_rc {}
+rename set_layer_rc_stock set_layer_rc
+
 # Repair setup as well as hold at the top, in bounded passes, and repair slew and capacitance with a
 # margin
 # The first passes repaired hold only here, since setup repair ran for hours on the long crossings of
