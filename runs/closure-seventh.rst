@@ -185,7 +185,43 @@ estimate of r1's tree-stage database is further off on long nets (1.24 to 1.43 t
 is: the repair at global route, which sees the layers, is where the long nets are buffered.
 
 The top's routing settings now scale every layer's capacitance by 1.16 before global route
-(trial cal, from r1's tree-stage database at 10 threads). Its result is below once it has routed.
+(b1c6499). Trial cal ran the routing stage with it from r1's tree-stage database at 10 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing stage on r1's tree
+     - r1 (platform values)
+     - Trial cal (capacitance times 1.16)
+   * - Global route before repair, setup / hold at SS (ps)
+     - -416.6 / -49.7
+     - -276.5 / -44.4
+   * - After repair_design
+     - -235.2, 641 buffers in 488 nets, 288 resized
+     - -358.5, 885 buffers in 671 nets, 416 resized
+   * - After setup repair (50 passes)
+     - -39.1, 53 endpoints left
+     - -152.9, 214 endpoints left
+   * - After hold repair and the incremental route, setup at SS / hold at FF (ps)
+     - -100.1 / -41.5
+     - -290.0 / -114.8
+   * - Overflowing edges after the incremental route
+     - 6
+     - 4
+   * - Repair time (beside other runs)
+     - 1 h 12 min
+     - about 2 h
+
+Global route itself came out different: before repair it read -276.5 ps where r1 read -416.6 ps on
+its lighter estimate. On the heavier wires the setup repair stopped at -152.9 ps after its 50 passes,
+and the incremental route after hold repair lengthened some repaired nets again: the worst path
+after it starts at channel port 2's ``entry_data[98]``, whose flop drives 62.8 fF at 815.9 ps of
+slew. So the repair at global route does not converge on the top's long crossings once it sees their
+real load, which the platform's values had hidden until extraction. The detailed route of trial cal
+was killed by the kernel's out-of-memory killer 21 minutes into its first iteration (33.5 GB), when
+trial next's repair and trial chain's slice ran beside it, so its routed result is not known. The
+scale stays in the flow because it makes the global-route figures, on which every later trial is
+judged, agree with the extraction.
 
 Slice pins: a transition limit in the slice's views
 ---------------------------------------------------
