@@ -516,6 +516,28 @@ scripts that the run used.
      - not routed
      - 255 buffers on 226 nets; clock nets over 60 um with registers 13 with 117 register pins (r1: 104 with 1,020)
      - L in 429.8 x 224.91 um
+   * - seventh pass, trial cal
+     - r1's tree-stage database, the routing stage with every layer's capacitance times 1.16 (b1c6499), 10 threads
+     - ``wagga_sb``
+     - detailed route, killed by the out-of-memory killer in its first iteration
+     - -276.5 / +184.6 at global route before repair; -290.0 / +181.2 after repair
+     - -41,379.1 before repair; -38,044.1 after it
+     - -44.4 / -77.9 before repair; -71.1 / -114.8 after it
+     - 4 edges after the incremental route of repair
+     - 28,116 at 90% of the first iteration
+     - 885 buffers and 416 resized by repair_design, 226 by setup repair, 107 hold buffers
+     - L in 429.8 x 224.91 um
+   * - seventh pass, trial next
+     - the top from synthesis on r1's slice with the views' transition limit (4450f0d), legalization within 1500 sites (e17db6f) and the calibrated global route, 8 threads
+     - ``wagga_sb``
+     - repair at global route, stopped by hand after 1 h 45 min in repair_design
+     - +59.0 / +252.2 at placement; +1.9 / +228.2 after the tree; -523.5 / +43.4 at global route before repair
+     - -86,396.4 at global route
+     - +14.1 / +8.1 after the tree; -218.2 / -222.8 at global route
+     - not reached
+     - not routed
+     - slice input pins over 320 ps on the placement: 0 of 2,200 (r1: 1,350, worst 836.8 ps)
+     - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
