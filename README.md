@@ -30,6 +30,13 @@ spreads some of the top's clock nets over 300 um (one net of top tap 2 makes bot
 and the worst hold path). The slice's timing view carries no transition limit, so the top leaves
 long nets into the slices unbuffered, and flat timing reads 564.0 ps worse than the top's own view.
 
+Since release 1.0 the flow has changed, and no build of both levels has run with the changes yet.
+The slice grid joins each register file bar with one via, whose M4 pad is no longer 0.096 um tall
+(M4.W.3); the slice's views give every input pin a 320 ps transition limit, and on a trial placement
+of the top no slice input pin is over it (1,350 of 2,200 on the release build's); placement
+legalizes further out, because repair then placed a buffer over a plane buffer; and global route at
+the top scales the wire capacitance to the extraction. `runs/closure-seventh.rst` gives the trials.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,983 to 1,987 at seeds 1 to 5 (1,976 at the lowest of seeds 1 to 16); 1,987 in the release's sign-off runs | bench `workload`, 0353d53; release build r1, 560d7b0 |
