@@ -88,3 +88,45 @@ proc report_stage_timing {name} {
       [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
   }
 }
+
+# Guide each listed net that global route left without guides, and return their names
+# A net that lies within one gcell gets no guide, and the detailed router leaves it open without a
+# violation (the slice's first ECO). Such a net gets guides on M1 to M3 over the gcells of its pins.
+proc guide_unguided_nets {names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set guided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]]} continue
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set gx0 [lindex $xs [expr {max(0, [lsearch -bisect -integer $xs $x0])}]]
+    set gy0 [lindex $ys [expr {max(0, [lsearch -bisect -integer $ys $y0])}]]
+    set gx1 [lindex $xs [expr {[lsearch -bisect -integer $xs $x1] + 1}]]
+    set gy1 [lindex $ys [expr {[lsearch -bisect -integer $ys $y1] + 1}]]
+    if {$gx1 eq ""} { set gx1 [[$block getDieArea] xMax] }
+    if {$gy1 eq ""} { set gy1 [[$block getDieArea] yMax] }
+    set box [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
+    foreach layer {M1 M2 M3} via {M2 M3 M2} {
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+      if {$layer eq "M1"} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    lappend guided $name
+  }
+  return $guided
+}
