@@ -170,7 +170,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def
 
 # Top clock H-tree and local trees
 $(TOP)/cts.hash: $(TOP)/place.odb WSB_FORCE
-	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/cts.tcl $(WSB_ROOT)/flow/wagga_sb/htree.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/cts.tcl $(WSB_ROOT)/flow/wagga_sb/htree.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call openroad,$(TOP),cts,$(WSB_ROOT)/flow/wagga_sb/cts.tcl)

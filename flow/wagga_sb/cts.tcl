@@ -1,6 +1,7 @@
 # Top clock tree
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
+source $::env(WSB_ROOT)/flow/scripts/scan.tcl
 
 read_corner_libraries {slow fast}
 read_db $::env(WSB_BUILD)/place.odb
@@ -538,136 +539,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 # Order each scan chain by clock branch
-# The chains were stitched by location before the tree was built, so neighbours in a chain often hang
-# on different branches, and a shift path between two branches must hold against their unshared clock
-# paths. Each chain keeps its flops and its ends, but is walked again so that the flops on one clock
-# net follow each other. The few long steps that this leaves get buffers from the repair that follows.
-proc chain_next {net} {
-  # Return the scan flop's SI, or the scan_out gate's or port buffer's input, that the net reaches
-  # through buffers, or NULL
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} { return $iterm }
-      if {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} { return $iterm }
-      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        set next [[$inst findITerm Y] getNet]
-        foreach bterm [$next getBTerms] {
-          if {[string match scan_out* [$bterm getName]]} { return $iterm }
-        }
-        lappend queue $next
-      }
-    }
-  }
-  return NULL
-}
-set restitched 0
-set ::scan_steps 0
-for {set chain 0} {$chain < 4} {incr chain} {
-  set head [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-  if {$head eq "NULL" || [[$head getMTerm] getName] ne "SI"} {
-    utl::error FLW 42 "scan chain $chain: no scan flop behind scan_in\[$chain\]"
-  }
-  set head_net [$head getNet]
-  set order {}
-  set iterm $head
-  while {[[$iterm getMTerm] getName] eq "SI"} {
-    lappend order [$iterm getInst]
-    set iterm [chain_next [[[$iterm getInst] findITerm QN] getNet]]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 43 "scan chain $chain ends at [[lindex $order end] getName] before its scan_out gate"
-    }
-  }
-  set tail $iterm
-  # Group by clock net. The chain starts at its old first flop and goes on to the nearest flop of
-  # the nearest group not yet taken, through each group flop by flop, nearest first.
-  array unset group_flops
-  foreach inst $order {
-    lassign [$inst getLocation] x y
-    lappend group_flops([[[$inst findITerm CLK] getNet] getName]) [list $inst $x $y]
-  }
-  lassign [[lindex $order 0] getLocation] px py
-  set new_order {}
-  set remaining [array names group_flops]
-  while {[llength $remaining]} {
-    set best_distance 1e18
-    set best_index 0
-    set index 0
-    foreach key $remaining {
-      foreach entry $group_flops($key) {
-        set d [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
-        if {$d < $best_distance} {
-          set best_distance $d
-          set best_index $index
-        }
-      }
-      incr index
-    }
-    set key [lindex $remaining $best_index]
-    set remaining [lreplace $remaining $best_index $best_index]
-    set members $group_flops($key)
-    while {[llength $members]} {
-      set best_distance 1e18
-      set best_member 0
-      set index 0
-      foreach entry $members {
-        set d [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
-        if {$d < $best_distance} {
-          set best_distance $d
-          set best_member $index
-        }
-        incr index
-      }
-      lassign [lindex $members $best_member] inst px py
-      set members [lreplace $members $best_member $best_member]
-      lappend new_order $inst
-    }
-  }
-  set group_count [array size group_flops]
-  # The synchronizer's first stage stays off the chain's end
-  if {[regexp {u_reset_sync\.sync\W*0\W} [[lindex $new_order end] getName]]} {
-    set new_order [linsert [lrange $new_order 0 end-1] end-1 [lindex $new_order end]]
-  }
-  # A step longer than 10 um gets a buffer beside the flop that drives it, so that the long scan wire
-  # does not load that flop's functional paths
-  set previous $head_net
-  set previous_inst {}
-  foreach inst $new_order {
-    set si [$inst findITerm SI]
-    $si disconnect
-    if {$previous_inst ne ""} {
-      lassign [$previous_inst getLocation] x0 y0
-      lassign [$inst getLocation] x1 y1
-      if {abs($x1 - $x0) + abs($y1 - $y0) > 10000} {
-        set number [llength [$block getInsts]]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_step_$number]
-        set wire [odb::dbNet_create $block scan_step_net_$number]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $wire
-        $buffer setLocation $x0 $y0
-        $buffer setPlacementStatus PLACED
-        set previous $wire
-        incr ::scan_steps
-      }
-    }
-    $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
-    set previous_inst $inst
-  }
-  $tail disconnect
-  $tail connect $previous
-  # The scan_out gate moves beside the new last flop
-  if {[string match scan_out_gate_* [[$tail getInst] getName]]} {
-    [$tail getInst] setLocation {*}[[lindex $new_order end] getLocation]
-  }
-  puts "cts: scan chain $chain of [llength $order] flops ordered by clock net, $group_count clock nets"
-  incr restitched [llength $order]
-}
-puts "cts: $restitched scan flops in four chains ordered by clock branch, $::scan_steps long steps buffered"
+order_chains_by_clock 4
 
 # Read the constraints again, so that the port delays count from the mean arrival of the final tree
 read_constraints wagga_sb
