@@ -135,7 +135,7 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.hash
 
 # Slice clock tree, with setup and hold repaired on the propagated clock
 $(SLICE)/cts.hash: $(SLICE)/place.odb WSB_FORCE
-	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/cts.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc)
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/cts.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wsb_slice.sdc)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.hash
 	$(call openroad,$(SLICE),cts,$(WSB_ROOT)/flow/wsb_slice/cts.tcl)

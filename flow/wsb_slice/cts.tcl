@@ -1,6 +1,7 @@
 # Slice clock tree
 
 source $::env(WSB_ROOT)/flow/scripts/open.tcl
+source $::env(WSB_ROOT)/flow/scripts/scan.tcl
 
 read_corner_libraries {slow fast}
 read_db $::env(WSB_BUILD)/place.odb
@@ -166,6 +167,13 @@ foreach corner {slow fast} {
 }
 puts [exec cat $file]
 report_stage_timing cts_tree
+
+# Order each scan chain by clock branch
+# The chains are stitched by location at placement. In the release build (run r1), which did not
+# order them, about three quarters of the slice's hold-buffer area lay on shift paths between branches.
+order_chains_by_clock 4
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup and hold
 # The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair,
