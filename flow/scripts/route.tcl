@@ -9,7 +9,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $level
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Global route
 # It stops with an error on any overflow left after the congestion iterations.
@@ -39,6 +38,11 @@ report_stage_timing global_route
 # Repair on global route parasitics
 global_route -start_incremental
 repair_design
+# Free the HB delay cells for timing repair only
+# Freed ahead of repair_design, they also serve it as wire buffers. On the release build's top (run
+# r1) the repair stage's repair_design put in HB1xp67 wire buffers, one of them on 30.2 fF at 701 ps
+# of slew.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt

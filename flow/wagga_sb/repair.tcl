@@ -30,7 +30,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $level
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The resizer times the nets that it changes without wires (EST-0027), since placement estimates
 # beside the extraction stop the incremental global route (EST-0104, inconsistent parasitics state).
 # The extraction after the detailed route below times them with their wires.
@@ -57,6 +56,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_stage_timing repair_design
+# Free the HB delay cells for timing repair only, since repair_design took them as wire buffers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 5
 report_stage_timing repair_timing
 
