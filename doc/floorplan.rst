@@ -406,9 +406,10 @@ The scan chains were stitched by location before the tree was built, so neighbou
 hung on different branches, and every shift path between branches had to hold against their
 unshared clock paths. The stage then walks each chain again: it keeps the chain's flops and ends,
 takes the flops of one clock net one after another, and steps to the nearest flop left. That
-doubles the scan wire (22,032 to 42,537 um on the development build) and leaves some long steps,
-which the repair of slew and capacitance buffers, but it cut the shift paths that missed hold
-before repair from 5,427 to 703. The SDC is
+doubles the scan wire (22,032 to 42,537 um on the development build), but it cut the shift paths
+that missed hold before repair from 5,427 to 703. A step longer than 10 um gets a ``BUFx2``
+(``scan_step_N``) beside the flop that drives it, so that the long scan wire does not load that
+flop's functional paths. The SDC is
 read once more, so that the port delays count from the final tree's mean arrival, before hold repair.
 
 Power
@@ -691,7 +692,8 @@ edge where the scan pins are. The slice's chains use its own ``scan_in[3:0]`` an
 and the top's use ``scan_in[3:0]`` and ``scan_out[3:0]`` of the top. A chain never ends on the
 first stage of the reset synchronizer. Each chain reaches its ``scan_out`` through an AND gate with
 ``scan_en`` (``scan_out_gate_k``), so that ``scan_out`` is 0 in operation, as the interface
-specifies. At the top the clock tree stage walks each chain again by clock branch (see Clocking).
+specifies. At both levels the clock tree stage walks each chain again by clock branch (see Clocking
+for the top and Flow for the slice).
 
 Flow
 ----
@@ -736,10 +738,13 @@ as a sink of ``clk``. A buffer added to the finished tree instead loaded one bra
 flops by 10 to 15 ps. The tree builder balances the branches behind the 116 clock gates only by whole
 delay buffers, so the stage then puts a ``BUFx2`` ahead of every gate whose flops arrive on average
 more than 8 ps before the register tree's mean, round by round. The SDC is read again with the tree
-built, so the port budgets move to the mean arrival at the registers. Setup and hold are repaired at
+built, so the port budgets move to the mean arrival at the registers. After the tree report the
+stage walks each of the four scan chains again by clock branch, as the top's tree stage does, and
+buffers every step longer than 10 um. Setup and hold are repaired at
 both corners with 10 ps of hold margin, and with 20 ps at the routing stage, because flat timing
 reads hold inside the slice 4 to 6 ps worse than the slice alone. The ``HB`` delay cells are freed
-for the hold repair, which needs about half as many of them as of ``BUFx2``.
+for the hold repair, which needs about half as many of them as of ``BUFx2``. They are freed only
+after ``repair_design`` at every stage, because that command otherwise takes them as wire buffers.
 
 Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
 route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
