@@ -45,7 +45,19 @@ repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
+
+# Route the repaired nets
+# The incremental route can stop with GRT-0228 on an edge usage of 65535, an underflow inside the
+# router: the slice of trial chain of the seventh pass did so after 3,680 hold buffers, at the same
+# gcell in two runs. Every net is then routed globally again, which took 9 s there.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt} message]} {
+  if {$message ne "GRT-0228"} {
+    error $message
+  }
+  puts "route: incremental global route stopped with GRT-0228, every net routed again"
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
+}
 
 # Repair antennas
 # check_antennas is left out, because the ASAP7 technology LEF has no antenna rules and the check
