@@ -9,7 +9,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $level
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Global route
 # It stops with an error on any overflow left after the congestion iterations.
@@ -39,9 +38,26 @@ report_stage_timing global_route
 # Repair on global route parasitics
 global_route -start_incremental
 repair_design
+# Free the HB delay cells for timing repair only
+# Freed ahead of repair_design, they also serve it as wire buffers. On the release build's top (run
+# r1) the repair stage's repair_design put in HB1xp67 wire buffers, one of them on 30.2 fF at 701 ps
+# of slew.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
+
+# Route the repaired nets
+# The incremental route can stop with GRT-0228 on an edge usage of 65535, an underflow inside the
+# router: the slice of trial chain of the seventh pass did so after 3,680 hold buffers, at the same
+# gcell in two runs. Every net is then routed globally again, which took 9 s there.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt} message]} {
+  if {$message ne "GRT-0228"} {
+    error $message
+  }
+  puts "route: incremental global route stopped with GRT-0228, every net routed again"
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(WSB_BUILD)/reports/route.congestion_repair.rpt
+}
 
 # Repair antennas
 # check_antennas is left out, because the ASAP7 technology LEF has no antenna rules and the check
