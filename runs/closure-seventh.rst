@@ -297,10 +297,34 @@ Slice: scan chains by clock branch
 ----------------------------------
 
 Trial chain builds the slice from synthesis to its final views at 4 threads, with the top's chain
-ordering added to the slice's tree stage.
+ordering added to the slice's tree stage (345fe60, 431bb95), the HB delay cells freed only after
+``repair_design`` at global route (ba6550d), and a full global route where the incremental route after
+repair stops with GRT-0228 (c60be5b), which it did twice at the same gcell after 3,680 hold buffers.
 Its tree stage reproduced trial sc of the sixth pass: 5,848 scan flops reordered over 200 to 222
 clock nets a chain, 204 long steps buffered, setup +21.9 ps and hold +21.6 / +9.6 ps (SS / FF) after
-repair.
+repair. The hold cells, counted as ``check-cell-shares`` counts them (instances named ``hold<N>`` and
+HB cells, over standard cells without fill, taps and decaps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice database
+     - Release build r1
+     - Trial chain
+   * - After the tree stage
+     - 4,087 cells, 8.99% of 4,638.6 um2
+     - 1,412 cells, 3.29% of 4,380.5 um2
+   * - After repair at global route
+     - 6,279 cells, 13.17% of 4,861.8 um2
+     - 5,793 cells, 12.25% of 4,826.3 um2
+   * - Setup at SS / hold at SS and FF after repair at global route (ps)
+     - -19.7 / +35.4, +14.0
+     - -13.1 / +39.6, +11.7
+
+The repair at global route adds 2,192 hold cells in r1 and 4,381 in trial chain, so most of the tree
+stage's saving is lost there, and the share stays over 10%. Which endpoints the global-route repair
+buffers has not been traced yet. Trial chain's detailed route was still converging (27 violations
+after its sixteenth iteration) when this record was written, so its sign-off run is not known.
 
 Not run
 -------

@@ -34,8 +34,10 @@ Since release 1.0 the flow has changed, and no build of both levels has run with
 The slice grid joins each register file bar with one via, whose M4 pad is no longer 0.096 um tall
 (M4.W.3); the slice's views give every input pin a 320 ps transition limit, and on a trial placement
 of the top no slice input pin is over it (1,350 of 2,200 on the release build's); placement
-legalizes further out, because repair then placed a buffer over a plane buffer; and global route at
-the top scales the wire capacitance to the extraction. `runs/closure-seventh.rst` gives the trials.
+legalizes further out, because repair then placed a buffer over a plane buffer; global route at the
+top scales the wire capacitance to the extraction; and the slice's tree stage orders its scan chains
+by clock branch, which cut the slice's hold cells after the tree from 4,087 to 1,412 in a trial, but
+only from 6,279 to 5,793 after the repair at global route. `runs/closure-seventh.rst` gives the trials.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
