@@ -538,6 +538,17 @@ scripts that the run used.
      - not routed
      - slice input pins over 320 ps on the placement: 0 of 2,200 (r1: 1,350, worst 836.8 ps)
      - L in 429.8 x 224.91 um
+   * - seventh pass, trial chain
+     - the slice from synthesis with its chains ordered by clock branch (431bb95), HB cells after repair_design (ba6550d) and the GRT-0228 fallback (c60be5b), 4 threads
+     - ``wsb_slice``
+     - detailed route, still converging when the pass's records were written
+     - -0.7 / +265.2 at placement; +21.9 / +174.8 after the tree; -13.1 / +170.9 after repair at global route
+     - -24.8 after repair at global route
+     - +21.6 / +9.6 after the tree; +39.6 / +11.7 after repair at global route
+     - not reported
+     - 27 after the sixteenth iteration
+     - hold cells 1,412 (3.29%) after the tree, 5,793 (12.25%) after repair at global route
+     - 88.56 x 99.36 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
