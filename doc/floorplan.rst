@@ -775,15 +775,19 @@ route that kept the other nets' wires did not converge, since the routed databas
 session, shows router markers that sign-off's DRC does not flag.
 
 At the top the tree stage repairs setup and then hold, and the repair at global route takes setup as
-well as hold, in at most 50 passes, with slew and capacitance kept 10% inside their limits. A repair
-stage follows the ECO stage there (``flow/wagga_sb/repair.tcl``): on the ECO stage's extraction it
+well as hold, in at most 50 passes, with slew and capacitance kept 10% inside their limits. Global
+route at the top estimates every layer's capacitance 1.16 times the platform's value, the ratio that
+the release build's extraction showed on the top's long nets (``runs/closure-seventh.rst``). A repair
+stage (``make top-repair``, outside the chain to the final database, ``flow/wagga_sb/repair.tcl``) can
+follow the ECO stage there: on the ECO stage's extraction it
 repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell
 locked, routes the nets that touch them globally, guides any new net that the global route left
 without guides, and then routes every signal net again from its guides, as the routing stage does,
 and extracts again. A detailed route that kept the other nets' wires cost about as much and stopped at
 pins without access points (``runs/closure-sixth.rst``). The slice views are
 written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
-session and from the SDC without the clock port's driving cell. The slice's clock pin is 0.072 um
+session and from the SDC without the clock port's driving cell, and every input pin of the timing
+views gets the standard cells' 320 ps transition limit, which ``write_timing_model`` leaves out. The slice's clock pin is 0.072 um
 wide and lies inside the outline, its south side on the edge. Each of the abstract's obstructions
 on M1 to M5 is the slice outline itself. The writer covers the bounding box of all shapes instead:
 the clock pin, which reached 0.144 um below the south edge until the sixth pass, took the
