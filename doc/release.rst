@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the Wagga-SB block to chip integration as built by the release build (run r1):
+Release 1.0 is commit 9efd5ee, whose hand-off manifest names it. It hands the Wagga-SB block to chip
+integration as built by the release build (run r1):
 one clean clone with an empty build folder, in which ``make signoff`` built both levels to GDS, ran
 ``signoff run`` on each level, the project's own checks and ``make handoff``. The block is **not
 signed off**. The slice ``wsb_slice`` gives ``SIGNOFF PASS``; the top ``wagga_sb`` gives ``SIGNOFF
@@ -84,6 +85,9 @@ Without the repair stage the build takes about 6 h 10 min at these thread counts
 slice-final top-final`` in the same folder rebuilt nothing, and ``make handoff`` wrote the views again
 in 1 min 45 s with the release commit in the manifest. Run once with an empty flow folder
 (``HANDOFF_FLOW``), ``make handoff`` stopped with ``handoff: missing ...`` and ``handoff: FAIL``.
+
+The commits after 9efd5ee correct the release's documents and change the flow for the next build.
+No build has run with those flow changes.
 
 Verdicts
 --------

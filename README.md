@@ -20,7 +20,7 @@ slice budgets fail. Every open item stands in `signoff/pending` with its figure 
 
 ## Status
 
-Release 1.0 comes from the release build (run r1): a clean clone with an empty build folder, in
+Release 1.0 (commit 9efd5ee) comes from the release build (run r1): a clean clone with an empty build folder, in
 which `make signoff` built both levels, ran the sign-off command and the own checks, and wrote the
 hand-off views. The build ran in two sessions (`doc/release.rst` gives each part's commit and wall
 time). The top's open items have three causes, measured on this build (`runs/closure-seventh.rst`).
