@@ -323,8 +323,11 @@ HB cells, over standard cells without fill, taps and decaps):
 
 The repair at global route adds 2,192 hold cells in r1 and 4,381 in trial chain, so most of the tree
 stage's saving is lost there, and the share stays over 10%. Which endpoints the global-route repair
-buffers has not been traced yet. Trial chain's detailed route was still converging (27 violations
-after its sixteenth iteration) when this record was written, so its sign-off run is not known.
+buffers has not been traced yet. Trial chain's detailed route then converged to 0 violations. On the
+flow's own extraction the routing stage read setup -27.7 ps at SS (r1: -41.5 ps) and hold +39.1 /
++10.0 ps, and the ECO stage +6.1 ps (r1: +5.2 ps) and hold +31.9 / +10.0 ps, with no electrical
+violation and the same 5,793 hold cells (12.25%) on its database. Its sign-off run had not ended
+when this record was written.
 
 Not run
 -------

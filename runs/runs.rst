@@ -541,12 +541,12 @@ scripts that the run used.
    * - seventh pass, trial chain
      - the slice from synthesis with its chains ordered by clock branch (431bb95), HB cells after repair_design (ba6550d) and the GRT-0228 fallback (c60be5b), 4 threads
      - ``wsb_slice``
-     - detailed route, still converging when the pass's records were written
-     - -0.7 / +265.2 at placement; +21.9 / +174.8 after the tree; -13.1 / +170.9 after repair at global route
-     - -24.8 after repair at global route
-     - +21.6 / +9.6 after the tree; +39.6 / +11.7 after repair at global route
+     - ECO stage; its sign-off run had not ended when the pass's records were written
+     - -0.7 / +265.2 at placement; +21.9 / +174.8 after the tree; -13.1 / +170.9 after repair at global route; extracted -27.7 / +187.3 after the route, +6.1 / +203.0 after the ECO
+     - -24.8 after repair at global route; -151.5 after the route; 0 after the ECO
+     - +21.6 / +9.6 after the tree; +39.6 / +11.7 after repair at global route; +31.9 / +10.0 after the ECO
      - not reported
-     - 27 after the sixteenth iteration
+     - 0 router violations
      - hold cells 1,412 (3.29%) after the tree, 5,793 (12.25%) after repair at global route
      - 88.56 x 99.36 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
