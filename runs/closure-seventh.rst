@@ -326,8 +326,12 @@ stage's saving is lost there, and the share stays over 10%. Which endpoints the 
 buffers has not been traced yet. Trial chain's detailed route then converged to 0 violations. On the
 flow's own extraction the routing stage read setup -27.7 ps at SS (r1: -41.5 ps) and hold +39.1 /
 +10.0 ps, and the ECO stage +6.1 ps (r1: +5.2 ps) and hold +31.9 / +10.0 ps, with no electrical
-violation and the same 5,793 hold cells (12.25%) on its database. Its sign-off run had not ended
-when this record was written.
+violation and the same 5,793 hold cells (12.25%) on its database. Its sign-off run (``signoff run
+signoff/wsb_slice.toml`` on the trial's final database) passed every check but ``record``: setup
++3.1 ps at SS (r1: +0.8 ps), hold +31.9 ps at SS and +12.6 ps at FF, clock skew 35.1 ps (r1: 38.3 ps),
+static drop 0.24%, DRC and LVS clean. ``record`` failed on the wire length, 188,179 um against the
+180,260 um that ``runs/signoff.csv`` holds from an earlier build, which a sign-off run with
+``--record`` of the next build will write again.
 
 Not run
 -------

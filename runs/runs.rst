@@ -541,7 +541,7 @@ scripts that the run used.
    * - seventh pass, trial chain
      - the slice from synthesis with its chains ordered by clock branch (431bb95), HB cells after repair_design (ba6550d) and the GRT-0228 fallback (c60be5b), 4 threads
      - ``wsb_slice``
-     - ECO stage; its sign-off run had not ended when the pass's records were written
+     - sign-off run: every check passed but record (wire length 188,179 um against the recorded 180,260 um); setup +3.1 ps at SS, hold +31.9 / +12.6 ps, clock skew 35.1 ps
      - -0.7 / +265.2 at placement; +21.9 / +174.8 after the tree; -13.1 / +170.9 after repair at global route; extracted -27.7 / +187.3 after the route, +6.1 / +203.0 after the ECO
      - -24.8 after repair at global route; -151.5 after the route; 0 after the ECO
      - +21.6 / +9.6 after the tree; +39.6 / +11.7 after repair at global route; +31.9 / +10.0 after the ECO
