@@ -31,4 +31,4 @@ wsb_slice,power_mw,33.5853
 wsb_slice,setup_slack_ns,0.008993
 wsb_slice,synth_cells,23367
 wsb_slice,timed_endpoints,24528
-wsb_slice,wire_length_um,180259
+wsb_slice,wire_length_um,188179
