@@ -747,7 +747,9 @@ for the hold repair, which needs about half as many of them as of ``BUFx2``. The
 after ``repair_design`` at every stage, because that command otherwise takes them as wire buffers.
 
 Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
-route parasitics before antenna repair, detailed routing and fill. The timing after routing comes
+route parasitics before antenna repair, detailed routing and fill. Where the incremental global route
+after that repair stops with GRT-0228, an underflow inside the router, every net is routed globally
+again. The timing after routing comes
 from extracted parasitics, and the database is written before extraction.
 
 Placement gives every constant input a tie cell of its own (``repair_tie_fanout``), since
