@@ -461,12 +461,23 @@ scripts that the run used.
      - 0 after 13 iterations in 1 h 26 min 53 s (42,758 after the first)
      - not counted
      - L in 429.8 x 224.91 um
+   * - seventh pass, trial chain
+     - c60be5b, empty build folder, make slice-final, 4 threads, then signoff run
+     - ``wsb_slice``
+     - final, sign-off run
+     - +21.9 / +174.8 after the tree; -13.1 / +170.9 after repair at global route; extracted -27.7 / +187.3 after the route, +6.1 / +203.0 after the ECO (sign-off: +3.1 / +199.3)
+     - -151.5 after the route, 0 after the ECO
+     - +21.6 / +9.6 after the tree; +39.1 / +10.0 after the route, +31.9 / +10.0 after the ECO (sign-off: +31.9 / +12.6)
+     - 0 after the full global route that followed GRT-0228
+     - 0 router violations after 28 iterations in 3 h 56 min
+     - 31,759 placed; hold cells 1,412 after the tree, 5,793 (12.25% of cell area) final
+     - 88.56 x 99.36 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst``, ``closure-fifth.rst`` and ``closure-sixth.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst`` and ``slice-scan-order.rst``.
 
 Records
 -------
@@ -484,3 +495,4 @@ Records
 - Fourth pass: slice ECO, the read check and the top's routing stage (``closure-fourth.rst``)
 - Fifth pass: the slice abstract's obstructions, the top's global and detailed route (``closure-fifth.rst``)
 - Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)
+- Slice scan chains ordered by clock branch (``slice-scan-order.rst``)
