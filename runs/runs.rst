@@ -549,12 +549,13 @@ scripts that the run used.
      - 0 router violations
      - hold cells 1,412 (3.29%) after the tree, 5,793 (12.25%) after repair at global route
      - 88.56 x 99.36 um
+
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
-``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst`` and
-``register-file-vias.rst``.
+``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst``,
+``register-file-vias.rst`` and ``slice-scan-order.rst``.
 
 Records
 -------
@@ -574,3 +575,4 @@ Records
 - Sixth pass: DRC causes, the repair stage, setup repair at the tree and the release build (``closure-sixth.rst``)
 - Seventh pass: the release build's end, global route against the extraction, the long clock nets (``closure-seventh.rst``)
 - Register file vias and M4.W.3 at the top (``register-file-vias.rst``)
+- Slice scan chains ordered by clock branch (``slice-scan-order.rst``)
