@@ -49,7 +49,7 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -sink_clustering_enable -r
 # Return true when a clock net is reached from a top tap through buffers only
 proc ungated {net} {
   while {$net ne "NULL"} {
-    if {[string match top_clk_* [$net getName]]} { return 1 }
+    if {[string match top_clk_* [$net getName]] || [string match channel_clk_* [$net getName]]} { return 1 }
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -394,14 +394,14 @@ foreach inst [clock_gates] {
   lappend late [list $inst $region $x $y]
 }
 set late_gates 0
-for {set region 0} {$region < 4} {incr region} {
+for {set region 0} {$region < [llength $top_taps]} {incr region} {
   set members [lsearch -all -inline -index 1 -integer $late $region]
   if {![llength $members]} continue
 
   # Place the gate tap at the centre of the region's late gates
   set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / [llength $members]}]
-  set leaf [expr {$region < 2 ? $west_leaf : $east_leaf}]
+  set leaf [lindex $top_taps $region 3]
   set net [add_clock_net gate_clk_$region]
   add_clock_buffer gate_tap_$region BUFx16f_ASAP7_75t_L $x $y $leaf $net
   foreach member $members {

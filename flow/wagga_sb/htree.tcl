@@ -95,16 +95,52 @@ foreach tap $taps {
   $iterm connect $slice_net
   set top_net [add_clock_net top_clk_$index]
   lappend htree [add_clock_buffer top_tap_$index BUFx12f_ASAP7_75t_L $x $branch_y $leaf $top_net]
-  lappend top_taps [list $x $branch_y $top_net]
+  lappend top_taps [list $x $branch_y $top_net $leaf]
   incr index
 }
 
-# Hang each top sink on its nearest top tap
+# Add a tap at the mouth of each channel between the slices of a pair
+# The slices block M1 to M5, so a local tree that reaches the channel from a top tap beside a slice
+# runs around the slice or over it on M6 and M7. On the release build (run r1) one such net of top
+# tap 2 spread over 297 um and clocked channel port 3's registers in the channel between S2 and S3
+# 159 to 200 ps after the rest of its tree. The pair's midpoint, where the leaf buffer stands, lies
+# on the channel, so a tap there reaches every sink in the channel through the channel itself.
+set channels {}
+foreach pair {{0 1} {2 3}} leaf [list $west_leaf $east_leaf] {
+  set left [[[lindex $taps [lindex $pair 0] 2] getInst] getBBox]
+  set right [[[lindex $taps [lindex $pair 1] 2] getInst] getBBox]
+  set x0 [$left xMax]
+  set x1 [$right xMin]
+  set y0 [expr {max([$left yMin], [$right yMin])}]
+  set y1 [expr {min([$left yMax], [$right yMax])}]
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {$y0 > $branch_y ? $y0 - 2600 : $y1 + 2600}]
+  set name channel_clk_[llength $channels]
+  set net [add_clock_net $name]
+  lappend htree [add_clock_buffer channel_tap_[llength $channels] BUFx12f_ASAP7_75t_L $x $y $leaf $net]
+  lappend top_taps [list $x $y $net $leaf]
+  lappend channels [list $x0 $y0 $x1 $y1 $net]
+  puts [format "cts: %s for the channel from (%.2f, %.2f) to (%.2f, %.2f)" $name \
+    [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
+}
+
+# Hang each top sink in a channel on the channel's tap, and every other one on its nearest top tap
 foreach iterm $top_pins {
   lassign [[$iterm getInst] getLocation] x y
+  set channel_net {}
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 net
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set channel_net $net
+    }
+  }
+  if {$channel_net ne ""} {
+    $iterm connect $channel_net
+    continue
+  }
   set best {}
   set distance 1e12
-  foreach tap $top_taps {
+  foreach tap [lrange $top_taps 0 3] {
     lassign $tap tap_x tap_y net
     set d [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$d < $distance} {
