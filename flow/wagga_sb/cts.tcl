@@ -9,8 +9,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_constraints wagga_sb
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate local clock wires on M5
-set_wire_rc -clock -layer M5
+# Estimate local clock wires on M5, scaled to the routed top
+# On the release build's top (run r1) the routed clock nets of over 20 fF carried 1.41 times the
+# capacitance of the M5 estimate and 0.85 times its resistance, and the tree built on the estimate
+# clocked its far leaves up to 170 ps later once routed.
+set_wire_rc -clock -resistance [expr {0.85 * 1.93005e-02}] -capacitance [expr {1.41 * 1.71593e-01}]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # Build the H-tree and hang the top sinks on its taps
