@@ -352,6 +352,10 @@ it reads:
      - BUFx12f
      - on the branch line, in line with each slice tap
      - ``top_clk_0`` to ``_3``, the top's local trees
+   * - ``channel_tap_0``, ``_1``
+     - BUFx12f
+     - at the mouth of the channel between S0 and S1, and between S2 and S3, 2.6 um outside it
+     - ``channel_clk_0``, ``_1``, the local trees of the sinks inside each channel
 
 The four taps are balanced by construction. The clock pins of S0 and S1 face south and those of S2
 and S3 face north, so they lie in two rows on either side of the boundary between the arm and the
@@ -369,9 +373,16 @@ four H-tree nets (trunk, branch and both leaves) by a comb on M6 and M7, a spine
 driver's gcell row and a branch on M7 to each pin's row, with a via stack over each pin, so that the
 router keeps the H-tree on the two top layers. It prints the layers of the new guides.
 
-The script then hangs every top register and clock gate on its nearest top tap and fixes the
-H-tree's buffers in place after legalization, so that the later steps of the tree stage leave
-them where they are.
+The script then hangs every top register and clock gate that stands in a channel between two slices
+on that channel's tap, and every other one on its nearest top tap. It fixes the H-tree's buffers in
+place after legalization, so that the later steps of the tree stage leave them where they are. The
+slices block M1 to M5, so a local tree that reaches into a channel from a top tap beside the slice
+runs around the slice or over it on M6 and M7. The channel taps stand on the leaf buffers' own line,
+so they reach the channels' sinks through the channels.
+
+The tree stage estimates the local clock wires as M5 with 1.41 times its capacitance and 0.85 times
+its resistance, which is what the routed clock nets of over 20 fF carried on the release build. The
+tree builder then buffers and the local trees are matched on loads close to the routed ones.
 
 The tree builder makes a local tree below each top tap and each clock gate. Before that, each
 clock gate wrapper's ``ICGx1_ASAP7_75t_R`` is swapped for the same gate in LVT with twice the drive
