@@ -18,6 +18,7 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 set guide_nets {}
 set setup_margin 0
 set hold_margin 10
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set level_setup $::env(WSB_ROOT)/flow/$level/route_setup.tcl
 if {[file exists $level_setup]} {
   source $level_setup
@@ -38,11 +39,13 @@ report_stage_timing global_route
 # Repair on global route parasitics
 global_route -start_incremental
 repair_design
-# Free the HB delay cells for timing repair only
+# Free the level's HB delay cells for timing repair only
 # Freed ahead of repair_design, they also serve it as wire buffers. On the release build's top (run
 # r1) the repair stage's repair_design put in HB1xp67 wire buffers, one of them on 30.2 fF at 701 ps
 # of slew.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+foreach cell $hold_cells {
+  unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+}
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 

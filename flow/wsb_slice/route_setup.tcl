@@ -122,3 +122,12 @@ foreach layer {M3 M4 M5} {
 # repair keeps 10 ps of setup slack.
 set setup_margin 10
 set hold_margin 20
+
+# Repair hold with the smallest delay cell
+# Hold repair takes the HB cell with the most delay for its area, HB4xp67 (0.102 um2), and puts one
+# on each endpoint short of the margin. Most of the slice's endpoints here are shift paths 0 to 10 ps
+# short, which HB1xp67 (0.058 um2, 12 to 16 ps at FF) covers. On the tree-stage database of the
+# eighth pass's release build (trial hb1) the repair at global route put in 4,398 HB1xp67 in place of
+# 4,381 HB4xp67, the hold cells fell from 12.24% to 8.65% of the cell area, and the repair ended at
+# -3.7 ps of setup and +13.3 ps of hold at FF (HB4xp67: -13.1 and +11.7 ps).
+set hold_cells {HB1xp67}
