@@ -176,12 +176,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup and hold
-# The smallest HB delay cell, which the platform bars with every other xp67 cell, is freed for hold
-# repair: it replaces about two BUFx2, and most misses here are shift paths that one such cell
-# covers (see the routing settings). Hold is repaired to 10 ps above the requirement here, and to
-# more at the routing stage.
+# The HB delay cells, which the platform bars with every other xp67 cell, are freed for hold repair,
+# because each of them replaces about two BUFx2. Hold is repaired to 10 ps above the requirement
+# here, and to more at the routing stage.
 repair_design
-unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -max_buffer_percent 20 -verbose
 
 # Legalize

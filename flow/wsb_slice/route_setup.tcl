@@ -129,5 +129,7 @@ set hold_margin 20
 # short, which HB1xp67 (0.058 um2, 12 to 16 ps at FF) covers. On the tree-stage database of the
 # eighth pass's release build (trial hb1) the repair at global route put in 4,398 HB1xp67 in place of
 # 4,381 HB4xp67, the hold cells fell from 12.24% to 8.65% of the cell area, and the repair ended at
-# -3.7 ps of setup and +13.3 ps of hold at FF (HB4xp67: -13.1 and +11.7 ps).
+# -3.7 ps of setup and +13.3 ps of hold at FF (HB4xp67: -13.1 and +11.7 ps). The tree stage keeps
+# every HB cell: its misses are larger, and with HB1xp67 alone it put in 2,818 cells in place of
+# 1,407, after which the slice's first global route overflowed (86 edges on M2 and M4).
 set hold_cells {HB1xp67}
