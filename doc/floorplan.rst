@@ -768,6 +768,9 @@ both corners with 10 ps of hold margin, and with 20 ps at the routing stage, bec
 reads hold inside the slice 4 to 6 ps worse than the slice alone. The ``HB`` delay cells are freed
 for the hold repair, which needs about half as many of them as of ``BUFx2``. They are freed only
 after ``repair_design`` at every stage, because that command otherwise takes them as wire buffers.
+The repair takes the cell with the most delay for its area, HB4xp67. At the slice's routing stage
+only HB1xp67 is freed, because most endpoints there are shift paths less than 10 ps short of the
+margin, which one HB1xp67 covers at 57% of the area.
 
 Routing stops when global routing leaves overflow. Setup and hold are repaired once more on global
 route parasitics before antenna repair, detailed routing and fill. Where the incremental global route

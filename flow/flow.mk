@@ -21,7 +21,7 @@ WSB_SLICE_RTL_FILES := $(strip $(foreach file,$(WSB_RTL_FILES),$(if $(filter wsb
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-repair top-final top-check top-rails bumps flow-clean WSB_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -49,6 +49,12 @@ top-check: $(TOP)/place.odb
 RAILS_DB ?= $(TOP)/floorplan.odb
 top-rails: $(RAILS_DB)
 	$(call openroad,$(TOP),rails,$(WSB_ROOT)/scripts/check_rails.tcl,WSB_DB=$< WSB_REPORT=$(TOP)/reports/rails.rpt)
+
+# Every top path with at least WIRE_LIMIT um of wire in one cycle, on the placed top (LONG_PATHS_DB picks another database)
+WIRE_LIMIT ?= 250
+LONG_PATHS_DB ?= $(TOP)/place.odb
+top-long-paths: $(LONG_PATHS_DB)
+	$(call openroad,$(TOP),long_paths,$(WSB_ROOT)/scripts/long_paths.tcl,WSB_DB=$< WSB_WIRE_LIMIT=$(WIRE_LIMIT) WSB_REPORT=$(TOP)/reports/long_paths.rpt)
 
 flow-clean:
 	rm -rf $(SLICE) $(TOP)

@@ -549,13 +549,61 @@ scripts that the run used.
      - 0 router violations
      - hold cells 1,412 (3.29%) after the tree, 5,793 (12.25%) after repair at global route
      - 88.56 x 99.36 um
+   * - eighth pass, long paths
+     - trial next's placement (0941358), ``make top-long-paths`` at 2 threads
+     - ``wagga_sb``
+     - analysis
+     - +59.0 / not timed (placement, ideal clocks)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 1,924 of 35,450 endpoints with at least 250 um of wire on their worst path, longest 627 um
+     - L in 429.8 x 224.91 um
+   * - eighth pass, trials base, ctap and ccal
+     - trial next's placement; base: its tree; ctap: channel taps (97fbc3f); ccal: ctap and the
+       calibrated clock wire (26ed663); tree at 4 threads, global route without repair at 3
+     - ``wagga_sb``
+     - global route, no repair
+     - base -368.1 / +147.3; ctap -310.2 / +204.1; ccal -273.1 / +190.0 (tree before repair: -12.2,
+       -10.6, -22.7)
+     - -39,137; -42,864; -42,688
+     - base -184.6 / -170.6; ctap -149.8 / -126.2; ccal -140.7 / -140.1
+     - not read
+     - not routed
+     - top register arrivals, 1st to 99th percentile: 148.1, 193.6 and 106.3 ps wide
+     - L in 429.8 x 224.91 um
+   * - eighth pass, trials hb1 and hb12
+     - release build r2's slice tree stage (378ac9d), routing stage to global route with HB1xp67, or
+       HB1xp67 and HB2xp67, freed for hold repair, 2 threads
+     - ``wsb_slice``
+     - repair at global route
+     - hb1 -3.7 / +148.8; hb12 0.0 / +147.2 (HB4xp67: -13.1 / +170.9)
+     - hb1 -35.2; hb12 0
+     - hb1 +41.8 / +13.3; hb12 +38.6 / +3.3 (HB4xp67: +39.6 / +11.7)
+     - full global route after GRT-0228 in both
+     - not routed
+     - hold cells 8.65% and 9.88% of cell area (HB4xp67: 12.24%)
+     - 88.56 x 99.36 um
+   * - eighth pass, release build r2, first slice tree
+     - e16cfdd, clean clone, make slice-final, 8 threads (the slice up to its tree stage built at
+       378ac9d with 6 threads)
+     - ``wsb_slice``
+     - global route, stopped on overflow
+     - +21.7 / +175.6 after the tree
+     - 0 after the tree
+     - +21.6 / +9.0 after the tree
+     - 86 edges on M2, M4 and M5 after 30 iterations
+     - not routed
+     - 2,818 HB1xp67 after the tree (1,407 HB4xp67 at 378ac9d)
+     - 88.56 x 99.36 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
 ``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst``,
-``register-file-vias.rst`` and ``slice-scan-order.rst``.
+``register-file-vias.rst``, ``slice-scan-order.rst`` and ``closure-eighth.rst``.
 
 Records
 -------
@@ -576,3 +624,4 @@ Records
 - Seventh pass: the release build's end, global route against the extraction, the long clock nets (``closure-seventh.rst``)
 - Register file vias and M4.W.3 at the top (``register-file-vias.rst``)
 - Slice scan chains ordered by clock branch (``slice-scan-order.rst``)
+- Eighth pass: the top's long paths, its clock at global route and the slice's hold cells (``closure-eighth.rst``)

@@ -1,0 +1,157 @@
+Closure, eighth pass
+====================
+
+The eighth pass lists the top's long paths, as the review of the second pass asked, and works on
+two of the causes found in the seventh: the top's clock arrivals once its nets are routed, and the
+slice's hold cells. Trials ran in development folders from the placement of trial next of the
+seventh pass (the top from synthesis with the slice views' transition limit, on the slice of
+release build r1) and from the tree stage of the slice of release build r2, which this pass started
+from a clean clone.
+
+Long paths at the top
+---------------------
+
+``make top-long-paths`` (``scripts/long_paths.tcl``) times the placed top at SS with ideal clocks
+and, for the worst path to every endpoint, adds up the wire that the path itself runs through: the
+distance from each net's driver to the load on the path, so that a net's other loads do not count.
+It writes every endpoint with at least 250 um of such wire, and a summary by pair of units. On a
+slice database it stops with an error, since the top's constraints do not read.
+
+On the placement of trial next, 1,924 of 35,450 endpoints have 250 um or more. The summary is in
+``excerpts/long-paths-trial-next.txt``. The paths fall into a few classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths (at least 250 um)
+     - Longest wire (um)
+     - Worst slack at placement (ps)
+     - Cause
+   * - plane ingress to slice arrival pins
+     - about 1,300
+     - 627
+     - +280
+     - a registered crossing (cycle 2 of the latency): the steering register at the west edge and
+       the slice's arrival register, up to 430 um apart for S3
+   * - plane buffer read to channel port data
+     - about 380
+     - 552
+     - +92
+     - cycle 8: the plane buffer's read state selects the SRAM's beat, which crosses to the hub west
+       of S2 and up to the channel port's data register (``channel_unit[1].u_port.dat`` at y = 221 um)
+   * - plane ingress row offer loop
+     - 44
+     - 556
+     - +84
+     - ``plane_unit[2].u_ingress.row_take`` at x = 30 um to plane buffer 2's row logic at x = 207 um,
+       back to the ingress and out to ``beat_valid``, which the placer put at x = 205 um
+   * - issue queue request and grant loops
+     - about 60
+     - 315
+     - +62
+     - the channel port's head (``read_select`` at x = 333 um for port 3) asks the plane buffers'
+       arbiters, which the placer put in the hub (x = 209 to 226 um), and the grant comes back to pop
+       the queue in the same cycle
+   * - response router queues
+     - 4
+     - 284
+     - +132
+     - ``u_router.slice_queue[2]`` and its credit and release registers, spread between S2's response
+       pins and the band under S0 and S1
+   * - reset distribution, credits, scan ports
+     - about 40
+     - 377
+     - +89
+     - from ports or registered crossings, one wire each
+
+The first class is wire only and is met by buffering, which the slice views' transition limit now
+forces at the top. The other loops each have one end at the plane buffers and one at the channel
+ports, and the placer puts their middle (arbiters, row logic, the data crossbar) in the hub between
+them. With ideal clocks they meet timing at placement. They fail once the clock arrives late at the
+east end (below) and their wires carry their routed load.
+
+Top clock at global route
+-------------------------
+
+The tree stage balances the top's registers on placement parasitics. To see the arrivals once the
+nets are routed, three tree-stage databases from trial next's placement were routed globally with
+the routing stage's settings (capacitance times 1.16) and timed without repair, at 3 threads each:
+
+- base: the tree of trial next.
+- ctap: a clock tap at the mouth of each channel between a slice pair (``channel_tap_0`` and ``_1``),
+  fed from the pair's H-tree leaf, carries the sinks inside that channel (97fbc3f). The slices block
+  M1 to M5, so a tree that reaches a channel from a top tap beside a slice runs around it or over it.
+- ccal: ctap, and the tree stage's clock wire estimate set to the routed top's figures, 1.41 times
+  M5's capacitance and 0.85 times its resistance (26ed663).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route, before repair
+     - base
+     - ctap
+     - ccal
+   * - Setup WNS / TNS at SS (ps)
+     - -368.1 / -39,137
+     - -310.2 / -42,864
+     - -273.1 / -42,688
+   * - Hold WNS at SS / FF (ps)
+     - -184.6 / -170.6
+     - -149.8 / -126.2
+     - -140.7 / -140.1
+   * - Top register clock arrivals at SS (ps)
+     - 473.3 to 682.2
+     - 439.5 to 704.2
+     - 456.7 to 704.5
+   * - 1st to 99th percentile (ps)
+     - 482.5 to 630.6 (148.1)
+     - 452.7 to 646.3 (193.6)
+     - 471.8 to 578.1 (106.3)
+   * - Tree stage before repair, setup / hold at SS (ps)
+     - -12.2 / -84.9
+     - -10.6 / -81.8
+     - -22.7 / -69.3
+
+The tree stage's own figures hardly differ, and global route separates them. ccal is best on every
+figure at global route and is taken (merged in 253e08c). The latest registers in all three are
+channel port 3's store slots (``store_slot[k].slot_data``, 682 to 705 ps): each slot has a clock
+gate of its own for about 100 registers, and the placer spreads a slot between the band above S3
+and the hub, so a gated tree spans S2. The worst setup paths at global route are the request and
+grant loops of the issue queues (channel port 3's ``read_select`` to channel port 1's, and to plane
+buffer 1's SRAM address, -267 to -273 ps in ccal). The worst hold misses are shift paths, before
+any hold repair.
+
+Slice hold cells
+----------------
+
+Hold repair takes the HB cell with the most delay for its area, HB4xp67 (0.102 um2, 34 to 41 ps at
+FF). After the slice's chains were ordered by clock branch, most endpoints that the routing stage
+repairs are shift paths 0 to 10 ps short of its 20 ps margin, so one cell of 12 to 16 ps would do.
+Trial hb1 ran the routing stage up to its global-route database on the tree stage of release build
+r2 (378ac9d) with only HB1xp67 (0.058 um2) freed, trial hb12 with HB1xp67 and HB2xp67, at 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After repair at global route
+     - HB cells as before (r2, 378ac9d)
+     - hb1
+     - hb12
+   * - Hold cells added by the routing stage
+     - 4,381 HB4xp67
+     - 4,407 HB1xp67
+     - 4,398, mostly HB2xp67
+   * - Hold cells with the tree stage's 1,407 HB4xp67 (share of cell area)
+     - 12.24%
+     - 8.65%
+     - 9.88%
+   * - Setup at SS / hold at FF (ps)
+     - -13.1 / +11.7
+     - -3.7 / +13.3
+     - 0.0 / +3.3
+
+hb1 is taken for the slice's routing stage. The same change at the slice's tree stage, tried
+directly in release build r2 (e16cfdd), put in 2,818 HB1xp67 (164.1 um2) where HB4xp67 had taken
+1,407 (143.6 um2), since the tree stage's misses are larger, and the slice's first global route then
+ended with 86 overflowing edges on M2 and M4 and stopped. The tree stage keeps every HB cell.
