@@ -236,7 +236,14 @@ The regions follow the data flow. The plane ingress units sit in a 40 um region 
 below the notch line, next to their pins and west of the plane buffers, which stand on the south
 edge. The band between the plane buffers and S0 and S1 (35 um) holds the response router and the
 plane buffers' row logic. The channel ports sit along the notch edges, each port on half of its edge. The
-strip west of S0 carries only S0's arrivals. The second pass had the plane
+strip west of S0 carries only S0's arrivals.
+
+Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the
+grant in the same cycle, and the placer puts the arbiters in the hub west of S2. The floorplan
+therefore fixes the 116 pointer, count and credit registers of the four ports' queues in two columns
+at the hub's west side (x 206 to 210 um, y 46 to 99 um), so that this loop closes in the hub. The
+slice's issue register reaches the queue's input register over a registered crossing, and the
+port's output registers drive the channel pins. The second pass had the plane
 buffers 16 um from the south and west edges and the plane pins along the whole west edge, which
 packed the ingress units into a 14 um strip beside S0 and the buffers' logic into a 20 um band. Its
 first detailed-route iteration left about 1,200 violations in every 20 um of that band, and 9,600 in

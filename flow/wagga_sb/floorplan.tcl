@@ -308,5 +308,49 @@ puts $file [format "utilization      %.1f %% of all levels" [expr {100.0 * ($sca
 close $file
 puts [exec cat $::env(WSB_BUILD)/reports/floorplan.area.rpt]
 
+# Fix the channel ports' queue control in the hub
+# Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the
+# grant in the same cycle. The placer put the arbiters in the hub west of S2, between the plane
+# buffers and the ports, and channel port 3's pointers and counts beside S3, so the loop crossed
+# about 300 um twice (-273 ps at global route, trial ccal of the eighth pass). The pointers, counts and
+# credit counts of all four ports are fixed in two columns at the hub's west side before placement,
+# so the loop closes there, and the slice's issue register reaches the queue's input register over
+# a registered crossing. Trial reg0123 read -249.7 ps and -16.1 ns at global route, against -273.1 ps
+# and -42.7 ns.
+set controls {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^channel_unit\[[0-3]\]\.u_port\.(u_issue_queue\.(entry_valid|store_count|read_select|write_ptr)|credit_count|after_write)} $name]} {
+    lappend controls $inst
+  }
+}
+if {[llength $controls] != 116} {
+  utl::error FLW 34 "expected 116 queue control registers of the channel ports, found [llength $controls]"
+}
+set column_x [expr {int(206.0 * 1000 / 54) * 54}]
+set first_y [expr {int(45.9 * 1000 / 270) * 270}]
+set y $first_y
+foreach inst $controls {
+  set row_orient {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $column_x && [$box xMax] > $column_x} {
+      set row_orient [$row getOrient]
+    }
+  }
+  if {$row_orient eq ""} {
+    utl::error FLW 35 "no row at ([expr {$column_x / 1000.0}], [expr {$y / 1000.0}]) for the queue control registers"
+  }
+  $inst setLocation $column_x $y
+  $inst setOrient $row_orient
+  $inst setPlacementStatus FIRM
+  incr y 540
+  if {$y > 99000} {
+    set y $first_y
+    incr column_x 2160
+  }
+}
+puts "floorplan: [llength $controls] queue control registers of the channel ports fixed in the hub"
+
 report_stage_timing floorplan
 write_db $::env(WSB_BUILD)/floorplan.odb
