@@ -155,3 +155,76 @@ hb1 is taken for the slice's routing stage. The same change at the slice's tree 
 directly in release build r2 (e16cfdd), put in 2,818 HB1xp67 (164.1 um2) where HB4xp67 had taken
 1,407 (143.6 um2), since the tree stage's misses are larger, and the slice's first global route then
 ended with 86 overflowing edges on M2 and M4 and stopped. The tree stage keeps every HB cell.
+
+Channel port queue control in the hub
+-------------------------------------
+
+The loops between the issue queues and the plane buffers' arbiters stay the worst setup paths at
+global route in trial ccal. Trials reg23 and reg0123 fixed the queue control registers of channel
+ports 2 and 3 (58), or of all four ports (116), in two columns at the hub's west side (x 206 to 210
+um, y 46 to 99 um) before placement, and then ran placement, ccal's tree and the global route
+without repair at 4 threads. A placement region (``odb::dbRegion_create`` with a group) was tried
+first and stopped global placement at its first iteration (GPL-0304, step length NaN).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ccal
+     - reg23
+     - reg0123
+   * - Placement setup at SS (ps)
+     - +59.0 (trial next)
+     - +11.6
+     - +41.0
+   * - Global route setup WNS / TNS at SS
+     - -273.1 ps / -42.7 ns
+     - -379.0 ps / -34.9 ns
+     - -249.7 ps / -16.1 ns
+   * - Global route hold WNS at SS / FF (ps)
+     - -140.7 / -140.1
+     - -174.3 / -170.9
+     - -115.7 / -100.6
+   * - Top register arrivals at SS (ps)
+     - 456.7 to 704.5
+     - 457.6 to 696.4
+     - 460.2 to 631.3
+
+With all four ports' control in the hub, the request and grant loops leave the list of worst paths.
+With only ports 2 and 3 there, ports 0 and 1 still loop through the hub and their arbiters move
+with them. reg0123 is taken (2434050). Its worst path at global route is cycle 8 of the read:
+plane buffer 2's ``read_busy`` to channel port 1's data register, where an OAI21x1 drives 39.6 fF
+of the crossbar's wire at 666 ps of slew (510 ps). That is the repair's work at global route. The
+worst hold misses are shift paths between units whose trees land 170 ps apart, also before repair.
+
+Balancing the clock at global route
+-----------------------------------
+
+On reg0123's global route, a script (kept in the trial folder, not in the flow) moved each group of
+registers behind a clock gate, and each leaf net of ungated registers, toward the tree stage's
+target on global route parasitics: 80 BUFx4 stages went ahead of groups more than one and a half
+stages early, and 16 stages of the tree stage's chains came out ahead of late ones. After the
+incremental global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top register arrivals at SS (ps)
+     - 460.2 to 631.3
+     - 481.1 to 635.2
+   * - 1st to 99th percentile (ps)
+     - 462.9 to 615.0 (152.1)
+     - 486.6 to 601.1 (114.5)
+   * - Setup WNS / TNS at SS
+     - -249.7 ps / -16.1 ns
+     - -246.9 ps / -17.4 ns
+   * - Hold WNS at SS / FF (ps)
+     - -115.7 / -100.6
+     - -113.2 / -100.2
+
+The window narrows, but the worst paths and the hold misses do not move, and the latest registers
+(channel port 2's ``store_slot[1]``, 635 ps) spread within their own group, which a shift of the
+group cannot mend. It is not taken into the flow.

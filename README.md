@@ -82,6 +82,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 | `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`) and outline (`check-outline`); see `checks/README.rst` and `checks/measures.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases and sign-off outputs, with a manifest; also the last step of `make signoff` |
 | `make check-slice-budgets` | flat slack at every slice pin group against its budget (after `check-flat-timing`) |
+| `make top-long-paths` | every top endpoint whose worst path runs through at least 250 um of wire in one cycle, on the placed top, with a summary by pair of units (`WIRE_LIMIT` and `LONG_PATHS_DB` change the limit and the database) |
 | `make top-rails` | every top row segment's distance from a via stack to an M5 strap of each net (`RAILS_DB` names the database) |
 | `make pictures` | the layout pictures of both final databases in `runs/` |
 | `make model` | the two Murphi models (outside CI, about two and a half minutes) |
@@ -111,6 +112,7 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/integration.rst` | integration notes: outline, pins, layers, power hook-up, clock, I/O timing, reset, scan and open items |
 | `doc/release.rst` | release 1.0: contents, the release build, its verdicts and the open items |
 | `runs/runs.rst` | the table of runs and their records |
+| `runs/closure-eighth.rst` | the eighth pass: the top's long paths, its clock at global route, the channel ports' queue control, and the slice's hold cells |
 | `runs/closure-seventh.rst` | the seventh pass: the release build's end, global route against the extraction, the long clock nets |
 | `runs/closure-sixth.rst` | the sixth pass: DRC causes, tie cells, setup repair at the tree, the repair stage and the release build |
 | `runs/closure-fifth.rst` | the fifth pass: the slice abstract's obstructions, the top's global route and detailed route |
