@@ -66,7 +66,7 @@ pictures:
 
 # every level to GDS, the sign-off command at each level, the project's own checks and the hand-off views (outside CI)
 OWN_CHECKS := check-scan-slice check-scan-top check-four-state check-four-state-netlist check-flat-timing check-clock-tree \
-  check-cell-shares check-outline
+  check-cell-shares check-outline top-check
 
 signoff:
 	@start=$$(date +%s); \

@@ -79,7 +79,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 | `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the top's H-tree and local trees, routing, ECO as at the slice, and final database (from the ECO stage), netlist and GDS with the slices merged |
 | `make top-repair` | a trial stage outside the chain: repair of slew, capacitance, setup and hold on the routed top's extraction, with every signal net then routed again from its guides (on release build r1 it made setup worse, -257.1 against -154.1 ps) |
 | `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, the project's own checks and `make handoff`; prints its wall time (outside CI; about 6 h 10 min at 6 threads for the slice and 10 for the top, release build r1) |
-| `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`) and outline (`check-outline`); see `checks/README.rst` and `checks/measures.rst` |
+| `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`), outline (`check-outline`) and the top's floorplan and scan check on its placement (`top-check`); see `checks/README.rst` and `checks/measures.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases and sign-off outputs, with a manifest; also the last step of `make signoff` |
 | `make check-slice-budgets` | flat slack at every slice pin group against its budget (after `check-flat-timing`) |
 | `make top-long-paths` | every top endpoint whose worst path runs through at least 250 um of wire in one cycle, on the placed top, with a summary by pair of units (`WIRE_LIMIT` and `LONG_PATHS_DB` change the limit and the database) |
