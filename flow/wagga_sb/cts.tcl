@@ -16,6 +16,83 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -resistance [expr {0.85 * 1.93005e-02}] -capacitance [expr {1.41 * 1.71593e-01}]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# Split clock gates whose registers lie far apart
+# A gate's local tree spans all its registers. The placer puts some gates' registers on both sides
+# of a slice: channel port 3's store slots lay in the band above S3 and in the hub west of S2, and
+# their trees, run over S2 on M6 and M7, clocked those registers last of all the top's (682 to 705 ps
+# at global route, trials base to ccal of the eighth pass). Such a gate gets a copy on the same
+# clock, enable and test enable for each group of its registers, split at the widest gap between
+# them until each group spans at most 50 um.
+proc pin_groups {pins span} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || max($width, $height) <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $points $cut end] {lindex $point 2}]
+  return [concat [pin_groups $first $span] [pin_groups $second $span]]
+}
+
+set copies 0
+set split_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [pin_groups $loads 50000]
+  if {[llength $groups] < 2} continue
+  incr split_gates
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$copies]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block clock_gate_copy_clk_$copies]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found px py
+      incr x [expr {$px / [llength $group]}]
+      incr y [expr {$py / [llength $group]}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: $split_gates clock gates split, $copies copies"
+detailed_placement
+
 # Build the H-tree and hang the top sinks on its taps
 source $::env(WSB_ROOT)/flow/wagga_sb/htree.tcl
 
