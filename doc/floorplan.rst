@@ -391,6 +391,13 @@ The tree stage estimates the local clock wires as M5 with 1.41 times its capacit
 its resistance, which is what the routed clock nets of over 20 fF carried on the release build. The
 tree builder then buffers and the local trees are matched on loads close to the routed ones.
 
+Before the H-tree is built, every clock gate whose registers span more than 50 um is split. The
+stage groups the gate's registers by cutting them at the widest gap along the longer side until each
+group spans 50 um or less, and gives each group after the first a copy of the gate on the same
+clock, enable and test enable (``clock_gate_copy_N``), placed at the group's centre. The placer puts
+some gates' registers on both sides of a slice, and a gate's local tree then runs over the slice on
+M6 and M7 to its far registers.
+
 The tree builder makes a local tree below each top tap and each clock gate. Before that, each
 clock gate wrapper's ``ICGx1_ASAP7_75t_R`` is swapped for the same gate in LVT with twice the drive
 (``ICGx2_ASAP7_75t_L``): on the first builds the RVT gate took up to 115 ps at SS to drive its

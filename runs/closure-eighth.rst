@@ -228,3 +228,48 @@ incremental global route:
 The window narrows, but the worst paths and the hold misses do not move, and the latest registers
 (channel port 2's ``store_slot[1]``, 635 ps) spread within their own group, which a shift of the
 group cannot mend. It is not taken into the flow.
+
+Clock gates split by register group
+-----------------------------------
+
+The latest registers in every trial above are the store slots of channel port 2 or 3, and the
+spread within one gate's group is what no shift of the group mends. Each store slot has a clock gate
+for about 100 registers, and the placer puts a slot's registers in the band above S3 and in the hub
+west of S2, so the gate's local tree runs over S2. Trial gsplit split, before the H-tree, every clock
+gate whose registers span more than 50 um: the registers are cut at the widest gap along the longer
+side until each group spans 50 um or less, and every group after the first gets a copy of the gate
+on the same clock, enable and test enable, at the group's centre. 69 gates were split into 269 in
+all. It ran on reg0123's placement, with reg0123's tree stage otherwise, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - reg0123
+     - gsplit
+   * - Late clock gates fed one level higher at the tree stage (rounds)
+     - 5 rounds
+     - 1 gate, then none
+   * - Late clock gates fed from gate taps
+     - several regions
+     - none
+   * - Tree stage before repair, setup / hold at SS (ps)
+     - -37.3 / -98.9
+     - -12.4 / -95.7
+   * - Global route setup WNS / TNS at SS
+     - -249.7 ps / -16.1 ns
+     - -73.1 ps / -2.3 ns
+   * - Global route hold WNS at SS / FF (ps)
+     - -115.7 / -100.6
+     - -70.7 / -54.7
+   * - Top register arrivals at SS (ps)
+     - 460.2 to 631.3
+     - 463.4 to 549.2
+   * - 1st to 99th percentile (ps)
+     - 462.9 to 615.0 (152.1)
+     - 465.9 to 528.9 (63.0)
+
+The registers now arrive within 86 ps of each other on global route parasitics, against 171 ps, and
+with no gate raised onto a tap net the tap nets keep short loads. The worst setup path at global
+route is the AHB-Lite select into ``hreadyout`` (-73.1 ps), and the plane buffers' SRAM addresses
+follow at -46 to -55 ps. gsplit is taken (ee33366).
