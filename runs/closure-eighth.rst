@@ -247,12 +247,12 @@ all. It ran on reg0123's placement, with reg0123's tree stage otherwise, at 4 th
    * - Figure
      - reg0123
      - gsplit
-   * - Late clock gates fed one level higher at the tree stage (rounds)
-     - 5 rounds
-     - 1 gate, then none
+   * - Late clock gates fed one level higher at the tree stage, by round
+     - 43, 47, 67, 75, 36
+     - 1, 0
    * - Late clock gates fed from gate taps
-     - several regions
-     - none
+     - 29
+     - 0
    * - Tree stage before repair, setup / hold at SS (ps)
      - -37.3 / -98.9
      - -12.4 / -95.7
