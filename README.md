@@ -32,12 +32,20 @@ long nets into the slices unbuffered, and flat timing reads 564.0 ps worse than 
 
 Since release 1.0 the flow has changed, and no build of both levels has run with the changes yet.
 The slice grid joins each register file bar with one via, whose M4 pad is no longer 0.096 um tall
-(M4.W.3); the slice's views give every input pin a 320 ps transition limit, and on a trial placement
-of the top no slice input pin is over it (1,350 of 2,200 on the release build's); placement
-legalizes further out, because repair then placed a buffer over a plane buffer; global route at the
-top scales the wire capacitance to the extraction; and the slice's tree stage orders its scan chains
-by clock branch, which cut the slice's hold cells after the tree from 4,087 to 1,412 in a trial, but
-only from 6,279 to 5,793 after the repair at global route. `runs/closure-seventh.rst` gives the trials.
+(M4.W.3). The slice's views give every input pin a 320 ps transition limit, and on a trial placement
+of the top no slice input pin is over it (1,350 of 2,200 on the release build's). Placement
+legalizes further out, because repair then placed a buffer over a plane buffer. Global route at the
+top scales the wire capacitance to the extraction. The slice's tree stage orders its scan chains by
+clock branch, and its routing stage repairs hold with the smallest delay cell, which took the slice's
+hold cells after the repair at global route from 12.24% to 8.65% of its cell area in a trial. At the
+top, the floorplan fixes the channel ports' queue control in the hub west of S2, where their loop
+through the plane buffers' arbiters closes. The tree stage splits every clock gate whose registers
+span more than 50 um, hangs the sinks in the channels between the slices on taps of their own, and
+estimates the clock wires with the routed top's capacitance. In trials of the top on the release's
+slice, global route before repair read -73.1 ps of setup with the registers' clock arrivals within
+86 ps (trial gsplit), against -368.1 ps and 209 ps with the flow as it was before these changes
+(trial base).
+`runs/closure-seventh.rst` and `runs/closure-eighth.rst` give the trials.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
