@@ -273,3 +273,55 @@ The registers now arrive within 86 ps of each other on global route parasitics, 
 with no gate raised onto a tap net the tap nets keep short loads. The worst setup path at global
 route is the AHB-Lite select into ``hreadyout`` (-73.1 ps), and the plane buffers' SRAM addresses
 follow at -46 to -55 ps. gsplit is taken (ee33366).
+
+Release build r2: the slice
+---------------------------
+
+Release build r2 is a clean clone with an empty build folder in ``/var/cache``. Its slice was built
+from synthesis with ``make slice-final slice-abstract WSB_THREADS=8``: placement and the tree stage
+at 378ac9d, the tree stage again and everything after it at 6bfbe69, in 139 minutes for the second
+part. Detailed routing took 12 iterations to 0 violations. The slice then ran the sign-off command:
+
+::
+
+   PASS  slack        36 of 36 items passed, 98 s
+   FAIL  ir           0 of 2 items passed, 471 s
+           fail drop/VDD: 0.53543 % (at most 0.5), 3.75 mV at u_hold.u_payload_low.u_ram (83.29, 52.128)
+           fail drop/VSS: 0.52571 % (at most 0.5), 3.68 mV at u_hold.u_payload_low.u_ram (83.29, 52.128)
+   FAIL  record       16 of 18 items passed, 0 s
+           fail cell_area_um2: 4635.7, recorded as 4823.2 (within 96.5)
+           fail wire_length_um: 1.84e+05, recorded as 1.8818e+05 (within 3.76e+03)
+   SIGNOFF FAIL wsb_slice (not signed off): 25 passed; failed: ir, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build r1
+     - Release build r2
+   * - Setup at SS / FF (ps)
+     - +0.8 / +198.9
+     - +17.1 / +190.7
+   * - Hold at SS / FF (ps)
+     - +30.0 / +13.1
+     - +41.7 / +15.4
+   * - Clock skew, clock slew at TT, port skew (ps)
+     - 38.3, 29.6, 20.1
+     - 31.0, 30.0, 15.8
+   * - Hold cells, share of cell area
+     - 6,279, 13.17%
+     - 5,819, 8.65% (1,407 HB4xp67 from the tree stage, 4,407 HB1xp67)
+   * - Cell area, wire length
+     - 4,861.8 um2, 181,894 um
+     - 4,635.7 um2, 183,995 um
+   * - Static drop
+     - 0.24%
+     - 0.535% (VDD), 0.526% (VSS)
+
+The cell area and wire length moved with the smaller hold cells and the chains' order, and were
+recorded with ``signoff run signoff/wsb_slice.toml --only placement,routing --record``. The drop is
+new. Its peak lies at the hold payload register file, and the only change to the slice's grid since
+r1 is df210ac, which joins each register file bar to its M5 strap with one VIA45 in place of
+pdngen's via array. The slice's grid must get more cuts at each crossing without pads that the top's
+deck flags, which needs a build of the slice from its floorplan and a DRC run of the top. It stands in
+``signoff/pending``.

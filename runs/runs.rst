@@ -597,6 +597,42 @@ scripts that the run used.
      - not routed
      - 2,818 HB1xp67 after the tree (1,407 HB4xp67 at 378ac9d)
      - 88.56 x 99.36 um
+   * - eighth pass, trials reg23 and reg0123
+     - trial next's floorplan with the queue control of channel ports 2 and 3, or of all four, fixed in
+       the hub, then placement, ccal's tree and global route without repair, 4 threads
+     - ``wagga_sb``
+     - global route, no repair
+     - reg23 -379.0 / +175.0; reg0123 -249.7 / +221.5 (placement +11.6 and +41.0)
+     - -34,889; -16,090
+     - reg23 -174.3 / -170.9; reg0123 -115.7 / -100.6
+     - not read
+     - not routed
+     - top register arrivals 457.6 to 696.4 and 460.2 to 631.3 ps
+     - L in 429.8 x 224.91 um
+   * - eighth pass, trial gsplit
+     - reg0123's placement, clock gates split into groups of at most 50 um (ee33366), tree at 4
+       threads, global route without repair at 4
+     - ``wagga_sb``
+     - global route, no repair
+     - -73.1 / +193.5 (tree before repair -12.4)
+     - -2,251
+     - -70.7 / -54.7
+     - not read
+     - not routed
+     - 69 gates split, 200 copies; top register arrivals 463.4 to 549.2 ps
+     - L in 429.8 x 224.91 um
+   * - eighth pass, release build r2, slice
+     - clean clone, make slice-final slice-abstract, 8 threads: placement and tree at 378ac9d, the
+       tree again and the rest at 6bfbe69 (139 min); then signoff run
+     - ``wsb_slice``
+     - sign-off run: every check but ir and record passed; record renewed
+     - +17.1 / +190.7 (sign-off)
+     - 0 (sign-off)
+     - +41.7 / +15.4 (sign-off)
+     - full global route after GRT-0228
+     - 0 router violations after 12 iterations
+     - 31,779 placed; hold cells 5,819 (8.65% of cell area); static drop 0.535%
+     - 88.56 x 99.36 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,

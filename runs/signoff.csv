@@ -20,7 +20,7 @@ wsb_slice,bench_cycles,8619
 wsb_slice,bench_headers_per_kcycle,1987
 wsb_slice,bench_latency_read_cycles,9
 wsb_slice,bench_latency_write_cycles,9
-wsb_slice,cell_area_um2,4823.24
+wsb_slice,cell_area_um2,4635.7
 wsb_slice,core_area_um2,8398.08
 wsb_slice,die_area_um2,8799.32
 wsb_slice,excepted_endpoints,0
@@ -31,4 +31,4 @@ wsb_slice,power_mw,33.5853
 wsb_slice,setup_slack_ns,0.008993
 wsb_slice,synth_cells,23367
 wsb_slice,timed_endpoints,24528
-wsb_slice,wire_length_um,188179
+wsb_slice,wire_length_um,183995
