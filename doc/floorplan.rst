@@ -487,10 +487,12 @@ Power
 The static IR drop limit of 2% is shared as 0.5% inside the slice and 1.5% at the top. Via
 arrays between M6 and M7 use a 0.34 um cut pitch, and between M8 and M9 a 0.114 um cut pitch,
 because the default arrays break the kit's via spacing rules.
-Each register file bar is joined to every slice strap that crosses it by one VIA45. pdngen stretches
-any via array there to the whole 0.216 x 0.096 um crossing, and the top's DRC deck, which does not
-draw the register files inside a slice, reads each such pad as M4 0.096 um tall, an even multiple of
-the minimum width (M4.W.3).
+Each register file bar is joined to every slice strap that crosses it by three VIA45, 72 nm apart,
+each with its own M4 pad. pdngen places the middle one, and the floorplan script adds the other two.
+pdngen stretches any via array there to the whole 0.216 x 0.096 um crossing, and the top's DRC deck,
+which does not draw the register files inside a slice, reads each such pad as M4 0.096 um tall, an
+even multiple of the minimum width (M4.W.3). With one cut a crossing the slice read 0.535% of static
+drop at its hold payload register file.
 
 The M6 pitch and offset are worked out from the slices by the floorplan script. The pitch is the
 one nearest 10.8 um that fits a whole number of times between the two slice rows' pin middles

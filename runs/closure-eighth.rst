@@ -331,5 +331,5 @@ was run again on a copy, with two more VIA45 added 72 nm either side of each VIA
 files (1,588 cuts) after the database is read. It read 0.34% (2.36 mV), and 0.54% without them, as
 the sign-off did. pdngen's own arrays (``-max_columns 3``) were tried on the slice floorplan: they
 draw one M4 pad of 0.216 x 0.096 um over each crossing, the shape that the top's deck flagged, so
-the floorplan now adds the two cuts itself after pdngen (8e1d0d1 and its merge), each with its own
+the floorplan now adds the two cuts itself after pdngen (e9b48e8), each with its own
 M4 pad 26 nm from the next. No slice has been built with it yet.
