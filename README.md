@@ -45,6 +45,11 @@ estimates the clock wires with the routed top's capacitance. In trials of the to
 slice, global route before repair read -73.1 ps of setup with the registers' clock arrivals within
 86 ps (trial gsplit), against -368.1 ps and 209 ps with the flow as it was before these changes
 (trial base).
+The slice of release build r2, built from a clean clone with these changes, passes every sign-off
+check but the static drop: 0.535% at its hold payload register file against 0.5%, since the via
+change for M4.W.3 left one cut at each register file crossing. The grid now draws three cuts there,
+which read 0.34% on the same database, and no slice has been built with them yet. Its hold cells
+are 8.65% of its cell area (13.17% in release 1.0).
 `runs/closure-seventh.rst` and `runs/closure-eighth.rst` give the trials.
 
 | Target | Specification | Measured | Run, commit |
