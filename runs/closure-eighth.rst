@@ -333,3 +333,22 @@ the sign-off did. pdngen's own arrays (``-max_columns 3``) were tried on the sli
 draw one M4 pad of 0.216 x 0.096 um over each crossing, the shape that the top's deck flagged, so
 the floorplan now adds the two cuts itself after pdngen (e9b48e8), each with its own
 M4 pad 26 nm from the next. No slice has been built with it yet.
+
+Top with every change, to the routing stage
+-------------------------------------------
+
+Trial top8b ran main's flow at ee33366 from the floorplan on trial next's synthesis, through the
+tree stage and into the routing stage, at 6 threads. The tree stage split 64 clock gates (176
+copies) and ended at +7.2 ps of setup and +9.4 / +7.3 ps of hold after its repair. Global route
+before repair read -515.9 ps at SS and hold -7.0 / -36.7 ps. The setup misses there are
+electrical: the worst path runs from plane buffer 2's ``read_busy``, whose output drives 48.5 fF at
+624 ps of slew, through an OAI21x1 that drives 44.4 fF of the crossbar's wire at 700 ps, to channel
+port 2's data register. The tree stage repairs slew and capacitance on placement parasitics, whose
+wire capacitance is not scaled as global route's is, so the repair at global route is left with
+these nets. ``repair_design`` at global route then printed no progress row in 40 minutes, as in trial
+next of the seventh pass, and the run was stopped to leave the cores to release build r2.
+
+Release build r2's top ran to its tree stage in the same folder as its slice (5585927, 22 minutes at
+8 threads): placement +22.2 ps, 68 clock gates split into 243, the registers at 495.4 to 576.0 ps on
+the tree stage's estimate, and +4.8 ps of setup and +8.2 / +1.8 ps of hold after the tree stage's
+repair. Its routing stage was started, and the session ended before global route's repair was done.

@@ -633,6 +633,31 @@ scripts that the run used.
      - 0 router violations after 12 iterations
      - 31,779 placed; hold cells 5,819 (8.65% of cell area); static drop 0.535%
      - 88.56 x 99.36 um
+   * - eighth pass, trial top8b
+     - main's flow at ee33366 from the floorplan on trial next's synthesis (release build r1's slice
+       views), 6 threads
+     - ``wagga_sb``
+     - repair at global route, stopped by hand in ``repair_design`` after 40 minutes without a
+       progress row
+     - +24.7 at placement; +7.2 / +246.2 after the tree; -515.9 / +151.4 at global route before repair
+     - -75,594 at global route
+     - +9.4 / +7.3 after the tree; -7.0 / -36.7 at global route
+     - not read
+     - not routed
+     - 64 clock gates split, 176 copies
+     - L in 429.8 x 224.91 um
+   * - eighth pass, release build r2, top to the tree stage
+     - 5585927 in the same folder as its slice, make top-cts, 8 threads (22 min)
+     - ``wagga_sb``
+     - tree stage
+     - +22.2 / +265.9 at placement; +4.8 / +233.3 after the tree
+     - 0 after the tree
+     - +8.2 / +1.8 after the tree
+     - not routed
+     - not routed
+     - 68 clock gates split, 175 copies; registers 495.4 to 576.0 ps on the tree stage's estimate;
+       ``top-check`` utilization 58.8%
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
