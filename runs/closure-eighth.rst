@@ -351,4 +351,15 @@ next of the seventh pass, and the run was stopped to leave the cores to release 
 Release build r2's top ran to its tree stage in the same folder as its slice (5585927, 22 minutes at
 8 threads): placement +22.2 ps, 68 clock gates split into 243, the registers at 495.4 to 576.0 ps on
 the tree stage's estimate, and +4.8 ps of setup and +8.2 / +1.8 ps of hold after the tree stage's
-repair. Its routing stage was started, and the session ended before global route's repair was done.
+repair. Its routing stage then routed globally in 27 min 51 s and read, before repair:
+
+::
+
+   global_route slow: setup WNS -455.5 ps, TNS -116896.2 ps, hold WNS -286.6 ps
+   global_route fast: setup WNS -13.5 ps, TNS -27.6 ps, hold WNS -310.7 ps
+
+The worst hold path ends at the register block's ``hrdata[12]``, whose clock arrives at 914.8 ps on
+global route parasitics against 431.9 ps at its launching register (``channel_unit[1].u_port.credit_count[4]``).
+So one group of the top's registers lands far outside the window that trial gsplit showed on r1's
+slice views. It has not been traced yet. The repair at global route was still running when the
+session stopped, and was ended with it.

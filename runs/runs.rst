@@ -646,13 +646,16 @@ scripts that the run used.
      - not routed
      - 64 clock gates split, 176 copies
      - L in 429.8 x 224.91 um
-   * - eighth pass, release build r2, top to the tree stage
-     - 5585927 in the same folder as its slice, make top-cts, 8 threads (22 min)
+   * - eighth pass, release build r2, top to global route
+     - 5585927 in the same folder as its slice, make top-cts (22 min), then make top-route, ended in
+       its repair at global route when the session stopped, 8 threads
      - ``wagga_sb``
-     - tree stage
-     - +22.2 / +265.9 at placement; +4.8 / +233.3 after the tree
-     - 0 after the tree
-     - +8.2 / +1.8 after the tree
+     - repair at global route, not finished
+     - +22.2 / +265.9 at placement; +4.8 / +233.3 after the tree; -455.5 / -13.5 at global route
+       before repair
+     - 0 after the tree; -116,896 at global route
+     - +8.2 / +1.8 after the tree; -286.6 / -310.7 at global route (``u_registers.hrdata[12]``
+       clocked at 914.8 ps)
      - not routed
      - not routed
      - 68 clock gates split, 175 copies; registers 495.4 to 576.0 ps on the tree stage's estimate;
