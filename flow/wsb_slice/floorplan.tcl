@@ -99,43 +99,6 @@ define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfi
 add_pdn_connect -grid register_files -layers {M4 M5} -fixed_vias VIA45 -max_columns 1
 pdngen
 
-# Add a VIA45 72 nm either side of each register file via
-# With one cut a crossing the slice of release build r2 read 0.535% of static drop at the hold
-# payload register file, against its 0.5%, and 0.34% with these two more cuts on the same database.
-# Each cut keeps its own M4 pad, 26 nm from the next, since pdngen's arrays (-max_columns 3) draw one
-# pad over the whole crossing again.
-set block [ord::get_db_block]
-set register_files {}
-foreach inst [$block getInsts] {
-  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
-    lappend register_files [$inst getBBox]
-  }
-}
-set added 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    set centres {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getTechVia] eq "NULL" || [[$box getTechVia] getName] ne "VIA45"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach bbox $register_files {
-        if {$x >= [$bbox xMin] && $x <= [$bbox xMax] && $y >= [$bbox yMin] && $y <= [$bbox yMax]} {
-          lappend centres [list [$box getTechVia] $x $y]
-        }
-      }
-    }
-    foreach centre $centres {
-      lassign $centre via x y
-      foreach offset {-72 72} {
-        odb::dbSBox_create $swire $via [expr {$x + $offset}] $y STRIPE
-        incr added
-      }
-    }
-  }
-}
-puts "floorplan: $added more VIA45 at the register files' supply bars"
-
 # Area before and after scan
 proc cell_area {} {
   set area 0
