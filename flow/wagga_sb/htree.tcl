@@ -124,7 +124,42 @@ foreach pair {{0 1} {2 3}} leaf [list $west_leaf $east_leaf] {
     [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
 }
 
-# Hang each top sink in a channel on the channel's tap, and every other one on its nearest top tap
+# Add a tap for the hub between the plane buffers and S2, and for the strip under the east slices
+# On release build r2's top at global route, top tap 2 fed 873 registers in the hub, 70 in the strip
+# under S2 and 1,305 in the band above S2. The tree builder put its first buffers at the middle of
+# those sinks, in the hub, so the nets to the band and the strip ran back over S2 on M6 and M7 with
+# 105 and about 245 ps of wire delay: tap 2's registers arrived 536 to 915 ps, against 456 to 567
+# for every other tap. The hub and the strip are open on every layer, so a tap at the hub's top
+# reaches them without crossing a slice, and tap 2 keeps the band.
+set east_slice [[[lindex $taps 2 2] getInst] getBBox]
+set hub_x0 0
+foreach iterm $buffer_pins {
+  set hub_x0 [expr {max($hub_x0, [[[$iterm getInst] getBBox] xMax])}]
+}
+set hub_x1 [$east_slice xMin]
+set hub_y1 [$east_slice yMax]
+set strip_y1 [$east_slice yMin]
+if {$hub_x0 >= $hub_x1} {
+  utl::error FLW 62 "no hub between the plane buffers and the east slices"
+}
+set hub_net [add_clock_net hub_clk]
+set hub_tap_x [expr {($hub_x0 + $hub_x1) / 2}]
+# The hub lies under the H-tree's centre, so its tap has a leaf buffer of its own on the branch, at
+# the same depth as the other taps. Fed from the east leaf's far end instead (113 um from its
+# buffer), the hub's registers arrived 540 to 634 ps at global route, about 50 ps after top tap 0's
+# (trial hub of the ninth pass).
+set hub_leaf [add_clock_net htree_hub_leaf]
+lappend htree [add_clock_buffer htree_hub BUFx16f_ASAP7_75t_L $hub_tap_x $branch_y $branch $hub_leaf]
+lappend htree [add_clock_buffer hub_tap BUFx12f_ASAP7_75t_L $hub_tap_x [expr {$branch_y - 2600}] $hub_leaf $hub_net]
+lappend top_taps [list $hub_tap_x [expr {$branch_y - 2600}] $hub_net $hub_leaf]
+puts [format "cts: hub_clk for the hub from x = %.2f to %.2f below y = %.2f, and the strip below y = %.2f" \
+  [expr {$hub_x0 / 1000.0}] [expr {$hub_x1 / 1000.0}] [expr {$hub_y1 / 1000.0}] [expr {$strip_y1 / 1000.0}]]
+proc in_hub {x y} {
+  return [expr {($x >= $::hub_x0 && $x < $::hub_x1 && $y < $::hub_y1) || ($x >= $::hub_x1 && $y < $::strip_y1)}]
+}
+
+# Hang each top sink in a channel on the channel's tap, each one in the hub or the strip on the hub's
+# tap, and every other one on its nearest top tap
 foreach iterm $top_pins {
   lassign [[$iterm getInst] getLocation] x y
   set channel_net {}
@@ -136,6 +171,10 @@ foreach iterm $top_pins {
   }
   if {$channel_net ne ""} {
     $iterm connect $channel_net
+    continue
+  }
+  if {[in_hub $x $y]} {
+    $iterm connect $hub_net
     continue
   }
   set best {}
