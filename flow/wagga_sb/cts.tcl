@@ -651,7 +651,16 @@ if {[info exists ::env(WSB_CTS_TREE_ONLY)]} {
 # left channel port 3's issue queue count loop at -170.8 ps, with a BUFx3 on 38.2 fF and the counter's
 # bits 85 ps apart in clock arrival, where run s9 at 10 threads had -14.3 ps. Setup repair took that
 # to +5.7 ps in 109 s, and hold repair after it kept +5.9 ps (trial x3).
-repair_design
+# Slew and capacitance: on release build r2's top, global route (with the routing stage's 1.16 on
+# every layer's capacitance) put 1.33 to 1.39 times the placement estimate's wire capacitance on the
+# nets of over 5 fF (median 1.25, a tenth of them over 1.5), so the tree stage's repair left slews of
+# up to 700 ps to the routing stage, whose repair_design at global route then ran for 40 minutes
+# without a progress row (trial top8b of the eighth pass). The repair here therefore works on 1.4
+# times the platform's signal wire capacitance, with the routing stage's margins, and the rest of
+# the stage keeps that estimate.
+set_wire_rc -signal -resistance 3.23151e-02 -capacitance [expr {1.4 * 1.73323e-01}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -max_passes 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
