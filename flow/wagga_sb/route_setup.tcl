@@ -96,10 +96,14 @@ rename global_route global_route_stock
 # set 50 congestion iterations. The repair then reroutes the nets it touches at each parasitics update,
 # and with a few overflowing edges left each update ran the congestion iterations again: repair_design
 # on the third pass's trial t8 (8 edges left) printed no row in 1 h 50 min. Both incremental calls
-# therefore keep the switches, and the updates during repair run two iterations.
+# therefore keep the switches. The updates during repair run no congestion iterations: with two,
+# repair_design at global route on the hub trial of the ninth pass (20 overflowing edges left at the
+# north-west corner of S2) printed no progress row in 75 minutes, and with none it cleared all 1,015
+# slew violations in 172 s and took setup at SS from -356.4 to -104.6 ps (trial inc0). The route's
+# end (-end_incremental) still runs its congestion iterations.
 proc global_route {args} {
   if {"-start_incremental" in $args} {
-    return [global_route_stock {*}$args -congestion_iterations 2 -allow_congestion \
+    return [global_route_stock {*}$args -congestion_iterations 0 -allow_congestion \
       -resistance_aware -critical_nets_percentage 20]
   }
   if {"-end_incremental" in $args} {
