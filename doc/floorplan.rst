@@ -487,12 +487,16 @@ Power
 The static IR drop limit of 2% is shared as 0.5% inside the slice and 1.5% at the top. Via
 arrays between M6 and M7 use a 0.34 um cut pitch, and between M8 and M9 a 0.114 um cut pitch,
 because the default arrays break the kit's via spacing rules.
-Each register file bar is joined to every slice strap that crosses it by three VIA45, 72 nm apart,
-each with its own M4 pad. pdngen places the middle one, and the floorplan script adds the other two.
-pdngen stretches any via array there to the whole 0.216 x 0.096 um crossing, and the top's DRC deck,
-which does not draw the register files inside a slice, reads each such pad as M4 0.096 um tall, an
-even multiple of the minimum width (M4.W.3). With one cut a crossing the slice read 0.535% of static
-drop at its hold payload register file.
+Each register file bar is joined to every slice strap that crosses it by one VIA45 with its own
+M4 pad. pdngen stretches any via array there to the whole 0.216 x 0.096 um crossing, and the top's
+DRC deck, which does not draw the register files inside a slice, reads each such pad as M4 0.096 um
+tall, an even multiple of the minimum width (M4.W.3). With one cut a crossing the slice reads 0.535%
+of static drop at its hold payload register file (release build r2), over its 0.5%. Two more cuts
+72 nm either side of each one read 0.34% on a copy of r2's database, but the slice built with them
+(release build r3) did not route: its detailed route stood at 117 or 118 violations from the 21st
+iteration to the 26th, where it was stopped (r2's slice reached 0 at the 12th). 111 of them lay on
+M4 at the extra pads beside the register files' pins (end-of-line keep-out and spacing to VSS), so
+the grid is back to one cut.
 
 The M6 pitch and offset are worked out from the slices by the floorplan script. The pitch is the
 one nearest 10.8 um that fits a whole number of times between the two slice rows' pin middles

@@ -47,8 +47,9 @@ slice, global route before repair read -73.1 ps of setup with the registers' clo
 (trial base).
 The slice of release build r2, built from a clean clone with these changes, passes every sign-off
 check but the static drop: 0.535% at its hold payload register file against 0.5%, since the via
-change for M4.W.3 left one cut at each register file crossing. The grid now draws three cuts there,
-which read 0.34% on the same database, and no slice has been built with them yet. Its hold cells
+change for M4.W.3 left one cut at each register file crossing. Three cuts there read 0.34% on the
+same database, but the slice built with them (release build r3) did not route clean at the extra
+pads, so the grid keeps one cut and the drop stays open. Its hold cells
 are 8.65% of its cell area (13.17% in release 1.0).
 `runs/closure-seventh.rst` and `runs/closure-eighth.rst` give the trials.
 
