@@ -98,7 +98,7 @@ rename global_route global_route_stock
 # on the third pass's trial t8 (8 edges left) printed no row in 1 h 50 min. Both incremental calls
 # therefore keep the switches. The updates during repair run no congestion iterations: with two,
 # repair_design at global route on the hub trial of the ninth pass (20 overflowing edges left at the
-# north-west corner of S2) printed no progress row in 75 minutes, and with none it cleared all 1,015
+# north-west corner of S2) printed no progress row in 44 minutes, and with none it cleared all 1,015
 # slew violations in 172 s and took setup at SS from -356.4 to -104.6 ps (trial inc0). The route's
 # end (-end_incremental) still runs its congestion iterations.
 proc global_route {args} {
