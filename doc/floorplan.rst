@@ -363,6 +363,14 @@ it reads:
      - BUFx12f
      - at the mouth of the channel between S0 and S1, and between S2 and S3, 2.6 um outside it
      - ``channel_clk_0``, ``_1``, the local trees of the sinks inside each channel
+   * - ``htree_hub``
+     - BUFx16f
+     - on the branch line, midway between plane buffer 3's east edge and S2's west edge
+     - ``htree_hub_leaf``, to the hub tap
+   * - ``hub_tap``
+     - BUFx12f
+     - 2.6 um below ``htree_hub``, at the top of the hub
+     - ``hub_clk``, the local trees of the sinks in the hub west of S2 and the strip under S2 and S3
 
 The four taps are balanced by construction. The clock pins of S0 and S1 face south and those of S2
 and S3 face north, so they lie in two rows on either side of the boundary between the arm and the
@@ -381,7 +389,11 @@ driver's gcell row and a branch on M7 to each pin's row, with a via stack over e
 router keeps the H-tree on the two top layers. It prints the layers of the new guides.
 
 The script then hangs every top register and clock gate that stands in a channel between two slices
-on that channel's tap, and every other one on its nearest top tap. It fixes the H-tree's buffers in
+on that channel's tap, every one in the hub between plane buffer 3 and S2 (below S2's north edge) or
+in the strip under S2 and S3 on the hub tap, and every other one on its nearest top tap. On release
+build r2, whose top tap 2 fed the hub, the strip and the band above S2 together, the tree builder put
+that tap's first buffers in the hub, and at global route its 2,279 registers arrived 536 to 915 ps
+at SS against 456 to 567 ps for every other tap (``runs/closure-ninth.rst``). It fixes the H-tree's buffers in
 place after legalization, so that the later steps of the tree stage leave them where they are. The
 slices block M1 to M5, so a local tree that reaches into a channel from a top tap beside the slice
 runs around the slice or over it on M6 and M7. The channel taps stand on the leaf buffers' own line,
@@ -390,6 +402,11 @@ so they reach the channels' sinks through the channels.
 The tree stage estimates the local clock wires as M5 with 1.41 times its capacitance and 0.85 times
 its resistance, which is what the routed clock nets of over 20 fF carried on the release build. The
 tree builder then buffers and the local trees are matched on loads close to the routed ones.
+
+After the tree, the stage repairs slew and capacitance on 1.4 times the platform's signal wire
+capacitance with 10% margins, since global route carries 1.33 to 1.39 times the placement estimate
+on the nets of over 5 fF. The routing stage repairs again at global route, with no congestion
+iterations in the incremental route's updates.
 
 Before the H-tree is built, every clock gate whose registers span more than 50 um is split. The
 stage groups the gate's registers by cutting them at the widest gap along the longer side until each

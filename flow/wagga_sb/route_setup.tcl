@@ -120,6 +120,20 @@ proc global_route {args} {
   global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
 }
 
+# Legalize with the placement stage's reach
+# repair_design at global route buffers long nets along their routes, which cross the slices on M6
+# and M7, so some wire buffers land over a slice. On release build r2's top at 1f79beb the legalizer
+# found no site within its default reach of 500 sites and 100 rows for 13 of them (DPL-0036) and the
+# stage stopped. The placement stage's reach of 1,500 sites and 300 rows (81 um either way) covers
+# the middle of a slice.
+rename detailed_placement detailed_placement_stock
+proc detailed_placement {args} {
+  if {"-max_displacement" ni $args} {
+    lappend args -max_displacement {1500 300}
+  }
+  detailed_placement_stock {*}$args
+}
+
 # Route all nets again where the global routes were lost
 # On trial g1 the incremental route after repair ended with overflow, and the parasitics estimate that
 # follows antenna repair then stopped (EST-0005, no global routes) after two hours of repair.
