@@ -661,13 +661,92 @@ scripts that the run used.
      - 68 clock gates split, 175 copies; registers 495.4 to 576.0 ps on the tree stage's estimate;
        ``top-check`` utilization 58.8%
      - L in 429.8 x 224.91 um
+   * - ninth pass, release build r2, top routing stage at 5585927
+     - the routing stage of the eighth pass's r2 top run again from its tree stage (make top-final),
+       8 threads, stopped by hand during ``repair_timing`` at global route
+     - ``wagga_sb``
+     - repair at global route: ``repair_design`` done (763 slew violations, 1,468 buffers in 760
+       nets), ``repair_timing`` at 2,600 iterations (WNS -107.5 ps) when stopped
+     - -455.5 / -13.5 at global route before repair
+     - -116,896 at global route
+     - -286.6 / -310.7 at global route
+     - 14 gcell edges after 30 iterations
+     - not routed
+     - as in the eighth pass
+     - L in 429.8 x 224.91 um
+   * - ninth pass, trial r2gr
+     - global route of r2's tree-stage database with the routing stage's settings, timed without
+       repair, 2 threads (24 min); clock arrivals traced by tap
+     - ``wagga_sb``
+     - global route
+     - -455.5 / -13.5
+     - -116,896
+     - -286.6 / -310.7
+     - 14 gcell edges
+     - not routed
+     - registers 456.2 to 915.1 ps at SS; top tap 2's 2,279 at 535.6 to 915.1 ps
+     - L in 429.8 x 224.91 um
+   * - ninth pass, trial hub
+     - r2's placement; tree stage with a hub tap fed from the east H-tree leaf and the repair on
+       1.4 x signal wire capacitance (302e3fc and 399a1cb, earlier form), 6 threads; then the routing
+       stage, stopped by hand in ``repair_design`` at global route after 44 minutes without a row
+     - ``wagga_sb``
+     - repair at global route, not finished
+     - -4.8 / +123.9 after the tree (on the scaled estimate); -356.4 / +113.6 at global route
+       before repair
+     - -11.0 after the tree; -11,768 at global route
+     - +18.5 / +2.2 after the tree; -19.7 / -69.7 at global route
+     - 20 gcell edges, at the north-west corner of S2
+     - not routed
+     - 57,245 um2 of cells after the tree; registers 474.5 to 633.8 ps at global route
+     - L in 429.8 x 224.91 um
+   * - ninth pass, trial inc0
+     - trial hub's global route, ``repair_design`` with no congestion iterations in the incremental
+       updates, 2 threads
+     - ``wagga_sb``
+     - ``repair_design`` at global route (172 s)
+     - -104.6 / +244.7 after it
+     - -3,166 after it
+     - -19.7 / -69.7 (not repaired)
+     - not read
+     - not routed
+     - 1,274 buffers in 670 nets; slew violations 1,015 to 0
+     - L in 429.8 x 224.91 um
+   * - ninth pass, release build r3, slice
+     - a clean clone of e194aa0 (three VIA45 at each register file crossing), slice synthesis copied
+       from r2 (same input hash), floorplan to detailed route at 7 threads, stopped by hand at the
+       26th detailed-route iteration
+     - ``wsb_slice``
+     - detailed route, not finished
+     - +21.9 / +174.8 after the tree
+     - 0 after the tree
+     - +21.6 / +9.6 after the tree
+     - not read
+     - 117 router violations at the 26th iteration (111 on M4 at the extra pads)
+     - 65% of the slice's area after the tree (5,457 um2)
+     - 88.56 x 99.36 um
+   * - ninth pass, release build r2, top at 1f79beb
+     - r2's checkout at 1f79beb (hub tap, scaled repair at the tree stage, no congestion iterations in
+       the incremental updates), make top-final from the tree stage, 12 threads
+     - ``wagga_sb``
+     - repair at global route done, then stopped by DPL-0036 (13 wire buffers over a slice)
+     - -8.5 / +123.9 after the tree; -350.5 / +206.6 at global route before repair; +0.7 after
+       setup repair at global route
+     - -14.1 after the tree
+     - +13.0 / +8.0 after the tree; -11.6 / -34.8 at global route; +10.0 at FF after hold repair
+       (148 hold buffers)
+     - not read
+     - not routed
+     - 57,302 um2 of cells after the tree; registers 503.1 to 577.3 ps on the tree stage's estimate;
+       1,277 wire buffers at global route
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
 ``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst``,
-``register-file-vias.rst``, ``slice-scan-order.rst`` and ``closure-eighth.rst``.
+``register-file-vias.rst``, ``slice-scan-order.rst``, ``closure-eighth.rst`` and ``closure-ninth.rst``.
 
 Records
 -------
@@ -689,3 +768,4 @@ Records
 - Register file vias and M4.W.3 at the top (``register-file-vias.rst``)
 - Slice scan chains ordered by clock branch (``slice-scan-order.rst``)
 - Eighth pass: the top's long paths, its clock at global route and the slice's hold cells (``closure-eighth.rst``)
+- Ninth pass: top tap 2's tree, the hub tap, the repair at global route and the three-cut slice grid (``closure-ninth.rst``)

@@ -52,6 +52,14 @@ same database, but the slice built with them (release build r3) did not route cl
 pads, so the grid keeps one cut and the drop stays open. Its hold cells
 are 8.65% of its cell area (13.17% in release 1.0).
 `runs/closure-seventh.rst` and `runs/closure-eighth.rst` give the trials.
+On r2's top at global route every late register hung on top tap 2, whose tree the tree builder
+spread over the hub west of S2, the band above it and the strip under it (536 to 915 ps against 456
+to 567 ps for the other taps). The tree stage now gives the hub and the strip a tap of their own,
+repairs slew on 1.4 times the signal wire capacitance, and the routing stage's incremental route runs
+no congestion iterations during repair, which took `repair_design` at global route from over 44
+minutes to 172 s in a trial. With these, r2's top met setup (+0.7 ps) and hold (+10.0 ps) at global
+route after repair, and then stopped in legalization (DPL-0036, now fixed); no top has been routed
+with them yet. `runs/closure-ninth.rst` gives the figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -84,7 +92,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 931 s on 15 cores in its last run (fbae3a8), beside other work |
+| `make ci` | the test command: every check that runs on a landing (below), 655 s on 15 cores in its last run (c77574f), beside other work |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
@@ -127,6 +135,7 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/release.rst` | release 1.0: contents, the release build, its verdicts and the open items |
 | `runs/runs.rst` | the table of runs and their records |
 | `runs/closure-eighth.rst` | the eighth pass: the top's long paths, its clock at global route, the channel ports' queue control, and the slice's hold cells |
+| `runs/closure-ninth.rst` | the ninth pass: top tap 2's tree and the hub tap, global route's wire capacitance, the repair at global route, and the three-cut slice grid |
 | `runs/closure-seventh.rst` | the seventh pass: the release build's end, global route against the extraction, the long clock nets |
 | `runs/closure-sixth.rst` | the sixth pass: DRC causes, tie cells, setup repair at the tree, the repair stage and the release build |
 | `runs/closure-fifth.rst` | the fifth pass: the slice abstract's obstructions, the top's global route and detailed route |
