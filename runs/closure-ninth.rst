@@ -67,28 +67,40 @@ the release build below.
    * - At global route, before repair
      - r2
      - trial hub
+     - r2 at 1f79beb
    * - Setup WNS / TNS at SS
      - -455.5 ps / -116.9 ns
      - -356.4 ps / -11.8 ns
+     - -350.5 ps / -36.7 ns
    * - Hold WNS at SS / FF
      - -286.6 / -310.7 ps
      - -19.7 / -69.7 ps
+     - -11.6 / -34.8 ps
    * - Top register clock arrivals at SS
      - 456.2 to 915.1 ps (1st to 99th percentile 465.9 to 902.9)
      - 474.5 to 633.8 ps (476.6 to 611.7)
+     - 458.2 to 609.3 ps (467.6 to 578.6)
    * - Hub tap's registers
      - (on top tap 2)
      - 2,317, 539.8 to 633.8 ps
+     - 2,317, 496.1 to 592.8 ps
    * - Slew violations at SS (pins)
      - 1,524 (461 scan enable pins)
      - 1,015 (49 scan enable pins)
+     - not counted
    * - Overflowing gcell edges after 30 iterations
      - 14
      - 20, at the north-west corner of S2
+     - 20
 
-In trial hub the hub's registers still arrive about 50 ps after top tap 0's, which the tap's feed
-from the end of the east leaf explains in part; the latest are channel port 2's request and data
-registers at the north-west corner of S2, where global route also overflows.
+In trial hub the hub's registers still arrived about 50 ps after top tap 0's, fed from the end of
+the east leaf. With the leaf buffer of its own (r2 at 1f79beb, the same global route timed without
+repair in a development run at 2 threads) they arrive with the others, and what is left is an offset
+between the H-tree's two halves: top tap 0's registers have a median of 492 to 498 ps, top tap 2's
+558 ps and top tap 3's 543 ps, so the east half's local trees land about 50 ps later once routed,
+on trees that the tree stage matched on its estimate. The latest registers are channel port 2's
+store slot 8 in the band above S2 (609.3 ps). ``runs/excerpts/clock-taps-ninth.txt`` lists the
+arrivals by tap and region for r2 and for r2 at 1f79beb.
 
 Wire capacitance at global route
 --------------------------------
