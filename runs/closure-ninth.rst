@@ -102,6 +102,13 @@ on trees that the tree stage matched on its estimate. The latest registers are c
 store slot 8 in the band above S2 (609.3 ps). ``runs/excerpts/clock-taps-ninth.txt`` lists the
 arrivals by tap and region for r2 and for r2 at 1f79beb.
 
+Most of that offset lies in the H-tree itself on global route's estimate: its east leaf buffer
+arrives at 192.1 ps against 170.2 ps for the west one (195.9 and 196.7 ps on the tree stage's
+estimate), and the taps of S2 and S3 at 242.0 and 229.8 ps against 209.4 and 208.0 ps for S0 and S1.
+The routing stage gives the H-tree's four nets guides of their own on M6 and M7 before detailed
+routing, so global route's estimate of them is not what is built; the routed H-tree has not been
+measured in this pass.
+
 Wire capacitance at global route
 --------------------------------
 
