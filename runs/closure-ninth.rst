@@ -208,8 +208,18 @@ stages stood). ``make top-final`` with 12 threads ran the tree stage again from 
 - legalization then failed (DPL-0036) on 13 wire buffers of the repair, which stood over a slice
   beyond the legalizer's default reach (500 sites, 100 rows), and the stage stopped
 
-The routing stage now legalizes with the placement stage's reach (b1f6eaa), and r2's top routes
-again from its tree stage at b1f6eaa with 14 threads.
+The routing stage now legalizes with the placement stage's reach (b1f6eaa), and r2's top routed
+again from its tree stage at b1f6eaa with 14 threads (started 17:59). Its global route and repairs
+repeated the figures above, and legalization passed. After the end of the incremental route (30
+congestion iterations over the repaired nets) the stage read, at 19:08:
+
+- setup -126.5 ps at SS: channel port 3's issue queue ``entry_data[100]`` to plane buffer 1's SRAM
+  address, through a BUFx3 on 65.8 fF (215 ps of slew, 267 ps to the next gate), with the SRAM
+  clocked 117 ps before the launching register; +202.4 ps at FF
+- hold +16.5 ps at SS and -11.4 ps at FF
+
+So the end of the incremental route and the wider legalization lost 127 ps of the repair's setup.
+Detailed routing started at 19:08 and had not ended when these records were written.
 
 Where the review's findings stand
 ---------------------------------
@@ -217,9 +227,10 @@ Where the review's findings stand
 1. Regions: not changed in this pass. r2's placement fills 58.8% of the L (``top-check``, against
    58%), and global route leaves 14 to 20 overflowing gcell edges, most of them at the north-west
    corner of S2, where the hub meets the band.
-2. Long paths and the repair at global route: on r2 at 1f79beb the repair at global route ended
-   with setup met at SS (+0.7 ps) and hold met (+10.0 ps) on global route's estimate, against
-   -100.1 ps after the same repair on release build r1. The slowness of ``repair_design`` there came
+2. Long paths and the repair at global route: on r2 the repair at global route ended with setup
+   met at SS (+0.7 ps) and hold met (+10.0 ps) on global route's estimate, and the route of the
+   repaired nets then left -126.5 ps at SS and -11.4 ps of hold at FF, against -100.1 ps and
+   -41.5 ps at the same point on release build r1. The slowness of ``repair_design`` there came
    from the congestion iterations of its incremental updates; setup repair is still slow for the
    same kind of reason (every move reroutes).
 3. Clock: the cause of the top's late registers at global route (top tap 2's tree, spread over

@@ -740,6 +740,18 @@ scripts that the run used.
      - 57,302 um2 of cells after the tree; registers 503.1 to 577.3 ps on the tree stage's estimate;
        1,277 wire buffers at global route
      - L in 429.8 x 224.91 um
+   * - ninth pass, release build r2, top at b1f6eaa
+     - r2's checkout at b1f6eaa (legalization with the placement stage's reach after the repair at
+       global route), make top-final from the routing stage, 14 threads, started 17:59
+     - ``wagga_sb``
+     - detailed route, running at the time of this record
+     - +0.7 after setup repair at global route; -126.5 / +202.4 after the route of the repaired nets
+     - not read
+     - +10.0 at FF after hold repair; +16.5 / -11.4 after the route of the repaired nets
+     - not read
+     - not known yet
+     - tree stage as at 1f79beb
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,

@@ -58,8 +58,10 @@ to 567 ps for the other taps). The tree stage now gives the hub and the strip a 
 repairs slew on 1.4 times the signal wire capacitance, and the routing stage's incremental route runs
 no congestion iterations during repair, which took `repair_design` at global route from over 44
 minutes to 172 s in a trial. With these, r2's top met setup (+0.7 ps) and hold (+10.0 ps) at global
-route after repair, and then stopped in legalization (DPL-0036, now fixed); no top has been routed
-with them yet. `runs/closure-ninth.rst` gives the figures.
+route after repair, and then stopped in legalization (DPL-0036, now fixed). Run again with the fix,
+the route of the repaired nets left -126.5 ps of setup at SS and -11.4 ps of hold at FF, and its
+detailed route had not ended when this was written; no top has been routed with these changes yet.
+`runs/closure-ninth.rst` gives the figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
