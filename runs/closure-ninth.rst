@@ -219,14 +219,36 @@ congestion iterations over the repaired nets) the stage read, at 19:08:
 - hold +16.5 ps at SS and -11.4 ps at FF
 
 So the end of the incremental route and the wider legalization lost 127 ps of the repair's setup.
-Detailed routing started at 19:08 and had not ended when these records were written.
+
+Detailed routing (19:08 to 20:35, 14 threads, peak 37.1 GB) went 45,784, 10,697, 8,544, 1,789,
+962, 646, 558, 436, 362, 262, 85, 47, 39, 39, 1, 1 and 0 violations: the top's first detailed
+route to 0 violations since release build r1, in 17 iterations (r1: 42,758, 10,531, 8,224, 1,443,
+...). The routing stage's own extraction read setup -99.1 ps at SS (TNS -3.9 ns) and +186.4 ps at
+FF, hold +7.7 ps at SS and -12.6 ps at FF. The ECO stage's threshold swaps took setup to +8.5 ps at
+SS (TNS 0) and left hold at FF at -12.6 ps and 129 electrical violations; ``make top-final`` ended
+at 20:42 (``runs/top_final_r2.png``).
+
+Clock arrivals on that extraction, at SS, top registers only (development script, before the ECO's
+swaps; ``runs/excerpts/clock-taps-ninth.txt``):
+
+- top registers 506.3 to 601.8 ps, 1st to 99th percentile 511.0 to 580.4 ps (r1's flat figures:
+  436.9 to 680.0 ps)
+- the four slice clock pins 242.7 to 246.0 ps, so the routed H-tree's halves agree within 3.3 ps,
+  unlike global route's estimate of it
+- by tap, medians 536 to 569 ps; the latest registers are channel port 2's data in the band above
+  S2 (601.8 ps)
+
+With the slice's own registers 240 to 322 ps behind its pin (r2's slice), the flat spread would run
+from about 483 to 602 ps. The flat skew and insertion are the sign-off's and ``check-clock-tree``'s
+to measure, and have not been measured on this build in this pass.
 
 Where the review's findings stand
 ---------------------------------
 
 1. Regions: not changed in this pass. r2's placement fills 58.8% of the L (``top-check``, against
    58%), and global route leaves 14 to 20 overflowing gcell edges, most of them at the north-west
-   corner of S2, where the hub meets the band.
+   corner of S2, where the hub meets the band. r2's top routed to 0 violations in 17 iterations and
+   1 h 25 min at 14 threads, in a stage that writes its database.
 2. Long paths and the repair at global route: on r2 the repair at global route ended with setup
    met at SS (+0.7 ps) and hold met (+10.0 ps) on global route's estimate, and the route of the
    repaired nets then left -126.5 ps at SS and -11.4 ps of hold at FF, against -100.1 ps and

@@ -744,13 +744,16 @@ scripts that the run used.
      - r2's checkout at b1f6eaa (legalization with the placement stage's reach after the repair at
        global route), make top-final from the routing stage, 14 threads, started 17:59
      - ``wagga_sb``
-     - detailed route, running at the time of this record
-     - +0.7 after setup repair at global route; -126.5 / +202.4 after the route of the repaired nets
-     - not read
-     - +10.0 at FF after hold repair; +16.5 / -11.4 after the route of the repaired nets
-     - not read
-     - not known yet
-     - tree stage as at 1f79beb
+     - final (GDS), 20:42; detailed route 19:08 to 20:35 (17 iterations, peak 37.1 GB)
+     - +0.7 after setup repair at global route; -126.5 / +202.4 after the route of the repaired nets;
+       -99.1 / +186.4 routed (extraction); +8.5 / +202.0 after the ECO stage
+     - -3,942 routed; 0 after the ECO stage
+     - +10.0 at FF after hold repair; +16.5 / -11.4 after the route of the repaired nets; +7.7 / -12.6
+       routed; +7.6 / -12.6 after the ECO stage
+     - 20 gcell edges at global route
+     - 0 router violations; the deck not run
+     - registers 506.3 to 601.8 ps routed at SS (top only); slice clock pins 242.7 to 246.0 ps; 129
+       electrical violations after the ECO stage
      - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows

@@ -58,9 +58,11 @@ to 567 ps for the other taps). The tree stage now gives the hub and the strip a 
 repairs slew on 1.4 times the signal wire capacitance, and the routing stage's incremental route runs
 no congestion iterations during repair, which took `repair_design` at global route from over 44
 minutes to 172 s in a trial. With these, r2's top met setup (+0.7 ps) and hold (+10.0 ps) at global
-route after repair, and then stopped in legalization (DPL-0036, now fixed). Run again with the fix,
-the route of the repaired nets left -126.5 ps of setup at SS and -11.4 ps of hold at FF, and its
-detailed route had not ended when this was written; no top has been routed with these changes yet.
+route after repair, and then stopped in legalization (DPL-0036, now fixed). Run again with the fix
+(b1f6eaa, 14 threads), it routed to 0 violations in 17 iterations (1 h 25 min), read -99.1 ps of
+setup at SS and -12.6 ps of hold at FF on its own extraction, and +8.5 ps of setup after the ECO
+stage's threshold swaps. Its top registers arrive 506.3 to 601.8 ps at SS and the slice pins within
+3.3 ps of each other (r1, flat: 436.9 to 680.0 ps). The sign-off has not been run on it in full.
 `runs/closure-ninth.rst` gives the figures.
 
 | Target | Specification | Measured | Run, commit |
