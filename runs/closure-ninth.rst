@@ -242,6 +242,19 @@ With the slice's own registers 240 to 322 ps behind its pin (r2's slice), the fl
 from about 483 to 602 ps. The flat skew and insertion are the sign-off's and ``check-clock-tree``'s
 to measure, and have not been measured on this build in this pass.
 
+The sign-off's timing checks ran on this final top at 20:51 (``signoff run signoff/wagga_sb.toml
+--only parasitics,corners,slack,clocks,electrical`` in a folder of their own; the slices timed by
+their views):
+
+- parasitics: pass (3 of 3); corners: pass (11 of 11)
+- slack: open, 34 of 36 items pass. Setup passes at every corner and mode. Hold misses at FF by
+  5.6 ps in func and shift, at 15 of 34,587 endpoints (34.6 ps in all), the worst plane buffer 3's
+  ``line_upper[53]`` to its SRAM's ``wd_in[181]``. Release build r1: setup -154.1 ps at SS and
+  hold -56.2 ps at FF.
+- electrical: open, 7 of 13 items pass. Capacitance passes; 129 pins at SS, 56 at TT and 48 at FF
+  are over the 320 ps slew limit (r1: 392, 72 and 63), the worst channel port 2's ``dat[95]`` at
+  1.104 ns.
+
 Where the review's findings stand
 ---------------------------------
 

@@ -62,7 +62,9 @@ route after repair, and then stopped in legalization (DPL-0036, now fixed). Run 
 (b1f6eaa, 14 threads), it routed to 0 violations in 17 iterations (1 h 25 min), read -99.1 ps of
 setup at SS and -12.6 ps of hold at FF on its own extraction, and +8.5 ps of setup after the ECO
 stage's threshold swaps. Its top registers arrive 506.3 to 601.8 ps at SS and the slice pins within
-3.3 ps of each other (r1, flat: 436.9 to 680.0 ps). The sign-off has not been run on it in full.
+3.3 ps of each other (r1, flat: 436.9 to 680.0 ps). The sign-off's slack check passes setup at
+every corner there and misses hold at FF by 5.6 ps at 15 endpoints, and 129 pins exceed the slew
+limit at SS (r1: setup -154.1 ps, hold -56.2 ps, 392 pins); the sign-off has not been run on it in full.
 `runs/closure-ninth.rst` gives the figures.
 
 | Target | Specification | Measured | Run, commit |
