@@ -254,6 +254,13 @@ their views):
 - electrical: open, 7 of 13 items pass. Capacitance passes; 129 pins at SS, 56 at TT and 48 at FF
   are over the 320 ps slew limit (r1: 392, 72 and 63), the worst channel port 2's ``dat[95]`` at
   1.104 ns.
+- clocks: open, 8 of 10 items pass (22 minutes). Port skew passes at every corner: 50.2 ps at SS
+  (at most 55.6 ps; the latest port register channel port 2's ``dat[121]`` at 565.3 ps against a
+  mean of 515.2 ps), 37.4 ps at TT and 29.4 ps at FF. Clock slew at TT is over 60 ps at 5 of
+  15,526 register clock pins, worst 92.0 ps at plane buffer 0's ``second_beat[60]``. Release
+  build r1: clock slew 315.0 ps at 584 pins, port skew 96.7 ps at SS.
+- the run's figures: setup slack +8.5 ps, hold slack -5.6 ps; verdict SIGNOFF PARTIAL (the other
+  checks not run)
 
 Where the review's findings stand
 ---------------------------------

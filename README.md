@@ -64,7 +64,9 @@ setup at SS and -12.6 ps of hold at FF on its own extraction, and +8.5 ps of set
 stage's threshold swaps. Its top registers arrive 506.3 to 601.8 ps at SS and the slice pins within
 3.3 ps of each other (r1, flat: 436.9 to 680.0 ps). The sign-off's slack check passes setup at
 every corner there and misses hold at FF by 5.6 ps at 15 endpoints, and 129 pins exceed the slew
-limit at SS (r1: setup -154.1 ps, hold -56.2 ps, 392 pins); the sign-off has not been run on it in full.
+limit at SS (r1: setup -154.1 ps, hold -56.2 ps, 392 pins). Its port skew passes (50.2 ps at SS)
+and 5 register clock pins exceed the clock slew limit at TT (r1: 584); the sign-off has not been run
+on it in full.
 `runs/closure-ninth.rst` gives the figures.
 
 | Target | Specification | Measured | Run, commit |
