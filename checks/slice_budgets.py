@@ -11,7 +11,7 @@ GROUPS = [
     ("arr_credit", "out", ["arr_credit"]),
     ("iss_valid, iss_req, iss_plane, iss_row", "out", ["iss_valid", "iss_req", "iss_plane", "iss_row"]),
     ("iss_credit", "in", ["iss_credit"]),
-    ("cmt_valid, cmt_tag", "in", ["cmt_valid", "cmt_tag"]),
+    ("cmt_valid, cmt_tag, cmt_outstanding", "in", ["cmt_valid", "cmt_tag", "cmt_outstanding"]),
     ("rsp_valid, rsp_plane, rsp_data, rsp_write, rsp_row", "out",
      ["rsp_valid", "rsp_plane", "rsp_data", "rsp_write", "rsp_row"]),
     ("rsp_credit", "in", ["rsp_credit"]),

@@ -57,8 +57,8 @@ set_input_delay {*}$outside -max 700 [get_ports iss_credit]
 set_input_delay {*}$outside -min 0 [get_ports iss_credit]
 
 # Channel acknowledgements
-set_input_delay {*}$outside -max 700 [get_ports {cmt_valid cmt_tag[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cmt_valid cmt_tag[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {cmt_valid cmt_tag[*] cmt_outstanding}]
+set_input_delay {*}$outside -min 0 [get_ports {cmt_valid cmt_tag[*] cmt_outstanding}]
 
 # Responses toward the planes
 set_output_delay {*}$outside -max 700 [get_ports {rsp_valid rsp_plane[*] rsp_data[*] rsp_write rsp_row[*]}]

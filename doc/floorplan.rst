@@ -177,7 +177,7 @@ leave there.
    * - east
      - M4
      - 2 to 26
-     - ``cmt_valid``, ``cmt_tag``, ``iss_credit``, ``rsp_credit``
+     - ``cmt_valid``, ``cmt_tag``, ``cmt_outstanding``, ``iss_credit``, ``rsp_credit``
 
 Top floorplan
 -------------
@@ -654,7 +654,7 @@ only keeps its own paths clean against an edge at the mean arrival.
      - 65 / 45
      - 0
      - +399.8 / +151.6
-   * - ``cmt_valid``, ``cmt_tag``
+   * - ``cmt_valid``, ``cmt_tag``, ``cmt_outstanding``
      - in
      - 700
      - 376

@@ -256,8 +256,10 @@ on that plane. A beat may come before, in the same cycle as, or after its header
 
 The channel controller gives one ``chN_req_credit`` pulse for each request that it can take. The block
 starts each channel with no credit after reset, spends one on each ``chN_req_valid`` cycle, and holds
-at most 255. Write data needs no credit of its own. ``chN_ack_valid`` with a channel tag that has no
-request outstanding is dropped and counted in ``DROPPED_ACKS``.
+at most 255. Write data needs no credit of its own. A request is outstanding from its cycle on
+``chN_req`` until its acknowledgement. ``chN_ack_valid`` with a channel tag that has no request
+outstanding is dropped and counted in ``DROPPED_ACKS``, even when the slice has already issued a request
+with that tag that still waits in the block.
 
 Latency
 -------

@@ -85,6 +85,10 @@ it is on the slice's pins.
    * - ``cmt_valid``, ``cmt_tag``
      - in
      - acknowledgement of the request with that channel tag
+   * - ``cmt_outstanding``
+     - in
+     - with ``cmt_valid``: the channel port had sent a request with that tag and had not yet seen its
+       acknowledgement
    * - ``rsp_valid``, ``rsp_plane``, ``rsp_data``
      - out
      - response (``plane_rsp_t``) toward a plane
@@ -345,8 +349,8 @@ The tracker has ``TRACK_ENTRIES`` (32) entries, and the index of an entry is the
      - 2, 7, 6
      - commit response of the request
 
-An acknowledgement is accepted when its entry is valid and not yet acknowledged, and otherwise dropped
-and counted in ``DROPPED_ACKS``. An accepted tag joins a waiting set, and the lowest waiting tag becomes
+An acknowledgement is accepted when it comes with ``cmt_outstanding`` and its entry is valid and not
+yet acknowledged, and otherwise dropped and counted in ``DROPPED_ACKS``. An accepted tag joins a waiting set, and the lowest waiting tag becomes
 the commit candidate in the next cycle, with its entry read into a register for stage A. When no tag
 waits and the candidate register is free, the accepted tag skips the set and becomes the candidate at
 the edge that ends its acceptance. Free tags come from a pool in the same way. A tag leaves the pool

@@ -366,7 +366,10 @@ write's beat 1.
 
 The request credit counter is 8 bits wide and starts at zero. It counts the registered
 ``chN_req_credit`` pulses and is held at zero while the port is in reset. ``chN_ack_valid`` and
-``chN_ack_tag`` are registered and passed to the slice's ``cmt_`` port.
+``chN_ack_tag`` are registered and passed to the slice's ``cmt_`` port. The port keeps one bit for
+each channel tag, set in the cycle that the request is loaded into ``chN_req`` and cleared by its
+acknowledgement, and passes that bit with each acknowledgement as ``cmt_outstanding``, so an
+acknowledgement of a request that has not left the block is dropped by the slice.
 
 Data crossbar
 -------------

@@ -164,6 +164,7 @@ module wagga_sb
   logic [3:0]              iss_credit;
   logic [3:0]              cmt_valid;
   logic [3:0][CTAG_W-1:0]  cmt_tag;
+  logic [3:0]              cmt_outstanding;
 
   // plane buffer reads
   logic [3:0][3:0]         port_read_request;
@@ -375,6 +376,7 @@ module wagga_sb
       .issue_credit (iss_credit[port]),
       .commit_valid (cmt_valid[port]),
       .commit_tag   (cmt_tag[port]),
+      .commit_outstanding (cmt_outstanding[port]),
       .read_request (port_read_request[port]),
       .read_row     (port_read_row[port]),
       .read_grant   (port_read_grant[port]),
@@ -451,6 +453,7 @@ module wagga_sb
     .iss_credit (iss_credit[0]),
     .cmt_valid  (cmt_valid[0]),
     .cmt_tag    (cmt_tag[0]),
+    .cmt_outstanding (cmt_outstanding[0]),
     .rsp_valid  (rsp_valid[0]),
     .rsp_plane  (rsp_plane[0]),
     .rsp_data   (rsp_data[0]),
@@ -481,6 +484,7 @@ module wagga_sb
     .iss_credit (iss_credit[1]),
     .cmt_valid  (cmt_valid[1]),
     .cmt_tag    (cmt_tag[1]),
+    .cmt_outstanding (cmt_outstanding[1]),
     .rsp_valid  (rsp_valid[1]),
     .rsp_plane  (rsp_plane[1]),
     .rsp_data   (rsp_data[1]),
@@ -511,6 +515,7 @@ module wagga_sb
     .iss_credit (iss_credit[2]),
     .cmt_valid  (cmt_valid[2]),
     .cmt_tag    (cmt_tag[2]),
+    .cmt_outstanding (cmt_outstanding[2]),
     .rsp_valid  (rsp_valid[2]),
     .rsp_plane  (rsp_plane[2]),
     .rsp_data   (rsp_data[2]),
@@ -541,6 +546,7 @@ module wagga_sb
     .iss_credit (iss_credit[3]),
     .cmt_valid  (cmt_valid[3]),
     .cmt_tag    (cmt_tag[3]),
+    .cmt_outstanding (cmt_outstanding[3]),
     .rsp_valid  (rsp_valid[3]),
     .rsp_plane  (rsp_plane[3]),
     .rsp_data   (rsp_data[3]),

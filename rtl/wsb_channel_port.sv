@@ -17,6 +17,7 @@ module wsb_channel_port
   // acknowledgements to the slice
   output logic               commit_valid,
   output logic [CTAG_W-1:0]  commit_tag,
+  output logic               commit_outstanding,
 
   // plane buffer reads
   output logic [3:0]         read_request,
@@ -57,6 +58,10 @@ module wsb_channel_port
   logic               second_beat;
   logic               req_clk;
   logic               dat_clk;
+  chan_req_t          stage_fields;
+  logic [TRACK_ENTRIES-1:0] sent_mask;
+  logic [TRACK_ENTRIES-1:0] acked_mask;
+  logic [TRACK_ENTRIES-1:0] outstanding;
 
   // input register and issue queue
   wsb_queue #(
@@ -163,12 +168,33 @@ module wsb_channel_port
     dat <= beat_in;
   end
 
+  // A request is outstanding from its cycle on the pins until its acknowledgement. Any other
+  // acknowledgement goes to the slice marked as not outstanding, and the slice drops and counts it.
+  assign stage_fields = stage_req;
+
+  always_comb begin
+    sent_mask  = '0;
+    acked_mask = '0;
+    sent_mask[stage_fields.ctag] = stage_valid;
+    acked_mask[ack_tag] = ack_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= (outstanding & ~acked_mask) | sent_mask;
+    end
+  end
+
   // register acknowledgements for the slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      commit_valid <= 1'b0;
+      commit_valid       <= 1'b0;
+      commit_outstanding <= 1'b0;
     end else begin
-      commit_valid <= ack_valid;
+      commit_valid       <= ack_valid;
+      commit_outstanding <= ack_valid & outstanding[ack_tag];
     end
   end
 

@@ -28,6 +28,7 @@ module wsb_slice
   // channel acknowledgements
   input  logic                    cmt_valid,
   input  logic [CTAG_W-1:0]       cmt_tag,
+  input  logic                    cmt_outstanding,
 
   // responses toward the planes
   output logic                    rsp_valid,
@@ -149,6 +150,7 @@ module wsb_slice
     .scan_en      (scan_en),
     .cmt_valid    (cmt_valid),
     .cmt_tag      (cmt_tag),
+    .cmt_outstanding (cmt_outstanding),
     .dropped      (dropped),
     .commit_ready (commit_ready),
     .commit_tag   (commit_tag),

@@ -10,6 +10,7 @@ module wsb_slice_tracker
   // channel acknowledgements
   input  logic              cmt_valid,
   input  logic [CTAG_W-1:0] cmt_tag,
+  input  logic              cmt_outstanding,
   output logic              dropped,
 
   // commit candidate for stage A
@@ -34,6 +35,7 @@ module wsb_slice_tracker
 
   logic              ack_valid;
   logic [CTAG_W-1:0] ack_tag;
+  logic              ack_outstanding;
   logic [N-1:0]      valid;
   logic [N-1:0]      acked;
   logic [N-1:0]      waiting;
@@ -61,9 +63,11 @@ module wsb_slice_tracker
   // capture the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_valid <= 1'b0;
+      ack_valid       <= 1'b0;
+      ack_outstanding <= 1'b0;
     end else begin
-      ack_valid <= cmt_valid;
+      ack_valid       <= cmt_valid;
+      ack_outstanding <= cmt_valid & cmt_outstanding;
     end
   end
 
@@ -71,9 +75,10 @@ module wsb_slice_tracker
     ack_tag <= cmt_tag;
   end
 
-  // An acknowledgement counts only for an entry that is issued and not yet
-  // acknowledged. Anything else is dropped and counted.
-  assign accept = ack_valid && valid[ack_tag] && !acked[ack_tag];
+  // An acknowledgement counts only for a request that is outstanding at the
+  // channel and whose entry is issued and not yet acknowledged. Anything else
+  // is dropped and counted.
+  assign accept = ack_valid && ack_outstanding && valid[ack_tag] && !acked[ack_tag];
   assign dropped = ack_valid && !accept;
 
   // A tag returns to the pool when its commit leaves no successor, or when the

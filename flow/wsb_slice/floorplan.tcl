@@ -60,7 +60,7 @@ foreach name [concat $tables $holds] {
 set_io_pin_constraint -region left:* -pin_names [get_ports {arr_valid[*] arr_hdr[*] arr_credit[*]}]
 set_io_pin_constraint -region bottom:2-36 -pin_names [get_ports {cfg_* rst_n scan_*}]
 set_io_pin_constraint -region bottom:52-86 -pin_names [get_ports {iss_valid iss_req[*] iss_plane[*] iss_row[*] rsp_valid rsp_plane[*] rsp_data[*] rsp_write rsp_row[*]}]
-set_io_pin_constraint -region right:2-26 -pin_names [get_ports {cmt_valid cmt_tag[*] iss_credit rsp_credit}]
+set_io_pin_constraint -region right:2-26 -pin_names [get_ports {cmt_valid cmt_tag[*] cmt_outstanding iss_credit rsp_credit}]
 # The clock pin lies inside the outline and is 0.072 um wide. Centred on the edge and 0.048 um wide, it
 # reached 0.144 um outside the slice, and the sign-off deck flagged it at the top (M5.W.3: an M5 width
 # may not be an even multiple of the 0.024 um minimum), where the top's wiring lands on it.
