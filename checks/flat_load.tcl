@@ -87,7 +87,16 @@ if {[catch {read_sdc $::env(WSB_ROOT)/constraints/wagga_sb.sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
-puts "flat: constraints of $mode read"
+
+# Derate the register files as the slice's SDC does. The top's SDC names only the plane buffers,
+# because the top on its own sees the slices' views and no register file.
+set register_files [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $register_files] != 2} {
+  fail "register file views found: [llength $register_files] of 2"
+}
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
+puts "flat: constraints of $mode read, register files and plane buffers derated by 10%"
 
 # Check that every driver with loads has parasitics
 if {$parasitics} {
