@@ -291,7 +291,9 @@ as 0 and not read.
 A park writes its tag array entry and its payload at the end of stage C, from stage C registers. The
 next free entry is kept in a register and is searched from registered state, so the late park decision
 only chooses whether that register loads a new candidate. The search skips the entries of the parks now
-in stages B and C.
+in stages B and C. It sees an entry that stage B frees only in the next cycle, so when it finds no entry
+the register loads the freed index directly: the entry of a release or a timeout, or the entry of a
+park in stage C that a commit releases.
 
 Release of a successor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -320,6 +322,9 @@ Stage B refuses a park (the header gets a retry) when no entry is free, when the
 parked headers, or when the header is a write and its plane already has ``PARK_LIMIT`` (60) parked
 writes. The count of each plane goes up when a park leaves stage C and down when its header is released
 or timed out, and the check in stage B adds a park of that plane still in stage C, so the limit is exact.
+All three checks count what the op just ahead has freed. A header that reaches stage B in the cycle after
+a release or a timeout (for example one that met the commit in stage A and waited a cycle for it) is
+checked against the hold buffer, the held count and the count of parked writes after that free.
 
 In-flight tracker
 -----------------

@@ -87,6 +87,8 @@ module wsb_slice_hold
   logic [N-1:0]             evict_mask;
   logic [1:0]               age_next [N];
   logic [N-1:0]             aged_next;
+  logic                     search_ready;
+  logic [HOLD_IDX_W-1:0]    search_idx;
   logic                     next_alloc_ready;
   logic [HOLD_IDX_W-1:0]    next_alloc_idx;
   logic                     next_evict_ready;
@@ -275,9 +277,22 @@ module wsb_slice_hold
     .INDEX_W (HOLD_IDX_W)
   ) u_alloc_first (
     .request (~valid & ~alloc_mask & ~park_mask),
-    .found   (next_alloc_ready),
-    .index   (next_alloc_idx)
+    .found   (search_ready),
+    .index   (search_idx)
   );
+
+  // The search sees an entry freed in stage B only a cycle later. When it
+  // finds nothing, load the freed index directly, so the next park can take it.
+  always_comb begin
+    next_alloc_ready = search_ready || free_any || release_parked;
+    if (search_ready) begin
+      next_alloc_idx = search_idx;
+    end else if (release_parked) begin
+      next_alloc_idx = c_idx;
+    end else begin
+      next_alloc_idx = free_idx;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
