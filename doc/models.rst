@@ -83,8 +83,7 @@ flows, with three requests from sequence 6 on flow 0 and two on flow 1. The hold
 entries. Each edge takes one op into stage B: an acknowledgement if the testbench gives one,
 else a due timeout, else an arrival, else nothing. A request can arrive in any order within the
 window, and a source may leave head clear on a request sent before the answers below it came
-back. An arrival may also find the free entry register not yet loaded, so a park can be refused
-with an entry free.
+back.
 
 At each edge the model does the following, all from the values before the edge:
 

@@ -46,7 +46,6 @@ type
     flow      : flow_t;
     seq       : seq_t;
     head      : boolean;
-    room      : boolean;
     way       : way_t;
     entry     : entry_t;
     match     : boolean;
@@ -222,11 +221,9 @@ begin
   error "hold buffer full";
 end;
 
--- A park can also be refused with an entry free, while the free entry register
--- reloads, so the arrival carries that choice.
 function park_allowed() : boolean;
 begin
-  return stage_b.room & free_entry();
+  return free_entry();
 end;
 
 function eviction_due() : boolean;
@@ -593,7 +590,7 @@ ruleset e : entry_t; v : way_t do
   endrule;
 endruleset;
 
-ruleset f : flow_t; i : index_t; h : boolean; r : boolean; v : way_t do
+ruleset f : flow_t; i : index_t; h : boolean; v : way_t do
   rule "cycle with an arrival"
     !eviction_due() & may_arrive(f, i) & (h -> head_allowed(f, i)) & victim_ok(v)
   ==>
@@ -603,7 +600,6 @@ ruleset f : flow_t; i : index_t; h : boolean; r : boolean; v : way_t do
     op.flow := f;
     op.seq := seq_add(first_seq(f), i);
     op.head := h;
-    op.room := r;
     request[f][i] := InBlock;
     clock(op, v);
   endrule;
