@@ -19,7 +19,7 @@ that holds the expected outcome of every request of every flow.
      - plane sender with header and data credits, stalls and timed beats
    * - ``tb/wsb_tb_channel.sv``
      - memory channel controller with request credits, late, out-of-order and repeated
-       acknowledgements
+       acknowledgements, and acknowledgements of a given tag in a given cycle
    * - ``tb/wsb_tb_ahb.sv``
      - AHB-Lite master with back-to-back transfers
    * - ``tb/wsb_tb_scoreboard.sv``

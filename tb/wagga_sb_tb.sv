@@ -435,6 +435,15 @@ module wagga_sb_tb;
     endcase
   endfunction
 
+  function automatic void chan_stray(input int c, input int tag, input int at);
+    case (c)
+      0: g_chan[0].u_chan.stray_ack(tag, at);
+      1: g_chan[1].u_chan.stray_ack(tag, at);
+      2: g_chan[2].u_chan.stray_ack(tag, at);
+      default: g_chan[3].u_chan.stray_ack(tag, at);
+    endcase
+  endfunction
+
   function automatic int chan_credits(input int c);
     case (c)
       0: return g_chan[0].u_chan.credits_held;

@@ -49,6 +49,11 @@ module wsb_tb_channel
   int echo_due [$];
   int echo_acks = 0;
 
+  // acknowledgements on command, whatever the channel holds
+  int stray_tags [$];
+  int stray_due [$];
+  int stray_acks = 0;
+
   bit in_reset = 0;
   int reset_fall = -1;
   int reset_rise = -1;
@@ -115,6 +120,12 @@ module wsb_tb_channel
     stale.push_back(tag);
   endfunction
 
+  // acknowledge a tag in cycle at, even while a request with that tag is outstanding or has not come yet
+  function automatic void stray_ack(input int tag, input int at);
+    stray_tags.push_back(tag);
+    stray_due.push_back(at);
+  endfunction
+
   always @(posedge clk) begin
     int chosen;
     if (!rst_n) begin
@@ -134,6 +145,8 @@ module wsb_tb_channel
       commands.delete();
       echo_tags.delete();
       echo_due.delete();
+      stray_tags.delete();
+      stray_due.delete();
       credits_held = 0;
       credits_owed = 0;
       first_credit = -1;
@@ -184,10 +197,17 @@ module wsb_tb_channel
           first_credit = cycle + 1;
       end
 
-      // acknowledge: an old tag first while it is not in use, else the earliest due request
+      // acknowledge: a commanded tag first, then an old tag while it is not in use, else the earliest due request
       ack_valid <= 1'b0;
       chosen = -1;
-      if (stale.size() > 0 && cycle + 1 >= reset_rise + 10 && (cycle + 1 - reset_rise) % 3 == 1) begin
+      if (stray_tags.size() > 0 && stray_due[0] <= cycle + 1) begin
+        ack_valid <= 1'b1;
+        ack_tag <= 5'(stray_tags.pop_front());
+        void'(stray_due.pop_front());
+        stray_acks++;
+        chosen = 32;
+      end
+      if (chosen < 0 && stale.size() > 0 && cycle + 1 >= reset_rise + 10 && (cycle + 1 - reset_rise) % 3 == 1) begin
         if (!busy[stale[0]]) begin
           ack_valid <= 1'b1;
           ack_tag <= 5'(stale[0]);
