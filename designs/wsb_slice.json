@@ -70,7 +70,8 @@
       "+test=regs",
       "+test=reset +seed=3",
       "+test=timeout",
-      "+test=window +seed=11"
+      "+test=window +seed=11",
+      "+test=stray_ack"
     ],
     "timescale": "1ns/1ps"
   },

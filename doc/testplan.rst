@@ -117,7 +117,7 @@ Runs
 
 The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``, and the slice's
 configuration ``designs/wsb_slice.json`` lists the same runs. A run without ``+seed`` uses seed 1.
-All eleven take about 3.5 s of simulation together on the full design.
+All twelve take about 3.4 s of simulation together on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,21 @@ All eleven take about 3.5 s of simulation together on the full design.
        (1, 128 and 37 behind) they are issued and the flow expects the next sequence, while with a
        request in flight or a header parked they get error.
      - DR5
+   * - ``+test=stray_ack``
+     - Acknowledgements of channel tags whose requests have not left on ``chN_req``. Channel 1
+       starts without request credits. A read of a flow of slice 1 (sequence 97, ``head``) is sent
+       in cycle 0 on plane 0 and its successor (98) in cycle 20 on plane 2, and the controller
+       acknowledges all 32 tags of channel 1, one a cycle from cycle 41. Neither request may be
+       answered, ``HELD`` of slice 1 reads 1 and ``DROPPED_ACKS`` rises by 32. Credits follow from
+       cycle 120, and sequence 97 must commit only after an acknowledgement that follows it on
+       ``ch1_req``, with sequence 98 on the channel only after that acknowledgement. Then channel 2
+       holds 31 requests at its controller, so exactly one tag is free, and eight requests in turn
+       take it. The controller acknowledges that tag 1 to 8 cycles after each header, before the
+       request leaves, with credits present. Each request must commit only after its own
+       acknowledgement, and ``DROPPED_ACKS`` rises by 8. Last, all 32 tags of channel 3 are
+       outstanding when the block is reset, and after the reset the same eight cases run on
+       channel 3, with the free tag acknowledged as a late acknowledgement from before the reset.
+     - DR6
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.
@@ -253,7 +268,7 @@ The floorplan check, the flat timing script and trial synthesis cover them, not 
 Coverage
 --------
 
-The ``coverage`` check of ``signoff`` runs the same eleven runs on the RTL, and the runs together
+The ``coverage`` check of ``signoff`` runs the same runs on the RTL, and the runs together
 must reach 90% of the lines and of the branches, at the top and in the slice. With the bench of
 commit 82cc3f7 (signoff 1.6d, the function-level checks of each level), the top's own RTL reaches 877
 of 877 lines and 319 of 319 branches, and the slice 542 of 542 lines and 189 of 189 branches. No line

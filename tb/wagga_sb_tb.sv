@@ -2850,6 +2850,167 @@ module wagga_sb_tb;
     audit("window");
   endtask
 
+  // stray_ack: acknowledgements of channel tags whose requests have not left on the channel
+
+  // Hold 31 requests of a slice at its controller, so that the slice has exactly one channel tag left.
+  task automatic leave_one_tag(input int slice, output int tag);
+    int rid [31];
+    logic [31:0] used;
+    hold_acks[slice] = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      logic [6:0] src;
+      src = new_src();
+      send_new(src, flow_addr(src, slice, new_bucket(slice)), 1'(i % 2), i % 4, rid[i]);
+      if (i % 4 == 3)
+        step(1);
+    end
+    used = '0;
+    for (int i = 0; i < 31; i++) begin
+      wait_issue(rid[i], 400);
+      if (sb.r[rid[i]].ctag >= 0)
+        used[sb.r[rid[i]].ctag] = 1'b1;
+    end
+    tag = -1;
+    for (int t = 0; t < 32; t++)
+      if (!used[t])
+        tag = t;
+    if ($countones(used) != 31)
+      fail($sformatf("stray_ack: channel %0d shows %0d different tags for 31 requests", slice, $countones(used)));
+    $display("stray_ack: channel %0d holds 31 requests, channel tag %0d is free", slice, tag);
+  endtask
+
+  // The next request of the slice gets its one free tag, which the controller acknowledges offset cycles
+  // after the header is on the plane, before the request can leave on the channel.
+  task automatic ack_before_request(input int slice, input int tag, input int offset, input string what);
+    logic [6:0] src;
+    int rid;
+    int t;
+    src = new_src();
+    make_request(src, flow_addr(src, slice, new_bucket(slice)), 1'(offset % 2), rid);
+    t = cycle + 4;
+    send_at(rid, offset % 4, t, t, t + 1, -1);
+    chan_stray(slice, tag, t + offset);
+    wait_issue(rid, 100);
+    if (sb.r[rid].ctag != tag)
+      fail($sformatf("bench: %s: %s took channel tag %0d, not the free tag %0d", what, sb.describe(rid),
+                     sb.r[rid].ctag, tag));
+    if (sb.r[rid].iss_cycle <= t + offset)
+      fail($sformatf("bench: %s: request on channel %0d in cycle %0d, not after the acknowledgement in cycle %0d",
+                     what, slice, sb.r[rid].iss_cycle, t + offset));
+    step(20);
+    if (sb.r[rid].responses != 0)
+      fail($sformatf("%s: %s got %s before the acknowledgement of its request", what, sb.describe(rid),
+                     status_name(2'(sb.r[rid].first_status))));
+    $display("%s: header in cycle %0d, tag %0d acknowledged in cycle %0d, request on channel %0d in cycle %0d",
+             what, t, tag, t + offset, slice, sb.r[rid].iss_cycle);
+    void'(chan_ack(slice, rid, cycle + 2));
+    wait_response(rid, 1, 100);
+    expect_first(rid, STATUS_COMMIT, what);
+  endtask
+
+  task automatic expect_dropped(input int slice, input logic [31:0] baseline, input int count, input string what);
+    logic [31:0] value;
+    read_counter(slice, CNT_DROPPED_ACKS, value);
+    $display("%s: slice %0d DROPPED_ACKS rose by %0d", what, slice, value - baseline);
+    if (value - baseline != 32'(count))
+      fail($sformatf("%s: slice %0d DROPPED_ACKS rose by %0d for %0d acknowledgements without a request outstanding",
+                     what, slice, value - baseline, count));
+  endtask
+
+  task automatic test_stray_ack();
+    logic [31:0] baseline;
+    logic [6:0] src;
+    logic [39:0] addr;
+    int first;
+    int second;
+    int tag;
+    int t;
+    string what;
+
+    // channel 1 gives no request credit until told to
+    chan_depth[1] = 0;
+    start_block();
+
+    what = "stray_ack: channel 1 without credits";
+    $display("%s: every channel tag acknowledged while sequence 97 waits for a credit", what);
+    src = new_src();
+    addr = flow_addr(src, 1, new_bucket(1));
+    sb.set_next_seq(flow_key(src, addr), 8'd97);
+    make_request(src, addr, 0, first);
+    make_request(src, addr, 0, second);
+    t = cycle + 4;
+    send_at(first, 0, t, t, t, -1);
+    send_at(second, 2, t + 20, t + 20, t + 20, -1);
+    for (int i = 0; i < 32; i++)
+      chan_stray(1, (1 + i) % 32, t + 41 + i);
+    while (cycle < t + 90)
+      step(1);
+    if (sb.r[first].responses != 0)
+      fail($sformatf("%s: sequence 97 got %s before its request left on channel 1", what,
+                     status_name(2'(sb.r[first].first_status))));
+    if (sb.r[first].iss_cycle >= 0 || sb.r[second].iss_cycle >= 0)
+      fail($sformatf("%s: a request left on channel 1 without a credit", what));
+    expect_held(1, 1, $sformatf("%s, sequence 98 behind sequence 97", what));
+    expect_dropped(1, 32'd0, 32, what);
+
+    // credits from cycle 120
+    while (cycle < t + 120)
+      step(1);
+    chan_grant(1, 8);
+    wait_response(first, 1, 400);
+    wait_response(second, 1, 400);
+    expect_first(first, STATUS_COMMIT, $sformatf("%s, sequence 97", what));
+    expect_first(second, STATUS_COMMIT, $sformatf("%s, sequence 98", what));
+    $display("%s: sequence 97 on channel 1 in cycle %0d with tag %0d, answered in cycle %0d", what,
+             sb.r[first].iss_cycle - t, sb.r[first].ctag, sb.r[first].rsp_cycle - t);
+    $display("%s: sequence 98 on channel 1 in cycle %0d with tag %0d", what, sb.r[second].iss_cycle - t,
+             sb.r[second].ctag);
+    if (sb.r[first].ack_cycle < 0)
+      fail($sformatf("%s: sequence 97 not acknowledged when sequence 98 was answered", what));
+    else if (sb.r[second].iss_cycle <= sb.r[first].ack_cycle)
+      fail($sformatf("%s: sequence 98 on channel 1 in cycle %0d, before sequence 97 was acknowledged in cycle %0d",
+                     what, sb.r[second].iss_cycle - t, sb.r[first].ack_cycle - t));
+    else
+      $display("%s: sequence 97 acknowledged in cycle %0d, sequence 98 issued after it", what,
+               sb.r[first].ack_cycle - t);
+    drain(1000, what);
+
+    $display("stray_ack: channel 2 with credits, the free tag acknowledged 1 to %0d cycles after the header (offset)",
+             LATENCY_LIMIT - 1);
+    read_counter(2, CNT_DROPPED_ACKS, baseline);
+    leave_one_tag(2, tag);
+    for (int offset = 1; offset <= LATENCY_LIMIT - 1; offset++)
+      ack_before_request(2, tag, offset, $sformatf("stray_ack: channel 2, offset %0d", offset));
+    expect_dropped(2, baseline, LATENCY_LIMIT - 1, "stray_ack: channel 2");
+    hold_acks[2] = 1'b0;
+    chan_release(2);
+    drain(2000, "stray_ack channel 2");
+
+    $display("stray_ack: after a reset, an old tag acknowledged 1 to %0d cycles after the header of its new request",
+             LATENCY_LIMIT - 1);
+    chan_depth[1] = 8;
+    hold_acks[3] = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      src = new_src();
+      send_new(src, flow_addr(src, 3, new_bucket(3)), 1'(i % 2), i % 4, scratch_rid);
+      if (i % 4 == 3)
+        step(1);
+    end
+    step(60);
+    if (chan_outstanding(3) != 32)
+      fail($sformatf("stray_ack: channel 3 holds %0d requests before the reset, expected 32", chan_outstanding(3)));
+    reset_block(RESET_CYCLES);
+    wait_ready();
+    leave_one_tag(3, tag);
+    for (int offset = 1; offset <= LATENCY_LIMIT - 1; offset++)
+      ack_before_request(3, tag, offset, $sformatf("stray_ack: after a reset, offset %0d", offset));
+    expect_dropped(3, 32'd0, LATENCY_LIMIT - 1, "stray_ack: after a reset");
+    hold_acks[3] = 1'b0;
+    chan_release(3);
+    drain(2000, "stray_ack after a reset");
+    audit("stray_ack");
+  endtask
+
   initial begin
     logic [63:0] seed64;
     void'($value$plusargs("test=%s", test_name));
@@ -2876,6 +3037,7 @@ module wagga_sb_tb;
       "reset":    test_reset();
       "timeout":  test_timeout();
       "window":   test_window();
+      "stray_ack": test_stray_ack();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000, "end of run");
