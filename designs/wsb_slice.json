@@ -71,7 +71,8 @@
       "+test=reset +seed=3",
       "+test=timeout",
       "+test=window +seed=11",
-      "+test=stray_ack"
+      "+test=stray_ack",
+      "+test=hold_free"
     ],
     "timescale": "1ns/1ps"
   },

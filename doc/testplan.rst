@@ -68,10 +68,10 @@ random sequence number. A source sets ``head`` when every lower sequence of the 
 answered with commit or error, sends a sequence only within 127 of its oldest unanswered one, and
 resends a retried request with the same sequence and source tag. A source uses each of its 64
 source tags for one unanswered request at a time, so the scoreboard names a request by source and
-source tag. The one exception is in the ``window`` run, where a source lends the tag of a retried
-request, which is no longer in the block, to another request of the flow and takes it back once that
-request is answered. After a reset the sources count every unanswered request as failed and start each flow
-with ``head``.
+source tag. The one exception is in the ``window`` and ``hold_free`` runs, where a source lends the
+tag of a retried request, which is no longer in the block, to another request of the flow and takes it
+back once that request is answered. After a reset the sources count every unanswered request as
+failed and start each flow with ``head``.
 
 The scoreboard watches the pins and fails the run when any of these rules is broken:
 
@@ -117,7 +117,7 @@ Runs
 
 The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``, and the slice's
 configuration ``designs/wsb_slice.json`` lists the same runs. A run without ``+seed`` uses seed 1.
-All twelve take about 3.4 s of simulation together on the full design.
+All thirteen take about 3.7 s of simulation together on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,20 @@ All twelve take about 3.4 s of simulation together on the full design.
        outstanding when the block is reset, and after the reset the same eight cases run on
        channel 3, with the free tag acknowledged as a late acknowledgement from before the reset.
      - DR6
+   * - ``+test=hold_free``
+     - Parks decided in the cycle after a release or a timeout has freed an entry or a count. With
+       ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at
+       the channel. A header of a new flow without ``head`` gets retry, and after the request is
+       acknowledged in cycle 0, a header of another new flow sent in cycle 0, 1 or 2 must park
+       (``HELD`` 64). The same runs with 60 parked writes of plane 1, where a write of plane 1 gets
+       retry and a write of plane 1 sent 0 to 2 cycles after the acknowledgement must park. With
+       ``EPOCH`` 255, the oldest entry parks one epoch before the others and times out alone, with
+       the hold buffer full, with 63 parked headers of one flow, or with 60 parked writes of plane
+       1. A header just before the timeout gets retry. A header whose stage A is in the same cycle
+       as the timeout's, or in the next, must park (for the flow, the refused header, resent). The
+       run finds the tick from the retry of a lone parked header and the response latency from the
+       retry of the refused header, and fails if the timeout's stage A is not where it planned.
+     -
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.
@@ -377,7 +391,9 @@ What is not covered
 
 - A source has 64 source tags, so the sequence window of 127 is reached at the pins only with
   headers that the source sends ahead and a gap that it fills later (runs ``wrap`` and ``window``),
-  and the limit of 63 parked headers only with a lent tag (run ``window``).
+  and the limit of 63 parked headers only with a lent tag (run ``window``). For the same reason the
+  limit of 63 is met in the cycle after a timeout (run ``hold_free``) but not after a release, which
+  needs a 65th unanswered request of the source beside the one at the channel and the 63 parked.
 - The 32-bit counters wrap only after 2\ :sup:`32` events, and a write clears them, so counter wrap
   is not reached. ``EPOCH`` values above 65535 cycles cannot be written.
 - The stamp of a flow is the epoch number modulo 4, so an idle flow last used four or more epochs ago

@@ -3011,6 +3011,281 @@ module wagga_sb_tb;
     audit("stray_ack");
   endtask
 
+  // hold_free: a park decided in the cycle after a release or a timeout has freed an entry or a count
+
+  localparam int HOLD_EPOCH = 255;
+
+  // first requests that their sources hold back, so that the headers behind them park
+  int withheld [$];
+
+  task automatic park_behind(input int slice, input int plane, input bit write, input int at, output int rid);
+    logic [6:0] src;
+    logic [39:0] addr;
+    int first;
+    src = new_src();
+    addr = flow_addr(src, slice, new_bucket(slice));
+    make_request(src, addr, 0, first);
+    withheld.push_back(first);
+    make_request(src, addr, write, rid);
+    send_at(rid, plane, at, at, at + 1, -1);
+  endtask
+
+  task automatic wait_planes(input int limit);
+    int stop;
+    stop = cycle + limit;
+    while (plane_pending(0) + plane_pending(1) + plane_pending(2) + plane_pending(3) > 0 && cycle < stop)
+      step(1);
+    if (cycle >= stop)
+      fail("bench: plane senders still busy");
+  endtask
+
+  // park count headers of new flows, on planes 0 to 2 or all on one plane
+  task automatic park_group(input int slice, input int count, input int plane, input bit writes);
+    for (int i = 0; i < count; i++) begin
+      park_behind(slice, plane < 0 ? i % 3 : plane, writes || i % 2 == 1, cycle + LEAD, scratch_rid);
+      if (plane >= 0 || i % 3 == 2)
+        step(1);
+    end
+    wait_planes(1000);
+    step(20);
+  endtask
+
+  // send the held-back requests and let every flow drain
+  task automatic release_withheld(input int slice, input string what);
+    int rid;
+    while (withheld.size() > 0) begin
+      rid = withheld.pop_front();
+      send(rid, pick(0, 3));
+    end
+    hold_acks[slice] = 1'b0;
+    chan_release(slice);
+    auto_resend = 1;
+    drain(8000, what);
+  endtask
+
+  // parked, or the status of the response after the first answers ones
+  function automatic string outcome(input int rid, input int answers);
+    if (sb.r[rid].responses == answers)
+      return "parked";
+    return status_name(2'(sb.r[rid].last_status));
+  endfunction
+
+  // A request is at the channel and its successor is parked, with the hold buffer full (limit 0) or 60
+  // writes of plane 1 parked (limit 1). The request is acknowledged offset cycles before a header of a
+  // new flow is on the pins, and that header must park.
+  task automatic park_after_release(input int slice, input int limit, input int offset);
+    string what;
+    logic [6:0] src;
+    logic [39:0] addr;
+    int busy;
+    int next;
+    int control;
+    int late;
+    int t;
+    string held;
+    string freed;
+    if (limit == 0) begin
+      held = "hold buffer";
+      freed = "a hold entry";
+    end else begin
+      held = "parked writes of plane 1";
+      freed = "a parked write of plane 1";
+    end
+    what = $sformatf("hold_free: %s of slice %0d, offset %0d", held, slice, offset);
+    auto_resend = 0;
+    hold_acks[slice] = 1'b1;
+    src = new_src();
+    addr = flow_addr(src, slice, new_bucket(slice));
+    make_request(src, addr, 0, busy);
+    make_request(src, addr, limit == 1, next);
+    send(busy, 0);
+    wait_issue(busy, 100);
+    send(next, 1);
+    if (limit == 0) begin
+      park_group(slice, 63, -1, 0);
+      expect_held(slice, 64, what);
+    end else begin
+      park_group(slice, PARK_LIMIT - 1, 1, 1);
+      expect_held(slice, PARK_LIMIT, what);
+    end
+
+    // with nothing freed, the next header is refused
+    park_behind(slice, limit == 0 ? 3 : 1, limit == 1, cycle + LEAD, control);
+    wait_response(control, 1, 100);
+    expect_first(control, STATUS_RETRY, $sformatf("%s, header before the release", what));
+
+    // the commit releases the successor, and the header follows it
+    t = cycle + 8;
+    if (!chan_ack(slice, busy, t))
+      fail($sformatf("bench: %s: the controller does not hold %s", what, sb.describe(busy)));
+    park_behind(slice, limit == 0 ? 3 : 1, limit == 1, t + offset, late);
+    wait_issue(next, 100);
+    step(30);
+    if (sb.r[busy].ack_cycle != t || sb.r[late].arr_cycle != t + offset)
+      fail($sformatf("bench: %s: acknowledgement in cycle %0d and header in cycle %0d, planned %0d and %0d", what,
+                     sb.r[busy].ack_cycle, sb.r[late].arr_cycle, t, t + offset));
+    $display("%s: acknowledgement in cycle %0d, successor on channel %0d in cycle %0d, header %s", what, t, slice,
+             sb.r[next].iss_cycle, outcome(late, 0));
+    if (sb.r[late].responses != 0)
+      fail($sformatf("%s: %s got %s, though the release freed %s", what, sb.describe(late), outcome(late, 0), freed));
+    expect_held(slice, limit == 0 ? 64 : PARK_LIMIT, what);
+    release_withheld(slice, what);
+  endtask
+
+  // A lone parked header times out at the second epoch tick after it parks, so its retry gives the phase
+  // of the ticks.
+  task automatic find_tick(input int slice, output int retry_at);
+    int probe;
+    park_behind(slice, 0, 0, cycle + LEAD, probe);
+    wait_response(probe, 1, 3 * (HOLD_EPOCH + 1));
+    expect_first(probe, STATUS_RETRY, "hold_free: lone parked header");
+    retry_at = sb.r[probe].rsp_cycle;
+  endtask
+
+  // The oldest parked header times out alone, with the hold buffer full (limit 0), its flow at 63 parked
+  // headers (limit 1) or 60 writes of plane 1 parked (limit 2). A header that the limit refused before
+  // must park when its stage A comes delta cycles after the timeout's.
+  task automatic park_after_timeout(input int slice, input int limit, input int delta);
+    string what;
+    logic [6:0] src;
+    logic [39:0] addr;
+    int ahead [65];
+    int probe_retry;
+    int oldest;
+    int control;
+    int late;
+    int gap;
+    int evict_at;
+    int planned;
+    int plane;
+    int count;
+    int answers;
+    string held;
+    string freed;
+    if (limit == 0) begin
+      held = "hold buffer";
+      freed = "a hold entry";
+    end else if (limit == 1) begin
+      held = "parked headers of one flow";
+      freed = "a parked header of its flow";
+    end else begin
+      held = "parked writes of plane 1";
+      freed = "a parked write of plane 1";
+    end
+    what = $sformatf("hold_free: %s of slice %0d, offset %0d", held, slice, delta);
+    plane = limit == 0 ? 3 : 1;
+    count = limit == 0 ? 64 : limit == 1 ? 63 : PARK_LIMIT;
+    auto_resend = 0;
+    find_tick(slice, probe_retry);
+
+    // the oldest header parks in the epoch after that tick, the others in the next one
+    if (limit == 1) begin
+      src = new_src();
+      addr = flow_addr(src, slice, new_bucket(slice));
+      for (int i = 1; i <= 64; i++)
+        reserve_ahead(src, addr, 1'(i % 2), i, ahead[i]);
+      oldest = ahead[1];
+      send(oldest, 1);
+    end else begin
+      park_behind(slice, 1, limit == 2, cycle + LEAD, oldest);
+    end
+    while (cycle < probe_retry + HOLD_EPOCH + 4)
+      step(1);
+    if (limit == 0) begin
+      park_group(slice, count - 1, -1, 0);
+    end else if (limit == 1) begin
+      for (int i = 2; i < 64; i++) begin
+        send(ahead[i], i % 3);
+        if (i % 3 == 2)
+          step(1);
+      end
+      wait_planes(1000);
+      step(20);
+    end else begin
+      park_group(slice, count - 1, 1, 1);
+    end
+    expect_held(slice, count, what);
+
+    // with nothing freed, the next header is refused
+    if (limit == 1) begin
+      control = ahead[64];
+      send(control, plane);
+    end else begin
+      park_behind(slice, plane, limit == 2, cycle + LEAD, control);
+    end
+    wait_response(control, 1, 100);
+    expect_first(control, STATUS_RETRY, $sformatf("%s, header before the timeout", what));
+
+    // A response reaches the plane gap cycles after its op leaves stage A, and a header is in stage A three
+    // cycles after it is on the pins. The oldest header's retry comes two epochs after the probe's.
+    gap = sb.r[control].rsp_cycle - sb.r[control].arr_cycle - 3;
+    evict_at = probe_retry + 2 * (HOLD_EPOCH + 1) - gap;
+    planned = evict_at + delta - 3;
+    if (planned <= cycle + 2)
+      fail($sformatf("bench: %s: the header is planned for cycle %0d, which has passed", what, planned));
+    if (limit == 1) begin
+      late = control;
+      send_at(late, plane, planned, planned, planned + 1, -1);
+    end else begin
+      park_behind(slice, plane, limit == 2, planned, late);
+    end
+    answers = sb.r[late].responses;
+    wait_response(oldest, 1, 2 * (HOLD_EPOCH + 1));
+    expect_first(oldest, STATUS_RETRY, $sformatf("%s, oldest header", what));
+    step(30);
+    evict_at = sb.r[oldest].rsp_cycle - gap;
+    if (sb.r[late].arr_cycle + 3 - evict_at != delta)
+      fail($sformatf("bench: %s: timeout in stage A in cycle %0d and header on the pins in cycle %0d, planned %0d apart",
+                     what, evict_at, sb.r[late].arr_cycle, delta + 3));
+    $display("%s: timeout in stage A in cycle %0d, header on the pins in cycle %0d, header %s", what, evict_at,
+             sb.r[late].arr_cycle, outcome(late, answers));
+    if (sb.r[late].responses != answers)
+      fail($sformatf("%s: %s got %s, though the timeout freed %s", what, sb.describe(late), outcome(late, answers),
+                     freed));
+    expect_held(slice, count, what);
+
+    // lend the oldest header's tag to the first sequence of the flow, which starts the flow again
+    if (limit == 1) begin
+      int start;
+      sb.lend_tag(oldest);
+      make_request(src, addr, 0, start);
+      if (start != oldest)
+        fail("bench: the first sequence did not get the lent tag");
+      send(start, 0);
+      wait_response(start, 1, 200);
+      expect_first(start, STATUS_COMMIT, $sformatf("%s, first sequence of the flow", what));
+      sb.reclaim_tag(oldest);
+    end
+    release_withheld(slice, what);
+  endtask
+
+  task automatic test_hold_free();
+    set_epoch_and_start(65535);
+    for (int c = 0; c < 4; c++) begin
+      ack_min[c] = 2;
+      ack_max[c] = 6;
+    end
+    resend_delay = 10;
+
+    $display("hold_free: hold buffer full, a header of a new flow 0 to 2 cycles after the acknowledgement (offset)");
+    for (int offset = 0; offset < 3; offset++)
+      park_after_release((offset + 1) % 4, 0, offset);
+
+    $display("hold_free: %0d parked writes of one plane, a write 0 to 2 cycles after the acknowledgement (offset)",
+             PARK_LIMIT);
+    for (int offset = 0; offset < 3; offset++)
+      park_after_release((offset + 2) % 4, 1, offset);
+
+    $display("hold_free: epoch of %0d cycles, a header in stage A 0 or 1 cycles after a lone timeout (offset)",
+             HOLD_EPOCH + 1);
+    set_epoch(HOLD_EPOCH);
+    for (int limit = 0; limit < 3; limit++)
+      for (int delta = 0; delta < 2; delta++)
+        park_after_timeout((limit + delta) % 4, limit, delta);
+    set_epoch(65535);
+    audit("hold_free");
+  endtask
+
   initial begin
     logic [63:0] seed64;
     void'($value$plusargs("test=%s", test_name));
@@ -3038,6 +3313,7 @@ module wagga_sb_tb;
       "timeout":  test_timeout();
       "window":   test_window();
       "stray_ack": test_stray_ack();
+      "hold_free": test_hold_free();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000, "end of run");
