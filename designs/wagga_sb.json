@@ -70,8 +70,7 @@
       "+test=reset +seed=3",
       "+test=timeout",
       "+test=window +seed=11",
-      "+test=stray_ack",
-      "+test=hold_free"
+      "+test=stray_ack_hold_free"
     ],
     "timescale": "1ns/1ps"
   },

@@ -246,7 +246,7 @@ All thirteen take about 3.7 s of simulation together on the full design.
        (1, 128 and 37 behind) they are issued and the flow expects the next sequence, while with a
        request in flight or a header parked they get error.
      - DR5
-   * - ``+test=stray_ack``
+   * - ``+test=stray_ack_hold_free``, first part (``stray_ack``)
      - Acknowledgements of channel tags whose requests have not left on ``chN_req``. Channel 1
        starts without request credits. A read of a flow of slice 1 (sequence 97, ``head``) is sent
        in cycle 0 on plane 0 and its successor (98) in cycle 20 on plane 2, and the controller
@@ -261,7 +261,7 @@ All thirteen take about 3.7 s of simulation together on the full design.
        outstanding when the block is reset, and after the reset the same eight cases run on
        channel 3, with the free tag acknowledged as a late acknowledgement from before the reset.
      - DR6
-   * - ``+test=hold_free``
+   * - ``+test=stray_ack_hold_free``, second part (``hold_free``)
      - Parks decided in the cycle after a release or a timeout has freed an entry or a count. With
        ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at
        the channel. A header of a new flow without ``head`` gets retry, and after the request is
@@ -275,6 +275,10 @@ All thirteen take about 3.7 s of simulation together on the full design.
        run finds the tick from the retry of a lone parked header and the response latency from the
        retry of the refused header, and fails if the timeout's stage A is not where it planned.
      -
+
+The sign-off's bench list takes at most 12 runs, so ``stray_ack`` and ``hold_free`` run one after
+the other in the run ``stray_ack_hold_free``. Each also runs alone as ``+test=stray_ack`` or
+``+test=hold_free``.
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.

@@ -3314,6 +3314,10 @@ module wagga_sb_tb;
       "window":   test_window();
       "stray_ack": test_stray_ack();
       "hold_free": test_hold_free();
+      "stray_ack_hold_free": begin
+        test_stray_ack();
+        test_hold_free();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000, "end of run");
