@@ -204,10 +204,11 @@ When the channel acknowledges a request, the block answers commit on the request
 channel tag, and if the flow's next sequence is parked, issues it. Every issued request gets exactly
 one commit response, after its acknowledgement and never before.
 
-A way of the table can be reused for a new flow only when its flow is idle. The block takes an unused
-way first, else the idle way that was used longest ago (by epoch). A flow that is reused loses its
-``expected`` sequence, so a later header of it without ``head`` is parked as not known and is released
-by the timeout below.
+A way of the table can be reused for a new flow only when its flow is idle. The block takes the
+lowest unused way, else the idle way whose last issue, park, commit or timeout lies the most epochs
+back, counted modulo 4, lowest way first. A way idle for four epochs or more can therefore count as
+newer than one used since. A flow that is reused loses its ``expected`` sequence, so a later header
+of it without ``head`` is parked as not known and is released by the timeout below.
 
 A parked header that has waited through two epoch ticks is answered with retry and removed. Its
 resend then carries ``head`` if every lower sequence has been answered by then. The epoch ticks every

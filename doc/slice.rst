@@ -227,9 +227,10 @@ A bucket row holds four 32-bit flow entries, ways 0 and 1 in ``u_table_low`` and
 
 For an arrival, every way works out in parallel with the tag compare what it would do if it were the
 hit: issue, error or park, and the entry it would write. After the compare only a select by the hit way
-remains. On a miss the victim is an empty way, else the idle way (valid, nothing in flight or held) with
-the largest ``(epoch - stamp) mod 4``, lowest way number first. The new entry of a miss is built from the
-header alone. Every entry that is written gets the current epoch as its stamp.
+remains. On a miss the victim is the lowest empty way, else the idle way (valid, nothing in flight or
+held) with the largest ``(epoch - stamp) mod 4``, lowest way number first. The new entry of a miss is
+built from the header alone. Every entry that is written gets the current epoch as its stamp. An error
+writes nothing, so the entry keeps its stamp.
 
 A commit updates the way recorded in its in-flight entry. It clears ``inflight``, or, when a successor
 is released, keeps ``inflight``, advances ``expected`` and decrements ``held``. A timeout decrements
