@@ -195,6 +195,9 @@ of a flow is at a memory channel at a time.
      - any
      - retry response
 
+For an idle flow the row with ``head`` set applies, so a header with ``head`` is issued whatever its
+sequence.
+
 A parked header is refused with a retry response instead when the slice's hold buffer is full, when
 the flow already has 63 parked headers, or when it is a write and the slice already holds 60 parked
 writes from that plane (so that every plane buffer keeps rows for writes that can issue). A retried
