@@ -154,8 +154,9 @@ Normal operation
 
 Sources follow two rules for each flow. A source sets ``head`` on a request, again at every resend,
 when every lower sequence of the flow has been answered with commit or error. A retry is not such an
-answer. A source sends sequence ``s`` only while ``s`` is at most 127 ahead (modulo 256) of its
-oldest uncommitted sequence of the flow, retried requests included.
+answer. A source may leave ``head`` clear even where it could set it, and such a header of a flow that
+is not known then parks until the timeout. A source sends sequence ``s`` only while ``s`` is at most
+127 ahead (modulo 256) of its oldest uncommitted sequence of the flow, retried requests included.
 
 The block keeps for each known flow the next sequence to issue, ``expected``. A sequence is *ahead*
 when ``(seq - expected) mod 256`` is 1 to 127 and *behind* when it is 128 to 255. At most one request
