@@ -109,6 +109,45 @@ it is on the slice's pins.
 Outputs without a valid bit (``iss_req``, ``rsp_data``, ``cfg_rdata`` and the like) keep their last
 value until the next transfer, because their registers are clock gated.
 
+``arr_hdr`` carries one ``arr_hdr_t`` for each plane, plane ``p`` in bits ``123p + 122`` to ``123p``.
+
+.. list-table:: Arrival header (``arr_hdr_t``, 123 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``bucket``
+     - bucket of the flow, from the mixed key
+   * - 19:7
+     - ``tag``
+     - upper 13 bits of the flow key
+   * - 27:20
+     - ``seq``
+     - flow sequence
+   * - 28
+     - ``head``
+     - the header's ``head`` bit
+   * - 29
+     - ``write``
+     - 1 for a write
+   * - 36:30
+     - ``src``
+     - ``src_id``
+   * - 42:37
+     - ``stag``
+     - source tag
+   * - 82:43
+     - ``addr``
+     - line address
+   * - 114:83
+     - ``be``
+     - byte enables
+   * - 122:115
+     - ``row``
+     - plane buffer row of a write
+
 Pipeline
 --------
 
