@@ -210,9 +210,8 @@ after ``rst_n`` rises:
    * - Cycles after ``rst_n`` rises
      - Event
    * - 3
-     - the block's logic leaves reset
-   * - 4
-     - ``ahb_hreadyout`` is high again, so a register transfer may start
+     - the block's logic leaves reset, and ``ahb_hreadyout`` is high again, so a register transfer
+       may start
    * - 8
      - the earliest cycle in which a controller may send its first ``chN_req_credit``
    * - after the 128-cycle table clear

@@ -394,8 +394,9 @@ reset:
    * - Channel acknowledgements
      - ignored during reset; after it, one without a request outstanding is dropped and counted
    * - Register port
-     - ``ahb_hreadyout`` is low from the fourth cycle after ``rst_n`` falls until the fourth cycle
-       after it rises; a transfer may start in the first cycle in which it is high
+     - ``ahb_hreadyout`` is low from cycle 3 after ``rst_n`` falls and high again from cycle 3 after
+       it rises, where cycle 0 is the first cycle with the new level of ``rst_n``. A transfer may
+       start in the first cycle in which it is high
    * - Responses
      - none is sent during reset or for a request that the reset cancelled
 
