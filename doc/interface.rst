@@ -304,7 +304,7 @@ states. Counters are 32 bits, wrap, and are cleared by a write of any value.
      - ``EPOCH``
      - RW
      - 1023
-     - bits 15:0, epoch length minus one, in cycles
+     - bits 15:0, epoch length minus one, in cycles. Bits 31:16 read 0 and ignore writes
    * - 0x00C
      - ``CHAN_CREDITS``
      - RO
