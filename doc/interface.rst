@@ -216,8 +216,9 @@ of it without ``head`` is parked as not known and is released by the timeout bel
 
 A parked header that has waited through two epoch ticks is answered with retry and removed. Its
 resend then carries ``head`` if every lower sequence has been answered by then. The epoch ticks every
-``EPOCH + 1`` cycles. Set ``EPOCH`` above the fabric's round trip, so that a successor that was sent
-before its predecessor's response arrived normally finds its flow still in the table.
+``EPOCH + 1`` cycles. A new value applies at once, so the next tick comes at most ``EPOCH + 1`` cycles
+after the slices take the write. Set ``EPOCH`` above the fabric's round trip, so that a successor that
+was sent before its predecessor's response arrived normally finds its flow still in the table.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
