@@ -281,7 +281,10 @@ Registers
 The register port is an AHB-Lite slave on ``clk``. Only word transfers (``ahb_hsize`` 2) at word
 addresses are supported. Any other transfer gets the two-cycle ERROR response and changes nothing.
 Addresses that no register uses read 0 and ignore writes. Transfers to slice registers take wait
-states. Counters are 32 bits, wrap, and are cleared by a write of any value.
+states. Counters are 32 bits, wrap, and are cleared by a write of any value. A slice counts an event
+when it decides it, so amid traffic ``ISSUES``, ``COMMITS``, ``RETRIES``, ``ERRORS`` and ``TIMEOUTS``
+can run ahead of the requests and responses that still wait in the top's queues, and ``DROPPED_ACKS``
+runs a few cycles behind the acknowledgement on the pins.
 
 .. list-table::
    :header-rows: 1
