@@ -369,14 +369,15 @@ while it is asserted. A reset cancels every request that is inside the block or 
 sources must report them as failed, the fabric must drain such requests before it sends with new
 credits, and each flow's next request must carry ``head``.
 
-Hold ``rst_n`` low for at least 6 cycles. The block samples it through a two-stage synchronizer and
-one distribution register, so its logic enters reset 3 cycles after ``rst_n`` falls and leaves it
-3 cycles after ``rst_n`` rises. Outputs are registered, so they take their reset values one cycle
-later still, and in the first 3 cycles after ``rst_n`` falls they can still show the state from before
-the reset. The minimum length follows from that path. The reset passes four flops from the pin to the
-last register that it clears (two synchronizer stages, the distribution register and the unit's own
-register), which takes 4 cycles. Because ``rst_n`` is asynchronous, the first synchronizer stage can
-miss the first edge of a low period, which adds 1 cycle, and 1 more cycle is kept as margin.
+Hold ``rst_n`` low for at least 6 cycles. In this section cycle 0 is the first cycle with the new
+level of ``rst_n``. The block samples it through a two-stage synchronizer and one distribution
+register, so its logic enters reset in cycle 3 after ``rst_n`` falls and leaves it in cycle 3 after
+``rst_n`` rises. Outputs are registered, so they take their reset values from cycle 4, and in cycles
+0 to 3 they can still show the state from before the reset. The minimum length follows from that
+path. The reset passes four flops from the pin to the last register that it clears (two synchronizer
+stages, the distribution register and the unit's own register), which takes 4 cycles. Because
+``rst_n`` is asynchronous, the first synchronizer stage can miss the first edge of a low period, which
+adds 1 cycle, and 1 more cycle is kept as margin.
 
 The block then clears its flow tables in 128 cycles and returns the plane credits after
 that. ``STATUS`` reads 1 from then on. No port accepts a transfer while the logic behind it is in
@@ -398,9 +399,9 @@ reset:
    * - Channel acknowledgements
      - ignored during reset; after it, one without a request outstanding is dropped and counted
    * - Register port
-     - ``ahb_hreadyout`` is low from cycle 3 after ``rst_n`` falls and high again from cycle 3 after
-       it rises, where cycle 0 is the first cycle with the new level of ``rst_n``. A transfer may
-       start in the first cycle in which it is high
+     - ``ahb_hreadyout`` is low from cycle 3 after ``rst_n`` falls, a cycle ahead of the other
+       outputs, and high again from cycle 3 after it rises. A transfer may start in the first cycle
+       in which it is high
    * - Responses
      - none is sent during reset or for a request that the reset cancelled
 

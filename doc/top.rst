@@ -427,9 +427,9 @@ Reset and credits
 
 ``rst_n`` passes the two-flop synchronizer (``wsb_reset_sync``) and then one register stage, with a
 separate register for each slice and each top unit. If ``rst_n`` is first high in cycle 0, every unit
-is out of reset from cycle 3. A reset is seen the same way, so the outputs stay active for three
-cycles after ``rst_n`` falls, while the link partners are already in reset. The plane links stay
-closed until every slice has cleared its table.
+is out of reset from cycle 3. A reset is seen the same way, so if ``rst_n`` is first low in cycle 0,
+the outputs can stay active up to cycle 3, while the link partners are already in reset. The plane
+links stay closed until every slice has cleared its table.
 
 Note that the distribution registers all load the same value, so synthesis must be told to keep them
 apart (a ``keep`` on the cells), or it merges them into one flop.
