@@ -154,8 +154,9 @@ Normal operation
 
 Sources follow two rules for each flow. A source sets ``head`` on a request, again at every resend,
 when every lower sequence of the flow has been answered with commit or error. A retry is not such an
-answer. A source sends sequence ``s`` only while ``s`` is at most 127 ahead (modulo 256) of its
-oldest uncommitted sequence of the flow, retried requests included.
+answer. A source may leave ``head`` clear even where it could set it, and such a header of a flow that
+is not known then parks until the timeout. A source sends sequence ``s`` only while ``s`` is at most
+127 ahead (modulo 256) of its oldest uncommitted sequence of the flow, retried requests included.
 
 The block keeps for each known flow the next sequence to issue, ``expected``. A sequence is *ahead*
 when ``(seq - expected) mod 256`` is 1 to 127 and *behind* when it is 128 to 255. At most one request
@@ -195,6 +196,9 @@ of a flow is at a memory channel at a time.
      - any
      - retry response
 
+For an idle flow the row with ``head`` set applies, so a header with ``head`` is issued whatever its
+sequence.
+
 A parked header is refused with a retry response instead when the slice's hold buffer is full, when
 the flow already has 63 parked headers, or when it is a write and the slice already holds 60 parked
 writes from that plane (so that every plane buffer keeps rows for writes that can issue). A retried
@@ -204,15 +208,17 @@ When the channel acknowledges a request, the block answers commit on the request
 channel tag, and if the flow's next sequence is parked, issues it. Every issued request gets exactly
 one commit response, after its acknowledgement and never before.
 
-A way of the table can be reused for a new flow only when its flow is idle. The block takes an unused
-way first, else the idle way that was used longest ago (by epoch). A flow that is reused loses its
-``expected`` sequence, so a later header of it without ``head`` is parked as not known and is released
-by the timeout below.
+A way of the table can be reused for a new flow only when its flow is idle. The block takes the
+lowest unused way, else the idle way whose last issue, park, commit or timeout lies the most epochs
+back, counted modulo 4, lowest way first. A way idle for four epochs or more can therefore count as
+newer than one used since. A flow that is reused loses its ``expected`` sequence, so a later header
+of it without ``head`` is parked as not known and is released by the timeout below.
 
 A parked header that has waited through two epoch ticks is answered with retry and removed. Its
 resend then carries ``head`` if every lower sequence has been answered by then. The epoch ticks every
-``EPOCH + 1`` cycles. Set ``EPOCH`` above the fabric's round trip, so that a successor that was sent
-before its predecessor's response arrived normally finds its flow still in the table.
+``EPOCH + 1`` cycles. A new value applies at once, so the next tick comes at most ``EPOCH + 1`` cycles
+after the slices take the write. Set ``EPOCH`` above the fabric's round trip, so that a successor that
+was sent before its predecessor's response arrived normally finds its flow still in the table.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -277,7 +283,10 @@ Registers
 The register port is an AHB-Lite slave on ``clk``. Only word transfers (``ahb_hsize`` 2) at word
 addresses are supported. Any other transfer gets the two-cycle ERROR response and changes nothing.
 Addresses that no register uses read 0 and ignore writes. Transfers to slice registers take wait
-states. Counters are 32 bits, wrap, and are cleared by a write of any value.
+states. Counters are 32 bits, wrap, and are cleared by a write of any value. A slice counts an event
+when it decides it, so amid traffic ``ISSUES``, ``COMMITS``, ``RETRIES``, ``ERRORS`` and ``TIMEOUTS``
+can run ahead of the requests and responses that still wait in the top's queues, and ``DROPPED_ACKS``
+runs a few cycles behind the acknowledgement on the pins.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +310,7 @@ states. Counters are 32 bits, wrap, and are cleared by a write of any value.
      - ``EPOCH``
      - RW
      - 1023
-     - bits 15:0, epoch length minus one, in cycles
+     - bits 15:0, epoch length minus one, in cycles. Bits 31:16 read 0 and ignore writes
    * - 0x00C
      - ``CHAN_CREDITS``
      - RO
@@ -362,14 +371,15 @@ while it is asserted. A reset cancels every request that is inside the block or 
 sources must report them as failed, the fabric must drain such requests before it sends with new
 credits, and each flow's next request must carry ``head``.
 
-Hold ``rst_n`` low for at least 6 cycles. The block samples it through a two-stage synchronizer and
-one distribution register, so its logic enters reset 3 cycles after ``rst_n`` falls and leaves it
-3 cycles after ``rst_n`` rises. Outputs are registered, so they take their reset values one cycle
-later still, and in the first 3 cycles after ``rst_n`` falls they can still show the state from before
-the reset. The minimum length follows from that path. The reset passes four flops from the pin to the
-last register that it clears (two synchronizer stages, the distribution register and the unit's own
-register), which takes 4 cycles. Because ``rst_n`` is asynchronous, the first synchronizer stage can
-miss the first edge of a low period, which adds 1 cycle, and 1 more cycle is kept as margin.
+Hold ``rst_n`` low for at least 6 cycles. In this section cycle 0 is the first cycle with the new
+level of ``rst_n``. The block samples it through a two-stage synchronizer and one distribution
+register, so its logic enters reset in cycle 3 after ``rst_n`` falls and leaves it in cycle 3 after
+``rst_n`` rises. Outputs are registered, so they take their reset values from cycle 4, and in cycles
+0 to 3 they can still show the state from before the reset. The minimum length follows from that
+path. The reset passes four flops from the pin to the last register that it clears (two synchronizer
+stages, the distribution register and the unit's own register), which takes 4 cycles. Because
+``rst_n`` is asynchronous, the first synchronizer stage can miss the first edge of a low period, which
+adds 1 cycle, and 1 more cycle is kept as margin.
 
 The block then clears its flow tables in 128 cycles and returns the plane credits after
 that. ``STATUS`` reads 1 from then on. No port accepts a transfer while the logic behind it is in
@@ -391,8 +401,9 @@ reset:
    * - Channel acknowledgements
      - ignored during reset; after it, one without a request outstanding is dropped and counted
    * - Register port
-     - ``ahb_hreadyout`` is low from the fourth cycle after ``rst_n`` falls until the fourth cycle
-       after it rises; a transfer may start in the first cycle in which it is high
+     - ``ahb_hreadyout`` is low from cycle 3 after ``rst_n`` falls, a cycle ahead of the other
+       outputs, and high again from cycle 3 after it rises. A transfer may start in the first cycle
+       in which it is high
    * - Responses
      - none is sent during reset or for a request that the reset cancelled
 

@@ -113,6 +113,45 @@ it is on the slice's pins.
 Outputs without a valid bit (``iss_req``, ``rsp_data``, ``cfg_rdata`` and the like) keep their last
 value until the next transfer, because their registers are clock gated.
 
+``arr_hdr`` carries one ``arr_hdr_t`` for each plane, plane ``p`` in bits ``123p + 122`` to ``123p``.
+
+.. list-table:: Arrival header (``arr_hdr_t``, 123 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``bucket``
+     - bucket of the flow, from the mixed key
+   * - 19:7
+     - ``tag``
+     - upper 13 bits of the flow key
+   * - 27:20
+     - ``seq``
+     - flow sequence
+   * - 28
+     - ``head``
+     - the header's ``head`` bit
+   * - 29
+     - ``write``
+     - 1 for a write
+   * - 36:30
+     - ``src``
+     - ``src_id``
+   * - 42:37
+     - ``stag``
+     - source tag
+   * - 82:43
+     - ``addr``
+     - line address
+   * - 114:83
+     - ``be``
+     - byte enables
+   * - 122:115
+     - ``row``
+     - plane buffer row of a write
+
 Pipeline
 --------
 
@@ -231,9 +270,10 @@ A bucket row holds four 32-bit flow entries, ways 0 and 1 in ``u_table_low`` and
 
 For an arrival, every way works out in parallel with the tag compare what it would do if it were the
 hit: issue, error or park, and the entry it would write. After the compare only a select by the hit way
-remains. On a miss the victim is an empty way, else the idle way (valid, nothing in flight or held) with
-the largest ``(epoch - stamp) mod 4``, lowest way number first. The new entry of a miss is built from the
-header alone. Every entry that is written gets the current epoch as its stamp.
+remains. On a miss the victim is the lowest empty way, else the idle way (valid, nothing in flight or
+held) with the largest ``(epoch - stamp) mod 4``, lowest way number first. The new entry of a miss is
+built from the header alone. Every entry that is written gets the current epoch as its stamp. An error
+writes nothing, so the entry keeps its stamp.
 
 A commit updates the way recorded in its in-flight entry. It clears ``inflight``, or, when a successor
 is released, keeps ``inflight``, advances ``expected`` and decrements ``held``. A timeout decrements
