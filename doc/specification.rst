@@ -57,7 +57,8 @@ Structure
 A hash of the flow key selects the slice, and slice N issues only to channel port N. Each slice does
 one table lookup per cycle. An arrival takes one lookup and one table write, and so does a commit,
 so a slice completes one header every two cycles and the block sustains two headers per cycle with
-evenly hashed addresses.
+evenly hashed addresses. Evenly hashed means that each header's slice is random, independent of every
+other header's and equally likely to be any of the four.
 
 Every slice port is registered on both sides, so each path across the slice boundary is one wire from
 a flop to a flop. The slice's own pipeline and its single-cycle bucket loop are described in the slice

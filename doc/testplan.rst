@@ -57,6 +57,9 @@ with ``BENCH FAIL`` at cycle 200,000.
      - print one trace line for every event, for the Python reference model
    * - ``+cycles=N``
      - length of the workload traffic, 8000 cycles by default
+   * - ``+slices=in_turn``
+     - the traffic sends plane p's k-th new request to slice (k + p) mod 4 instead of a random slice
+       (``+slices=random``, the default)
    * - ``+watchdog=N``
      - cycle at which the watchdog ends the run
 
@@ -126,11 +129,14 @@ All eleven take about 3.5 s of simulation together on the full design.
      - What the run covers
      - Review findings
    * - ``+test=workload +seed=1``
-     - Sustained traffic on all four planes: each plane sends its k-th new request to slice
-       (k + plane) mod 4, half of them writes, 80% new flows and 20% repeats of recent flows, so that
-       flows collide across planes. The controllers take 8 credits and acknowledge 16 to 48 cycles
-       after a request, and ``EPOCH`` is 255. The run prints ``FIGURE headers_per_kcycle`` over
-       7000 cycles of steady traffic and fails below 1980. It also gives the activity for power.
+     - Sustained traffic on all four planes, with evenly hashed addresses: the slice of every new
+       request is drawn from the bench's random generator, independent of the others and equally
+       likely, as a hash of random addresses gives. Half of the requests are writes, whose two beats
+       are sent from the header's cycle on, and 80% open new flows while 20% repeat one of the 16
+       latest flows of that slice, so that flows collide across planes. The controllers take 8
+       credits and acknowledge 16 to 48 cycles after a request, and ``EPOCH`` is 255. The run
+       prints ``FIGURE headers_per_kcycle`` over 7000 cycles of steady traffic and fails below
+       1980. It also gives the activity for power.
      -
    * - ``+test=latency``
      - A lone read and then a lone write from every plane to every channel, with the beats in cycles

@@ -285,6 +285,7 @@ module wagga_sb_tb;
   int resend_delay = 6;
   logic [3:0] resend_planes = 4'hf;
   logic [3:0] traffic_planes = 4'hf;
+  bit slices_in_turn = 0;
   int plane_count [4] = '{0, 0, 0, 0};
   logic [6:0]  pool_src [4][16];
   logic [39:0] pool_addr [4][16];
@@ -588,8 +589,8 @@ module wagga_sb_tb;
       send(rid, plane);
   endtask
 
-  // Sustained traffic: plane p sends its k-th new request to slice (k + p) mod 4, so the slices
-  // share the load evenly in every window
+  // Sustained traffic: every new request picks its slice at random, as a hash of random addresses
+  // does. With +slices=in_turn, plane p sends its k-th new request to slice (k + p) mod 4 instead.
   function automatic void top_up(input int plane);
     int slice;
     int index;
@@ -597,7 +598,7 @@ module wagga_sb_tb;
     logic [39:0] addr;
     bit fresh;
     int rid;
-    slice = (plane_count[plane] + plane) % 4;
+    slice = slices_in_turn ? (plane_count[plane] + plane) % 4 : pick(0, 3);
     fresh = 1;
     if (pool_fill[slice] > 0 && chance(repeat_pct)) begin
       index = pick(0, pool_fill[slice] - 1);
@@ -2843,9 +2844,16 @@ module wagga_sb_tb;
 
   initial begin
     logic [63:0] seed64;
+    string slices_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("watchdog=%d", watchdog));
+    if ($value$plusargs("slices=%s", slices_name)) begin
+      if (slices_name == "in_turn")
+        slices_in_turn = 1;
+      else if (slices_name != "random")
+        fail($sformatf("unknown slice order %s", slices_name));
+    end
     seed64 = 64'h6a09_e667_f3bc_c908 ^ (64'(seed_value) * 64'h9e37_79b9_7f4a_7c15);
     random_state = seed64 == 0 ? 64'h1 : seed64;
     sb.seed(seed_value);
@@ -2854,7 +2862,8 @@ module wagga_sb_tb;
     g_chan[2].u_chan.seed(seed_value + 2);
     g_chan[3].u_chan.seed(seed_value + 3);
     src_next = pick(0, 127);
-    $display("%s: seed %0d, clock period %0.3f ns", test_name, seed_value, period_ns);
+    $display("%s: seed %0d, clock period %0.3f ns, slices %s", test_name, seed_value, period_ns,
+             slices_in_turn ? "in turn" : "at random");
     case (test_name)
       "workload": test_workload();
       "latency":  test_latency();
