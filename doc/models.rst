@@ -31,11 +31,13 @@ counterexample trace, in that directory.
      - each model with one forward, bypass or review fix removed
      - ``fail as expected`` six times
    * - ``make -C model reference``
-     - the reference model on the cases in ``tests/cases/model_*.txt``
-     - ``11 passed, 0 failed``
+     - the reference model on the cases in ``tests/cases/model_*.txt`` and on a log without trace
+       lines
+     - ``14 passed, 0 failed``
    * - ``python3 model/wsb_ref.py LOG``
      - the reference model on one testbench log
-     - exit status 0 and ``N passed, 0 failed``
+     - exit status 0 and ``N passed, 0 failed``, or exit status 1 when a check fails or the log has
+       no ``TRACE`` line
 
 The verifiers run on every hardware thread of the machine, so a failing run can report a
 different but equally short counterexample from one run to the next.
@@ -309,7 +311,9 @@ log is reported without a response.
 cover reordering across planes with a park and a retry, a reset with a late acknowledgement, and
 an error for a stale copy. The bad cases each break one rule: out-of-order issue, issue before the
 predecessor's acknowledgement, an error for an ahead request, a lost response, a commit before
-its acknowledgement, a wrong plane and a wrong channel.
+its acknowledgement, a wrong plane and a wrong channel. A log without any ``TRACE`` line checks
+nothing, so the model exits with status 1 on it, and ``tests/cases/log_without_trace.txt`` (a
+passing ``latency`` run without ``+trace``) must give that status.
 
 Bench cases
 -----------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Wagga-SB ordering reference tests"""
 
+import contextlib
 import glob
 import io
 import os
@@ -41,8 +42,17 @@ def test_case(path):
         assert wanted in reference.failures, f"expected '{wanted}', got {reference.failures}"
 
 
+def test_log_without_trace():
+    log = io.StringIO()
+    path = os.path.join(CASES, "log_without_trace.txt")
+    with contextlib.redirect_stdout(log):
+        status = wsb_ref.main(["wsb_ref.py", path])
+    assert status != 0, f"exit status {status} on a log without trace lines\n{log.getvalue()}"
+    assert "no trace event" in log.getvalue(), log.getvalue()
+
+
 def main():
-    tests = [("flow hash and slice", test_hash)]
+    tests = [("flow hash and slice", test_hash), ("log without trace lines", test_log_without_trace)]
     for path in sorted(glob.glob(os.path.join(CASES, "model_*.txt"))):
         tests.append((os.path.basename(path), lambda path=path: test_case(path)))
 

@@ -217,7 +217,8 @@ class Reference:
             self.respond(cycle, plane, src, stag, args[3])
 
 
-def check_file(path, out=sys.stdout):
+def check_file(path, out=None):
+    out = out or sys.stdout
     reference = Reference(out)
     with open(path) as trace:
         reference.run(trace)
@@ -232,6 +233,11 @@ def main(argv):
         print("usage: wsb_ref.py LOGFILE", file=sys.stderr)
         return 2
     reference = check_file(argv[1])
+
+    # A log without trace lines checks nothing, so it cannot pass.
+    if reference.events == 0:
+        print(f"{argv[1]}: no trace event, so nothing was checked")
+        return 1
     return 1 if reference.failed else 0
 
 
