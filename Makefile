@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all ci test flow-ci bench model model-faults refmodel trace-check early pictures clean signoff own-checks
+.PHONY: all ci test flow-ci bench model model-faults refmodel trace-build trace-check trace-check-faults early pictures clean signoff own-checks
 
 all: ci
 
@@ -32,18 +32,40 @@ refmodel:
 # bench traces replayed through the reference model
 TRACE_DIR := $(BUILD)/trace
 TRACE_RUNS := test=workload,seed=1 test=reorder,seed=3 test=full,seed=5 test=reset,seed=9 test=window,seed=11
+TRACE_JOBS ?= 8
+TRACE_BENCH := $(TRACE_DIR)/obj/Vwagga_sb_tb
 
-trace-check:
+trace-build:
 	@mkdir -p $(TRACE_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 --Mdir $(TRACE_DIR)/obj --top-module wagga_sb_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TRACE_JOBS) --Mdir $(TRACE_DIR)/obj --top-module wagga_sb_tb \
 	  $$($(PYTHON) -c 'import json; d=json.load(open("designs/wagga_sb.json")); print(" ".join(d["files"]+d["bench"]["files"]))') \
 	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
-	@for run in $(TRACE_RUNS); do \
+
+trace-check: trace-build trace-check-faults
+	@failed=0; \
+	for run in $(TRACE_RUNS); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  echo "trace-check: $$run"; \
-	  $(TRACE_DIR)/obj/Vwagga_sb_tb $$args +trace +period_ns=1.111 > $(TRACE_DIR)/$$run.log 2>&1; \
-	  $(PYTHON) model/wsb_ref.py $(TRACE_DIR)/$$run.log || exit 1; \
-	done
+	  model/trace_check.sh $$run $(TRACE_DIR)/$$run.log $(TRACE_BENCH) $$args +trace +period_ns=1.111 || failed=$$((failed + 1)); \
+	done; \
+	echo "trace-check: $$(( $(words $(TRACE_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each of these runs must fail the check: a non-zero exit after a good trace, a bench failure that the
+# reference model cannot see, a passing run without +trace, and an empty log.
+define trace_fault
+	@if model/trace_check.sh $(1) $(TRACE_DIR)/faults/$(1).log $(2); then \
+	  echo "trace-check-faults: $(1) passed the check, expected a failure"; exit 1; \
+	else \
+	  echo "trace-check-faults: $(1) failed as expected"; \
+	fi
+endef
+
+trace-check-faults: trace-build
+	$(call trace_fault,exit-status,sh -c 'cat tests/cases/model_good_reorder.txt; echo BENCH PASS; exit 3')
+	$(call trace_fault,bench-fail,$(TRACE_BENCH) +test=workload +slices=unknown +cycles=1500 +trace +period_ns=1.111)
+	$(call trace_fault,no-trace,$(TRACE_BENCH) +test=latency +period_ns=1.111)
+	$(call trace_fault,empty-log,true)
 
 # protocol models, outside CI
 model:

@@ -363,6 +363,33 @@ With ``+trace`` every run prints one line for each event at the pins, in this fo
 Numbers are decimal and addresses hexadecimal without a prefix. The cycle is the one in which the
 event is on the pins.
 
+``make trace-check`` builds the bench (``TRACE_JOBS`` sets Verilator's threads, 8 by default) and
+replays the runs ``workload`` (seed 1), ``reorder`` (seed 3), ``full`` (seed 5), ``reset`` (seed 9)
+and ``window`` (seed 11) with ``+trace`` through the reference model. ``model/trace_check.sh`` passes a run only when the simulation exits with status 0
+within 300 s, its log has a ``BENCH PASS`` line and no ``BENCH FAIL``, and the reference model reads
+at least one trace event and finds no failure. Every run is tried, and the target fails if any of
+them failed. It first runs ``make trace-check-faults``, in which each of these inputs must fail the
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Caught by
+   * - ``exit-status``
+     - the trace of ``tests/cases/model_good_reorder.txt`` and ``BENCH PASS``, then exit status 3
+     - the exit status
+   * - ``bench-fail``
+     - ``+test=workload +slices=unknown +cycles=1500 +trace``, a clean trace from a run that fails
+     - the ``BENCH FAIL`` line
+   * - ``no-trace``
+     - ``+test=latency`` without ``+trace``, a passing run
+     - the reference model, which reads no trace event
+   * - ``empty-log``
+     - a command that prints nothing
+     - the missing ``BENCH PASS`` line
+
 What is not covered
 -------------------
 
