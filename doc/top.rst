@@ -130,7 +130,7 @@ plane buffer read in about 1,400 cycles and behind a write in about 850. A respo
 while its plane's arbiter serves another slice, and it holds back the heads behind it for other
 planes. Those waits lengthen the loop beyond its 6 cycles, and the workload shows by how much:
 
-.. list-table:: Workload, mean of seeds 1 to 16, headers per 1,000 cycles
+.. list-table:: Workload with the slices in turn (``+slices=in_turn``), seeds 1 to 16, headers per 1,000 cycles
    :header-rows: 1
 
    * - Issue credits

@@ -103,3 +103,66 @@ The wrap run failed once with the new timing: its header 127 ahead of the expect
 out, because its 127 predecessors take about 1,800 cycles and the run had set a 1,024-cycle epoch,
 so the outcome depended on the phase of the epoch tick. The run now sets a 4,096-cycle epoch for
 that case, and its check (one commit and no retry) is unchanged.
+
+Evenly hashed traffic
+---------------------
+
+The figures above were measured on traffic in which plane p sent its k-th new request to slice
+(k + p) mod 4, so every slice took exactly one header in four on every plane. No hash of real
+addresses does that. The bench now draws the slice of each new request from its own random
+generator, independent of the others and equally likely, and keeps the rotation under
+``+slices=in_turn``, which leaves the random stream as it was and gives the old figures exactly.
+
+On the RTL as of a7f7581, with the bench of 1ad939c built by Verilator as in ``make trace-check``
+(``+test=workload +seed=N +period_ns=1.111``, and ``+slices=in_turn`` for the first column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Slices in turn
+     - Evenly hashed
+   * - 1
+     - 1,987
+     - 1,858
+   * - 2
+     - 1,983
+     - 1,875
+   * - 3
+     - 1,986
+     - 1,888
+   * - 4
+     - 1,983
+     - 1,876
+   * - 5
+     - 1,986
+     - 1,875
+   * - 6
+     - 1,989
+     - 1,868
+   * - 7
+     - 1,987
+     - 1,903
+   * - 8
+     - 1,984
+     - 1,862
+
+The lowest of the eight falls from 1,983 to 1,858, against the required 1,980, and every evenly
+hashed run ends with ``BENCH FAIL``. Seed 1 prints:
+
+.. code-block:: text
+
+   workload: slice 0 arrivals 3733 issues 3733 commits 3733 retries 0 errors 0 dropped 0 timeouts 0 opened 2972
+   workload: slice 1 arrivals 3742 issues 3742 commits 3742 retries 0 errors 0 dropped 0 timeouts 0 opened 2998
+   workload: slice 2 arrivals 3719 issues 3718 commits 3718 retries 1 errors 0 dropped 0 timeouts 1 opened 3038
+   workload: slice 3 arrivals 3678 issues 3678 commits 3678 retries 0 errors 0 dropped 0 timeouts 0 opened 2994
+   ERROR cycle 8622: throughput 1858 headers per 1000 cycles, below 1980
+
+The slices take within 1.1% of a quarter of the headers over the run, so the loss comes from
+imbalance over short windows. The likely cause, which no counter has confirmed on this traffic, is
+the one found above under Shorter credit return: a plane whose head header waits for a busy slice's
+arrival credit feeds no other slice. The miss stands in ``signoff/pending``. The sign-off's bench
+check takes its figures from passing runs alone, so ``bench_headers_per_kcycle`` has no figure while
+the run fails, and the figure above comes from the bench's own line. Mutants and coverage have not
+been run on the new traffic, and the runs that share it pass (``credits`` at seed 1, ``reset`` at
+seeds 3 and 9).

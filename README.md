@@ -69,9 +69,15 @@ and 5 register clock pins exceed the clock slew limit at TT (r1: 584); the sign-
 on it in full.
 `runs/closure-ninth.rst` gives the figures.
 
+The workload now sends evenly hashed traffic, in which each header's slice is random, and on it the
+block misses the throughput target: 1,858 headers per 1,000 cycles at the lowest of seeds 1 to 8
+against 1,980. The release's runs sent the headers to the slices in turn, which no hash gives, and
+on that traffic the same RTL reads 1,983 to 1,989. The cause is not yet measured, and
+`signoff/pending` gives the likely one.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,983 to 1,987 at seeds 1 to 5 (1,976 at the lowest of seeds 1 to 16); 1,987 in the release's sign-off runs | bench `workload`, 0353d53; release build r1, 560d7b0 |
+| Throughput, evenly hashed (each header's slice random), half writes | at least 1,980 headers per 1,000 cycles at the lowest of seeds 1 to 8 | misses: 1,858 at the lowest of seeds 1 to 8 (1,858 to 1,903); with the slices in turn (`+slices=in_turn`, not evenly hashed) 1,983 to 1,989 | bench `workload` at seeds 1 to 8, bench of 1ad939c on the RTL as of a7f7581 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | release build r1, 560d7b0 |
 | Bench runs | all pass on RTL and both netlists | RTL 14 of 14 bench items; gate-level 22 of 22 items at each level, the reset test among them | release build r1, 560d7b0 |
 | Coverage | at least 90% of lines and branches | 100% and 100%, slice and top | release build r1, 560d7b0 |
