@@ -57,6 +57,9 @@ with ``BENCH FAIL`` at cycle 200,000.
      - print one trace line for every event, for the Python reference model
    * - ``+cycles=N``
      - length of the workload traffic, 8000 cycles by default
+   * - ``+slices=in_turn``
+     - the traffic sends plane p's k-th new request to slice (k + p) mod 4 instead of a random slice
+       (``+slices=random``, the default)
    * - ``+watchdog=N``
      - cycle at which the watchdog ends the run
 
@@ -126,11 +129,14 @@ All thirteen take about 3.7 s of simulation together on the full design.
      - What the run covers
      - Review findings
    * - ``+test=workload +seed=1``
-     - Sustained traffic on all four planes: each plane sends its k-th new request to slice
-       (k + plane) mod 4, half of them writes, 80% new flows and 20% repeats of recent flows, so that
-       flows collide across planes. The controllers take 8 credits and acknowledge 16 to 48 cycles
-       after a request, and ``EPOCH`` is 255. The run prints ``FIGURE headers_per_kcycle`` over
-       7000 cycles of steady traffic and fails below 1980. It also gives the activity for power.
+     - Sustained traffic on all four planes, with evenly hashed addresses: the slice of every new
+       request is drawn from the bench's random generator, independent of the others and equally
+       likely, as a hash of random addresses gives. Half of the requests are writes, whose two beats
+       are sent from the header's cycle on, and 80% open new flows while 20% repeat one of the 16
+       latest flows of that slice, so that flows collide across planes. The controllers take 8
+       credits and acknowledge 16 to 48 cycles after a request, and ``EPOCH`` is 255. The run
+       prints ``FIGURE headers_per_kcycle`` over 7000 cycles of steady traffic and fails below
+       1980. It also gives the activity for power.
      -
    * - ``+test=latency``
      - A lone read and then a lone write from every plane to every channel, with the beats in cycles
@@ -389,6 +395,33 @@ With ``+trace`` every run prints one line for each event at the pins, in this fo
 
 Numbers are decimal and addresses hexadecimal without a prefix. The cycle is the one in which the
 event is on the pins.
+
+``make trace-check`` builds the bench (``TRACE_JOBS`` sets Verilator's threads, 8 by default) and
+replays the runs ``workload`` (seed 1), ``reorder`` (seed 3), ``full`` (seed 5), ``reset`` (seed 9)
+and ``window`` (seed 11) with ``+trace`` through the reference model. ``model/trace_check.sh`` passes a run only when the simulation exits with status 0
+within 300 s, its log has a ``BENCH PASS`` line and no ``BENCH FAIL``, and the reference model reads
+at least one trace event and finds no failure. Every run is tried, and the target fails if any of
+them failed. It first runs ``make trace-check-faults``, in which each of these inputs must fail the
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Caught by
+   * - ``exit-status``
+     - the trace of ``tests/cases/model_good_reorder.txt`` and ``BENCH PASS``, then exit status 3
+     - the exit status
+   * - ``bench-fail``
+     - ``+test=workload +slices=unknown +cycles=1500 +trace``, a clean trace from a run that fails
+     - the ``BENCH FAIL`` line
+   * - ``no-trace``
+     - ``+test=latency`` without ``+trace``, a passing run
+     - the reference model, which reads no trace event
+   * - ``empty-log``
+     - a command that prints nothing
+     - the missing ``BENCH PASS`` line
 
 What is not covered
 -------------------
