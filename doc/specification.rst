@@ -25,8 +25,8 @@ Structure
    * - plane ingress
      - 4
      - top
-     - input registers, header and data queues with their credits, flow hash, key mix and slice
-       select, plane buffer row allocation, steering register to the slices
+     - steering buffer and data queue with their credits, flow hash, key mix and slice select,
+       plane buffer rows taken in the order of arrival, steering register to the slices
    * - plane buffer
      - 4
      - top

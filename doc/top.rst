@@ -21,9 +21,10 @@ Units
      - Contents
    * - plane ingress (``wsb_plane_ingress``)
      - ``plane_unit[p].u_ingress``
-     - header queue and data queue, each with its input register, plane credit return, flow hash, key
-       mix and slice select, row allocation, steering register to the four slices, arrival credit
-       counters for each slice, beat register to the plane buffer
+     - steering buffer (input register and three slots with their age order), data queue with its
+       input register, plane credit return, flow hash, key mix and slice select on the input register,
+       row take in the order of arrival, steering register to the four slices, arrival credit counters
+       for each slice, beat register to the plane buffer
    * - plane buffer (``wsb_plane_buffer``)
      - ``plane_unit[p].u_buffer``
      - ``wsb_ram_plane`` (one ``fakeram7_256x256``), free-row bitmap with two rows kept ready, pending
@@ -51,12 +52,13 @@ Units
      - ``u_slice0`` to ``u_slice3``
      - see the slice document
 
-Every queue in the top is a ``wsb_queue``. Its input register is one of its slots, and the others form
-a store that is read through an and-or with a one-hot read pointer. When the store is empty, the input
-register is the head, so an entry that can leave at once costs no cycle. The input register keeps its
-entry only while the store is full, and then every credit of the queue is spent, so no new entry can
-arrive in that cycle. The store slots and the input register each have their own clock gate. Each queue
-has exactly as many entries as its sender has credits.
+Every queue in the top but the plane ingress's steering buffer is a ``wsb_queue``. Its input
+register is one of its slots, and the others form a store that is read through an and-or with a
+one-hot read pointer. When the store is empty, the input register is the head, so an entry that can
+leave at once costs no cycle. The input register keeps its entry only while the store is full, and
+then every credit of the queue is spent, so no new entry can arrive in that cycle. The store slots and
+the input register each have their own clock gate. Each queue and the steering buffer have exactly as
+many entries as their sender has credits.
 
 .. list-table:: Queue sizes
    :header-rows: 1
@@ -65,9 +67,9 @@ has exactly as many entries as its sender has credits.
      - Entries
      - Width
      - Credit
-   * - plane header queue
-     - 4
-     - 96
+   * - plane steering buffer
+     - 4 (input register and 3 slots)
+     - 96 in the input register, 125 in a slot (arrival fields, slice, row)
      - ``plN_hdr_credit``
    * - plane data queue
      - 4
@@ -91,8 +93,9 @@ Queue depths
 
 A sender that sends every cycle needs as many credits as the cycles from spending a credit to
 spending it again, so a queue needs no more entries than that loop at its sender's full rate, plus
-the cycles in which its head waits. The plane header and data queues have the 4 credits that the
-interface document gives the plane links, and they are not derived here.
+the cycles in which its head waits. The plane steering buffer and data queue have the 4 credits that
+the interface document gives the plane links. Plane ingress gives the measured effect of a deeper
+steering buffer.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +128,9 @@ interface document gives the plane links, and they are not derived here.
      - 4, tied to the header credits
 
 The heads of both slice-to-top queues wait in normal operation. In the workload (seed 3, counters in
-a scratch copy) each channel port popped about 3,870 times in 8,000 cycles, and its head waited for a
-plane buffer read in about 1,400 cycles and behind a write in about 850. A response queue head waits
-while its plane's arbiter serves another slice, and it holds back the heads behind it for other
+a scratch copy) each channel port popped about 3,900 times in 8,000 cycles, and its head waited for a
+plane buffer read in 1,240 to 1,400 cycles and behind a write in 780 to 880. A response queue head
+waits while its plane's arbiter serves another slice, and it holds back the heads behind it for other
 planes. Those waits lengthen the loop beyond its 6 cycles, and the workload shows by how much:
 
 .. list-table:: Workload, mean of seeds 1 to 16, headers per 1,000 cycles
@@ -139,28 +142,28 @@ planes. Those waits lengthen the loop beyond its 6 cycles, and the workload show
      - Lowest
    * - 12
      - 12
-     - 1,984
-     - 1,976
+     - 1,987
+     - 1,980
    * - 9
      - 12
-     - 1,973
-     - 1,961
+     - 1,979
+     - 1,972
    * - 6
      - 12
-     - 1,911
-     - 1,901
+     - 1,923
+     - 1,918
    * - 12
      - 9
-     - 1,979
-     - 1,966
+     - 1,982
+     - 1,975
    * - 12
      - 6
-     - 1,902
-     - 1,889
+     - 1,912
+     - 1,892
    * - 6
      - 6
-     - 1,854
-     - 1,841
+     - 1,868
+     - 1,858
 
 Every smaller depth lowers both the mean and the lowest seed, so neither queue is deeper than its
 loop needs at the required throughput, and both keep 12 entries (``ISS_CREDITS`` and ``RSP_CREDITS``).
@@ -182,11 +185,12 @@ data reaches the plane buffer on a path of its own while the header is in the sl
      - Work
    * - 0
      - pins
-     - header into the header queue's input register
+     - header into the steering buffer's input register
    * - 1
      - plane ingress
-     - flow hash, key mix and slice select on the queue head, check of the slice's arrival credit and,
-       for a write, of a ready row. The steering register is loaded at the end of the cycle
+     - flow hash, key mix and slice select on the input register, check of the slice's arrival credit
+       and, for a write, the take of a ready row. The steering register is loaded at the end of the
+       cycle
    * - 2
      - wire
      - steering register to the slice's arrival register
@@ -225,8 +229,8 @@ data reaches the plane buffer on a path of its own while the header is in the sl
      - beat 0 and beat 1 into the data queue's input register
    * - 1, 2
      - plane ingress
-     - each beat leaves for the plane buffer once its write has a row, beat 0 in the same cycle as the
-       header's steering
+     - each beat leaves for the plane buffer once its write has a row, beat 0 in the cycle in which
+       the write takes its row
    * - 2, 3
      - plane buffer
      - beat 0 into the lower half and beat 1 into the upper half of the row write register, with the
@@ -245,11 +249,32 @@ soon as the header has its row.
 Plane ingress
 -------------
 
-The ingress works on the head of its header queue. The head is steered in the cycle in which the
-slice's arrival credit counter is not zero or a credit pulse from that slice has just been captured
-and, for a write, a row is ready and fewer than four earlier writes of the plane still wait for beats.
-Every header is steered in the order of arrival, so a header waiting for a credit holds back the
-headers behind it on the same plane.
+The ingress holds the headers of its plane in a steering buffer of four entries, one for each header
+credit: the input register and three slots. The flow hash, the key mix and the slice select are worked
+out once, on the input register. A header that does not leave in the cycle after it arrives moves into
+the lowest free slot together with its tag, bucket and slice, so the slots need no hash logic. One
+register bit for each pair of slots records which of the two arrived first, and the input register is
+younger than every slot. The input register keeps its header only while all three slots are full,
+and then every header credit is spent.
+
+In every cycle the oldest entry that can leave is steered. An entry can leave when all of these hold:
+
+- the slice's arrival credit counter is not zero, or a credit pulse from that slice has just been
+  captured,
+- no older entry of the buffer is for the same slice, and
+- for a write, the entry holds its row.
+
+A header that waits for a busy slice therefore holds back only the younger headers for that slice.
+All headers of a flow go to one slice, so they leave in the order in which they arrived. A header that
+finds the buffer empty is steered from the input register in cycle 1, as the header path shows.
+
+Write beats arrive in the order of the write headers, and the plane buffer pairs them with its pending
+rows in the order of the takes. Rows are therefore taken in the order of arrival, not of steering. In
+every cycle the oldest write in the buffer without a row takes the offered row, while fewer than four
+earlier writes of the plane wait for beats. The entry keeps the row until it is steered. The input
+register can take its row and be steered in the same cycle, so a lone write has the latency of a read.
+A slot that takes its row is steered one cycle later at the earliest, to keep the row offer out of the
+slot selection.
 
 The steering register is one bus per plane that reaches the arrival ports of all four slices, with a
 valid bit for each slice. It carries the fields of ``arr_hdr_t``, with the tag and bucket from the key
@@ -266,10 +291,57 @@ so a header sent in cycle 0 frees its credit on the pins in cycle 2 and the send
 cycle 3. The four header credits therefore carry one header a cycle with a cycle to spare. A count of
 owed credits holds the initial credits until the links open.
 
-The ingress keeps a count of the beats that it owes the plane buffer, two for each steered write, one
-less for each beat sent. A beat is sent while that count is not zero, or in the cycle in which its
-write is steered. Because beats are paired in the order of the write headers, the count is enough to
-tell when the plane buffer has a row for the next beat.
+The ingress keeps a count of the beats that it owes the plane buffer, two for each write that takes a
+row, one less for each beat sent. A beat is sent while that count is not zero, or in the cycle in which
+its write takes a row. Rows are taken and beats are paired in the order of the write headers, so the
+count is enough to tell when the plane buffer has a row for the next beat.
+
+Steering buffer depth
+~~~~~~~~~~~~~~~~~~~~~
+
+With evenly hashed addresses the slices do not receive their headers evenly from one window to the
+next. A slice whose arrival queues run empty loses its lookup cycles, while the headers for the other
+slices fill the steering buffers of all four planes and their senders have no credit left to send a
+header for the idle slice. A copy of the workload in which each header's slice is drawn at random
+shows this. In seed 1 with the four-entry buffer, each slice stood idle with empty arrival queues in
+201 to 409 of 6,900 cycles. Counted once for each plane in those cycles, the sender held no header
+credit in 4,430 of 5,096 cases, and only 652 of the 15,211 buffered headers were for the idle slice.
+
+A buffer deeper than the link's credits returns a credit when a header arrives and the buffer has a
+free entry beyond the credits already out. The runs below were made on copies of this RTL that differ
+only in the buffer depth, the credit return that a deeper buffer needs, and the choice between ready
+entries.
+
+.. list-table:: Workload with random slices, seeds 1 to 8, headers per 1,000 cycles
+   :header-rows: 1
+
+   * - Steering buffer
+     - Lowest
+     - Highest
+   * - 4 entries, one queue in the order of arrival
+     - 1,858
+     - 1,903
+   * - 4 entries, oldest ready entry first
+     - 1,900
+     - 1,939
+   * - 4 entries, ready entry of the slice with the most arrival credits first
+     - 1,900
+     - 1,939
+   * - 6 entries, oldest first
+     - 1,918
+     - 1,957
+   * - 8 entries, oldest first
+     - 1,930
+     - 1,964
+   * - 12 entries, oldest first
+     - 1,942
+     - 1,972
+
+No depth within reason reaches the specification's 1,980. The choice between ready entries makes no
+difference, because two or more entries are ready in only about 5% of a plane's cycles. Each extra
+entry costs about 130 flops in each of the four ingress units, so the buffer keeps the four entries
+that the link's credits fill. With the slices taken in turn, as in the testbench's workload, the
+four-entry buffer gives 1,980 to 1,992 over seeds 1 to 16.
 
 Plane buffer
 ------------
@@ -281,7 +353,7 @@ The plane buffer keeps a 256-bit free-row bitmap. A priority encoder finds the l
 two registers (``offer_row`` and ``spare_row``) hold rows that are already taken out of the bitmap. The
 encoder works only from the bitmap register into those two registers, so it never shares a cycle with
 the steering logic. The ingress takes the offered row. In the cycle after a take, the plane buffer has
-not yet seen it, so the ingress takes the spare row instead. A header can therefore be steered in every
+not yet seen it, so the ingress takes the spare row instead. A write can therefore take a row in every
 cycle.
 
 The plane buffer learns of a take from the registered ``row_take`` and then moves the offered row into
@@ -299,7 +371,7 @@ its pending rows. These rows wait there, in the order of the write headers, for 
      - the encoder moves the row into ``offer_row`` or ``spare_row``
    * - ready
      - taken from the bitmap
-     - the ingress steers a write with it
+     - the ingress gives it to a write
    * - pending
      - the plane buffer sees ``row_take``
      - its second beat pairs, and the row moves to the row write register
