@@ -71,7 +71,7 @@ on it in full.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,983 to 1,987 at seeds 1 to 5 (1,976 at the lowest of seeds 1 to 16); 1,987 in the release's sign-off runs | bench `workload`, 0353d53; release build r1, 560d7b0 |
+| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,980 to 1,992 at seeds 1 to 16 with the slices taken in turn; 1,900 to 1,939 at seeds 1 to 8 with each header's slice drawn at random, not met (`signoff/pending`); 1,987 in the release's sign-off runs | bench `workload` and a copy with random slices, 10b6ef6; release build r1, 560d7b0 |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | release build r1, 560d7b0 |
 | Bench runs | all pass on RTL and both netlists | RTL 14 of 14 bench items; gate-level 22 of 22 items at each level, the reset test among them | release build r1, 560d7b0 |
 | Coverage | at least 90% of lines and branches | 100% and 100%, slice and top | release build r1, 560d7b0 |
