@@ -919,9 +919,9 @@ module wagga_sb_tb;
     drain(20000, "workload");
     audit("workload");
     $display("workload: %0d headers per 1000 cycles over cycles %0d to %0d", rate, window_start, window_end);
+    // The sign-off's goals check holds this figure to the specification's 1,980. The run itself does not
+    // fail on it, because the sign-off takes figures from passing runs only.
     $display("FIGURE headers_per_kcycle %0d", rate);
-    if (rate < 1980)
-      fail($sformatf("throughput %0d headers per 1000 cycles, below 1980", rate));
   endtask
 
   // latency: lone requests on every plane and channel
