@@ -57,8 +57,9 @@ cover yet.
        acknowledgement commits the request that reused its tag.
      - high
      - The block resets with its partners, channel credits count up from zero, acknowledgements of
-       free tags are dropped and counted, and the reset's minimum length is specified.
-     - bench run ``reset``
+       tags with no request outstanding on the channel are dropped and counted, and the reset's
+       minimum length is specified.
+     - bench runs ``reset`` and ``stray_ack_hold_free``
    * - DR7
      - Four plane buffers in a row with their channels do not fit west of the notch, and all write
        data crosses the first buffer.

@@ -1,0 +1,106 @@
+RTL repairs after release 1.0
+=============================
+
+Three faults of the RTL were found after release 1.0 and mended, each with a bench case that fails
+on the old RTL (a7f7581) and passes on the mended one. The flat timing sessions also gained the
+register files' derate. This record gives each cause, the mend and the figures, and the layout run
+that follows them (release build r4).
+
+Stray acknowledgements
+----------------------
+
+The tracker accepted an acknowledgement whenever the tag's entry was valid and not yet acknowledged.
+The entry is valid from the slice's issue in stage C, but the request then still waits in the
+channel port's issue queue, stage register and output registers, and the port passed every
+acknowledgement on to the slice. An acknowledgement of that tag before the request left on
+``chN_req`` therefore committed it early, released its successor under the same channel tag, and
+was not counted in ``DROPPED_ACKS``. On the old RTL the bench run ``stray_ack_hold_free`` reads:
+
+.. code-block:: text
+
+   ERROR cycle 241 scoreboard: commit for src 56 stag 0 seq 97 ... before its acknowledgement (state REQ_SENT)
+   ERROR cycle 266: ... slice 1 DROPPED_ACKS rose by 31 for 32 acknowledgements without a request outstanding
+   ERROR cycle 287 ... channel 1 tag 0 given to src 56 stag 1 seq 98 ... while outstanding
+
+An acknowledgement was taken up to five cycles after the slice's issue with credits present (offsets
+4 to 8 of the run's second case), not only while the port lacked a credit.
+
+The channel port now keeps one bit for each channel tag, set when the request is loaded into
+``chN_req`` and cleared by its acknowledgement, and passes that bit with each acknowledgement as the
+slice's new input ``cmt_outstanding``. The tracker accepts only an acknowledgement that carries it,
+so every other one is dropped and counted, after a reset too, since the bits reset with the port.
+The slice gains one pin on its east edge beside the other ``cmt_`` pins.
+
+Refused parks after a free
+--------------------------
+
+The hold buffer kept its free entry in a register loaded from a search over the registered valid
+bits. With the buffer full, an entry freed by a release or a timeout at the end of stage B reached
+the search a cycle later, so a park decided in the next cycle still found no entry and got retry.
+On the old RTL the run reads ``hold buffer of slice 1, offset 0: ... got retry, though the release
+freed a hold entry`` and ``HELD 63, expected 64``, at release offsets 0 and 1 and at timeout offsets
+0 and 1. When the search finds nothing, the register now loads the freed index directly
+(``free_idx`` for a release or a timeout, ``c_idx`` for a park still in stage C that a commit
+releases). The flow's limit of 63 and the plane's limit of 60 are read from the row forwarded from
+stage C or W and did not lag. The pipeline model no longer lets a park be refused with an entry
+free, and ``make model`` passes (489,489 states for the pipeline model), with every fault of
+``make model-faults`` still failing.
+
+Throughput with evenly hashed addresses
+---------------------------------------
+
+The workload sent plane p's k-th new request to slice (k + p) mod 4, which no hash gives. It now
+draws each new request's slice at random (``runs/workload-throughput.rst``). Every plane steered
+its headers in order of arrival, so a header waiting for one slice's arrival credit held back the
+headers behind it. The ingress now has a four-entry steering buffer that steers the oldest entry
+whose slice has a credit and has no older entry for the same slice, and write headers take their
+rows in order of arrival, because the beats arrive in that order. The latency stays 9 cycles.
+
+.. list-table:: Headers per 1,000 cycles, workload at seeds 1 to 8, Verilator
+   :header-rows: 1
+
+   * - Form
+     - Lowest
+     - Seeds 1 to 8
+   * - in order of arrival (a7f7581)
+     - 1,858
+     - 1,858, 1,875, 1,888, 1,876, 1,875, 1,868, 1,903, 1,862
+   * - four-entry steering buffer, oldest ready entry first (ffe12c9)
+     - 1,900
+     - 1,900, 1,920, 1,919, 1,909, 1,905, 1,902, 1,939, 1,908
+   * - the slice with the most arrival credits first (trial)
+     - 1,900
+     - 1,900 to 1,939
+   * - deeper steering buffers, credit returned on arrival, 8 entries (trial)
+     - 1,930
+     - 1,930 to 1,964
+   * - the same, 12 entries (trial)
+     - 1,942
+     - 1,942 to 1,972
+
+None meets 1,980. A probe of seed 1 found each slice idle with empty arrival queues in 201 to 409 of
+6,900 cycles, and in 4,430 of 5,096 such cases the senders of the other planes held no header
+credit, because their steering buffers were full of headers for slices whose queues were full.
+Only 652 of the 15,211 buffered headers in those cycles were for the idle slice. The slices' load
+drifts apart from window to window, and buffering at the planes absorbs that drift only slowly (each
+extra entry costs about 130 flops a plane). The miss stands in ``signoff/pending`` under the
+sign-off's goal ``bench_headers_per_kcycle``. The workload run no longer fails on its own figure,
+because the sign-off takes figures from passing runs only and its goals check holds the figure to
+1,980.
+
+Flat derate of the register files
+---------------------------------
+
+The flat sessions read only the top's SDC, which derates the plane buffers by 10% and knows no
+register file, so every flat path from or to one of the 16 register files was timed with the 5% of
+the standard cells. ``checks/flat_load.tcl`` now sets 10% on ``*/fakeregfile_*`` after the SDC and
+stops when it does not find both register file views. In a session that read only the plane
+buffer's view it found 0 of 2 views, and with all three views read it found 2.
+
+What was run
+------------
+
+On the integration branch at ffe12c9: ``make bench`` passed (design, bench 15 of 15 items,
+coverage 99.79% of lines and 99.72% of branches at the top, mutants 27 of 30 caught). Line 290 of
+``rtl/wsb_slice_hold.sv`` (the release of a park still in stage C) is not reached by any run. The
+gate-level runs, equivalence and the layout checks come from the release build below.
