@@ -665,8 +665,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0 -max_passes 50 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 
-# Legalize
-detailed_placement
+# Legalize with the placement stage's reach
+# The slew repair above buffers long nets along their wires, so a buffer can land over a slice. On
+# a trial of the top at ffe12c9 the legalizer found no site within its default reach of 500 sites
+# and 100 rows for one of them (load_slew18586, DPL-0036), as the routing stage did on release
+# build r2.
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 
