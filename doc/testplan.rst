@@ -266,6 +266,16 @@ All thirteen take about 3.7 s of simulation together on the full design.
        acknowledgement, and ``DROPPED_ACKS`` rises by 8. Last, all 32 tags of channel 3 are
        outstanding when the block is reset, and after the reset the same eight cases run on
        channel 3, with the free tag acknowledged as a late acknowledgement from before the reset.
+       Then the block is reset with every controller returning a request credit only when the
+       bench grants one. Each channel first takes 32 requests on 32 granted credits and
+       acknowledges them, so every channel tag has been outstanding once. In each of 32 steps
+       every slice then gets one new request, which waits in its channel port without a credit.
+       ``ISSUES`` must already count it, and the controller acknowledges every tag that it does not
+       hold, one a cycle, before it grants one credit. The controller keeps the requests of the
+       earlier steps, so the 32 steps take all 32 tags of every channel, and each tag is
+       acknowledged while its own request waits in the port. No request may be answered before it
+       leaves, ``DROPPED_ACKS`` of every slice rises by 528, and all 128 requests commit only after
+       their own acknowledgements.
      - DR6
    * - ``+test=stray_ack_hold_free``, second part (``hold_free``)
      - Parks decided in the cycle after a release or a timeout has freed an entry or a count. With
@@ -284,7 +294,8 @@ All thirteen take about 3.7 s of simulation together on the full design.
 
 The sign-off's bench list takes at most 12 runs, so ``stray_ack`` and ``hold_free`` run one after
 the other in the run ``stray_ack_hold_free``. Each also runs alone as ``+test=stray_ack`` or
-``+test=hold_free``.
+``+test=hold_free``, and the case of ``stray_ack`` over every channel tag runs alone as
+``+test=stray_ack_all_tags``.
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.

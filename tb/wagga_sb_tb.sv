@@ -427,6 +427,15 @@ module wagga_sb_tb;
     endcase
   endfunction
 
+  function automatic void chan_refund(input int c, input bit on);
+    case (c)
+      0: g_chan[0].u_chan.set_refund(on);
+      1: g_chan[1].u_chan.set_refund(on);
+      2: g_chan[2].u_chan.set_refund(on);
+      default: g_chan[3].u_chan.set_refund(on);
+    endcase
+  endfunction
+
   function automatic void chan_inject(input int c, input int tag);
     case (c)
       0: g_chan[0].u_chan.inject_ack(tag);
@@ -2918,6 +2927,121 @@ module wagga_sb_tb;
                      what, slice, value - baseline, count));
   endtask
 
+  // Every channel tag of every channel waits in the channel port while a stray acknowledgement of it
+  // arrives. The controller returns a credit only on command, and each step keeps the requests of the
+  // steps before it at the controller, so the 32 steps of a channel take its 32 tags.
+  task automatic stray_ack_all_tags();
+    string what;
+    logic [6:0] src;
+    logic [31:0] value;
+    logic [31:0] used [4];
+    logic [31:0] baseline [4];
+    int rid [4];
+    int strays [4];
+    int t;
+
+    what = "stray_ack: every tag";
+    $display("%s: every channel tag acknowledged while its request waits for a credit, on every channel", what);
+    for (int c = 0; c < 4; c++) begin
+      chan_depth[c] = 0;
+      chan_refund(c, 0);
+      hold_acks[c] = 1'b1;
+    end
+    start_block();
+
+    // set and clear every outstanding bit once
+    for (int c = 0; c < 4; c++)
+      chan_grant(c, 32);
+    for (int i = 0; i < 32; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        src = new_src();
+        send_new(src, flow_addr(src, c, new_bucket(c)), 1'(i % 2), (c + i) % 4, scratch_rid);
+      end
+      step(1);
+    end
+    t = cycle + 400;
+    while (chan_outstanding(0) + chan_outstanding(1) + chan_outstanding(2) + chan_outstanding(3) < 128 && cycle < t)
+      step(1);
+    for (int c = 0; c < 4; c++) begin
+      if (chan_outstanding(c) != 32)
+        fail($sformatf("%s: channel %0d holds %0d requests, expected 32", what, c, chan_outstanding(c)));
+      hold_acks[c] = 1'b0;
+      chan_release(c);
+    end
+    drain(2000, $sformatf("%s, every tag once", what));
+    $display("%s: every tag of every channel used and acknowledged once", what);
+
+    for (int c = 0; c < 4; c++) begin
+      hold_acks[c] = 1'b1;
+      used[c] = '0;
+      strays[c] = 0;
+      read_counter(c, CNT_DROPPED_ACKS, baseline[c]);
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        src = new_src();
+        make_request(src, flow_addr(src, c, new_bucket(c)), 1'(k % 2), rid[c]);
+      end
+      t = cycle + 4;
+      for (int c = 0; c < 4; c++)
+        send_at(rid[c], (c + k) % 4, t, t, t + 1, -1);
+      while (cycle < t + 12)
+        step(1);
+
+      // the slice has issued the request, which waits in the channel port
+      for (int c = 0; c < 4; c++) begin
+        read_counter(c, CNT_ISSUES, value);
+        if (value != 32'(sb.issues[c] + 1) || sb.r[rid[c]].iss_cycle >= 0)
+          fail($sformatf("%s: slice %0d ISSUES %0d with %0d requests on channel %0d, expected one waiting (step %0d)",
+                         what, c, value, sb.issues[c], c, k));
+      end
+
+      // acknowledge every tag that is not at the controller, then give one credit
+      t = cycle + 2;
+      for (int c = 0; c < 4; c++) begin
+        int count;
+        count = 0;
+        for (int tag = 0; tag < 32; tag++)
+          if (!used[c][tag]) begin
+            chan_stray(c, tag, t + count);
+            count++;
+          end
+        strays[c] += count;
+      end
+      while (cycle < t + 32 - k + 8)
+        step(1);
+      for (int c = 0; c < 4; c++) begin
+        if (sb.r[rid[c]].responses != 0)
+          fail($sformatf("%s: %s got %s while its request waited for a credit", what, sb.describe(rid[c]),
+                         status_name(2'(sb.r[rid[c]].first_status))));
+        chan_grant(c, 1);
+      end
+      for (int c = 0; c < 4; c++) begin
+        wait_issue(rid[c], 100);
+        if (sb.r[rid[c]].ctag >= 0)
+          used[c][sb.r[rid[c]].ctag] = 1'b1;
+      end
+      if (k % 8 == 7)
+        $display("%s: step %0d, tags on channels 0 to 3 %0d %0d %0d %0d", what, k, sb.r[rid[0]].ctag,
+                 sb.r[rid[1]].ctag, sb.r[rid[2]].ctag, sb.r[rid[3]].ctag);
+    end
+
+    // every tag waited once, and the requests commit only after their own acknowledgements
+    for (int c = 0; c < 4; c++) begin
+      if (used[c] != '1)
+        fail($sformatf("%s: channel %0d used tags %08h, expected all 32", what, c, used[c]));
+      expect_dropped(c, baseline[c], strays[c], $sformatf("%s, channel %0d", what, c));
+      hold_acks[c] = 1'b0;
+      chan_release(c);
+    end
+    drain(2000, what);
+    for (int c = 0; c < 4; c++) begin
+      chan_refund(c, 1);
+      chan_depth[c] = 8;
+      chan_grant(c, 8);
+    end
+  endtask
+
   task automatic test_stray_ack();
     logic [31:0] baseline;
     logic [6:0] src;
@@ -3009,6 +3133,8 @@ module wagga_sb_tb;
     hold_acks[3] = 1'b0;
     chan_release(3);
     drain(2000, "stray_ack after a reset");
+
+    stray_ack_all_tags();
     audit("stray_ack");
   endtask
 
@@ -3323,6 +3449,10 @@ module wagga_sb_tb;
       "window":   test_window();
       "stray_ack": test_stray_ack();
       "hold_free": test_hold_free();
+      "stray_ack_all_tags": begin
+        stray_ack_all_tags();
+        audit("stray_ack");
+      end
       "stray_ack_hold_free": begin
         test_stray_ack();
         test_hold_free();

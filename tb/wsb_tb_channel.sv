@@ -38,6 +38,9 @@ module wsb_tb_channel
 
   int credits_held = 0;
   int credits_owed = 0;
+
+  // with refund clear, a served command gives its credit back only through grant
+  bit refund = 1;
   int errors = 0;
 
   // acknowledgements of tags from before the last reset
@@ -115,6 +118,10 @@ module wsb_tb_channel
     credits_owed += count;
   endfunction
 
+  function automatic void set_refund(input bit on);
+    refund = on;
+  endfunction
+
   // acknowledge a tag that has no request, once it is free
   function automatic void inject_ack(input int tag);
     stale.push_back(tag);
@@ -185,7 +192,8 @@ module wsb_tb_channel
       // serve one command a cycle, which frees its credit
       if (commands.size() > 0) begin
         void'(commands.pop_front());
-        credits_owed++;
+        if (refund)
+          credits_owed++;
       end
 
       // return a credit
