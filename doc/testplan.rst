@@ -279,23 +279,28 @@ All thirteen take about 3.7 s of simulation together on the full design.
      - DR6
    * - ``+test=stray_ack_hold_free``, second part (``hold_free``)
      - Parks decided in the cycle after a release or a timeout has freed an entry or a count. With
-       ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at
-       the channel. A header of a new flow without ``head`` gets retry, and after the request is
+       ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at the
+       channel. A header of a new flow without ``head`` gets retry, and after the request is
        acknowledged in cycle 0, a header of another new flow sent in cycle 0, 1 or 2 must park
        (``HELD`` 64). The same runs with 60 parked writes of plane 1, where a write of plane 1 gets
-       retry and a write of plane 1 sent 0 to 2 cycles after the acknowledgement must park. With
-       ``EPOCH`` 255, the oldest entry parks one epoch before the others and times out alone, with
-       the hold buffer full, with 63 parked headers of one flow, or with 60 parked writes of plane
-       1. A header just before the timeout gets retry. A header whose stage A is in the same cycle
-       as the timeout's, or in the next, must park (for the flow, the refused header, resent). The
-       run finds the tick from the retry of a lone parked header and the response latency from the
-       retry of the refused header, and fails if the timeout's stage A is not where it planned.
+       retry and a write of plane 1 sent 0 to 2 cycles after the acknowledgement must park. In a
+       further case the slice holds 63 parked headers, and the successor is sent in the cycle before
+       the acknowledgement, so it takes the last entry while its commit follows it one cycle behind
+       and releases it from stage C (Scoreboard slice, Release of a successor). A header of a new
+       flow sent 0, 1 or 2 cycles after the acknowledgement must park (``HELD`` 64), and the next
+       header gets retry. With ``EPOCH`` 255, the oldest entry parks one epoch before the others and
+       times out alone, with the hold buffer full, with 63 parked headers of one flow, or with 60
+       parked writes of plane 1. A header just before the timeout gets retry. A header whose stage A
+       is in the same cycle as the timeout's, or in the next, must park (for the flow, the refused
+       header, resent). The run finds the tick from the retry of a lone parked header and the
+       response latency from the retry of the refused header, and fails if the timeout's stage A is
+       not where it planned.
      -
 
 The sign-off's bench list takes at most 12 runs, so ``stray_ack`` and ``hold_free`` run one after
 the other in the run ``stray_ack_hold_free``. Each also runs alone as ``+test=stray_ack`` or
-``+test=hold_free``, and the case of ``stray_ack`` over every channel tag runs alone as
-``+test=stray_ack_all_tags``.
+``+test=hold_free``. The case of ``stray_ack`` over every channel tag and the stage C case of
+``hold_free`` also run alone, as ``+test=stray_ack_all_tags`` and ``+test=hold_free_stage_c``.
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.

@@ -3199,8 +3199,10 @@ module wagga_sb_tb;
 
   // A request is at the channel and its successor is parked, with the hold buffer full (limit 0) or 60
   // writes of plane 1 parked (limit 1). The request is acknowledged offset cycles before a header of a
-  // new flow is on the pins, and that header must park.
-  task automatic park_after_release(input int slice, input int limit, input int offset);
+  // new flow is on the pins, and that header must park. With staged set, the successor comes on the pins
+  // in the cycle before the acknowledgement and takes the last hold entry, so the commit in stage A a
+  // cycle behind it releases it from stage C while no other entry is free.
+  task automatic park_after_release(input int slice, input int limit, input int offset, input bit staged);
     string what;
     logic [6:0] src;
     logic [39:0] addr;
@@ -3212,7 +3214,7 @@ module wagga_sb_tb;
     string held;
     string freed;
     if (limit == 0) begin
-      held = "hold buffer";
+      held = staged ? "hold buffer filled by the successor" : "hold buffer";
       freed = "a hold entry";
     end else begin
       held = "parked writes of plane 1";
@@ -3227,35 +3229,49 @@ module wagga_sb_tb;
     make_request(src, addr, limit == 1, next);
     send(busy, 0);
     wait_issue(busy, 100);
-    send(next, 1);
+    if (!staged)
+      send(next, 1);
     if (limit == 0) begin
       park_group(slice, 63, -1, 0);
-      expect_held(slice, 64, what);
+      expect_held(slice, staged ? 63 : 64, what);
     end else begin
       park_group(slice, PARK_LIMIT - 1, 1, 1);
       expect_held(slice, PARK_LIMIT, what);
     end
 
     // with nothing freed, the next header is refused
-    park_behind(slice, limit == 0 ? 3 : 1, limit == 1, cycle + LEAD, control);
-    wait_response(control, 1, 100);
-    expect_first(control, STATUS_RETRY, $sformatf("%s, header before the release", what));
+    if (!staged) begin
+      park_behind(slice, limit == 0 ? 3 : 1, limit == 1, cycle + LEAD, control);
+      wait_response(control, 1, 100);
+      expect_first(control, STATUS_RETRY, $sformatf("%s, header before the release", what));
+    end
 
     // the commit releases the successor, and the header follows it
     t = cycle + 8;
     if (!chan_ack(slice, busy, t))
       fail($sformatf("bench: %s: the controller does not hold %s", what, sb.describe(busy)));
+    if (staged)
+      send_at(next, 1, t - 1, t - 1, t, -1);
     park_behind(slice, limit == 0 ? 3 : 1, limit == 1, t + offset, late);
     wait_issue(next, 100);
     step(30);
     if (sb.r[busy].ack_cycle != t || sb.r[late].arr_cycle != t + offset)
       fail($sformatf("bench: %s: acknowledgement in cycle %0d and header in cycle %0d, planned %0d and %0d", what,
                      sb.r[busy].ack_cycle, sb.r[late].arr_cycle, t, t + offset));
+    if (staged && sb.r[next].arr_cycle != t - 1)
+      fail($sformatf("bench: %s: successor in cycle %0d, planned %0d", what, sb.r[next].arr_cycle, t - 1));
     $display("%s: acknowledgement in cycle %0d, successor on channel %0d in cycle %0d, header %s", what, t, slice,
              sb.r[next].iss_cycle, outcome(late, 0));
     if (sb.r[late].responses != 0)
       fail($sformatf("%s: %s got %s, though the release freed %s", what, sb.describe(late), outcome(late, 0), freed));
     expect_held(slice, limit == 0 ? 64 : PARK_LIMIT, what);
+
+    // the header took the last entry
+    if (staged) begin
+      park_behind(slice, 3, 0, cycle + LEAD, control);
+      wait_response(control, 1, 100);
+      expect_first(control, STATUS_RETRY, $sformatf("%s, header after the release", what));
+    end
     release_withheld(slice, what);
   endtask
 
@@ -3386,22 +3402,35 @@ module wagga_sb_tb;
     release_withheld(slice, what);
   endtask
 
-  task automatic test_hold_free();
+  task automatic hold_free_stage_c();
+    $display("%s %s", "hold_free: the successor takes the last hold entry a cycle ahead of its commit,",
+             "a header of a new flow 0 to 2 cycles after the acknowledgement (offset)");
+    for (int offset = 0; offset < 3; offset++)
+      park_after_release((offset + 3) % 4, 0, offset, 1);
+  endtask
+
+  task automatic hold_free_start();
     set_epoch_and_start(65535);
     for (int c = 0; c < 4; c++) begin
       ack_min[c] = 2;
       ack_max[c] = 6;
     end
     resend_delay = 10;
+  endtask
+
+  task automatic test_hold_free();
+    hold_free_start();
 
     $display("hold_free: hold buffer full, a header of a new flow 0 to 2 cycles after the acknowledgement (offset)");
     for (int offset = 0; offset < 3; offset++)
-      park_after_release((offset + 1) % 4, 0, offset);
+      park_after_release((offset + 1) % 4, 0, offset, 0);
+
+    hold_free_stage_c();
 
     $display("hold_free: %0d parked writes of one plane, a write 0 to 2 cycles after the acknowledgement (offset)",
              PARK_LIMIT);
     for (int offset = 0; offset < 3; offset++)
-      park_after_release((offset + 2) % 4, 1, offset);
+      park_after_release((offset + 2) % 4, 1, offset, 0);
 
     $display("hold_free: epoch of %0d cycles, a header in stage A 0 or 1 cycles after a lone timeout (offset)",
              HOLD_EPOCH + 1);
@@ -3452,6 +3481,11 @@ module wagga_sb_tb;
       "stray_ack_all_tags": begin
         stray_ack_all_tags();
         audit("stray_ack");
+      end
+      "hold_free_stage_c": begin
+        hold_free_start();
+        hold_free_stage_c();
+        audit("hold_free");
       end
       "stray_ack_hold_free": begin
         test_stray_ack();
