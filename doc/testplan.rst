@@ -120,7 +120,7 @@ Runs
 
 The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``, and the slice's
 configuration ``designs/wsb_slice.json`` lists the same runs. A run without ``+seed`` uses seed 1.
-All thirteen take about 3.7 s of simulation together on the full design.
+All twelve take about 3.7 s of simulation together on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +309,12 @@ Coverage
 --------
 
 The ``coverage`` check of ``signoff`` runs the same runs on the RTL, and the runs together
-must reach 90% of the lines and of the branches, at the top and in the slice. With the bench of
-commit 82cc3f7 (signoff 1.6d, the function-level checks of each level), the top's own RTL reaches 877
-of 877 lines and 319 of 319 branches, and the slice 542 of 542 lines and 189 of 189 branches. No line
-is excluded.
+must reach 90% of the lines and of the branches, at the top and in the slice. On the RTL of commit
+ffe12c9 (signoff 1.6d, ``signoff run signoff/wagga_sb.toml --only design,bench,coverage,mutants``)
+the runs reach 953 of 953 lines and 351 of 351 branches at the top. The branch that loads the entry
+of a park released from stage C straight into the free entry register is reached only by the stage C
+case of ``hold_free``. The slice's own check last ran with the bench of commit 82cc3f7, at 542 of 542
+lines and 189 of 189 branches. No line is excluded.
 
 Mutants
 -------
@@ -344,6 +346,13 @@ put in by hand, and the run records Top mutants and Slice mutants give the runs 
 With the three cases (signoff 1.6d, commit 537a513) the check catches 28 of 30 mutants of the whole
 design and 20 of 20 of its control logic at the top, and 28 of 30 and 19 of 20 in the slice.
 
+On the RTL of commit ffe12c9, which passes each acknowledgement to the slice with
+``cmt_outstanding``, the draw at the top left a survivor in the channel port: bit 19 of channel 3's
+outstanding tags stuck at 1, so that a stray acknowledgement commits a request that still waits in
+the port. The ``stray_ack`` case over every channel tag catches it, and with that case the check
+catches 28 of 30 mutants of the whole design and 20 of 20 of its control logic at the top (signoff
+1.6d). The slice's check has not been run on that RTL.
+
 The other survivors change nothing at the ports for any input that the interface document allows,
 for the reasons below, so a bench that keeps to that document cannot catch them. None of them was
 proved equivalent, and they stay listed as survivors.
@@ -355,8 +364,8 @@ proved equivalent, and they stay listed as survivors.
      - Change
      - Why the ports do not show it
    * - top, all
-     - ``wsb_slice_tracker.sv:156`` (printed as line 141 by earlier runs): bit 4 of the reset value of
-       ``u_slice0.u_tracker.commit_tag`` inverted
+     - ``wsb_slice_tracker.sv:161``: bit 4 of the reset value of ``u_slice0.u_tracker.commit_tag``
+       inverted
      - The register holds 16 instead of 0 during reset and in the first cycle after it, while
        ``commit_ready`` is 0, and loads the candidate index in that cycle. Stage A takes a commit,
        and with it ``commit_tag``, only while ``commit_ready`` is 1.
@@ -367,7 +376,8 @@ proved equivalent, and they stay listed as survivors.
        stage C, instead of at the rising edge that ends it. Its valid bit is set only at that rising
        edge. Every match and every freed entry's lookup needs the valid bit, and an eviction candidate
        is never parked again while it waits (Scoreboard slice, Hold buffer), so no read sees the
-       early write.
+       early write. Only with ``scan_en`` high, which opens every gate in every cycle, can a read
+       of a valid entry see a write half a cycle early, and ``scan_en`` must be 0 in operation.
    * - slice, all
      - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted at its flop's output
      - The clear counter then visits the four rows of each group in another order (2, 1, 0, 3, 6, 5,
