@@ -120,7 +120,7 @@ Runs
 
 The runs are the plusargs entries of the bench in ``designs/wagga_sb.json``, and the slice's
 configuration ``designs/wsb_slice.json`` lists the same runs. A run without ``+seed`` uses seed 1.
-All thirteen take about 3.7 s of simulation together on the full design.
+All twelve take about 3.7 s of simulation together on the full design.
 
 .. list-table::
    :header-rows: 1
@@ -266,25 +266,41 @@ All thirteen take about 3.7 s of simulation together on the full design.
        acknowledgement, and ``DROPPED_ACKS`` rises by 8. Last, all 32 tags of channel 3 are
        outstanding when the block is reset, and after the reset the same eight cases run on
        channel 3, with the free tag acknowledged as a late acknowledgement from before the reset.
+       Then the block is reset with every controller returning a request credit only when the
+       bench grants one. Each channel first takes 32 requests on 32 granted credits and
+       acknowledges them, so every channel tag has been outstanding once. In each of 32 steps
+       every slice then gets one new request, which waits in its channel port without a credit.
+       ``ISSUES`` must already count it, and the controller acknowledges every tag that it does not
+       hold, one a cycle, before it grants one credit. The controller keeps the requests of the
+       earlier steps, so the 32 steps take all 32 tags of every channel, and each tag is
+       acknowledged while its own request waits in the port. No request may be answered before it
+       leaves, ``DROPPED_ACKS`` of every slice rises by 528, and all 128 requests commit only after
+       their own acknowledgements.
      - DR6
    * - ``+test=stray_ack_hold_free``, second part (``hold_free``)
      - Parks decided in the cycle after a release or a timeout has freed an entry or a count. With
-       ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at
-       the channel. A header of a new flow without ``head`` gets retry, and after the request is
+       ``EPOCH`` 65535 a slice holds 64 parked headers, one of them the successor of a request at the
+       channel. A header of a new flow without ``head`` gets retry, and after the request is
        acknowledged in cycle 0, a header of another new flow sent in cycle 0, 1 or 2 must park
        (``HELD`` 64). The same runs with 60 parked writes of plane 1, where a write of plane 1 gets
-       retry and a write of plane 1 sent 0 to 2 cycles after the acknowledgement must park. With
-       ``EPOCH`` 255, the oldest entry parks one epoch before the others and times out alone, with
-       the hold buffer full, with 63 parked headers of one flow, or with 60 parked writes of plane
-       1. A header just before the timeout gets retry. A header whose stage A is in the same cycle
-       as the timeout's, or in the next, must park (for the flow, the refused header, resent). The
-       run finds the tick from the retry of a lone parked header and the response latency from the
-       retry of the refused header, and fails if the timeout's stage A is not where it planned.
+       retry and a write of plane 1 sent 0 to 2 cycles after the acknowledgement must park. In a
+       further case the slice holds 63 parked headers, and the successor is sent in the cycle before
+       the acknowledgement, so it takes the last entry while its commit follows it one cycle behind
+       and releases it from stage C (Scoreboard slice, Release of a successor). A header of a new
+       flow sent 0, 1 or 2 cycles after the acknowledgement must park (``HELD`` 64), and the next
+       header gets retry. With ``EPOCH`` 255, the oldest entry parks one epoch before the others and
+       times out alone, with the hold buffer full, with 63 parked headers of one flow, or with 60
+       parked writes of plane 1. A header just before the timeout gets retry. A header whose stage A
+       is in the same cycle as the timeout's, or in the next, must park (for the flow, the refused
+       header, resent). The run finds the tick from the retry of a lone parked header and the
+       response latency from the retry of the refused header, and fails if the timeout's stage A is
+       not where it planned.
      -
 
 The sign-off's bench list takes at most 12 runs, so ``stray_ack`` and ``hold_free`` run one after
 the other in the run ``stray_ack_hold_free``. Each also runs alone as ``+test=stray_ack`` or
-``+test=hold_free``.
+``+test=hold_free``. The case of ``stray_ack`` over every channel tag and the stage C case of
+``hold_free`` also run alone, as ``+test=stray_ack_all_tags`` and ``+test=hold_free_stage_c``.
 
 Findings DR7, DR8 and DR9 of the design review concern the floorplan, boundary hold and cell area.
 The floorplan check, the flat timing script and trial synthesis cover them, not this testbench.
@@ -293,10 +309,12 @@ Coverage
 --------
 
 The ``coverage`` check of ``signoff`` runs the same runs on the RTL, and the runs together
-must reach 90% of the lines and of the branches, at the top and in the slice. With the bench of
-commit 82cc3f7 (signoff 1.6d, the function-level checks of each level), the top's own RTL reaches 877
-of 877 lines and 319 of 319 branches, and the slice 542 of 542 lines and 189 of 189 branches. No line
-is excluded.
+must reach 90% of the lines and of the branches, at the top and in the slice. On the RTL of commit
+ffe12c9 (signoff 1.6d, ``signoff run signoff/wagga_sb.toml --only design,bench,coverage,mutants``)
+the runs reach 953 of 953 lines and 351 of 351 branches at the top. The branch that loads the entry
+of a park released from stage C straight into the free entry register is reached only by the stage C
+case of ``hold_free``. The slice's own check last ran with the bench of commit 82cc3f7, at 542 of 542
+lines and 189 of 189 branches. No line is excluded.
 
 Mutants
 -------
@@ -328,6 +346,13 @@ put in by hand, and the run records Top mutants and Slice mutants give the runs 
 With the three cases (signoff 1.6d, commit 537a513) the check catches 28 of 30 mutants of the whole
 design and 20 of 20 of its control logic at the top, and 28 of 30 and 19 of 20 in the slice.
 
+On the RTL of commit ffe12c9, which passes each acknowledgement to the slice with
+``cmt_outstanding``, the draw at the top left a survivor in the channel port: bit 19 of channel 3's
+outstanding tags stuck at 1, so that a stray acknowledgement commits a request that still waits in
+the port. The ``stray_ack`` case over every channel tag catches it, and with that case the check
+catches 28 of 30 mutants of the whole design and 20 of 20 of its control logic at the top (signoff
+1.6d). The slice's check has not been run on that RTL.
+
 The other survivors change nothing at the ports for any input that the interface document allows,
 for the reasons below, so a bench that keeps to that document cannot catch them. None of them was
 proved equivalent, and they stay listed as survivors.
@@ -339,8 +364,8 @@ proved equivalent, and they stay listed as survivors.
      - Change
      - Why the ports do not show it
    * - top, all
-     - ``wsb_slice_tracker.sv:156`` (printed as line 141 by earlier runs): bit 4 of the reset value of
-       ``u_slice0.u_tracker.commit_tag`` inverted
+     - ``wsb_slice_tracker.sv:161``: bit 4 of the reset value of ``u_slice0.u_tracker.commit_tag``
+       inverted
      - The register holds 16 instead of 0 during reset and in the first cycle after it, while
        ``commit_ready`` is 0, and loads the candidate index in that cycle. Stage A takes a commit,
        and with it ``commit_tag``, only while ``commit_ready`` is 1.
@@ -351,7 +376,8 @@ proved equivalent, and they stay listed as survivors.
        stage C, instead of at the rising edge that ends it. Its valid bit is set only at that rising
        edge. Every match and every freed entry's lookup needs the valid bit, and an eviction candidate
        is never parked again while it waits (Scoreboard slice, Hold buffer), so no read sees the
-       early write.
+       early write. Only with ``scan_en`` high, which opens every gate in every cycle, can a read
+       of a valid entry see a write half a cycle early, and ``scan_en`` must be 0 in operation.
    * - slice, all
      - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted at its flop's output
      - The clear counter then visits the four rows of each group in another order (2, 1, 0, 3, 6, 5,

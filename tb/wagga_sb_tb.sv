@@ -427,6 +427,15 @@ module wagga_sb_tb;
     endcase
   endfunction
 
+  function automatic void chan_refund(input int c, input bit on);
+    case (c)
+      0: g_chan[0].u_chan.set_refund(on);
+      1: g_chan[1].u_chan.set_refund(on);
+      2: g_chan[2].u_chan.set_refund(on);
+      default: g_chan[3].u_chan.set_refund(on);
+    endcase
+  endfunction
+
   function automatic void chan_inject(input int c, input int tag);
     case (c)
       0: g_chan[0].u_chan.inject_ack(tag);
@@ -2918,6 +2927,121 @@ module wagga_sb_tb;
                      what, slice, value - baseline, count));
   endtask
 
+  // Every channel tag of every channel waits in the channel port while a stray acknowledgement of it
+  // arrives. The controller returns a credit only on command, and each step keeps the requests of the
+  // steps before it at the controller, so the 32 steps of a channel take its 32 tags.
+  task automatic stray_ack_all_tags();
+    string what;
+    logic [6:0] src;
+    logic [31:0] value;
+    logic [31:0] used [4];
+    logic [31:0] baseline [4];
+    int rid [4];
+    int strays [4];
+    int t;
+
+    what = "stray_ack: every tag";
+    $display("%s: every channel tag acknowledged while its request waits for a credit, on every channel", what);
+    for (int c = 0; c < 4; c++) begin
+      chan_depth[c] = 0;
+      chan_refund(c, 0);
+      hold_acks[c] = 1'b1;
+    end
+    start_block();
+
+    // set and clear every outstanding bit once
+    for (int c = 0; c < 4; c++)
+      chan_grant(c, 32);
+    for (int i = 0; i < 32; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        src = new_src();
+        send_new(src, flow_addr(src, c, new_bucket(c)), 1'(i % 2), (c + i) % 4, scratch_rid);
+      end
+      step(1);
+    end
+    t = cycle + 400;
+    while (chan_outstanding(0) + chan_outstanding(1) + chan_outstanding(2) + chan_outstanding(3) < 128 && cycle < t)
+      step(1);
+    for (int c = 0; c < 4; c++) begin
+      if (chan_outstanding(c) != 32)
+        fail($sformatf("%s: channel %0d holds %0d requests, expected 32", what, c, chan_outstanding(c)));
+      hold_acks[c] = 1'b0;
+      chan_release(c);
+    end
+    drain(2000, $sformatf("%s, every tag once", what));
+    $display("%s: every tag of every channel used and acknowledged once", what);
+
+    for (int c = 0; c < 4; c++) begin
+      hold_acks[c] = 1'b1;
+      used[c] = '0;
+      strays[c] = 0;
+      read_counter(c, CNT_DROPPED_ACKS, baseline[c]);
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        src = new_src();
+        make_request(src, flow_addr(src, c, new_bucket(c)), 1'(k % 2), rid[c]);
+      end
+      t = cycle + 4;
+      for (int c = 0; c < 4; c++)
+        send_at(rid[c], (c + k) % 4, t, t, t + 1, -1);
+      while (cycle < t + 12)
+        step(1);
+
+      // the slice has issued the request, which waits in the channel port
+      for (int c = 0; c < 4; c++) begin
+        read_counter(c, CNT_ISSUES, value);
+        if (value != 32'(sb.issues[c] + 1) || sb.r[rid[c]].iss_cycle >= 0)
+          fail($sformatf("%s: slice %0d ISSUES %0d with %0d requests on channel %0d, expected one waiting (step %0d)",
+                         what, c, value, sb.issues[c], c, k));
+      end
+
+      // acknowledge every tag that is not at the controller, then give one credit
+      t = cycle + 2;
+      for (int c = 0; c < 4; c++) begin
+        int count;
+        count = 0;
+        for (int tag = 0; tag < 32; tag++)
+          if (!used[c][tag]) begin
+            chan_stray(c, tag, t + count);
+            count++;
+          end
+        strays[c] += count;
+      end
+      while (cycle < t + 32 - k + 8)
+        step(1);
+      for (int c = 0; c < 4; c++) begin
+        if (sb.r[rid[c]].responses != 0)
+          fail($sformatf("%s: %s got %s while its request waited for a credit", what, sb.describe(rid[c]),
+                         status_name(2'(sb.r[rid[c]].first_status))));
+        chan_grant(c, 1);
+      end
+      for (int c = 0; c < 4; c++) begin
+        wait_issue(rid[c], 100);
+        if (sb.r[rid[c]].ctag >= 0)
+          used[c][sb.r[rid[c]].ctag] = 1'b1;
+      end
+      if (k % 8 == 7)
+        $display("%s: step %0d, tags on channels 0 to 3 %0d %0d %0d %0d", what, k, sb.r[rid[0]].ctag,
+                 sb.r[rid[1]].ctag, sb.r[rid[2]].ctag, sb.r[rid[3]].ctag);
+    end
+
+    // every tag waited once, and the requests commit only after their own acknowledgements
+    for (int c = 0; c < 4; c++) begin
+      if (used[c] != '1)
+        fail($sformatf("%s: channel %0d used tags %08h, expected all 32", what, c, used[c]));
+      expect_dropped(c, baseline[c], strays[c], $sformatf("%s, channel %0d", what, c));
+      hold_acks[c] = 1'b0;
+      chan_release(c);
+    end
+    drain(2000, what);
+    for (int c = 0; c < 4; c++) begin
+      chan_refund(c, 1);
+      chan_depth[c] = 8;
+      chan_grant(c, 8);
+    end
+  endtask
+
   task automatic test_stray_ack();
     logic [31:0] baseline;
     logic [6:0] src;
@@ -3009,6 +3133,8 @@ module wagga_sb_tb;
     hold_acks[3] = 1'b0;
     chan_release(3);
     drain(2000, "stray_ack after a reset");
+
+    stray_ack_all_tags();
     audit("stray_ack");
   endtask
 
@@ -3073,8 +3199,10 @@ module wagga_sb_tb;
 
   // A request is at the channel and its successor is parked, with the hold buffer full (limit 0) or 60
   // writes of plane 1 parked (limit 1). The request is acknowledged offset cycles before a header of a
-  // new flow is on the pins, and that header must park.
-  task automatic park_after_release(input int slice, input int limit, input int offset);
+  // new flow is on the pins, and that header must park. With staged set, the successor comes on the pins
+  // in the cycle before the acknowledgement and takes the last hold entry, so the commit in stage A a
+  // cycle behind it releases it from stage C while no other entry is free.
+  task automatic park_after_release(input int slice, input int limit, input int offset, input bit staged);
     string what;
     logic [6:0] src;
     logic [39:0] addr;
@@ -3086,7 +3214,7 @@ module wagga_sb_tb;
     string held;
     string freed;
     if (limit == 0) begin
-      held = "hold buffer";
+      held = staged ? "hold buffer filled by the successor" : "hold buffer";
       freed = "a hold entry";
     end else begin
       held = "parked writes of plane 1";
@@ -3101,35 +3229,49 @@ module wagga_sb_tb;
     make_request(src, addr, limit == 1, next);
     send(busy, 0);
     wait_issue(busy, 100);
-    send(next, 1);
+    if (!staged)
+      send(next, 1);
     if (limit == 0) begin
       park_group(slice, 63, -1, 0);
-      expect_held(slice, 64, what);
+      expect_held(slice, staged ? 63 : 64, what);
     end else begin
       park_group(slice, PARK_LIMIT - 1, 1, 1);
       expect_held(slice, PARK_LIMIT, what);
     end
 
     // with nothing freed, the next header is refused
-    park_behind(slice, limit == 0 ? 3 : 1, limit == 1, cycle + LEAD, control);
-    wait_response(control, 1, 100);
-    expect_first(control, STATUS_RETRY, $sformatf("%s, header before the release", what));
+    if (!staged) begin
+      park_behind(slice, limit == 0 ? 3 : 1, limit == 1, cycle + LEAD, control);
+      wait_response(control, 1, 100);
+      expect_first(control, STATUS_RETRY, $sformatf("%s, header before the release", what));
+    end
 
     // the commit releases the successor, and the header follows it
     t = cycle + 8;
     if (!chan_ack(slice, busy, t))
       fail($sformatf("bench: %s: the controller does not hold %s", what, sb.describe(busy)));
+    if (staged)
+      send_at(next, 1, t - 1, t - 1, t, -1);
     park_behind(slice, limit == 0 ? 3 : 1, limit == 1, t + offset, late);
     wait_issue(next, 100);
     step(30);
     if (sb.r[busy].ack_cycle != t || sb.r[late].arr_cycle != t + offset)
       fail($sformatf("bench: %s: acknowledgement in cycle %0d and header in cycle %0d, planned %0d and %0d", what,
                      sb.r[busy].ack_cycle, sb.r[late].arr_cycle, t, t + offset));
+    if (staged && sb.r[next].arr_cycle != t - 1)
+      fail($sformatf("bench: %s: successor in cycle %0d, planned %0d", what, sb.r[next].arr_cycle, t - 1));
     $display("%s: acknowledgement in cycle %0d, successor on channel %0d in cycle %0d, header %s", what, t, slice,
              sb.r[next].iss_cycle, outcome(late, 0));
     if (sb.r[late].responses != 0)
       fail($sformatf("%s: %s got %s, though the release freed %s", what, sb.describe(late), outcome(late, 0), freed));
     expect_held(slice, limit == 0 ? 64 : PARK_LIMIT, what);
+
+    // the header took the last entry
+    if (staged) begin
+      park_behind(slice, 3, 0, cycle + LEAD, control);
+      wait_response(control, 1, 100);
+      expect_first(control, STATUS_RETRY, $sformatf("%s, header after the release", what));
+    end
     release_withheld(slice, what);
   endtask
 
@@ -3260,22 +3402,35 @@ module wagga_sb_tb;
     release_withheld(slice, what);
   endtask
 
-  task automatic test_hold_free();
+  task automatic hold_free_stage_c();
+    $display("%s %s", "hold_free: the successor takes the last hold entry a cycle ahead of its commit,",
+             "a header of a new flow 0 to 2 cycles after the acknowledgement (offset)");
+    for (int offset = 0; offset < 3; offset++)
+      park_after_release((offset + 3) % 4, 0, offset, 1);
+  endtask
+
+  task automatic hold_free_start();
     set_epoch_and_start(65535);
     for (int c = 0; c < 4; c++) begin
       ack_min[c] = 2;
       ack_max[c] = 6;
     end
     resend_delay = 10;
+  endtask
+
+  task automatic test_hold_free();
+    hold_free_start();
 
     $display("hold_free: hold buffer full, a header of a new flow 0 to 2 cycles after the acknowledgement (offset)");
     for (int offset = 0; offset < 3; offset++)
-      park_after_release((offset + 1) % 4, 0, offset);
+      park_after_release((offset + 1) % 4, 0, offset, 0);
+
+    hold_free_stage_c();
 
     $display("hold_free: %0d parked writes of one plane, a write 0 to 2 cycles after the acknowledgement (offset)",
              PARK_LIMIT);
     for (int offset = 0; offset < 3; offset++)
-      park_after_release((offset + 2) % 4, 1, offset);
+      park_after_release((offset + 2) % 4, 1, offset, 0);
 
     $display("hold_free: epoch of %0d cycles, a header in stage A 0 or 1 cycles after a lone timeout (offset)",
              HOLD_EPOCH + 1);
@@ -3323,6 +3478,15 @@ module wagga_sb_tb;
       "window":   test_window();
       "stray_ack": test_stray_ack();
       "hold_free": test_hold_free();
+      "stray_ack_all_tags": begin
+        stray_ack_all_tags();
+        audit("stray_ack");
+      end
+      "hold_free_stage_c": begin
+        hold_free_start();
+        hold_free_stage_c();
+        audit("hold_free");
+      end
       "stray_ack_hold_free": begin
         test_stray_ack();
         test_hold_free();
