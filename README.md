@@ -20,6 +20,20 @@ slice budgets fail. Every open item stands in `signoff/pending` with its figure 
 
 ## Status
 
+The RTL has changed since release 1.0, and no layout of the top has been built with it yet.
+An acknowledgement of a channel tag whose request had not yet left on `chN_req` was accepted and
+committed the request early. The channel port now marks each acknowledgement with whether its tag
+is outstanding on the pins (the slice's new input `cmt_outstanding`), and the slice drops and counts
+every other one. A park decided in the cycle after a release or a timeout freed a hold-buffer entry
+was refused as if the buffer were full, and the freed entry is now loaded at once. Each plane
+steered its headers in order of arrival, so a header waiting for one slice held back the others,
+and the ingress now steers out of order from a four-entry steering buffer. The bench run
+`stray_ack_hold_free` fails on the old RTL and passes on the new. The workload now sends evenly
+hashed traffic (each header's slice random), and on it the block misses the throughput target:
+1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of
+the ingress (`runs/rtl-repairs.rst`). Flat timing now derates the register files by 10%, as the
+slice does. Release build r4 (a clean clone at f5a5eac) rebuilds both levels with this RTL.
+
 Release 1.0 (commit 9efd5ee) comes from the release build (run r1): a clean clone with an empty build folder, in
 which `make signoff` built both levels, ran the sign-off command and the own checks, and wrote the
 hand-off views. The build ran in two sessions (`doc/release.rst` gives each part's commit and wall
@@ -71,11 +85,11 @@ on it in full.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, evenly hashed, half writes | at least 1,980 headers per 1,000 cycles | 1,980 to 1,992 at seeds 1 to 16 with the slices taken in turn; 1,900 to 1,939 at seeds 1 to 8 with each header's slice drawn at random, not met (`signoff/pending`); 1,987 in the release's sign-off runs | bench `workload` and a copy with random slices, 10b6ef6; release build r1, 560d7b0 |
+| Throughput, evenly hashed (each header's slice random), half writes | at least 1,980 headers per 1,000 cycles | misses: 1,900 at the lowest of seeds 1 to 8 (1,900 to 1,939); with the slices taken in turn (`+slices=in_turn`, not evenly hashed) 1,980 to 1,992 at seeds 1 to 16 | bench `workload`, ffe12c9 (Verilator) |
 | Latency of a request in sequence | at most 9 cycles | read 9, write 9 | release build r1, 560d7b0 |
-| Bench runs | all pass on RTL and both netlists | RTL 14 of 14 bench items; gate-level 22 of 22 items at each level, the reset test among them | release build r1, 560d7b0 |
-| Coverage | at least 90% of lines and branches | 100% and 100%, slice and top | release build r1, 560d7b0 |
-| Mutants caught | at least 85% | 93.3% at each level (28 of 30); five survivors (top 0 and 13, slice 8, 12 and 93) show nothing at the ports for any input the interface allows, none proved equivalent | release build r1, 560d7b0; `doc/testplan.rst` |
+| Bench runs | all pass on RTL and both netlists | RTL 15 of 15 bench items (12 runs); gate-level not yet run on this RTL (release 1.0: 22 of 22 items at each level) | `make bench` on a5c27fc; release build r1, 560d7b0 |
+| Coverage | at least 90% of lines and branches | top 100% and 100% (953 lines, 351 branches) | `signoff --only design,bench,coverage,mutants` on a5c27fc |
+| Mutants caught | at least 85% | top 93.3% (28 of 30); two survivors (the tracker's reset value of its commit tag, and an inverted clock at one hold-tag gate) show nothing at the ports for any input the interface allows, none proved equivalent | as for coverage; `doc/testplan.rst` |
 | Setup at SS and FF, 5% OCV | met, per level and flat | slice +0.8 ps at SS, +198.9 ps at FF; top -154.1 ps at SS (138 endpoints), +193.4 ps at FF; flat -564.0 ps at SS, -104.6 ps at FF | release build r1, 560d7b0 |
 | Hold at SS and FF | met | slice +30.0 ps at SS, +13.1 ps at FF; top -7.3 ps at SS, -56.2 ps at FF; flat the same as the top | release build r1, 560d7b0 |
 | Insertion delay, skew | at most 600 ps, 100 ps | 436.9 to 680.0 ps at SS, skew 175.9 ps (153.5 ps at FF) | `check-clock-tree` on release build r1, 560d7b0 |
