@@ -97,6 +97,29 @@ the standard cells. ``checks/flat_load.tcl`` now sets 10% on ``*/fakeregfile_*``
 stops when it does not find both register file views. In a session that read only the plane
 buffer's view it found 0 of 2 views, and with all three views read it found 2.
 
+Layout
+------
+
+Release build r4 is a clean clone with an empty build folder. Its slice (RTL of fec0a3f, 8
+threads) met setup after the tree (+20.2 ps at SS) and read -79.8 ps at global route and -41.1 ps
+after the repair there. Its detailed route went from 16,924 violations after the first iteration
+to 3,773, 3,489, 957, 442, 332, 273, 188, 160, 150, 96, 40, 41, 26 and then 3, 2 and 1, with each
+iteration from the eighth to the fifteenth taking 8 to 35 minutes. The violations of the tenth
+iteration lay mostly at the slice's west edge (75 of 96 at x below 10 um and y 30 to 40 um), where
+the arrival queues meet the arrival pins. SLICE_ROUTE_END
+
+The top was tried on r4's slice views of the tree stage (trial t4), so that it could start before
+the slice was routed. It met setup at placement (+1.6 ps at SS). Its tree stage first stopped at
+its last legalization on one slew repair buffer (DPL-0036), which the stage now legalizes with the
+placement stage's reach (f5a5eac). The second run read -53.6 ps at SS after the tree, on a new path
+of the steering buffer: plane ingress 3's ``row_take`` register, through the row select and the
+oldest-write search, to ``beat_valid``, with two wires of 124 and 107 ps. Global route then ended
+its 30 iterations with 371 overflowing gcell edges, 358 of them between x 225 and 275 um (the hub
+west of S2 and S2's west half), against 20 on release build r2's top. After the tree its cells
+fill 17 to 50% of the 25 um bins between x 200 and 250 um, and S2 holds no top cell, so the overflow
+comes from wires that cross the hub and S2 rather than from the cells there. The cause is not found yet, and no top of r4 has been built from the
+routed slice.
+
 What was run
 ------------
 

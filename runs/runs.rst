@@ -755,13 +755,42 @@ scripts that the run used.
      - registers 506.3 to 601.8 ps routed at SS (top only); slice clock pins 242.7 to 246.0 ps; 129
        electrical violations after the ECO stage
      - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r4, slice
+     - a clean clone of fec0a3f (the slice's ``cmt_outstanding`` and freed hold entry), make
+       slice-final, 8 threads, started 02:59
+     - ``wsb_slice``
+     - SLICE_ROW_STAGE
+     - +1.4 / +263.1 placed; +20.2 / +193.0 after the tree; -79.8 / +200.3 at global route; -41.1 /
+       +195.0 after the repair at global route
+     - 0 after the tree; -2,085 at global route; -529 after its repair
+     - +6.6 / -2.8 placed; +27.2 / +8.0 after the tree; +39.9 / +16.1 after the repair at global route
+     - not read
+     - SLICE_ROW_DRC
+     - 5,407 um2 of cells after the tree (64%)
+     - 88.56 x 99.36 um
+   * - RTL repairs, trial t4, top
+     - the top at ffe12c9 and f5a5eac (steering buffer, ``cmt_outstanding``) on release build r4's
+       slice views of its tree stage (``SLICE_VIEW_STAGE=cts``), 6 threads
+     - ``wagga_sb``
+     - global route, then its repair (not finished at this record)
+     - +1.6 / +231.7 placed; -53.6 / +235.8 after the tree (plane ingress 3's ``row_take`` to
+       ``beat_valid``, two wires of 124 and 107 ps)
+     - 0 placed; -1,534 after the tree
+     - +9.7 / -38.8 placed; +13.6 / +6.3 after the tree
+     - 371 gcell edges after 30 iterations, 358 of them at x 225 to 275 um (the hub and S2's west
+       half); release build r2's top read 20
+     - not routed
+     - 56,132 um2 of cells placed, 57,915 after the tree; the tree stage's first run stopped at its
+       last legalization (DPL-0036 on one slew repair buffer, mended in f5a5eac)
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,
 ``top-mutants.rst``, ``second-pass.rst``, ``reset-gatesim.rst``, ``slice-closure.rst``, ``closure.rst``,
 ``closure-fourth.rst``, ``closure-fifth.rst``, ``closure-sixth.rst``, ``closure-seventh.rst``,
-``register-file-vias.rst``, ``slice-scan-order.rst``, ``closure-eighth.rst`` and ``closure-ninth.rst``.
+``register-file-vias.rst``, ``slice-scan-order.rst``, ``closure-eighth.rst``, ``closure-ninth.rst`` and
+``rtl-repairs.rst``.
 
 Records
 -------
@@ -784,3 +813,4 @@ Records
 - Slice scan chains ordered by clock branch (``slice-scan-order.rst``)
 - Eighth pass: the top's long paths, its clock at global route and the slice's hold cells (``closure-eighth.rst``)
 - Ninth pass: top tap 2's tree, the hub tap, the repair at global route and the three-cut slice grid (``closure-ninth.rst``)
+- RTL repairs after release 1.0: stray acknowledgements, parks after a free, steering out of order, the flat derate (``rtl-repairs.rst``)

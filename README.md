@@ -157,6 +157,7 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/release.rst` | release 1.0: contents, the release build, its verdicts and the open items |
 | `runs/runs.rst` | the table of runs and their records |
 | `runs/closure-eighth.rst` | the eighth pass: the top's long paths, its clock at global route, the channel ports' queue control, and the slice's hold cells |
+| `runs/rtl-repairs.rst` | the RTL repairs after release 1.0 (stray acknowledgements, parks after a free, steering out of order), the throughput on evenly hashed traffic, the flat derate, and release build r4 |
 | `runs/closure-ninth.rst` | the ninth pass: top tap 2's tree and the hub tap, global route's wire capacitance, the repair at global route, and the three-cut slice grid |
 | `runs/closure-seventh.rst` | the seventh pass: the release build's end, global route against the extraction, the long clock nets |
 | `runs/closure-sixth.rst` | the sixth pass: DRC causes, tie cells, setup repair at the tree, the repair stage and the release build |
