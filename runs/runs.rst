@@ -759,13 +759,13 @@ scripts that the run used.
      - a clean clone of fec0a3f (the slice's ``cmt_outstanding`` and freed hold entry), make
        slice-final, 8 threads, started 02:59
      - ``wsb_slice``
-     - SLICE_ROW_STAGE
+     - detailed route (running at this record)
      - +1.4 / +263.1 placed; +20.2 / +193.0 after the tree; -79.8 / +200.3 at global route; -41.1 /
        +195.0 after the repair at global route
      - 0 after the tree; -2,085 at global route; -529 after its repair
      - +6.6 / -2.8 placed; +27.2 / +8.0 after the tree; +39.9 / +16.1 after the repair at global route
      - not read
-     - SLICE_ROW_DRC
+     - 1 router violation from the 19th to the 35th iteration (M2 spacing at x 5.6, y 36.8 um)
      - 5,407 um2 of cells after the tree (64%)
      - 88.56 x 99.36 um
    * - RTL repairs, trial t4, top
