@@ -32,7 +32,11 @@ and the ingress now steers out of order from a four-entry steering buffer. The b
 hashed traffic (each header's slice random), and on it the block misses the throughput target:
 1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of
 the ingress (`runs/rtl-repairs.rst`). Flat timing now derates the register files by 10%, as the
-slice does. Release build r4 (a clean clone at f5a5eac) rebuilds both levels with this RTL.
+slice does. Release build r4, a clean clone of this RTL, had its slice in detailed route at one
+router violation after 37 iterations when this was written, and its top had not started. A trial of
+the top on r4's slice views of the tree stage (trial t4) met setup at placement, read -53.6 ps at SS
+after the tree, and ended global route with 371 overflowing gcell edges over the hub west of S2 and
+S2's west half, against 20 on release build r2's top, for a cause not yet found.
 
 Release 1.0 (commit 9efd5ee) comes from the release build (run r1): a clean clone with an empty build folder, in
 which `make signoff` built both levels, ran the sign-off command and the own checks, and wrote the
