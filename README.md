@@ -33,7 +33,7 @@ hashed traffic (each header's slice random), and on it the block misses the thro
 1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of
 the ingress (`runs/rtl-repairs.rst`). Flat timing now derates the register files by 10%, as the
 slice does. Release build r4, a clean clone of this RTL, had its slice in detailed route at one
-router violation after 37 iterations when this was written, and its top had not started. A trial of
+router violation after 43 iterations when this was written, and its top had not started. A trial of
 the top on r4's slice views of the tree stage (trial t4) met setup at placement, read -53.6 ps at SS
 after the tree, and ended global route with 371 overflowing gcell edges over the hub west of S2 and
 S2's west half, against 20 on release build r2's top, for a cause not yet found.
@@ -118,7 +118,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 1,180 s on 15 cores in its last run (edebe88), beside a slice's detailed route and a top's tree stage |
+| `make ci` | the test command: every check that runs on a landing (below), 1,600 s on 15 cores in its last run (95d5d67), beside a slice's detailed route and a top's repair at global route |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
