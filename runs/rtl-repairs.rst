@@ -106,7 +106,10 @@ after the repair there. Its detailed route went from 16,924 violations after the
 to 3,773, 3,489, 957, 442, 332, 273, 188, 160, 150, 96, 40, 41, 26 and then 3, 2 and 1, with each
 iteration from the eighth to the fifteenth taking 8 to 35 minutes. The violations of the tenth
 iteration lay mostly at the slice's west edge (75 of 96 at x below 10 um and y 30 to 40 um), where
-the arrival queues meet the arrival pins. From the 16th iteration (the first counted as the 0th) one M2 spacing violation stayed, between a signal and the clock net of an arrival queue slot at x 5.6 um, y 36.8 um.
+the arrival queues meet the arrival pins. From the 16th iteration (the first counted as the 0th)
+one M2 spacing violation stayed, between a signal and the clock net of an arrival queue slot at x
+5.6 um, y 36.8 um, and the route was still running at the 42nd iteration when this was written. The
+slice has therefore not been signed off with the new RTL.
 
 The top was tried on r4's slice views of the tree stage (trial t4), so that it could start before
 the slice was routed. It met setup at placement (+1.6 ps at SS). Its tree stage first stopped at

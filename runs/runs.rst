@@ -765,7 +765,8 @@ scripts that the run used.
      - 0 after the tree; -2,085 at global route; -529 after its repair
      - +6.6 / -2.8 placed; +27.2 / +8.0 after the tree; +39.9 / +16.1 after the repair at global route
      - not read
-     - 1 router violation from the 16th to at least the 42nd iteration (counting the first as the 0th) (M2 spacing at x 5.6, y 36.8 um)
+     - 1 router violation (M2 spacing at x 5.6, y 36.8 um) from the 16th to at least the 42nd
+       iteration, the first counted as the 0th
      - 5,407 um2 of cells after the tree (64%)
      - 88.56 x 99.36 um
    * - RTL repairs, trial t4, top
