@@ -73,8 +73,10 @@ report_stage_timing repaired_route
 write_db $::env(WSB_BUILD)/global_route.odb
 
 # Detailed route
+# At most 30 iterations: release build r2's slice reached no violation at its 12th and its top at its
+# 17th, and release build r4's slice held one violation from its 16th to its 46th.
 detailed_route -output_drc $::env(WSB_BUILD)/reports/route.drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 30 -verbose 1
 set drc [open $::env(WSB_BUILD)/reports/route.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc

@@ -100,6 +100,21 @@ proc supply_blockage {layer_name} {
   return [expr {double($blocked) / $total}]
 }
 
+# Route the clock nets without non-default rules
+# The tree builder gives its nets double spacing (249 nets on release build r4's slice). There the
+# detailed route held one M2 spacing violation from its 16th to its 46th iteration at x 5.6 um,
+# y 36.8 um: the root net of an arrival slot's gated tree, with its double spacing, reaching the input
+# of a tree buffer 0.17 um from the pins of a logic cell. The slice's clock nets are at most about
+# 100 um long, so they are routed at the default spacing, as the top's local trees are.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets nets"
+
 # Reserve room for the power grid
 # The global router takes the straps and their via stacks off its resources before it derates them,
 # so with the platform's 25% on top of that the grid was reserved twice. From straps every 5.4 um to
