@@ -142,6 +142,27 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x 2 -halo_width_y 2
 
+# Keep global placement out of the channel between S2 and S3
+# Over S2 the top has M6 alone for wires that run east and west, about four tracks a gcell. On trial
+# t4 (the steering buffer's RTL) global placement put 258 um2 of cells in that channel: channel port
+# 2's data registers fed from the hub, and store slots of channel port 3's issue queue read by the
+# queue's multiplexers in the hub. With S3's 460 arrival nets, about 690 nets then had pins on both
+# sides of S2 within its height, and global route ended 30 iterations with 371 overflowing gcell
+# edges, 358 of them over the hub and S2's west half. A soft blockage keeps global placement out of
+# the channel and lets the legalizer put repair buffers there.
+set east_pair [lmap name {u_slice2 u_slice3} {[$block findInst $name] getBBox}]
+set channel_x0 [expr {[[lindex $east_pair 0] xMax] + 2000}]
+set channel_x1 [expr {[[lindex $east_pair 1] xMin] - 2000}]
+set channel_y0 [expr {max([[lindex $east_pair 0] yMin], [[lindex $east_pair 1] yMin])}]
+set channel_y1 [expr {min([[lindex $east_pair 0] yMax], [[lindex $east_pair 1] yMax])}]
+if {$channel_x1 <= $channel_x0 || $channel_y1 <= $channel_y0} {
+  utl::error FLW 36 "no channel between S2 and S3"
+}
+set channel_blockage [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1]
+$channel_blockage setSoft
+puts [format "floorplan: soft blockage from (%.3f, %.3f) to (%.3f, %.3f) between S2 and S3" \
+  [expr {$channel_x0 / 1000.0}] [expr {$channel_y0 / 1000.0}] [expr {$channel_x1 / 1000.0}] [expr {$channel_y1 / 1000.0}]]
+
 # Taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2 -halo_width_y 2

@@ -189,6 +189,24 @@ foreach iterm $top_pins {
   }
   $iterm connect $best
 }
+
+# Take off a channel tap that feeds no sink
+# The floorplan keeps global placement out of the channel between S2 and S3, so that channel can
+# hold no register, and the tree builder gets no net without a sink.
+set kept {}
+foreach tap $top_taps {
+  set net [lindex $tap 2]
+  if {[string match channel_clk_* [$net getName]] && [llength [$net getITerms]] == 1} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set htree [lsearch -all -inline -not -exact $htree $buffer]
+    puts "cts: [$buffer getName] taken off, since [$net getName] feeds no sink"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    continue
+  }
+  lappend kept $tap
+}
+set top_taps $kept
 foreach tap $top_taps {
   set net [lindex $tap 2]
   puts "cts: [$net getName] feeds [expr {[llength [$net getITerms]] - 1}] top sinks"
