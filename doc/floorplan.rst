@@ -238,6 +238,16 @@ edge. The band between the plane buffers and S0 and S1 (35 um) holds the respons
 plane buffers' row logic. The channel ports sit along the notch edges, each port on half of its edge. The
 strip west of S0 carries only S0's arrivals.
 
+The channel between S2 and S3 has a soft placement blockage, which keeps global placement out and
+lets the legalizer put repair buffers there. Over S2 the top has only M6 for wires that run east and
+west, about four tracks a gcell, and S3's 460 arrival nets cross it there. On trial t4 global
+placement put 258 um2 of cells in the channel, channel port 2's data registers and store slots of
+channel port 3's issue queue, whose wires crossed S2 as well: about 690 nets had pins on both sides
+of S2 within its height, and global route ended its 30 iterations with 371 overflowing gcell edges,
+358 of them over the hub and S2's west half. With the blockage (trial t6, the same RTL and slice
+views) about 530 nets cross there, and global route ended with 16, at the north-west corner of S2
+where the hub meets the band, as on release build r2's top (14 to 20).
+
 Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the
 grant in the same cycle, and the placer puts the arbiters in the hub west of S2. The floorplan
 therefore fixes the 116 pointer, count and credit registers of the four ports' queues in two columns
@@ -362,7 +372,9 @@ it reads:
    * - ``channel_tap_0``, ``_1``
      - BUFx12f
      - at the mouth of the channel between S0 and S1, and between S2 and S3, 2.6 um outside it
-     - ``channel_clk_0``, ``_1``, the local trees of the sinks inside each channel
+     - ``channel_clk_0``, ``_1``, the local trees of the sinks inside each channel; a tap whose
+       channel holds no sink is taken off (``channel_tap_1`` on trial t6, whose channel between S2
+       and S3 holds no register)
    * - ``htree_hub``
      - BUFx16f
      - on the branch line, midway between plane buffer 3's east edge and S2's west edge

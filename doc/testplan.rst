@@ -351,7 +351,10 @@ On the RTL of commit ffe12c9, which passes each acknowledgement to the slice wit
 outstanding tags stuck at 1, so that a stray acknowledgement commits a request that still waits in
 the port. The ``stray_ack`` case over every channel tag catches it, and with that case the check
 catches 28 of 30 mutants of the whole design and 20 of 20 of its control logic at the top (signoff
-1.6d). The slice's check has not been run on that RTL.
+1.6d). On the same RTL and bench (commit 9e5e29c, ``signoff run signoff/wsb_slice.toml --only
+design,bench,coverage,mutants``) the slice's check catches 27 of 30 mutants of the whole slice (90%)
+and 19 of 20 of its control logic (95%), with lines and branches at 100%. Its survivors are 8, 12
+and 93 of the earlier draws and a new one in the tracker's acknowledged bits (below).
 
 The other survivors change nothing at the ports for any input that the interface document allows,
 for the reasons below, so a bench that keeps to that document cannot catch them. None of them was
@@ -378,6 +381,15 @@ proved equivalent, and they stay listed as survivors.
        is never parked again while it waits (Scoreboard slice, Hold buffer), so no read sees the
        early write. Only with ``scan_en`` high, which opens every gate in every cycle, can a read
        of a valid entry see a write half a cycle early, and ``scan_en`` must be 0 in operation.
+   * - slice, all (9e5e29c)
+     - ``wsb_slice_tracker.sv:123``: bit 27 of ``~done_mask`` inverted in the update of ``acked``
+     - Bit 27 of ``acked`` then clears in the cycle after its acknowledgement is accepted, so a
+       second acknowledgement of tag 27 would pass the test of ``acked``. An acknowledgement is
+       accepted only with ``cmt_outstanding``, which the channel port gives only for a tag that it has
+       sent and whose acknowledgement it has not yet seen. After the first acknowledgement the port
+       sends tag 27 again only once the slice has issued it again, and that issue (stage C) sets
+       ``done_mask`` and clears ``acked`` in the unchanged design too, so ``acked`` never decides an
+       acknowledgement that comes with ``cmt_outstanding``.
    * - slice, all
      - ``wsb_slice_clear.sv:15``: ``clear_row[1]`` inverted at its flop's output
      - The clear counter then visits the four rows of each group in another order (2, 1, 0, 3, 6, 5,
