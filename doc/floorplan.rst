@@ -242,10 +242,10 @@ The channel between S2 and S3 has a soft placement blockage, which keeps global 
 lets the legalizer put repair buffers there. Over S2 the top has only M6 for wires that run east and
 west, about four tracks a gcell, and S3's 460 arrival nets cross it there. On trial t4 global
 placement put 258 um2 of cells in the channel, channel port 2's data registers and store slots of
-channel port 3's issue queue, whose wires crossed S2 as well: about 690 nets had pins on both sides
+channel port 3's issue queue, whose wires crossed S2 as well: 684 nets had pins on both sides
 of S2 within its height, and global route ended its 30 iterations with 371 overflowing gcell edges,
 358 of them over the hub and S2's west half. With the blockage (trial t6, the same RTL and slice
-views) about 530 nets cross there, and global route ended with 16, at the north-west corner of S2
+views) 493 nets cross there, and global route ended with 16, at the north-west corner of S2
 where the hub meets the band, as on release build r2's top (14 to 20).
 
 Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the

@@ -146,10 +146,10 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # Over S2 the top has M6 alone for wires that run east and west, about four tracks a gcell. On trial
 # t4 (the steering buffer's RTL) global placement put 258 um2 of cells in that channel: channel port
 # 2's data registers fed from the hub, and store slots of channel port 3's issue queue read by the
-# queue's multiplexers in the hub. With S3's 460 arrival nets, about 690 nets then had pins on both
-# sides of S2 within its height, and global route ended 30 iterations with 371 overflowing gcell
-# edges, 358 of them over the hub and S2's west half. A soft blockage keeps global placement out of
-# the channel and lets the legalizer put repair buffers there.
+# queue's multiplexers in the hub. With S3's 460 arrival nets, 684 nets then had pins on both sides
+# of S2 within its height, and global route ended 30 iterations with 371 overflowing gcell edges,
+# 358 of them over the hub and S2's west half. A soft blockage keeps global placement out of the
+# channel and lets the legalizer put repair buffers there: on trial t6, 493 nets and 16 edges.
 set east_pair [lmap name {u_slice2 u_slice3} {[$block findInst $name] getBBox}]
 set channel_x0 [expr {[[lindex $east_pair 0] xMax] + 2000}]
 set channel_x1 [expr {[[lindex $east_pair 1] xMin] - 2000}]
