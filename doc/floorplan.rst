@@ -839,6 +839,15 @@ a new net that the incremental global route leaves without a guide gets one over
 route that kept the other nets' wires did not converge, since the routed database, read into a new
 session, shows router markers that sign-off's DRC does not flag.
 
+At the top a hold stage (``flow/scripts/hold.tcl``, ``make top-hold``) follows the ECO stage and
+gives the final database. On the ECO stage's extraction, in the flow's mode, which times the
+functional and the shift paths together, it takes each endpoint within 5 ps of a hold miss at the
+fast corner and swaps up to two cells of its path, from the endpoint back, to their slower twins
+(SLVT to LVT, LVT to RVT), which share the layout, so no wire changes. A cell is swapped only where
+every path through its output keeps 20 ps of setup slack, and clock tree cells and macros keep
+theirs. The extraction is read again after each pass, since after the swaps the session's timing
+was not what a new session reads.
+
 At the top the tree stage repairs setup and then hold, and the repair at global route takes setup as
 well as hold, in at most 50 passes, with slew and capacitance kept 10% inside their limits. Global
 route at the top estimates every layer's capacitance 1.16 times the platform's value, the ratio that

@@ -21,7 +21,7 @@ WSB_SLICE_RTL_FILES := $(strip $(foreach file,$(WSB_RTL_FILES),$(if $(filter wsb
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-hold top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -40,6 +40,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-hold: $(TOP)/hold.odb
 top-repair: $(TOP)/repair.odb
 top-final: $(TOP)/final.gds $(TOP)/final.v
 top-check: $(TOP)/place.odb
@@ -204,12 +205,19 @@ $(TOP)/repair.hash: $(TOP)/eco.odb WSB_FORCE
 $(TOP)/repair.odb: $(TOP)/repair.hash
 	$(call openroad,$(TOP),repair,$(WSB_ROOT)/flow/wagga_sb/repair.tcl,WSB_LEVEL=wagga_sb)
 
+# Top hold ECO on the routed database: threshold swaps on paths short of hold at the fast corner
+$(TOP)/hold.hash: $(TOP)/eco.odb WSB_FORCE
+	$(call stamp,$^ $(TOP)/reports/eco.spef $(WSB_ROOT)/flow/scripts/hold.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
+$(TOP)/hold.odb: $(TOP)/hold.hash
+	$(call openroad,$(TOP),hold,$(WSB_ROOT)/flow/scripts/hold.tcl,WSB_LEVEL=wagga_sb)
+
 # Top database, netlist and GDS, with the slice's GDS merged in
-$(TOP)/final.hash: $(TOP)/eco.odb WSB_FORCE
+$(TOP)/final.hash: $(TOP)/hold.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.def &: $(TOP)/final.hash
-	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=eco)
+	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=hold)
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	cp $< $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.def
