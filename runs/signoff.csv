@@ -16,19 +16,19 @@ wagga_sb,setup_slack_ns,-0.133924
 wagga_sb,synth_cells,46281
 wagga_sb,timed_endpoints,70703
 wagga_sb,wire_length_um,1.12595e+06
-wsb_slice,bench_cycles,8619
-wsb_slice,bench_headers_per_kcycle,1987
+wsb_slice,bench_cycles,8652
+wsb_slice,bench_headers_per_kcycle,1900
 wsb_slice,bench_latency_read_cycles,9
 wsb_slice,bench_latency_write_cycles,9
-wsb_slice,cell_area_um2,4635.7
+wsb_slice,cell_area_um2,4594.11
 wsb_slice,core_area_um2,8398.08
 wsb_slice,die_area_um2,8799.32
 wsb_slice,excepted_endpoints,0
 wsb_slice,exceptions,2
-wsb_slice,hold_slack_ns,0.012019
+wsb_slice,hold_slack_ns,0.012567
 wsb_slice,period_ns,1.111
-wsb_slice,power_mw,33.5853
-wsb_slice,setup_slack_ns,0.008993
-wsb_slice,synth_cells,23367
-wsb_slice,timed_endpoints,24528
-wsb_slice,wire_length_um,183995
+wsb_slice,power_mw,33.6155
+wsb_slice,setup_slack_ns,0.008223
+wsb_slice,synth_cells,23485
+wsb_slice,timed_endpoints,24532
+wsb_slice,wire_length_um,187962
