@@ -102,14 +102,29 @@ Layout
 
 Release build r4 is a clean clone with an empty build folder. Its slice (RTL of fec0a3f, 8
 threads) met setup after the tree (+20.2 ps at SS) and read -79.8 ps at global route and -41.1 ps
-after the repair there. Its detailed route went from 16,924 violations after the first iteration
-to 3,773, 3,489, 957, 442, 332, 273, 188, 160, 150, 96, 40, 41, 26 and then 3, 2 and 1, with each
-iteration from the eighth to the fifteenth taking 8 to 35 minutes. The violations of the tenth
-iteration lay mostly at the slice's west edge (75 of 96 at x below 10 um and y 30 to 40 um), where
-the arrival queues meet the arrival pins. From the 16th iteration (the first counted as the 0th)
-one M2 spacing violation stayed, between a signal and the clock net of an arrival queue slot at x
-5.6 um, y 36.8 um, and the route was still running at the 42nd iteration when this was written. The
-slice has therefore not been signed off with the new RTL.
+after the repair there. Its first detailed route went from 16,924 violations after the first
+iteration to 3,773, 3,489, 957, 442, 332, 273, 188, 160, 150, 96, 40, 41, 26 and then 3, 2 and 1,
+with each iteration from the eighth to the fifteenth taking 8 to 35 minutes beside other runs. From
+the 16th iteration (the first counted as the 0th) to the 46th one M2 spacing violation stayed at x
+5.6 um, y 36.8 um. Its two nets ran beside the root net of arrival queue 3's slot 0 gated tree,
+which the tree builder had given double spacing, where that net reaches the input of a tree buffer
+(x 5.42 um) 0.17 um from the pins of a logic cell (x 5.59 and 5.64 um). The session ended before the
+stage did.
+
+The routing stage now takes the tree builder's non-default rules off the slice's 249 clock nets,
+which are at most about 100 um long, as the top already did for its local trees, and stops detailed
+route after 30 iterations (9e5e29c). Run again from r4's tree stage at 8 threads, the slice read
++5.1 ps of setup at SS and +14.7 ps of hold at FF after the repair at global route, and its detailed
+route went from 14,009 violations after the first iteration to 3,122, 2,931, 835, 445, 347, 313,
+304, 236, 208, 125, 96, 46, 22 for three iterations, 2 for three, and 0 at the 20th, in 52
+minutes (global route ended at 08:44, detailed route and fill at 09:36).
+The routed slice read -13.5 ps at SS on its own extraction, and the ECO stage's 76 SLVT swaps took it
+to +8.2 ps, with hold +9.4 ps at FF and no electrical violation. The sign-off run
+(``runs/excerpts/slice-signoff-r4.txt``) gives SIGNOFF OPEN with 25 checks passed and only the static
+drop open (0.535% against 0.5%, as on r2): setup +8.2 ps at SS and +209.7 ps at FF, hold +32.8 ps at
+SS and +12.6 ps at FF, clock skew 41.8 ps, port skew 19.7 ps, clock slew 35.7 ps, DRC and LVS clean,
+24 of 24 gate-level items, mutants 27 of 30 (90%) and 19 of 20 of the control logic. Its scan chains
+shift (``make check-scan-slice``: 4 chains, 5,849 of 5,849 scan flops).
 
 The top was tried on r4's slice views of the tree stage (trial t4), so that it could start before
 the slice was routed. It met setup at placement (+1.6 ps at SS). Its tree stage first stopped at
@@ -118,10 +133,19 @@ placement stage's reach (f5a5eac). The second run read -53.6 ps at SS after the 
 of the steering buffer: plane ingress 3's ``row_take`` register, through the row select and the
 oldest-write search, to ``beat_valid``, with two wires of 124 and 107 ps. Global route then ended
 its 30 iterations with 371 overflowing gcell edges, 358 of them between x 225 and 275 um (the hub
-west of S2 and S2's west half), against 20 on release build r2's top. After the tree its cells
-fill 17 to 50% of the 25 um bins between x 200 and 250 um, and S2 holds no top cell, so the overflow
-comes from wires that cross the hub and S2 rather than from the cells there. The cause is not found yet, and no top of r4 has been built from the
-routed slice.
+west of S2 and S2's west half), against 20 on release build r2's top. All but a few had a capacity
+of 4 or less, that of M6 alone over S2. Counted on t4's tree-stage database, 684 nets had pins on
+both sides of S2 within its height: S3's 460 arrival nets, 45 into channel port 2's data registers,
+and 113 driven from cells in the channel between S2 and S3 back to the hub, most of them store
+slots of channel port 3's issue queue read by the queue's multiplexers in the hub. Global placement
+had put 258 um2 of cells in that channel. The floorplan now has a soft placement blockage over the
+channel, and the tree stage takes off the channel's clock tap when it feeds no sink (37556d1). On
+the same RTL and slice views (trial t6), 493 nets cross S2, global route ended with 16 overflowing
+edges, at the north-west corner of S2 where the hub meets the band, and the tree stage read -43.9 ps
+at SS (TNS -47.8 ps, against -1,534 ps on t4) and hold +11.0 ps at SS and +8.4 ps at FF. Trial t6 was
+stopped in its repair at global route, so that the release build's top could have the cores.
+
+TOP_RELEASE_PLACEHOLDER
 
 What was run
 ------------

@@ -757,23 +757,25 @@ scripts that the run used.
      - L in 429.8 x 224.91 um
    * - RTL repairs, release build r4, slice
      - a clean clone of fec0a3f (the slice's ``cmt_outstanding`` and freed hold entry), make
-       slice-final, 8 threads, started 02:59
+       slice-final, 8 threads, started 02:59; the routing stage and the rest again at 9e5e29c (clock
+       nets at the default spacing), 08:25 to 09:40; then the sign-off run
      - ``wsb_slice``
-     - detailed route (running at this record)
-     - +1.4 / +263.1 placed; +20.2 / +193.0 after the tree; -79.8 / +200.3 at global route; -41.1 /
-       +195.0 after the repair at global route
-     - 0 after the tree; -2,085 at global route; -529 after its repair
-     - +6.6 / -2.8 placed; +27.2 / +8.0 after the tree; +39.9 / +16.1 after the repair at global route
+     - sign-off run: SIGNOFF OPEN, every check but ir passed (``runs/excerpts/slice-signoff-r4.txt``)
+     - +1.4 / +263.1 placed; +20.2 / +193.0 after the tree; +5.1 / +197.8 after the repair at global
+       route (second run); -13.5 / +201.1 routed; +8.2 / +209.7 (sign-off)
+     - 0 after the tree; -46.5 routed; 0 after the ECO stage
+     - +27.2 / +8.0 after the tree; +37.9 / +14.7 after the repair at global route; +32.8 / +12.6
+       (sign-off)
      - not read
-     - 1 router violation (M2 spacing at x 5.6, y 36.8 um) from the 16th to at least the 42nd
-       iteration, the first counted as the 0th
-     - 5,407 um2 of cells after the tree (64%)
+     - first run: 1 router violation from the 16th to the 46th iteration (M2 spacing beside a
+       double-spaced clock net); second run: 0 at the 20th; DRC and LVS pass
+     - 31,795 placed; clock skew 41.8 ps, port skew 19.7 ps; static drop 0.535%
      - 88.56 x 99.36 um
    * - RTL repairs, trial t4, top
      - the top at ffe12c9 and f5a5eac (steering buffer, ``cmt_outstanding``) on release build r4's
        slice views of its tree stage (``SLICE_VIEW_STAGE=cts``), 6 threads
      - ``wagga_sb``
-     - global route, then its repair (not finished at this record)
+     - repair at global route, ended by the stop of the session
      - +1.6 / +231.7 placed; -53.6 / +235.8 after the tree (plane ingress 3's ``row_take`` to
        ``beat_valid``, two wires of 124 and 107 ps)
      - 0 placed; -1,534 after the tree
@@ -783,6 +785,18 @@ scripts that the run used.
      - not routed
      - 56,132 um2 of cells placed, 57,915 after the tree; the tree stage's first run stopped at its
        last legalization (DPL-0036 on one slew repair buffer, mended in f5a5eac)
+     - L in 429.8 x 224.91 um
+   * - RTL repairs, trial t6, top
+     - t4's RTL and slice views, with the soft blockage between S2 and S3 (37556d1), floorplan to the
+       repair at global route, 6 threads; stopped there for the release build
+     - ``wagga_sb``
+     - repair at global route (stopped)
+     - -34.2 / +228.8 placed; -43.9 / +197.5 after the tree
+     - -35.8 placed; -47.8 after the tree
+     - +10.0 / -38.7 placed; +11.0 / +8.4 after the tree
+     - 16 gcell edges after 30 iterations (t4: 371)
+     - not routed
+     - 493 nets across S2 within its height (t4: 684); the channel between S2 and S3 holds no register
      - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
