@@ -798,6 +798,45 @@ scripts that the run used.
      - not routed
      - 493 nets across S2 within its height (t4: 684); the channel between S2 and S3 holds no register
      - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r4, top
+     - r4's checkout pulled to 522dcad (with the soft blockage), on r4's routed slice, make top-final,
+       14 threads, started 09:52
+     - ``wagga_sb``
+     - repair at global route (ended by the stop of the session, whose machine was then replaced)
+     - SS only: +72.4 placed; -60.5 after the tree (channel port 0's ``read_select`` to
+       ``stage_fields``); -295.7 at global route before repair
+     - -558 after the tree
+     - FF -35.8 placed; -10.1 / -31.0 after the tree; FF -153.9 at global route before repair
+     - 71 gcell edges at the 30th iteration; the final report listed 708 edges, most at x 225 to 275 um
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r5, slice
+     - a clean clone of 3950ea2 with an empty build folder, make slice-final, 8 threads, 15:02 to 15:53;
+       then the sign-off run (``-j 2``, 30 minutes)
+     - ``wsb_slice``
+     - sign-off run: SIGNOFF OPEN, every check but ir passed (``runs/excerpts/slice-signoff-r5.txt``)
+     - +8.2 / +209.7 (sign-off), as r4's
+     - 0 after the ECO stage
+     - +32.8 / +12.6 (sign-off)
+     - not read
+     - 14,009 router violations after the first detailed-route iteration and 0 at the 20th, as r4's
+       second run; DRC and LVS pass
+     - the same figures as r4's slice in runs/signoff.csv; scan: 4 chains, 5,849 flops flushed
+     - 88.56 x 99.36 um
+   * - RTL repairs, trial t7, top
+     - 3950ea2 on release build r5's slice views of its tree stage (``SLICE_VIEW_STAGE=cts``), floorplan
+       to global route, 6 threads; stopped at the repair at global route for the release build
+     - ``wagga_sb``
+     - global route (stopped in its repair)
+     - +34.4 / +244.1 placed; -26.0 / +229.9 after the tree
+     - 0 placed; -44.9 after the tree
+     - +9.8 / -39.4 placed; +12.3 / +7.0 after the tree
+     - 30 gcell edges after 30 iterations, each over by one track, 27 of them in the band above S2
+       (x 240 to 290 um, y 101 to 119 um)
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
