@@ -145,7 +145,24 @@ edges, at the north-west corner of S2 where the hub meets the band, and the tree
 at SS (TNS -47.8 ps, against -1,534 ps on t4) and hold +11.0 ps at SS and +8.4 ps at FF. Trial t6 was
 stopped in its repair at global route, so that the release build's top could have the cores.
 
-TOP_RELEASE_PLACEHOLDER
+Release build r4's top (its checkout pulled to 522dcad, on r4's routed slice, 14 threads) read
++72.4 ps at SS placed and -60.5 ps after the tree (TNS -558 ps, channel port 0's ``read_select`` to
+``stage_fields``). Its global route ended its 30 iterations with 71 overflowing gcell edges, most of
+them between x 225 and 275 um, and read -295.7 ps at SS and -153.9 ps of hold at FF before the
+repair. It was in that repair when the session stopped, and the machine was then replaced, so its
+build folder is gone.
+
+Release build r5 is a clean clone of 3950ea2 with an empty build folder. Its slice, made at 8
+threads as r4's was, repeated r4's second run exactly: 14,009 router violations after the first
+detailed-route iteration and 0 at the 20th, and the same sign-off figures in ``runs/signoff.csv``.
+Synthesis to the views took 51 minutes (15:02 to 15:53). The sign-off run gives SIGNOFF OPEN with only
+the static drop open (``runs/excerpts/slice-signoff-r5.txt``), and ``make check-scan-slice`` flushed
+4 chains of 5,849 flops. Trial t7 ran the top on r5's slice views of the tree stage at 6 threads
+beside the slice's routing: -26.0 ps at SS and +7.0 ps of hold at FF after the tree, and global
+route ended with 30 gcell edges each over by one track, 27 of them in the band above S2 (x 240 to
+290 um, y 101 to 119 um). It was stopped there, so that the release build's top could have the cores.
+r5's top runs at 12 threads on r5's routed slice: +63.0 ps at SS placed, and -14.2 ps at SS with hold
++11.5 ps at SS and +2.2 ps at FF after the tree.
 
 What was run
 ------------

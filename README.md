@@ -20,90 +20,47 @@ slice budgets fail. Every open item stands in `signoff/pending` with its figure 
 
 ## Status
 
-The RTL has changed since release 1.0, and no layout of the top has been built with it yet.
-An acknowledgement of a channel tag whose request had not yet left on `chN_req` was accepted and
-committed the request early. The channel port now marks each acknowledgement with whether its tag
-is outstanding on the pins (the slice's new input `cmt_outstanding`), and the slice drops and counts
-every other one. A park decided in the cycle after a release or a timeout freed a hold-buffer entry
-was refused as if the buffer were full, and the freed entry is now loaded at once. Each plane
-steered its headers in order of arrival, so a header waiting for one slice held back the others,
-and the ingress now steers out of order from a four-entry steering buffer. The bench run
-`stray_ack_hold_free` fails on the old RTL and passes on the new. The workload now sends evenly
-hashed traffic (each header's slice random), and on it the block misses the throughput target:
-1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of
-the ingress (`runs/rtl-repairs.rst`). Flat timing now derates the register files by 10%, as the
-slice does. Release build r4, a clean clone of this RTL, had its slice in detailed route at one
-router violation after 43 iterations when this was written, and its top had not started. A trial of
-the top on r4's slice views of the tree stage (trial t4) met setup at placement, read -53.6 ps at SS
-after the tree, and ended global route with 371 overflowing gcell edges over the hub west of S2 and
-S2's west half, against 20 on release build r2's top, for a cause not yet found.
+Neither level of this RTL is signed off. Since release 1.0 four faults are mended. An
+acknowledgement of a channel tag whose request had not yet left on `chN_req` was accepted and
+committed the request early: the channel port now marks each acknowledgement with whether its tag is
+outstanding on the pins (the slice's input `cmt_outstanding`), and the slice drops and counts every
+other one. A park decided in the cycle after a release or a timeout freed a hold-buffer entry was
+refused as if the buffer were full: the freed entry is now loaded at once. Each plane steered its
+headers in order of arrival, so a header waiting for one slice held back the others: the ingress now
+steers out of order from a four-entry steering buffer. Flat timing derates the register files by
+10%, as the slice does. The bench run `stray_ack_hold_free` fails on the old RTL and passes on the
+new. On evenly hashed traffic (each header's slice random) the block misses the throughput target,
+1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of the
+ingress; the miss stands in `signoff/pending` (`runs/rtl-repairs.rst`).
 
-Release 1.0 (commit 9efd5ee) comes from the release build (run r1): a clean clone with an empty build folder, in
-which `make signoff` built both levels, ran the sign-off command and the own checks, and wrote the
-hand-off views. The build ran in two sessions (`doc/release.rst` gives each part's commit and wall
-time). The top's open items have three causes, measured on this build (`runs/closure-seventh.rst`).
-Global route estimates 14 to 18% less capacitance on the top's long nets than the routed
-extraction, so the repair at global route buffers for lighter wires than it gets. The tree builder
-spreads some of the top's clock nets over 300 um (one net of top tap 2 makes both the worst setup
-and the worst hold path). The slice's timing view carries no transition limit, so the top leaves
-long nets into the slices unbuffered, and flat timing reads 564.0 ps worse than the top's own view.
-
-Since release 1.0 the flow has changed, and no build of both levels has run with the changes yet.
-The slice grid joins each register file bar with one via, whose M4 pad is no longer 0.096 um tall
-(M4.W.3). The slice's views give every input pin a 320 ps transition limit, and on a trial placement
-of the top no slice input pin is over it (1,350 of 2,200 on the release build's). Placement
-legalizes further out, because repair then placed a buffer over a plane buffer. Global route at the
-top scales the wire capacitance to the extraction. The slice's tree stage orders its scan chains by
-clock branch, and its routing stage repairs hold with the smallest delay cell, which took the slice's
-hold cells after the repair at global route from 12.24% to 8.65% of its cell area in a trial. At the
-top, the floorplan fixes the channel ports' queue control in the hub west of S2, where their loop
-through the plane buffers' arbiters closes. The tree stage splits every clock gate whose registers
-span more than 50 um, hangs the sinks in the channels between the slices on taps of their own, and
-estimates the clock wires with the routed top's capacitance. In trials of the top on the release's
-slice, global route before repair read -73.1 ps of setup with the registers' clock arrivals within
-86 ps (trial gsplit), against -368.1 ps and 209 ps with the flow as it was before these changes
-(trial base).
-The slice of release build r2, built from a clean clone with these changes, passes every sign-off
-check but the static drop: 0.535% at its hold payload register file against 0.5%, since the via
-change for M4.W.3 left one cut at each register file crossing. Three cuts there read 0.34% on the
-same database, but the slice built with them (release build r3) did not route clean at the extra
-pads, so the grid keeps one cut and the drop stays open. Its hold cells
-are 8.65% of its cell area (13.17% in release 1.0).
-`runs/closure-seventh.rst` and `runs/closure-eighth.rst` give the trials.
-On r2's top at global route every late register hung on top tap 2, whose tree the tree builder
-spread over the hub west of S2, the band above it and the strip under it (536 to 915 ps against 456
-to 567 ps for the other taps). The tree stage now gives the hub and the strip a tap of their own,
-repairs slew on 1.4 times the signal wire capacitance, and the routing stage's incremental route runs
-no congestion iterations during repair, which took `repair_design` at global route from over 44
-minutes to 172 s in a trial. With these, r2's top met setup (+0.7 ps) and hold (+10.0 ps) at global
-route after repair, and then stopped in legalization (DPL-0036, now fixed). Run again with the fix
-(b1f6eaa, 14 threads), it routed to 0 violations in 17 iterations (1 h 25 min), read -99.1 ps of
-setup at SS and -12.6 ps of hold at FF on its own extraction, and +8.5 ps of setup after the ECO
-stage's threshold swaps. Its top registers arrive 506.3 to 601.8 ps at SS and the slice pins within
-3.3 ps of each other (r1, flat: 436.9 to 680.0 ps). The sign-off's slack check passes setup at
-every corner there and misses hold at FF by 5.6 ps at 15 endpoints, and 129 pins exceed the slew
-limit at SS (r1: setup -154.1 ps, hold -56.2 ps, 392 pins). Its port skew passes (50.2 ps at SS)
-and 5 register clock pins exceed the clock slew limit at TT (r1: 584); the sign-off has not been run
-on it in full.
-`runs/closure-ninth.rst` gives the figures.
+Release build r5, a clean clone of 3950ea2 with an empty build folder, lays out this RTL. Its slice
+(8 threads) gives `SIGNOFF OPEN wsb_slice`: 25 checks pass and only the static drop is open, 0.535%
+at a hold payload register file against 0.5%, since the slice grid joins each register file bar with
+one via to keep the top clear of M4.W.3 (`signoff/pending`). Its top was routing when this was
+written (12 threads; -14.2 ps of setup at SS after the tree), so the top's rows of the table below
+and its pending rows still give earlier builds, each named there. The flow changes since release 1.0
+and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
+and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the slice views' 320 ps
+transition limit, a soft blockage over the channel between S2 and S3, and a hold stage at the top
+that swaps thresholds on paths short of hold at FF (`make top-hold`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, evenly hashed (each header's slice random), half writes | at least 1,980 headers per 1,000 cycles | misses: 1,900 at the lowest of seeds 1 to 8 (1,900 to 1,939); with the slices taken in turn (`+slices=in_turn`, not evenly hashed) 1,980 to 1,992 at seeds 1 to 16 | bench `workload`, ffe12c9 (Verilator) |
-| Latency of a request in sequence | at most 9 cycles | read 9, write 9 | release build r1, 560d7b0 |
-| Bench runs | all pass on RTL and both netlists | RTL 15 of 15 bench items (12 runs); gate-level not yet run on this RTL (release 1.0: 22 of 22 items at each level) | `make bench` on a5c27fc; release build r1, 560d7b0 |
-| Coverage | at least 90% of lines and branches | top 100% and 100% (953 lines, 351 branches) | `signoff --only design,bench,coverage,mutants` on a5c27fc |
-| Mutants caught | at least 85% | top 93.3% (28 of 30); two survivors (the tracker's reset value of its commit tag, and an inverted clock at one hold-tag gate) show nothing at the ports for any input the interface allows, none proved equivalent | as for coverage; `doc/testplan.rst` |
-| Setup at SS and FF, 5% OCV | met, per level and flat | slice +0.8 ps at SS, +198.9 ps at FF; top -154.1 ps at SS (138 endpoints), +193.4 ps at FF; flat -564.0 ps at SS, -104.6 ps at FF | release build r1, 560d7b0 |
-| Hold at SS and FF | met | slice +30.0 ps at SS, +13.1 ps at FF; top -7.3 ps at SS, -56.2 ps at FF; flat the same as the top | release build r1, 560d7b0 |
+| Latency of a request in sequence | at most 9 cycles | read 9, write 9 | the sign-off's bench figures, release build r5's slice, 3950ea2 |
+| Bench runs | all pass on RTL and both netlists | RTL 15 of 15 bench items (12 runs); slice netlist 24 of 24 gate-level items; the top's netlist not yet run on this RTL (release 1.0: 22 of 22 items at each level) | `make bench` on a5c27fc; release build r5's slice, 3950ea2 |
+| Coverage | at least 90% of lines and branches | top 100% and 100% (953 lines, 351 branches); slice 100% and 100% (556 lines, 196 branches, release build r5's sign-off, 3950ea2) | `signoff --only design,bench,coverage,mutants` on a5c27fc |
+| Mutants caught | at least 85% | slice 90% (27 of 30; 19 of 20 of the control logic; the survivors in `doc/testplan.rst`), release build r5's sign-off, 3950ea2; top 93.3% (28 of 30); two survivors (the tracker's reset value of its commit tag, and an inverted clock at one hold-tag gate) show nothing at the ports for any input the interface allows, none proved equivalent | as for coverage; `doc/testplan.rst` |
+| Setup at SS and FF, 5% OCV | met, per level and flat | slice +8.2 ps at SS, +209.7 ps at FF (release build r5, 3950ea2); top and flat not yet measured on this RTL (release 1.0: top -154.1 ps at SS, flat -564.0 ps at SS) | release build r5; release build r1, 560d7b0 |
+| Hold at SS and FF | met | slice +32.8 ps at SS, +12.6 ps at FF (release build r5, 3950ea2); top and flat not yet measured on this RTL (release 1.0: top -56.2 ps at FF) | release build r5; release build r1, 560d7b0 |
 | Insertion delay, skew | at most 600 ps, 100 ps | 436.9 to 680.0 ps at SS, skew 175.9 ps (153.5 ps at FF) | `check-clock-tree` on release build r1, 560d7b0 |
-| Clock slew at register pins | at most 60 ps at TT | slice 29.6 ps; top 315.0 ps (584 of 15,526 pins) | release build r1, 560d7b0 |
-| Port skew | at most 55.6 ps | slice 20.1 ps; top 96.7 ps at SS | release build r1, 560d7b0 |
+| Clock slew at register pins | at most 60 ps at TT | slice 35.7 ps (release build r5); top not yet measured on this RTL (release 1.0: 315.0 ps at 584 of 15,526 pins) | release build r5, 3950ea2; release build r1, 560d7b0 |
+| Port skew | at most 55.6 ps | slice 19.7 ps (release build r5); top not yet measured on this RTL (release 1.0: 96.7 ps at SS) | release build r5, 3950ea2; release build r1, 560d7b0 |
 | Tap spread at SS | at most 20 ps | 1.7 ps (1.5 ps at FF) | `check-clock-tree` on release build r1, 560d7b0 |
 | SLVT share of cells | at most 32% | 8.78% over all levels (top 10.42%, slice 8.00%) | `check-cell-shares` on release build r1, 560d7b0 |
 | Hold-buffer share of cell area | at most 10% | 10.54% over all levels (top 5.66%, slice 13.17%) | `check-cell-shares` on release build r1, 560d7b0 |
-| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice 0.24% (1.68 mV); top 1.26% (8.79 mV) | release build r1, 560d7b0 |
-| DRC, LVS, router violations | none | slice: DRC pass (36 of 90 windows drawn), LVS pass, 0 router violations; top: 296 markers of M4.W.3 (198 of 989 windows drawn), LVS pass, 0 router violations | release build r1, 560d7b0 |
+| Static IR drop | at most 2% (0.5% slice, 1.5% top) | slice misses: 0.535% (3.75 mV, release build r5); top not yet measured on this RTL (release 1.0: 1.26%, 8.79 mV) | release build r5, 3950ea2; release build r1, 560d7b0 |
+| DRC, LVS, router violations | none | slice: DRC pass (36 of 90 windows drawn), LVS pass, 0 router violations (release build r5); top not yet measured on this RTL (release 1.0: 296 markers of M4.W.3, LVS pass, 0 router violations) | release build r5, 3950ea2; release build r1, 560d7b0 |
 | Slice budgets, flat | flat timing agrees with them | every group met but the arrivals (-564.0 ps at SS) | `check-slice-budgets` on release build r1, 560d7b0 |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 61.6% on the final layout with the slices counted by their contents (77.5% as blocks) | `doc/floorplan.rst`; `check-outline` on release build r1, 560d7b0 |
 | Plain channels between slices | at most 12 um | 12.0 um | `make top-check` on run s9's placement, 2233c5a (the same floorplan) |
@@ -118,14 +75,14 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 1,600 s on 15 cores in its last run (95d5d67), beside a slice's detailed route and a top's repair at global route |
+| `make ci` | the test command: every check that runs on a landing (below), 894 s on 15 cores in its last run (3950ea2), on a clean clone with an empty HOME |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
 | `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final` | the slice's clock tree, routing, ECO on the routed database (SLVT swaps on setup paths, tie cells for loads near the slew limit), and final database, netlist, GDS and views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) |
-| `make top-cts`, `make top-route`, `make top-eco`, `make top-final` | the top's H-tree and local trees, routing, ECO as at the slice, and final database (from the ECO stage), netlist and GDS with the slices merged |
-| `make top-repair` | a trial stage outside the chain: repair of slew, capacitance, setup and hold on the routed top's extraction, with every signal net then routed again from its guides (on release build r1 it made setup worse, -257.1 against -154.1 ps) |
+| `make top-cts`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top's H-tree and local trees, routing, ECO as at the slice, the hold stage (threshold swaps on paths short of hold at FF, keeping 20 ps of setup), and final database (from the hold stage), netlist and GDS with the slices merged |
+| `make top-repair` | a trial stage outside the chain, kept for the record and run last on release build r1's top (scripts of 8648196): repair of slew, capacitance, setup and hold on the routed top's extraction, with every signal net then routed again from its guides (there it made setup worse, -257.1 against -154.1 ps) |
 | `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, the project's own checks and `make handoff`; prints its wall time (outside CI; about 6 h 10 min at 6 threads for the slice and 10 for the top, release build r1) |
 | `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`), outline (`check-outline`) and the top's floorplan and scan check on its placement (`top-check`); see `checks/README.rst` and `checks/measures.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases and sign-off outputs, with a manifest; also the last step of `make signoff` |
@@ -161,7 +118,7 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/release.rst` | release 1.0: contents, the release build, its verdicts and the open items |
 | `runs/runs.rst` | the table of runs and their records |
 | `runs/closure-eighth.rst` | the eighth pass: the top's long paths, its clock at global route, the channel ports' queue control, and the slice's hold cells |
-| `runs/rtl-repairs.rst` | the RTL repairs after release 1.0 (stray acknowledgements, parks after a free, steering out of order), the throughput on evenly hashed traffic, the flat derate, and release build r4 |
+| `runs/rtl-repairs.rst` | the RTL repairs after release 1.0 (stray acknowledgements, parks after a free, steering out of order), the throughput on evenly hashed traffic, the flat derate, and release builds r4 and r5 |
 | `runs/closure-ninth.rst` | the ninth pass: top tap 2's tree and the hub tap, global route's wire capacitance, the repair at global route, and the three-cut slice grid |
 | `runs/closure-seventh.rst` | the seventh pass: the release build's end, global route against the extraction, the long clock nets |
 | `runs/closure-sixth.rst` | the sixth pass: DRC causes, tie cells, setup repair at the tree, the repair stage and the release build |
