@@ -75,7 +75,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 894 s on 15 cores in its last run (3950ea2), on a clean clone with an empty HOME |
+| `make ci` | the test command: every check that runs on a landing (below), 1,177 s on 15 cores in its last run (3d1eae2), on a clean clone with an empty HOME, beside a top's global route and repair at 12 threads |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
