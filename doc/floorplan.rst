@@ -246,7 +246,11 @@ channel port 3's issue queue, whose wires crossed S2 as well: 684 nets had pins 
 of S2 within its height, and global route ended its 30 iterations with 371 overflowing gcell edges,
 358 of them over the hub and S2's west half. With the blockage (trial t6, the same RTL and slice
 views) 493 nets cross there, and global route ended with 16, at the north-west corner of S2
-where the hub meets the band, as on release build r2's top (14 to 20).
+where the hub meets the band, as on release build r2's top (14 to 20). On the routed slice's views
+the same floorplan ended global route with 71 edges at the 30th iteration (release build r4, 14
+threads) and with a total overflow of 326 tracks over S2's west half and the band above it (release
+build r5, 12 threads), and 50 iterations did not converge r5's (``runs/rtl-repairs.rst``), so the
+room for wires that run east and west over S2 stays short.
 
 Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the
 grant in the same cycle, and the placer puts the arbiters in the hub west of S2. The floorplan

@@ -161,8 +161,25 @@ the static drop open (``runs/excerpts/slice-signoff-r5.txt``), and ``make check-
 beside the slice's routing: -26.0 ps at SS and +7.0 ps of hold at FF after the tree, and global
 route ended with 30 gcell edges each over by one track, 27 of them in the band above S2 (x 240 to
 290 um, y 101 to 119 um). It was stopped there, so that the release build's top could have the cores.
-r5's top runs at 12 threads on r5's routed slice: +63.0 ps at SS placed, and -14.2 ps at SS with hold
-+11.5 ps at SS and +2.2 ps at FF after the tree.
+r5's top (make top-final, 12 threads, on r5's routed slice, from 15:55) read +63.0 ps at SS placed,
+and -14.2 ps at SS with hold +11.5 ps at SS and +2.2 ps at FF after the tree (16:17). Its global
+route counted 568, 291, 101, 85 and 72 overflowing gcell edges at the 5th to the 25th iteration and
+694 at the 30th, and ended (16:48, 30 minutes) with a total overflow of 326 tracks: 208 on M6, 65 on
+M2 and 51 on M4. Of the 308 edges in its final report, 157 lie over S2 (x 237 to 290 um, most in
+rows at y 34.8, 39.3, 43.9, 46.7, 48.5, 53.0, 89.5, 94.1 and 98.6 um) and 122 in the band above it,
+and 148 of the 157 have a capacity of 4 tracks, M6 alone. Before repair it read -229.9 ps at SS
+(TNS -7,363 ps) and hold -90.4 ps at SS and -107.8 ps at FF. The repair took 1,029 buffers for 562
+slew violations in ``repair_design`` (55 minutes), setup at SS to +1.2 ps, and hold at FF from
+-107.8 ps at 1,003 endpoints to -61.1 ps (TNS -185.0 ps) with 53 hold buffers before it stopped
+short of its margin (RSZ-0064). The incremental route of the repaired nets then read -238.4 ps at SS
+(TNS -665.6 ps) and -63.3 ps of hold at FF, and detailed route began at 19:13 with 48,445 violations
+after its first iteration, using 36 GB of the machine's 47. Counted on the tree-stage databases, r5 and t7 have as many nets
+across S2 within its height (476 and 470, all but a few to S3's pins) and between the hub west of S2
+and the band above it (193 and 209), so the count of crossings does not tell them apart. A probe ran
+the same global route on r5's tree-stage database with 60 iterations allowed: it repeated the first
+30 (72 edges at the 25th, 694 at the 30th) and then read 409, 557, 350 and 456 at the 35th to the
+50th, where it was stopped to give r5's detailed route the memory, so more iterations do not
+converge it.
 
 What was run
 ------------

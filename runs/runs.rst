@@ -837,6 +837,22 @@ scripts that the run used.
      - not routed
      - not counted
      - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r5, top
+     - r5's clean clone of 3950ea2 on its routed slice, make top-final, 12 threads, from 15:55
+     - ``wagga_sb``
+     - detailed route (running when recorded)
+     - +63.0 / +268.2 placed; -14.2 / +211.0 after the tree; -229.9 / +223.7 at global route before
+       repair; +1.2 at SS after its setup repair; -238.4 / +169.2 after the incremental route
+     - 0 placed; -14.2 after the tree; -7,362.7 at global route before repair; -665.6 after the
+       incremental route
+     - +9.9 / -35.7 placed; +11.5 / +2.2 after the tree; -90.4 / -107.8 at global route before repair;
+       FF -61.1 (TNS -185.0) after its hold repair (53 hold buffers, RSZ-0064); +7.5 / -63.3 after the
+       incremental route
+     - 694 gcell edges at the 30th iteration (72 at the 25th); final report: total overflow 326 tracks
+       (M6 208, M2 65, M4 51), 157 edges over S2's west half and 122 in the band above S2
+     - 48,445 router violations after the first detailed-route iteration
+     - 1,029 buffers for 562 slew violations at global route
+     - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,

@@ -36,9 +36,13 @@ ingress; the miss stands in `signoff/pending` (`runs/rtl-repairs.rst`).
 Release build r5, a clean clone of 3950ea2 with an empty build folder, lays out this RTL. Its slice
 (8 threads) gives `SIGNOFF OPEN wsb_slice`: 25 checks pass and only the static drop is open, 0.535%
 at a hold payload register file against 0.5%, since the slice grid joins each register file bar with
-one via to keep the top clear of M4.W.3 (`signoff/pending`). Its top was routing when this was
-written (12 threads; -14.2 ps of setup at SS after the tree), so the top's rows of the table below
-and its pending rows still give earlier builds, each named there. The flow changes since release 1.0
+one via to keep the top clear of M4.W.3 (`signoff/pending`). Its top (12 threads) read -14.2 ps of setup
+at SS after the tree, but its global route did not converge: a total overflow of 326 tracks was
+left over the west half of S2, where M6 alone carries the wires that run east and west, and in the
+band above S2. After the repair at global route it read -238.4 ps of setup at SS and -63.3 ps of
+hold at FF, and it was in detailed route when this was written, so the top of this RTL is neither
+routed nor signed off, and the top's rows of the table below and its pending rows still give
+earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
 and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
 and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the slice views' 320 ps
 transition limit, a soft blockage over the channel between S2 and S3, and a hold stage at the top
