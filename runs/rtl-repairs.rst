@@ -157,7 +157,12 @@ threads as r4's was, repeated r4's second run exactly: 14,009 router violations 
 detailed-route iteration and 0 at the 20th, and the same sign-off figures in ``runs/signoff.csv``.
 Synthesis to the views took 51 minutes (15:02 to 15:53). The sign-off run gives SIGNOFF OPEN with only
 the static drop open (``runs/excerpts/slice-signoff-r5.txt``), and ``make check-scan-slice`` flushed
-4 chains of 5,849 flops. Trial t7 ran the top on r5's slice views of the tree stage at 6 threads
+4 chains of 5,849 flops.
+
+.. image:: slice_r5.png
+   :alt: release build r5's routed and filled slice (scripts/layout_picture.py)
+
+Trial t7 ran the top on r5's slice views of the tree stage at 6 threads
 beside the slice's routing: -26.0 ps at SS and +7.0 ps of hold at FF after the tree, and global
 route ended with 30 gcell edges each over by one track, 27 of them in the band above S2 (x 240 to
 290 um, y 101 to 119 um). It was stopped there, so that the release build's top could have the cores.
