@@ -177,8 +177,8 @@ and 148 of the 157 have a capacity of 4 tracks, M6 alone. Before repair it read 
 slew violations in ``repair_design`` (55 minutes), setup at SS to +1.2 ps, and hold at FF from
 -107.8 ps at 1,003 endpoints to -61.1 ps (TNS -185.0 ps) with 53 hold buffers before it stopped
 short of its margin (RSZ-0064). The incremental route of the repaired nets then read -238.4 ps at SS
-(TNS -665.6 ps) and -63.3 ps of hold at FF, and detailed route began at 19:13 with 48,445 violations
-after its first iteration, using 36 GB of the machine's 47. Counted on the tree-stage databases, r5 and t7 have as many nets
+(TNS -665.6 ps) and -63.3 ps of hold at FF, and detailed route began at 19:13, using 36 GB of the machine's 47, with 48,445, 11,118, 8,716
+and 2,209 violations after its first four iterations (20:25), when this was recorded. Counted on the tree-stage databases, r5 and t7 have as many nets
 across S2 within its height (476 and 470, all but a few to S3's pins) and between the hub west of S2
 and the band above it (193 and 209), so the count of crossings does not tell them apart. A probe ran
 the same global route on r5's tree-stage database with 60 iterations allowed: it repeated the first

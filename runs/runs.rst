@@ -850,7 +850,8 @@ scripts that the run used.
        incremental route
      - 694 gcell edges at the 30th iteration (72 at the 25th); final report: total overflow 326 tracks
        (M6 208, M2 65, M4 51), 157 edges over S2's west half and 122 in the band above S2
-     - 48,445 router violations after the first detailed-route iteration
+     - 48,445, 11,118, 8,716 and 2,209 router violations after the first four detailed-route iterations
+       (19:13 to 20:25)
      - 1,029 buffers for 562 slew violations at global route
      - L in 429.8 x 224.91 um
 

@@ -40,7 +40,7 @@ one via to keep the top clear of M4.W.3 (`signoff/pending`). Its top (12 threads
 at SS after the tree, but its global route did not converge: a total overflow of 326 tracks was
 left over the west half of S2, where M6 alone carries the wires that run east and west, and in the
 band above S2. After the repair at global route it read -238.4 ps of setup at SS and -63.3 ps of
-hold at FF, and it was in detailed route when this was written, so the top of this RTL is neither
+hold at FF, and it was in detailed route when this was written (2,209 violations after the fourth iteration), so the top of this RTL is neither
 routed nor signed off, and the top's rows of the table below and its pending rows still give
 earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
 and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
