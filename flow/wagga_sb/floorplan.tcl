@@ -43,8 +43,13 @@ set block [ord::get_db_block]
 # Each origin is on the 48 nm track grid of M4 and M5, so the slice pins land on top-level tracks.
 place_macro -macro_name u_slice0 -location {10.176 122.592} -orientation R0
 place_macro -macro_name u_slice1 -location {110.736 122.592} -orientation R0
-place_macro -macro_name u_slice2 -location {237.6 5.976} -orientation MX
-place_macro -macro_name u_slice3 -location {338.16 5.976} -orientation MX
+# S2 and S3 stand on the south edge of the core, so the band above them holds all the room that
+# the east slices leave. S3's 460 arrival nets and the hub's nets to the band and to channel ports 2
+# and 3 pass there or over S2, where M6 alone runs east and west. With the east slices 4.9 um higher
+# and a strip under them, global route overflowed over S2's west half and the band (release build
+# r5); on the flush slices, trial t8 ended with 11 overflowing edges against 21 on the same views.
+place_macro -macro_name u_slice2 -location {237.6 1.08} -orientation MX
+place_macro -macro_name u_slice3 -location {338.16 1.08} -orientation MX
 
 # Plane buffers
 # Two facing pairs, MY then R0, each pair sharing a 12 um access channel. They stand on the south
@@ -127,10 +132,12 @@ foreach port {2 3} from [list [expr {$notch_x + 1}] [expr {$notch_x + $span / 2}
   place_edge_pins $ports M5 north $notch_y $from [expr {$from + $span / 2 - 1}]
 }
 
-# South edge: test and reset between the plane buffers and the clock, AHB-Lite east of it, below the register block
-place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*] rst_n}] M5 south 0 203 221
+# South edge: test, reset and the AHB-Lite inputs between the plane buffers and the clock, the AHB-Lite
+# outputs between the clock and S2
+# S2 stands on the south edge, so no pin can lie under it.
+place_edge_pins [port_names {scan_en test_mode scan_in[*] scan_out[*] rst_n ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] M5 south 0 202.5 222.5
 place_pin -pin_name clk -layer M5 -location [list 223.548 0.042] -pin_size {0.024 0.084}
-place_edge_pins [port_names {ahb_*}] M5 south 0 229 305
+place_edge_pins [port_names {ahb_hreadyout ahb_hresp ahb_hrdata[*]}] M5 south 0 224.5 236.5
 
 # Keep-outs
 # Rows stop 2 um short of every macro, and no cell is placed within 2 um of one.
