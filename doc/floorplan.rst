@@ -109,9 +109,9 @@ The box is set by what has to fit:
      - 14 + 4 x 33.25 + 12 + 4 + 12 + 34 = 209 um
      - 223.56 um
    * - south band, under the notch
-     - S2, 12 um channel, S3, ch2 and ch3 strip above them
-     - 99.36 + 13.5 um high
-     - 118.8 um
+     - S2, 12 um channel, S3, ch2 and ch3 band above them
+     - 99.36 + 2 + 15.3 um high
+     - 117.72 um (118.8 um less the pin margin)
 
 Slice floorplan
 ---------------
@@ -202,11 +202,11 @@ on a real L, not on a rectangle with the notch blocked.
      - R0
      - north-west arm
    * - ``u_slice2``
-     - 237.6, 5.976
+     - 237.6, 1.08
      - MX
      - band under the notch
    * - ``u_slice3``
-     - 338.16, 5.976
+     - 338.16, 1.08
      - MX
      - band under the notch
    * - plane buffer 0
@@ -230,7 +230,9 @@ The slices are 12 um apart in each pair, and the plane buffers form two facing p
 access channel each. S2 and S3 are mirrored about the x axis, so all four slice clock pins face the
 boundary between the arm and the band. Each slice origin lies on the 48 nm track grid of M4 and M5
 (for MX, offset by half a track), so the slice pins land on top-level tracks. Every macro has a
-2 um keep-out for cells.
+2 um keep-out for cells. S2 and S3 stand on the core's south edge, so the band above them, where
+channel ports 2 and 3 sit and where S3's arrival nets and the hub's nets to the band pass, has
+15.3 um of rows and no strip is left under them.
 
 The regions follow the data flow. The plane ingress units sit in a 40 um region along the west edge
 below the notch line, next to their pins and west of the plane buffers, which stand on the south
@@ -247,10 +249,10 @@ of S2 within its height, and global route ended its 30 iterations with 371 overf
 358 of them over the hub and S2's west half. With the blockage (trial t6, the same RTL and slice
 views) 493 nets cross there, and global route ended with 16, at the north-west corner of S2
 where the hub meets the band, as on release build r2's top (14 to 20). On the routed slice's views
-the same floorplan ended global route with 71 edges at the 30th iteration (release build r4, 14
-threads) and with a total overflow of 326 tracks over S2's west half and the band above it (release
-build r5, 12 threads), and 50 iterations did not converge r5's (``runs/rtl-repairs.rst``), so the
-room for wires that run east and west over S2 stays short.
+that floorplan, with the east slices 4.9 um higher, ended global route with a total overflow of 326
+tracks over S2's west half and the band above it (release build r5, 12 threads). With S2 and S3 on
+the south edge, release build r6's global route on the routed slice's views ended with 12 edges,
+each over by one track, all in the band above S2 (``runs/rtl-repairs.rst``).
 
 Each channel port's queue head asks the plane buffers' arbiters for a write's line and pops on the
 grant in the same cycle, and the placer puts the arbiters in the hub west of S2. The floorplan
@@ -327,15 +329,17 @@ registers, and each unnamed gate joins the unit that most of its neighbours belo
    * - notch, south-facing (y = 118.8)
      - M5
      - ``ch2_*`` (west half), ``ch3_*`` (east half)
-   * - south, x 203 to 221
+   * - south, x 202.5 to 222.5
      - M5
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``rst_n``, then the AHB-Lite inputs
+       (``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+       ``ahb_hready``)
    * - south, x = 223.548
      - M5
      - ``clk``
-   * - south, x 229 to 305
+   * - south, x 224.5 to 236.5
      - M5
-     - ``ahb_*``
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
 
 Clocking
 --------
@@ -386,7 +390,7 @@ it reads:
    * - ``hub_tap``
      - BUFx12f
      - 2.6 um below ``htree_hub``, at the top of the hub
-     - ``hub_clk``, the local trees of the sinks in the hub west of S2 and the strip under S2 and S3
+     - ``hub_clk``, the local trees of the sinks in the hub west of S2
 
 The four taps are balanced by construction. The clock pins of S0 and S1 face south and those of S2
 and S3 face north, so they lie in two rows on either side of the boundary between the arm and the
@@ -405,8 +409,8 @@ driver's gcell row and a branch on M7 to each pin's row, with a via stack over e
 router keeps the H-tree on the two top layers. It prints the layers of the new guides.
 
 The script then hangs every top register and clock gate that stands in a channel between two slices
-on that channel's tap, every one in the hub between plane buffer 3 and S2 (below S2's north edge) or
-in the strip under S2 and S3 on the hub tap, and every other one on its nearest top tap. On release
+on that channel's tap, every one in the hub between plane buffer 3 and S2 (below S2's north edge)
+on the hub tap, and every other one on its nearest top tap. On release
 build r2, whose top tap 2 fed the hub, the strip and the band above S2 together, the tree builder put
 that tap's first buffers in the hub, and at global route its 2,279 registers arrived 536 to 915 ps
 at SS against 456 to 567 ps for every other tap (``runs/closure-ninth.rst``). It fixes the H-tree's buffers in

@@ -89,15 +89,20 @@ the second pass's hand-off LEF.
    * - south (y = 0)
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``rst_n``
-     - x 203 to 221
+     - x 202.6 to 211.5
+   * - south (y = 0)
+     - M5
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+       ``ahb_hready``, 52 pins
+     - x 211.6 to 222.4
    * - south (y = 0)
      - M5
      - ``clk``
      - x 223.55
    * - south (y = 0)
      - M5
-     - ``ahb_*``, 86 pins
-     - x 229.5 to 304.6
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``, 34 pins
+     - x 224.7 to 236.3
 
 The north edge of the arm and the east edge of the band carry no pins.
 

@@ -186,6 +186,56 @@ the same global route on r5's tree-stage database with 60 iterations allowed: it
 50th, where it was stopped to give r5's detailed route the memory, so more iterations do not
 converge it.
 
+East slices on the south edge
+-----------------------------
+
+The machine was replaced before r5's top finished, so its build folder is gone. The cause of r5's
+overflow is the room for wires that run east and west between the hub and the channel between S2
+and S3: over S2 only M6 does, and the band above S2 and S3 had 10.4 um of rows, while 2.9 um of rows
+lay in a strip under the east slices, away from those wires. The
+floorplan now places S2 and S3 on the core's south edge (y 1.08 um in place of 5.976, the same track
+offset), so the band above them has 15.3 um of rows, and the M6 pairs, which follow the distance
+between the slice rows, stand 11.047 um apart (10.601 before). The AHB-Lite pins that lay under S2
+moved to the south edge between plane buffer 3 and S2 (99244e8).
+
+Both floorplans were tried on release build r6's slice views of its tree stage, with the same
+synthesized top, up to global route with the routing stage's settings and no repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan
+     - Threads
+     - After the tree, SS / hold SS / hold FF (ps)
+     - Overflowing edges at the 5th, 10th, 15th, 20th, 25th and 30th iteration
+     - At the end
+     - Global route, SS before repair (ps)
+   * - t8o
+     - fa7b848 (east slices at y 5.976)
+     - 6
+     - -29.8 / -5.4 / -26.4
+     - 672, 499, 98, 47, 15, 20
+     - 21 (12 in the band above S2, 9 over S2)
+     - -154.5 (TNS -4,350)
+   * - t8
+     - 99244e8 (east slices on the south edge)
+     - 4
+     - -9.3 / +15.4 / +8.0
+     - 375, 89, 24, 22, 13, 14
+     - 11 (10 in the band above S2, 1 over S2)
+     - -155.3 (TNS -1,240)
+
+Release build r6 is a clean clone of fa7b848 with an empty build folder, pulled to 99244e8 for the
+top. Its slice (8 threads) repeated r4's and r5's exactly (14,009 router violations after the first
+detailed-route iteration, 0 at the end, the same figures in ``runs/signoff.csv``), and its sign-off
+run gives SIGNOFF OPEN with only the static drop open. Its top (``make top-final``, 12 threads, from
+22:49) read +55.6 ps at SS placed, -34.5 ps at SS with hold +9.9 ps at SS and -7.4 ps at FF after
+the tree, and its global route on the routed slice's views counted 806, 138, 54, 15, 13 and 13
+overflowing edges at the 5th to the 30th iteration and ended with 12, each over by one track, all
+in the band above S2 (r5: 694 at the 30th iteration and 326 tracks at the end). Before repair it read
+-180.5 ps at SS (TNS -16,846 ps) and hold -53.0 ps at SS and -46.9 ps at FF.
+
 What was run
 ------------
 

@@ -840,7 +840,8 @@ scripts that the run used.
    * - RTL repairs, release build r5, top
      - r5's clean clone of 3950ea2 on its routed slice, make top-final, 12 threads, from 15:55
      - ``wagga_sb``
-     - detailed route (running when recorded)
+     - detailed route, ended with its session (349 violations after about nine iterations); the
+       machine was then replaced and the folder is gone
      - +63.0 / +268.2 placed; -14.2 / +211.0 after the tree; -229.9 / +223.7 at global route before
        repair; +1.2 at SS after its setup repair; -238.4 / +169.2 after the incremental route
      - 0 placed; -14.2 after the tree; -7,362.7 at global route before repair; -665.6 after the
@@ -853,6 +854,59 @@ scripts that the run used.
      - 48,445, 11,118, 8,716 and 2,209 router violations after the first four detailed-route iterations
        (19:13 to 20:25)
      - 1,029 buffers for 562 slew violations at global route
+     - L in 429.8 x 224.91 um
+   * - RTL repairs, trial t8o, top
+     - fa7b848 on release build r6's slice views of its tree stage, floorplan to global route with
+       the routing stage's settings and no repair, 6 threads
+     - ``wagga_sb``
+     - global route
+     - +3.8 / +224.1 placed; -29.8 / +220.4 after the tree; -154.5 / +196.9 at global route
+     - 0 placed; -61.1 after the tree; -4,349.9 at global route
+     - +9.8 / -39.0 placed; -5.4 / -26.4 after the tree; -44.0 / -49.6 at global route
+     - 672, 499, 98, 47, 15 and 20 gcell edges at the 5th to 30th iteration, 21 at the end (12 in
+       the band above S2, 9 over S2)
+     - not routed
+     - 53,301 placed
+     - L in 429.8 x 224.91 um
+   * - RTL repairs, trial t8, top
+     - as t8o with S2 and S3 on the core's south edge and the AHB-Lite pins moved (99244e8), 4 threads
+     - ``wagga_sb``
+     - global route
+     - +41.9 / +293.2 placed; -9.3 / +209.8 after the tree; -155.3 / +212.0 at global route
+     - 0 placed; -28.5 after the tree; -1,240.2 at global route
+     - +9.9 / -35.8 placed; +15.4 / +8.0 after the tree; -92.7 / -77.4 at global route
+     - 375, 89, 24, 22, 13 and 14 gcell edges at the 5th to 30th iteration, 11 at the end (10 in
+       the band above S2, 1 over S2)
+     - not routed
+     - not counted
+     - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r6, slice
+     - a clean clone of fa7b848 with an empty build folder, make slice-final, 8 threads, 21:28 to
+       22:27; then the sign-off run (``-j 2``)
+     - ``wsb_slice``
+     - sign-off run: SIGNOFF OPEN, every check but ir passed, the same figures as r4's and r5's in
+       runs/signoff.csv
+     - +8.2 / +209.7 (sign-off)
+     - 0 after the ECO stage
+     - +32.8 / +12.6 (sign-off)
+     - not read
+     - 14,009 router violations after the first detailed-route iteration, 0 at the end; DRC and LVS
+       pass
+     - as r5's slice
+     - 88.56 x 99.36 um
+   * - RTL repairs, release build r6, top
+     - r6's checkout pulled to 99244e8 (S2 and S3 on the south edge), on r6's routed slice, make
+       top-final, 12 threads, from 22:49
+     - ``wagga_sb``
+     - repair at global route (running when recorded)
+     - +55.6 / +299.8 placed; -34.5 / +180.1 after the tree; -180.5 / +225.5 at global route before
+       repair
+     - 0 placed; -65.8 after the tree; -16,846.1 at global route before repair
+     - +10.0 / -35.9 placed; +9.9 / -7.4 after the tree; -53.0 / -46.9 at global route before repair
+     - 806, 138, 54, 15, 13 and 13 gcell edges at the 5th to 30th iteration, 12 at the end, each
+       over by one track, all in the band above S2 (r5: 326 tracks)
+     - not routed
+     - not counted
      - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
