@@ -228,13 +228,36 @@ synthesized top, up to global route with the routing stage's settings and no rep
 
 Release build r6 is a clean clone of fa7b848 with an empty build folder, pulled to 99244e8 for the
 top. Its slice (8 threads) repeated r4's and r5's exactly (14,009 router violations after the first
-detailed-route iteration, 0 at the end, the same figures in ``runs/signoff.csv``), and its sign-off
-run gives SIGNOFF OPEN with only the static drop open. Its top (``make top-final``, 12 threads, from
+detailed-route iteration, 0 at the end, the same figures in ``runs/signoff.csv``). Its sign-off run
+gives SIGNOFF OPEN with only the static drop open (``runs/excerpts/slice-signoff-r6.txt``), and
+``make check-scan-slice`` flushed 4 chains of 5,849 flops. Its top (``make top-final``, 12 threads, from
 22:49) read +55.6 ps at SS placed, -34.5 ps at SS with hold +9.9 ps at SS and -7.4 ps at FF after
 the tree, and its global route on the routed slice's views counted 806, 138, 54, 15, 13 and 13
 overflowing edges at the 5th to the 30th iteration and ended with 12, each over by one track, all
 in the band above S2 (r5: 694 at the 30th iteration and 326 tracks at the end). Before repair it read
 -180.5 ps at SS (TNS -16,846 ps) and hold -53.0 ps at SS and -46.9 ps at FF.
+
+The repair at global route put in 1,228 buffers for 659 slew violations, took setup at SS to three
+endpoints short (all ``scan_out`` ports, which the flow's single mode times at the functional
+clock), and hold from -53.0 ps at 647 endpoints to -1.8 ps with 215 hold buffers (r5: -61.1 ps with
+53). After the route of the repaired nets it read -115.2 ps at SS (TNS -1,938 ps) and hold -3.0 ps at
+SS and -15.0 ps at FF (r5: -238.4 ps, -63.3 ps at FF). The worst paths:
+
+.. code-block:: text
+
+   ahb_hsize[0] -> u_registers.state[2]          -115.2 ps  three HB4xp67 hold buffers (306 ps)
+   plane_unit[0].u_ingress.arrival_hdr[34]
+     -> u_slice3/arr_hdr[17]                      -80.4 ps  540 ps of wire, 1,626 ps of slew at the pin
+   channel_unit[2] issue queue -> channel_unit[1].u_port.issue_credit   -53.8 ps
+
+The AHB-Lite input reaches the register block through three hold buffers that the repair added for
+the fast corner. The net into S3's ``arr_hdr[17]`` and ``arr_hdr[34]`` is driven by a wire buffer at
+the hub's east edge (234.3, 58.1 um), and its global route climbs through the hub on M6 and M7 to the
+band above S2 before it turns east: 134.7 fF, against a slew of under 320 ps on the placement's
+estimate of the same database. So S3's arrival wires still find no room straight over S2. The
+repair ran on the routes from before the final incremental route's congestion iterations, which may
+have lengthened this one; that was not checked. Neither cause has been mended yet. Detailed route began at 01:22 with 51,983 violations after its first iteration (r5:
+48,445).
 
 What was run
 ------------

@@ -885,7 +885,7 @@ scripts that the run used.
        22:27; then the sign-off run (``-j 2``)
      - ``wsb_slice``
      - sign-off run: SIGNOFF OPEN, every check but ir passed, the same figures as r4's and r5's in
-       runs/signoff.csv
+       runs/signoff.csv (``runs/excerpts/slice-signoff-r6.txt``); scan: 4 chains, 5,849 flops flushed
      - +8.2 / +209.7 (sign-off)
      - 0 after the ECO stage
      - +32.8 / +12.6 (sign-off)
@@ -898,15 +898,18 @@ scripts that the run used.
      - r6's checkout pulled to 99244e8 (S2 and S3 on the south edge), on r6's routed slice, make
        top-final, 12 threads, from 22:49
      - ``wagga_sb``
-     - repair at global route (running when recorded)
+     - detailed route (running when recorded)
      - +55.6 / +299.8 placed; -34.5 / +180.1 after the tree; -180.5 / +225.5 at global route before
-       repair
-     - 0 placed; -65.8 after the tree; -16,846.1 at global route before repair
-     - +10.0 / -35.9 placed; +9.9 / -7.4 after the tree; -53.0 / -46.9 at global route before repair
+       repair; -115.2 / +163.0 after the route of the repaired nets
+     - 0 placed; -65.8 after the tree; -16,846.1 at global route before repair; -1,938.2 after the
+       route of the repaired nets
+     - +10.0 / -35.9 placed; +9.9 / -7.4 after the tree; -53.0 / -46.9 at global route before repair;
+       -1.8 after hold repair (215 hold buffers, RSZ-0064); -3.0 / -15.0 after the route of the
+       repaired nets
      - 806, 138, 54, 15, 13 and 13 gcell edges at the 5th to 30th iteration, 12 at the end, each
        over by one track, all in the band above S2 (r5: 326 tracks)
-     - not routed
-     - not counted
+     - 51,983 router violations after the first detailed-route iteration (01:22 to 01:48)
+     - 1,228 buffers for 659 slew violations at global route
      - L in 429.8 x 224.91 um
 
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows

@@ -33,16 +33,20 @@ new. On evenly hashed traffic (each header's slice random) the block misses the 
 1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of the
 ingress; the miss stands in `signoff/pending` (`runs/rtl-repairs.rst`).
 
-Release build r5, a clean clone of 3950ea2 with an empty build folder, lays out this RTL. Its slice
-(8 threads) gives `SIGNOFF OPEN wsb_slice`: 25 checks pass and only the static drop is open, 0.535%
-at a hold payload register file against 0.5%, since the slice grid joins each register file bar with
-one via to keep the top clear of M4.W.3 (`signoff/pending`). Its top (12 threads) read -14.2 ps of setup
-at SS after the tree, but its global route did not converge: a total overflow of 326 tracks was
-left over the west half of S2, where M6 alone carries the wires that run east and west, and in the
-band above S2. After the repair at global route it read -238.4 ps of setup at SS and -63.3 ps of
-hold at FF, and it was in detailed route when this was written (2,209 violations after the fourth iteration), so the top of this RTL is neither
-routed nor signed off, and the top's rows of the table below and its pending rows still give
-earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
+Release build r6, a clean clone of fa7b848 with an empty build folder, lays out this RTL. Its slice
+(8 threads) gives `SIGNOFF OPEN wsb_slice`, with the same figures as r4's and r5's: 25 checks pass and
+only the static drop is open, 0.535% at a hold payload register file against 0.5%, since the slice
+grid joins each register file bar with one via to keep the top clear of M4.W.3 (`signoff/pending`).
+The top of r5 (on the floorplan of release 1.0) left a total overflow of 326 tracks at global route,
+over S2's west half, where M6 alone carries the wires that run east and west, and in the band above
+S2. S2 and S3 now stand on the core's south edge, which gives that band 15.3 um of rows in place of
+10.4, and the AHB-Lite pins that lay under S2 stand between plane buffer 3 and S2 (99244e8). r6's top
+(12 threads, its checkout pulled to 99244e8) ended global route with 12 overflowing edges, each over
+by one track. After the repair at global route it read -115.2 ps of setup at SS (an AHB-Lite input
+through three hold buffers, and S3's arrival wires routed around S2) and -15.0 ps of hold at FF, and
+it was in detailed route when this was written (51,983 violations after the first iteration). So the
+top of this RTL is neither routed nor signed off, and the top's rows of the table below and its
+pending rows still give earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
 and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
 and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the slice views' 320 ps
 transition limit, a soft blockage over the channel between S2 and S3, and a hold stage at the top
@@ -67,7 +71,7 @@ that swaps thresholds on paths short of hold at FF (`make top-hold`).
 | DRC, LVS, router violations | none | slice: DRC pass (36 of 90 windows drawn), LVS pass, 0 router violations (release build r5); top not yet measured on this RTL (release 1.0: 296 markers of M4.W.3, LVS pass, 0 router violations) | release build r5, 3950ea2; release build r1, 560d7b0 |
 | Slice budgets, flat | flat timing agrees with them | every group met but the arrivals (-564.0 ps at SS) | `check-slice-budgets` on release build r1, 560d7b0 |
 | Utilization of the L at the start | 53% | 52.9% from synthesized areas; 61.6% on the final layout with the slices counted by their contents (77.5% as blocks) | `doc/floorplan.rst`; `check-outline` on release build r1, 560d7b0 |
-| Plain channels between slices | at most 12 um | 12.0 um | `make top-check` on run s9's placement, 2233c5a (the same floorplan) |
+| Plain channels between slices | at most 12 um | 12.0 um | `make top-check` on release build r6's placement, 99244e8 |
 
 RTL freeze: the RTL is frozen, and a change to it needs a reason from a report, a review or a failing
 test. The L outline at freeze is a bounding box of 429.8 x 224.91 um (die_area_um2 96,666, a goal of
@@ -79,7 +83,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 1,177 s on 15 cores in its last run (3d1eae2), on a clean clone with an empty HOME, beside a top's global route and repair at 12 threads |
+| `make ci` | the test command: every check that runs on a landing (below), 923 s on 15 cores in its last run (95e0931), on a clean clone with an empty HOME, beside a top's repair at global route at 12 threads |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
@@ -122,7 +126,7 @@ The flow uses OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW
 | `doc/release.rst` | release 1.0: contents, the release build, its verdicts and the open items |
 | `runs/runs.rst` | the table of runs and their records |
 | `runs/closure-eighth.rst` | the eighth pass: the top's long paths, its clock at global route, the channel ports' queue control, and the slice's hold cells |
-| `runs/rtl-repairs.rst` | the RTL repairs after release 1.0 (stray acknowledgements, parks after a free, steering out of order), the throughput on evenly hashed traffic, the flat derate, and release builds r4 and r5 |
+| `runs/rtl-repairs.rst` | the RTL repairs after release 1.0 (stray acknowledgements, parks after a free, steering out of order), the throughput on evenly hashed traffic, the flat derate, the east slices on the south edge, and release builds r4 to r6 |
 | `runs/closure-ninth.rst` | the ninth pass: top tap 2's tree and the hub tap, global route's wire capacitance, the repair at global route, and the three-cut slice grid |
 | `runs/closure-seventh.rst` | the seventh pass: the release build's end, global route against the extraction, the long clock nets |
 | `runs/closure-sixth.rst` | the sixth pass: DRC causes, tie cells, setup repair at the tree, the repair stage and the release build |
