@@ -251,7 +251,11 @@ SS and -15.0 ps at FF (r5: -238.4 ps, -63.3 ps at FF). The worst paths:
    channel_unit[2] issue queue -> channel_unit[1].u_port.issue_credit   -53.8 ps
 
 The AHB-Lite input reaches the register block through three hold buffers that the repair added for
-the fast corner. The net into S3's ``arr_hdr[17]`` and ``arr_hdr[34]`` is driven by a wire buffer at
+the fast corner. Its budget counts from the mean clock arrival, which the tree stage's database
+(placement estimate) puts at 329 ps at FF (a flop of plane ingress 0 as reference pin), while the
+register block's flops hang on the hub tap behind six delay buffers and clock at 361 ps, so an input
+with the specification's minimum delay of 0 needs delay there, and each HB4xp67 that gives it at FF
+costs 83 to 116 ps at SS. The net into S3's ``arr_hdr[17]`` and ``arr_hdr[34]`` is driven by a wire buffer at
 the hub's east edge (234.3, 58.1 um), and its global route climbs through the hub on M6 and M7 to the
 band above S2 before it turns east: 134.7 fF, against a slew of under 320 ps on the placement's
 estimate of the same database. So S3's arrival wires still find no room straight over S2. The
