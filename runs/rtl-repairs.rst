@@ -255,13 +255,16 @@ the fast corner. Its budget counts from the mean clock arrival, which the tree s
 (placement estimate) puts at 329 ps at FF (a flop of plane ingress 0 as reference pin), while the
 register block's flops hang on the hub tap behind six delay buffers and clock at 361 ps, so an input
 with the specification's minimum delay of 0 needs delay there, and each HB4xp67 that gives it at FF
-costs 83 to 116 ps at SS. The net into S3's ``arr_hdr[17]`` and ``arr_hdr[34]`` is driven by a wire buffer at
-the hub's east edge (234.3, 58.1 um), and its global route climbs through the hub on M6 and M7 to the
+costs 83 to 116 ps at SS. The net into S3's ``arr_hdr[17]`` and ``arr_hdr[34]`` is driven by a wire
+buffer at the hub's east edge (234.3, 58.1 um), and its global route climbs through the hub on M6 and M7 to the
 band above S2 before it turns east: 134.7 fF, against a slew of under 320 ps on the placement's
 estimate of the same database. So S3's arrival wires still find no room straight over S2. The
 repair ran on the routes from before the final incremental route's congestion iterations, which may
-have lengthened this one; that was not checked. Neither cause has been mended yet. Detailed route began at 01:22 with 51,983 violations after its first iteration (r5:
-48,445).
+have lengthened this one; that was not checked. Neither cause has been mended yet.
+
+Detailed route began at 01:22 and left 51,983, 14,442, 12,528, 3,934, 1,598, 1,196, 1,021 and 909
+violations after its first eight iterations (02:47, when this was recorded; r5: 48,445, 11,118,
+8,716 and 2,209 after its first four).
 
 What was run
 ------------

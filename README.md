@@ -44,7 +44,7 @@ S2. S2 and S3 now stand on the core's south edge, which gives that band 15.3 um 
 (12 threads, its checkout pulled to 99244e8) ended global route with 12 overflowing edges, each over
 by one track. After the repair at global route it read -115.2 ps of setup at SS (an AHB-Lite input
 through three hold buffers, and S3's arrival wires routed around S2) and -15.0 ps of hold at FF, and
-it was in detailed route when this was written (51,983 violations after the first iteration). So the
+it was in detailed route when this was written (909 violations after the eighth iteration). So the
 top of this RTL is neither routed nor signed off, and the top's rows of the table below and its
 pending rows still give earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
 and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
