@@ -262,9 +262,9 @@ estimate of the same database. So S3's arrival wires still find no room straight
 repair ran on the routes from before the final incremental route's congestion iterations, which may
 have lengthened this one; that was not checked. Neither cause has been mended yet.
 
-Detailed route began at 01:22 and left 51,983, 14,442, 12,528, 3,934, 1,598, 1,196, 1,021 and 909
-violations after its first eight iterations (02:47, when this was recorded; r5: 48,445, 11,118,
-8,716 and 2,209 after its first four).
+Detailed route began at 01:22 and left 51,983, 14,442, 12,528, 3,934, 2,385, 1,598, 1,196, 1,021,
+909, 724, 556, 419, 278 and 218 violations after its first 14 of at most 20 iterations (03:38, when
+this was recorded; r5: 48,445, 11,118, 8,716 and 2,209 after its first four).
 
 What was run
 ------------

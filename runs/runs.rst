@@ -908,8 +908,8 @@ scripts that the run used.
        repaired nets
      - 806, 138, 54, 15, 13 and 13 gcell edges at the 5th to 30th iteration, 12 at the end, each
        over by one track, all in the band above S2 (r5: 326 tracks)
-     - 51,983, 14,442, 12,528, 3,934, 1,598, 1,196, 1,021 and 909 router violations after the first
-       eight detailed-route iterations (01:22 to 02:47)
+     - 51,983, 14,442, 12,528, 3,934, 2,385, 1,598, 1,196, 1,021, 909, 724, 556, 419, 278 and 218
+       router violations after the first 14 detailed-route iterations (01:22 to 03:38), of at most 20
      - 1,228 buffers for 659 slew violations at global route
      - L in 429.8 x 224.91 um
 

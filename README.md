@@ -44,7 +44,7 @@ S2. S2 and S3 now stand on the core's south edge, which gives that band 15.3 um 
 (12 threads, its checkout pulled to 99244e8) ended global route with 12 overflowing edges, each over
 by one track. After the repair at global route it read -115.2 ps of setup at SS (an AHB-Lite input
 through three hold buffers, and S3's arrival wires routed around S2) and -15.0 ps of hold at FF, and
-it was in detailed route when this was written (909 violations after the eighth iteration). So the
+it was in detailed route when this was written (218 violations after the 14th of at most 20 iterations). So the
 top of this RTL is neither routed nor signed off, and the top's rows of the table below and its
 pending rows still give earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
 and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
@@ -83,7 +83,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 923 s on 15 cores in its last run (95e0931), on a clean clone with an empty HOME, beside a top's repair at global route at 12 threads |
+| `make ci` | the test command: every check that runs on a landing (below), 1,235 s on 15 cores in its last run (1deb6e1), on a clean clone with an empty HOME, beside a top's detailed route at 12 threads |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
