@@ -21,7 +21,7 @@ WSB_SLICE_RTL_FILES := $(strip $(foreach file,$(WSB_RTL_FILES),$(if $(filter wsb
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-hold top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-hold top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
@@ -38,6 +38,7 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
+top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-hold: $(TOP)/hold.odb
@@ -182,12 +183,20 @@ $(TOP)/cts.hash: $(TOP)/place.odb WSB_FORCE
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(call openroad,$(TOP),cts,$(WSB_ROOT)/flow/wagga_sb/cts.tcl)
 
-# Top routing and fill
-$(TOP)/route.hash: $(TOP)/cts.odb WSB_FORCE
+# Top global route with the repair at global route, a stage of its own, so that detailed routing
+# can start again from its database
+$(TOP)/global_route.hash: $(TOP)/cts.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
+$(TOP)/global_route.odb: $(TOP)/global_route.hash
+	$(call openroad,$(TOP),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wagga_sb WSB_GLOBAL_ONLY=1)
+
+# Top detailed routing and fill
+$(TOP)/route.hash: $(TOP)/global_route.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wagga_sb/detail_route.tcl $(WSB_ROOT)/flow/scripts/route.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
+
 $(TOP)/route.odb: $(TOP)/route.hash
-	$(call openroad,$(TOP),route,$(WSB_ROOT)/flow/scripts/route.tcl,WSB_LEVEL=wagga_sb)
+	$(call openroad,$(TOP),detail_route,$(WSB_ROOT)/flow/wagga_sb/detail_route.tcl)
 
 # Top ECO on the routed database, as at the slice
 $(TOP)/eco.hash: $(TOP)/route.odb WSB_FORCE

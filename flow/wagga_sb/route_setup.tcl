@@ -110,6 +110,7 @@ proc global_route {args} {
     global_route_stock {*}$args -congestion_iterations 30 -allow_congestion -resistance_aware \
       -critical_nets_percentage 20
     ensure_routes
+    repair_rerouted_nets
     return
   }
   set index [lsearch -exact $args -congestion_iterations]
@@ -118,6 +119,30 @@ proc global_route {args} {
   }
   estimate_parasitics -placement
   global_route_stock {*}$args -allow_congestion -resistance_aware -critical_nets_percentage 20
+}
+
+# Repair slew and capacitance once more on the routes that the congestion iterations moved
+# The repair at global route sees each net's route before the final incremental route, whose
+# congestion iterations move some of them. On release build r6's top a net of S3's arrival header
+# (from a repair buffer at the hub's east edge to u_slice3/arr_hdr[17] and [34]) was rerouted north
+# through the hub to the band above S2, and read 134.7 fF and 1,626 ps of slew at the slice pin
+# (-80.4 ps at SS). One more repair_design on the new routes, and an incremental route of what it
+# changed, run once after that route.
+set ::rerouted_repair_done 0
+proc repair_rerouted_nets {} {
+  if {$::rerouted_repair_done} return
+  set ::rerouted_repair_done 1
+  estimate_parasitics -global_routing
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "route: after the incremental route, $slew slew and $cap capacitance violations"
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route: after the second repair, [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # Legalize with the placement stage's reach
@@ -167,7 +192,13 @@ proc repair_antennas {args} {
 # second pass's first iteration left most of its 56,378 at the slices' pin rows and in the packed
 # strips. The limit keeps a route that does not converge within a working session.
 rename detailed_route detailed_route_stock
+# The top's global route is a stage of its own (WSB_GLOBAL_ONLY), which ends here, once the shared
+# routing script has written global_route.odb; detail_route.tcl runs detailed routing from that.
 proc detailed_route {args} {
+  if {[info exists ::env(WSB_GLOBAL_ONLY)]} {
+    puts "route: global route written, detailed routing runs as a stage of its own"
+    exit
+  }
   htree_guides $::guide_nets
   set index [lsearch -exact $args -droute_end_iter]
   if {$index >= 0} {
