@@ -425,8 +425,11 @@ tree builder then buffers and the local trees are matched on loads close to the 
 
 After the tree, the stage repairs slew and capacitance on 1.4 times the platform's signal wire
 capacitance with 10% margins, since global route carries 1.33 to 1.39 times the placement estimate
-on the nets of over 5 fF. The routing stage repairs again at global route, with no congestion
-iterations in the incremental route's updates.
+on the nets of over 5 fF. The global-route stage repairs again at global route, with no congestion
+iterations in the incremental route's updates. The final incremental route's congestion iterations
+move some repaired nets, so the stage then repairs slew and capacitance once more on the new routes
+and routes what that changed. Detailed routing is a stage of its own that starts from the saved
+global route.
 
 Before the H-tree is built, every clock gate whose registers span more than 50 um is split. The
 stage groups the gate's registers by cutting them at the widest gap along the longer side until each
@@ -793,6 +796,10 @@ Flow
      - ``wsb_slice/cts.odb``, with the clock tree and setup and hold repaired on the propagated clock
    * - ``slice-route``
      - ``wsb_slice/route.odb``, routed and filled, with ``global_route.odb`` kept before detailed routing
+   * - ``top-global-route``
+     - ``wagga_sb/global_route.odb``, global route with the repair at global route, a stage of its own
+   * - ``top-route``
+     - ``wagga_sb/route.odb``, detailed routing, fill and extraction from ``global_route.odb``
    * - ``slice-eco``, ``top-eco``
      - ``LEVEL/eco.odb``, the routed database with the ECO below
    * - ``slice-final``
