@@ -86,13 +86,13 @@ pictures:
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wsb_slice/final.odb runs/slice_final.png 6
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/flow/wagga_sb/final.odb runs/top_final.png 3
 
-# every level to GDS, the sign-off command at each level, the project's own checks and the hand-off views (outside CI)
+# every level to GDS (the slice routed beside the top), the sign-off command at each level, the project's own checks and the hand-off views (outside CI)
 OWN_CHECKS := check-scan-slice check-scan-top check-four-state check-four-state-netlist check-flat-timing check-clock-tree \
   check-cell-shares check-outline top-check
 
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) slice-final top-final || exit 1; \
+	$(MAKE) -j2 slice-final top-final || exit 1; \
 	status=0; \
 	signoff run signoff/wsb_slice.toml || status=1; \
 	signoff run signoff/wagga_sb.toml || status=1; \

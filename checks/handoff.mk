@@ -16,8 +16,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SIGNOFF_FILES = report.json layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/effective.sdc))
 HANDOFF_INPUTS = $(HANDOFF_FLOW)/wagga_sb/final.odb $(HANDOFF_FLOW)/wagga_sb/final.gds $(HANDOFF_FLOW)/wagga_sb/final.def \
-  $(HANDOFF_FLOW)/wagga_sb/vars.sh $(HANDOFF_FLOW)/wsb_slice/final.gds $(HANDOFF_FLOW)/wsb_slice/views/wsb_slice.lef \
-  $(foreach corner,slow typical fast,$(HANDOFF_FLOW)/wsb_slice/views/wsb_slice_$(corner).lib) \
+  $(HANDOFF_FLOW)/wagga_sb/vars.sh $(HANDOFF_FLOW)/wsb_slice/final.gds $(HANDOFF_FLOW)/wsb_slice/routed/views/wsb_slice.lef \
+  $(foreach corner,slow typical fast,$(HANDOFF_FLOW)/wsb_slice/routed/views/wsb_slice_$(corner).lib) \
   $(addprefix $(HANDOFF_TOP_OUT)/,$(HANDOFF_SIGNOFF_FILES)) $(addprefix $(HANDOFF_SLICE_OUT)/,$(HANDOFF_SIGNOFF_FILES)) \
   $(HANDOFF_MEASURE)/flat/SS.spef $(HANDOFF_MEASURE)/flat/FF.spef
 
@@ -62,8 +62,8 @@ handoff:
 	cp $(HANDOFF_MEASURE)/flat/FF.spef $(HANDOFF)/spef/wagga_sb_all_levels_FF.spef
 
 	@echo "handoff: abstracts"
-	cp $(HANDOFF_FLOW)/wsb_slice/views/wsb_slice.lef $(HANDOFF)/lef/wsb_slice.lef
-	for corner in slow typical fast; do cp $(HANDOFF_FLOW)/wsb_slice/views/wsb_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; done
+	cp $(HANDOFF_FLOW)/wsb_slice/routed/views/wsb_slice.lef $(HANDOFF)/lef/wsb_slice.lef
+	for corner in slow typical fast; do cp $(HANDOFF_FLOW)/wsb_slice/routed/views/wsb_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; done
 	. $(HANDOFF_FLOW)/wagga_sb/vars.sh && env WSB_TOP_DB=$(HANDOFF_FLOW)/wagga_sb/final.odb WSB_LEF=$(HANDOFF_WORK)/wagga_sb_box.lef \
 	  timeout 1h openroad -exit -no_init -no_splash -threads 1 -log $(HANDOFF_WORK)/lef.log $(HANDOFF_ROOT)/checks/handoff_lef.tcl
 	python3 $(HANDOFF_ROOT)/checks/handoff_lef.py $(HANDOFF_WORK)/wagga_sb_box.lef $(HANDOFF_FLOW)/wagga_sb/final.def \
@@ -76,7 +76,7 @@ handoff:
 	  mkdir -p $(HANDOFF_WORK)/liberty_$$corner; \
 	  ( . $(HANDOFF_FLOW)/wagga_sb/vars.sh && env WSB_ROOT=$(HANDOFF_ROOT) WSB_CORNER=$$corner \
 	    WSB_OUT=$(HANDOFF_WORK)/liberty_$$corner WSB_LIB=$(HANDOFF)/lib/wagga_sb_$$corner.lib \
-	    WSB_SLICE_LIB=$(HANDOFF_FLOW)/wsb_slice/views/wsb_slice_$$corner.lib WSB_TOP_DB=$(HANDOFF_FLOW)/wagga_sb/final.odb \
+	    WSB_SLICE_LIB=$(HANDOFF_FLOW)/wsb_slice/routed/views/wsb_slice_$$corner.lib WSB_TOP_DB=$(HANDOFF_FLOW)/wagga_sb/final.odb \
 	    WSB_SPEF=$(HANDOFF_TOP_OUT)/parasitics/$$spef.spef \
 	    timeout 2h openroad -exit -no_init -no_splash -threads 1 $(HANDOFF_ROOT)/checks/handoff_liberty.tcl \
 	    > $(HANDOFF_WORK)/liberty_$$corner/session.log 2>&1 ) & pids="$$pids $$!"; \

@@ -803,9 +803,14 @@ Flow
    * - ``slice-eco``, ``top-eco``
      - ``LEVEL/eco.odb``, the routed database with the ECO below
    * - ``slice-final``
-     - ``wsb_slice/final.odb``, ``final.gds`` and ``final.v``, and the views refreshed from them
+     - ``wsb_slice/final.odb``, ``final.gds`` and ``final.v``, and the routed slice's views from them
    * - ``slice-abstract``
-     - ``wsb_slice/views``: abstract LEF and Liberty for SS, TT and FF, one session each
+     - ``wsb_slice/views``: abstract LEF and Liberty for SS, TT and FF, one session each, of the
+       slice with its clock tree (``SLICE_VIEW_STAGE``); the top is laid out on them up to its
+       detailed route, so that it runs while the slice is routed
+   * - ``slice-routed-abstract``
+     - ``wsb_slice/routed/views``: the same views of the routed slice, which the top's ECO, hold and
+       final stages, the sign-off and the hand-off read
    * - ``slice-check``, ``top-check``
      - the floorplan and scan check on the placed database
 
@@ -873,8 +878,17 @@ repairs slew, capacitance, setup and hold, legalizes the new and resized cells w
 locked, routes the nets that touch them globally, guides any new net that the global route left
 without guides, and then routes every signal net again from its guides, as the routing stage does,
 and extracts again. A detailed route that kept the other nets' wires cost about as much and stopped at
-pins without access points (``runs/closure-sixth.rst``). The slice views are
-written from ``final.odb`` with extracted parasitics and the propagated tree, one corner in each
+pins without access points (``runs/closure-sixth.rst``). The slice views come in two sets. The
+top is laid out up to its detailed route on the views of the slice's tree stage (``wsb_slice/views``,
+placement estimate of the wires and the propagated tree), so that the top runs while the slice is
+routed; on the full chain the slice's routing stage alone takes about an hour and a half, and the
+whole chain did not fit one working session when the top waited for it. The top's ECO, hold and final
+stages, which work on its routed database, the sign-off and the hand-off read the routed slice's
+views (``wsb_slice/routed/views``, written from ``final.odb`` with extracted parasitics):
+``flow/flow.mk`` swaps them into the stages' library lists and stops a stage that still names a
+tree-stage view. The top's clock tree is balanced to the slice's latency on the tree-stage views, so
+any difference from the routed slice's latency shows at the slice pins as skew, which the ECO and
+hold stages see and the sign-off judges. Both sets are written one corner in each
 session and from the SDC without the clock port's driving cell, and every input pin of the timing
 views gets the standard cells' 320 ps transition limit, which ``write_timing_model`` leaves out. The slice's clock pin is 0.072 um
 wide and lies inside the outline, its south side on the edge. Each of the abstract's obstructions

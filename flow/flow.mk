@@ -9,18 +9,24 @@ WSB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SLICE := $(WSB_BUILD)/wsb_slice
 TOP := $(WSB_BUILD)/wagga_sb
-# The slice views come from the routed slice. CI builds them from the placed slice (SLICE_VIEW_STAGE=place),
-# and a top can start from views of the slice with its clock tree (SLICE_VIEW_STAGE=cts).
-SLICE_VIEW_STAGE ?= final
+# The top is laid out up to its detailed route on views of the slice with its clock tree
+# (SLICE_VIEW_STAGE=cts), so that it runs while the slice is routed; CI synthesizes it on views of the
+# placed slice (SLICE_VIEW_STAGE=place). From its ECO stage on, the top is timed on the routed slice's
+# views (ROUTED_VIEWS), as the sign-off and the hand-off are.
+SLICE_VIEW_STAGE ?= cts
 SLICE_TIMING := $(SLICE)/views/wsb_slice.lef $(SLICE)/views/wsb_slice_slow.lib $(SLICE)/views/wsb_slice_fast.lib
 SLICE_VIEWS := $(SLICE_TIMING) $(SLICE)/views/wsb_slice_typical.lib
+# The routed slice's views, which the top's stages on its routed database, the sign-off and the
+# hand-off read
+ROUTED_TIMING := $(SLICE)/routed/views/wsb_slice.lef $(SLICE)/routed/views/wsb_slice_slow.lib $(SLICE)/routed/views/wsb_slice_fast.lib
+ROUTED_VIEWS := $(ROUTED_TIMING) $(SLICE)/routed/views/wsb_slice_typical.lib
 
 WSB_RTL_FILES ?= $(sort $(wildcard $(WSB_ROOT)/rtl/*.sv))
 # The slice reads only its own sources, so that a change in a top unit does not build the slice again
 WSB_SLICE_RTL_FILES := $(strip $(foreach file,$(WSB_RTL_FILES),$(if $(filter wsb_pkg.sv wsb_clock_gate.sv wsb_ram_hold.sv wsb_ram_table.sv wsb_slice%,$(notdir $(file))),$(file))))
 WSB_COMMON_TCL := $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/flow/scripts/scan.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract slice-routed-abstract slice-check
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-hold top-repair top-final top-check top-rails top-long-paths bumps flow-clean WSB_FORCE
 
 slice-synth: $(SLICE)/synth.v
@@ -29,8 +35,9 @@ slice-place: $(SLICE)/place.odb
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
 slice-eco: $(SLICE)/eco.odb
-slice-final: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE_VIEWS)
+slice-final: $(SLICE)/final.gds $(SLICE)/final.v $(ROUTED_VIEWS)
 slice-abstract: $(SLICE_VIEWS)
+slice-routed-abstract: $(ROUTED_VIEWS)
 slice-check: $(SLICE)/place.odb
 	$(call openroad,$(SLICE),check,$(WSB_ROOT)/scripts/check_floorplan.tcl,WSB_LEVEL=wsb_slice WSB_DB=$<)
 
@@ -64,7 +71,7 @@ flow-clean:
 # Write a stamp whose date moves only when the content of its inputs changes
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out WSB_FORCE,$(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@set -o pipefail; { sha256sum $(filter-out WSB_FORCE,$(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -79,6 +86,22 @@ endef
 define openroad
 	@mkdir -p $(1)/logs $(1)/reports
 	. $(1)/vars.sh && env WSB_ROOT=$(WSB_ROOT) WSB_BUILD=$(1) $(4) \
+	  openroad -exit -no_init -threads $(WSB_THREADS) -log $(1)/logs/$(2).log $(3)
+endef
+
+# Run one of the top's stages on its routed database, timed on the routed slice's views: the tree-stage
+# views in the level's library lists are swapped for the routed ones, and the stage stops if any is left
+define openroad_routed
+	@mkdir -p $(1)/logs $(1)/reports
+	. $(1)/vars.sh && export SLOW_LIB_FILES="$${SLOW_LIB_FILES//\/wsb_slice\/views\//\/wsb_slice\/routed\/views\/}" \
+	  FAST_LIB_FILES="$${FAST_LIB_FILES//\/wsb_slice\/views\//\/wsb_slice\/routed\/views\/}" && \
+	  case "$$SLOW_LIB_FILES $$FAST_LIB_FILES" in *wsb_slice/views/*) \
+	    echo "$(2): tree-stage slice views left in the library lists"; exit 1;; esac && \
+	  case "$$SLOW_LIB_FILES" in *wsb_slice/routed/views/wsb_slice_slow.lib*) ;; *) \
+	    echo "$(2): no routed slice view in SLOW_LIB_FILES"; exit 1;; esac && \
+	  case "$$FAST_LIB_FILES" in *wsb_slice/routed/views/wsb_slice_fast.lib*) ;; *) \
+	    echo "$(2): no routed slice view in FAST_LIB_FILES"; exit 1;; esac && \
+	  env WSB_ROOT=$(WSB_ROOT) WSB_BUILD=$(1) $(4) \
 	  openroad -exit -no_init -threads $(WSB_THREADS) -log $(1)/logs/$(2).log $(3)
 endef
 
@@ -141,6 +164,18 @@ $(SLICE_VIEWS) &: $(SLICE)/abstract.hash
 	$(call openroad,$(SLICE),abstract_fast,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=fast WSB_VIEW_STAGE=$(SLICE_VIEW_STAGE))
 	$(call openroad,$(SLICE),abstract_typical,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=typical WSB_VIEW_STAGE=$(SLICE_VIEW_STAGE) TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS")
 
+# The routed slice's views, from its final database, in a folder of their own that links that database
+$(SLICE)/routed_abstract.hash: $(SLICE)/final.odb WSB_FORCE
+	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/abstract.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wsb_slice.sdc,final)
+
+$(ROUTED_VIEWS) &: $(SLICE)/routed_abstract.hash
+	@mkdir -p $(SLICE)/routed/views
+	ln -sfn ../final.odb $(SLICE)/routed/final.odb
+	ln -sfn ../vars.sh $(SLICE)/routed/vars.sh
+	$(call openroad,$(SLICE)/routed,abstract_slow,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=slow WSB_VIEW_STAGE=final)
+	$(call openroad,$(SLICE)/routed,abstract_fast,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=fast WSB_VIEW_STAGE=final)
+	$(call openroad,$(SLICE)/routed,abstract_typical,$(WSB_ROOT)/flow/wsb_slice/abstract.tcl,WSB_CORNER=typical WSB_VIEW_STAGE=final TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS")
+
 # Slice clock tree, with setup and hold repaired on the propagated clock
 $(SLICE)/cts.hash: $(SLICE)/place.odb WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/wsb_slice/cts.tcl $(WSB_COMMON_TCL) $(WSB_ROOT)/constraints/wsb_slice.sdc)
@@ -199,34 +234,34 @@ $(TOP)/route.odb: $(TOP)/route.hash
 	$(call openroad,$(TOP),detail_route,$(WSB_ROOT)/flow/wagga_sb/detail_route.tcl)
 
 # Top ECO on the routed database, as at the slice
-$(TOP)/eco.hash: $(TOP)/route.odb WSB_FORCE
+$(TOP)/eco.hash: $(TOP)/route.odb $(ROUTED_TIMING) WSB_FORCE
 	$(call stamp,$^ $(TOP)/reports/route.spef $(WSB_ROOT)/flow/scripts/eco.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
-	$(call openroad,$(TOP),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wagga_sb)
+	$(call openroad_routed,$(TOP),eco,$(WSB_ROOT)/flow/scripts/eco.tcl,WSB_LEVEL=wagga_sb)
 
 # Top repair on the routed database: slew, capacitance, hold and setup on extracted parasitics, then
 # every signal net routed again from its guides. Not part of the chain to the final database: on the
 # release build's top (run r1) the new route read setup -257.1 ps at SS against the ECO stage's -154.1 ps.
-$(TOP)/repair.hash: $(TOP)/eco.odb WSB_FORCE
+$(TOP)/repair.hash: $(TOP)/eco.odb $(ROUTED_TIMING) WSB_FORCE
 	$(call stamp,$^ $(TOP)/reports/eco.spef $(WSB_ROOT)/flow/wagga_sb/repair.tcl $(WSB_ROOT)/flow/wagga_sb/route_setup.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
 $(TOP)/repair.odb: $(TOP)/repair.hash
-	$(call openroad,$(TOP),repair,$(WSB_ROOT)/flow/wagga_sb/repair.tcl,WSB_LEVEL=wagga_sb)
+	$(call openroad_routed,$(TOP),repair,$(WSB_ROOT)/flow/wagga_sb/repair.tcl,WSB_LEVEL=wagga_sb)
 
 # Top hold ECO on the routed database: threshold swaps on paths short of hold at the fast corner
-$(TOP)/hold.hash: $(TOP)/eco.odb WSB_FORCE
+$(TOP)/hold.hash: $(TOP)/eco.odb $(ROUTED_TIMING) WSB_FORCE
 	$(call stamp,$^ $(TOP)/reports/eco.spef $(WSB_ROOT)/flow/scripts/hold.tcl $(WSB_ROOT)/flow/scripts/open.tcl $(WSB_ROOT)/constraints/wagga_sb.sdc)
 
 $(TOP)/hold.odb: $(TOP)/hold.hash
-	$(call openroad,$(TOP),hold,$(WSB_ROOT)/flow/scripts/hold.tcl,WSB_LEVEL=wagga_sb)
+	$(call openroad_routed,$(TOP),hold,$(WSB_ROOT)/flow/scripts/hold.tcl,WSB_LEVEL=wagga_sb)
 
 # Top database, netlist and GDS, with the slice's GDS merged in
-$(TOP)/final.hash: $(TOP)/hold.odb WSB_FORCE
+$(TOP)/final.hash: $(TOP)/hold.odb $(ROUTED_TIMING) WSB_FORCE
 	$(call stamp,$^ $(WSB_ROOT)/flow/scripts/final.tcl $(WSB_ROOT)/flow/scripts/open.tcl)
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.def &: $(TOP)/final.hash
-	$(call openroad,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=hold)
+	$(call openroad_routed,$(TOP),final,$(WSB_ROOT)/flow/scripts/final.tcl,WSB_FROM=hold)
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	cp $< $(TOP)/orfs/results/asap7/wagga_sb/base/6_final.def

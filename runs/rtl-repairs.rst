@@ -266,6 +266,69 @@ Detailed route began at 01:22 and left 51,983, 14,442, 12,528, 3,934, 2,385, 1,5
 909, 724, 556, 419, 278 and 218 violations after its first 14 of at most 20 iterations (03:38, when
 this was recorded; r5: 48,445, 11,118, 8,716 and 2,209 after its first four).
 
+r6's detailed route stopped with its session, and the machine was then replaced, so r6's top has
+no routed database and no sign-off figures. Release build r7, a clean clone of 80db8ee, was in its
+slice's detailed route when its session stopped, and it went with the same machine.
+
+Routing in two stages
+---------------------
+
+The top's routing is now two stages (10b75fd): ``make top-global-route`` runs global route and the
+repair at global route and writes ``global_route.odb``; ``make top-route`` reads it and runs the
+shared routing script from its detailed-route section, so a stopped detailed route starts again
+from the saved global route and not from the tree. After the final incremental global route, slew
+and capacitance are repaired once more on the routes that its congestion iterations moved, and the
+nets that this repair changes are routed again (the stage's log prints the violation counts before
+and after, on lines that start with ``route:``).
+
+Clock arrivals at the ports after the tree (trial t1)
+-----------------------------------------------------
+
+Trial t1 ran the top of 80db8ee to its tree stage on r7's slice views of the tree stage, 6 threads.
+The tree's target rose from 546.5 to 560.4 ps, and the top's registers read 507.3 to 585.1 ps at SS
+(mean 547.2 ps, placement estimate of the wires). A probe session (not in the tree) loaded one
+corner at a time and took each port register's clock arrival against the mean over the top's 15,978
+registers (555.4 ps at SS, 379.9 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers
+     - Count
+     - SS, ps from the mean
+     - FF, ps from the mean
+   * - AHB-Lite inputs (the register block)
+     - 65
+     - -35.0 to -13.1
+     - -50.1 to -30.7
+   * - AHB-Lite outputs
+     - 34
+     - -28.5 to -23.1
+     - -47.2 to -39.3
+   * - plane inputs
+     - 904
+     - -27.3 to +34.4
+     - -5.5 to +46.3
+   * - plane outputs
+     - count not kept
+     - -1.0 to +38.5
+     - -12.7 to +39.1
+   * - channel inputs
+     - 160
+     - -34.1 to +69.4
+     - -49.1 to +65.2
+   * - channel outputs
+     - 884
+     - -40.0 to +45.2
+     - -55.7 to +33.7
+
+The register block clocked 32 ps after the mean at FF on r6's tree stage and 31 to 50 ps before
+it here, so its offset does not repeat from run to run, and no bias was put on its branch of the
+tree; the cause of r6's hold buffers on the AHB-Lite inputs stays open. The latest channel inputs
+(``channel_unit[0]`` and ``[1]``, ``u_port.outstanding``) stand 65 to 69 ps after the mean on this
+estimate, more than the 55.6 ps of port skew that the specification allows, so port skew at the
+channel inputs is a risk for the routed top. The trial was stopped at its tree stage.
+
 What was run
 ------------
 

@@ -30,9 +30,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "wsb_slice"
-lef = "build/flow/wsb_slice/views/wsb_slice.lef"
+lef = "build/flow/wsb_slice/routed/views/wsb_slice.lef"
 gds = "build/flow/wsb_slice/final.gds"
-lib = { slow = "build/flow/wsb_slice/views/wsb_slice_slow.lib", typical = "build/flow/wsb_slice/views/wsb_slice_typical.lib", fast = "build/flow/wsb_slice/views/wsb_slice_fast.lib" }
+lib = { slow = "build/flow/wsb_slice/routed/views/wsb_slice_slow.lib", typical = "build/flow/wsb_slice/routed/views/wsb_slice_typical.lib", fast = "build/flow/wsb_slice/routed/views/wsb_slice_fast.lib" }
 
 # the reset pin is sampled by the two-flop synchronizer alone
 [[crossing]]

@@ -14,7 +14,7 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64} {
   read_liberty $lib/$macro.lib
 }
-read_liberty $release/flow/wsb_slice/views/wsb_slice_slow.lib
+read_liberty $release/flow/wsb_slice/routed/views/wsb_slice_slow.lib
 puts "reset paths: libraries read"
 
 # load the routed top with its extracted parasitics

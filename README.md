@@ -88,10 +88,10 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
 | `make slice-check`, `make top-check` | the floorplan and scan check on a placed level |
-| `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final` | the slice's clock tree, routing, ECO on the routed database (SLVT swaps on setup paths, tie cells for loads near the slew limit), and final database, netlist, GDS and views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) |
+| `make slice-cts`, `make slice-route`, `make slice-eco`, `make slice-final` | the slice's clock tree, routing, ECO on the routed database (SLVT swaps on setup paths, tie cells for loads near the slew limit), and final database, netlist and GDS; the views (LEF; Liberty at SS, TT and FF, each written in a session with that corner alone) of the slice with its clock tree (`make slice-abstract`), on which the top is laid out up to its detailed route while the slice is routed, and of the routed slice (`make slice-routed-abstract`, part of `make slice-final`), which the top's ECO, hold and final stages, the sign-off and the hand-off read |
 | `make top-cts`, `make top-global-route`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top's H-tree and local trees, global route with its repair (a database of its own, from which detailed routing starts again), detailed routing, ECO as at the slice, the hold stage (threshold swaps on paths short of hold at FF, keeping 20 ps of setup), and final database (from the hold stage), netlist and GDS with the slices merged |
 | `make top-repair` | a trial stage outside the chain, kept for the record and run last on release build r1's top (scripts of 8648196): repair of slew, capacitance, setup and hold on the routed top's extraction, with every signal net then routed again from its guides (there it made setup worse, -257.1 against -154.1 ps) |
-| `make signoff` | every level from the checkout to GDS, `signoff run` on both levels, the project's own checks and `make handoff`; prints its wall time (outside CI; about 6 h 10 min at 6 threads for the slice and 10 for the top, release build r1) |
+| `make signoff` | every level from the checkout to GDS (the slice's routing and the top's layout side by side, `make -j2`), `signoff run` on both levels, the project's own checks and `make handoff`; prints its wall time (outside CI; about 6 h 10 min at 6 threads for the slice and 10 for the top, release build r1) |
 | `make own-checks` | the own checks on built levels: scan shift through every chain (`check-scan-slice`, `check-scan-top`), four-state reset (`check-four-state`, `check-four-state-netlist`), flat timing (`check-flat-timing`), clock tree (`check-clock-tree`), cell shares (`check-cell-shares`), outline (`check-outline`) and the top's floorplan and scan check on its placement (`top-check`); see `checks/README.rst` and `checks/measures.rst` |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases and sign-off outputs, with a manifest; also the last step of `make signoff` |
 | `make check-slice-budgets` | flat slack at every slice pin group against its budget (after `check-flat-timing`) |
