@@ -67,8 +67,15 @@ if {$stage eq "place"} {
   read_constraints wsb_slice
   estimate_parasitics -placement
 } else {
+  # extract_parasitics fills the database's RC network but does not annotate the timer, so the
+  # parasitics go through a SPEF file, as in the routing and ECO stages. Without it the routed views
+  # were timed with pin capacitance alone: on release build r8's slice the arc from clk to rsp_valid
+  # read 290.6 ps at SS, against 404.8 ps on the tree stage's placement estimate.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(WSB_BUILD)/views/wsb_slice_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set ::clock_tree_built 1
   read_constraints wsb_slice
 }
