@@ -10,6 +10,12 @@ document, which stays the binding statement where the two overlap.
 The block is not signed off. The views and figures below come from release 1.0, the release build's
 ``make signoff`` and ``make handoff`` (run r1, final databases at commit 560d7b0). The slice is signed
 off there and the top is not. The open items at the end of this guide list what is still missing.
+Release 1.0's slice Liberty views (``wsb_slice_*.lib``) were written without the slice's wire
+parasitics, so their clock-to-output arcs are short by about 105 ps at SS and 59 ps at FF on average
+(measured on release build r8's slice, which repeats the later slices). The top's views
+(``wagga_sb_*.lib``) are written with those slice views, so paths from the slices are optimistic in
+them too: time the block with the flat netlists and parasitics until a new release. The flow now
+writes the slice views with the extraction read (``runs/rtl-repairs.rst``).
 
 Hand-off views
 --------------
