@@ -329,6 +329,96 @@ tree; the cause of r6's hold buffers on the AHB-Lite inputs stays open. The late
 estimate, more than the 55.6 ps of port skew that the specification allows, so port skew at the
 channel inputs is a risk for the routed top. The trial was stopped at its tree stage.
 
+The routed slice's views had no wire parasitics
+-----------------------------------------------
+
+The views of the routed slice were written after ``extract_parasitics``, which fills the database's
+RC network but does not annotate the timer, so every routed view since the views were first written
+from the routed slice was timed with pin capacitance alone. Release build r8's slice (a clean clone
+of 9bec392, 8 threads) showed it: its arc from ``clk`` to ``rsp_valid`` read 290.6 ps at SS in the
+routed view against 404.8 ps in the view of its tree stage, and a path report of the same arc on the
+routed database in the view's own session gave 2.3 fF on the clock port's net and 0.5 fF on a 28 um
+net, pin capacitance alone. The views now read the extraction through a SPEF file (668413e), as the
+routing and ECO stages do. Arcs of r8's slice, mean and range of the difference per arc over the
+same pins (ps; ``clk`` to each of 170 outputs, setup and hold at each of 535 inputs, the middle
+entry of each table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views compared
+     - Corner
+     - clk to output
+     - setup
+     - hold
+   * - routed, mended, less routed, before
+     - SS
+     - +105.0 (+57.4 to +176.0)
+     - -19.3 (-49.8 to +199.7)
+     - +21.0 (-92.9 to +51.0)
+   * - routed, mended, less routed, before
+     - FF
+     - +59.3 (+35.7 to +92.7)
+     - -20.5 (-36.0 to +103.0)
+     - +21.7 (-30.6 to +36.3)
+   * - routed, mended, less tree stage
+     - SS
+     - -8.7 (-42.8 to +14.9)
+     - +38.5 (-14.6 to +161.3)
+     - -37.9 (-158.8 to +11.6)
+   * - routed, mended, less tree stage
+     - FF
+     - -11.1 (-33.3 to -0.7)
+     - +24.6 (-1.1 to +74.4)
+     - -25.1 (-73.8 to +1.8)
+
+So every top laid out and signed off before 668413e was timed against slice outputs that came about
+60 to 105 ps early on average, which the sign-off of the top shared; flat timing, which reads both
+levels' netlists and the sign-off's parasitics, did not. The tree-stage views written with the
+mended script are byte for byte those written before it.
+
+The top on the tree-stage views
+-------------------------------
+
+The full chain (the slice to GDS, then the top, then the sign-off) took about 8 h and did not fit a
+working session. The top is now laid out up to its detailed route on the views of the slice's tree
+stage, while the slice is routed, and its ECO, hold and final stages, the sign-off and the hand-off
+read the routed slice's views (4b09c56). Against the mended routed views, the tree-stage views give
+the top's clock-to-output arcs within 9 to 11 ps on average, and setup times 25 to 39 ps short on
+average (up to 161 ps at SS), so the top's repair before detailed routing sees the paths into the
+slices as up to that much easier than they are, and the paths out of them at about their routed
+delay. The top's tree takes its target from the routed slice's measured insertion delay (310 ps
+after the slice pin at SS), not from the views.
+
+Release build r8
+----------------
+
+Release build r8's slice is a clean clone of 9bec392 with an empty build folder (``make
+slice-final``, 8 threads, 00:08 to 02:19 beside the top and a CI run). It repeated r4's to r6's slice
+exactly: 14,009 router violations after the first detailed-route iteration and 0 at the end,
+-13.5 ps at SS on the routing stage's extraction before the ECO stage, and the sign-off run gives
+SIGNOFF OPEN with 25 checks passed and only the static drop open (0.535%), with the same figures in
+``runs/signoff.csv``; ``make check-scan-slice`` flushed 4 chains of 5,849 flops.
+
+Its top runs in a second clean clone of 9bec392, whose slice files up to the tree stage were copied
+from the slice's folder at 00:20 (the same inputs, so the same stamps), and which ran ``make
+top-global-route`` on the slice's tree-stage views at 6 threads from 00:21; the checkout was pulled
+to 4b09c56 and 668413e during its global route, which changed no input of the top's stages, and the
+routed slice was copied in the same way once it was finished. The tree-stage views that 668413e
+writes are byte for byte those the top was placed on. Placed, the top read +55.8 ps of setup at SS
+and +281.8 ps at FF; after the tree (target 546.7 ps for the top's registers, which spread from
+315.7 to 550.6 ps before delay was added) -39.1 ps at SS with hold +12.7 ps at SS and +6.7 ps at FF.
+Pin access took about 50 minutes at 6 threads and global route 38 minutes. Global route ended its 30
+iterations with a total overflow of 148 tracks (M2 62, M4 23, M6 63, at most 2 on an edge; r6: 12
+edges over by one) and read -372.4 ps at SS (TNS -21,668.6 ps) and hold -62.5 ps at SS and -69.8 ps
+at FF before repair. The worst paths run from the plane buffers' ``read_busy`` to the channel ports'
+data registers across the L (``plane_unit[3].u_buffer.read_busy`` to
+``channel_unit[0].u_port.dat[112]``), as on the ninth pass's trials. The repair put in 1,274 buffers
+for 701 slew violations and took setup at SS to +0.3 ps on the estimate, and its hold repair (1,006
+endpoints, -69.8 ps at FF) had printed no progress row after 45 minutes when this was recorded
+(04:10). The top's global-route database had not been written by then, so the second slew repair and
+the detailed route have not run on this top.
+
 What was run
 ------------
 

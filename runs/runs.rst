@@ -912,7 +912,37 @@ scripts that the run used.
        router violations after the first 14 detailed-route iterations (01:22 to 03:38), of at most 20
      - 1,228 buffers for 659 slew violations at global route
      - L in 429.8 x 224.91 um
-
+   * - RTL repairs, release build r8, slice
+     - a clean clone of 9bec392 with an empty build folder, make slice-final, 8 threads, 00:08 to
+       02:19 (beside the top's placement and a CI run); then, in the top's folder, the routed views
+       again with the extraction read (668413e) and the sign-off run (``-j 2``, 48 minutes)
+     - ``wsb_slice``
+     - sign-off run: SIGNOFF OPEN, 25 checks passed, only ir open (0.535%), the same figures as r4's
+       to r6's; scan: 4 chains, 5,849 flops flushed
+     - -13.5 / +201.1 routed, before the ECO stage (as r4 to r6)
+     - -46.5 routed, before the ECO stage
+     - +32.8 / +9.4 routed, before the ECO stage
+     - not read
+     - 14,009 router violations after the first detailed-route iteration, 0 at the end; DRC and LVS
+       pass
+     - as r5's slice
+     - 88.56 x 99.36 um
+   * - RTL repairs, release build r8, top
+     - a second clean clone of 9bec392, pulled to 4b09c56 and 668413e at its global route, whose slice
+       files up to the tree stage and then the routed slice were copied from r8's slice folder (the
+       same inputs and stamps); make top-global-route on the slice's tree-stage views from 00:21,
+       6 threads, beside the slice
+     - ``wagga_sb``
+     - global route: in its hold repair when recorded (04:10)
+     - +55.8 / +281.8 placed; -39.1 / +228.7 after the tree; -372.4 / +75.0 at global route before
+       repair (``plane_unit[3].u_buffer.read_busy`` to ``channel_unit[0].u_port.dat[112]``)
+     - 0 placed; -115.6 after the tree; -21,668.6 at global route before repair
+     - +9.7 / -39.3 placed; +12.7 / +6.7 after the tree; -62.5 / -69.8 at global route before repair
+     - total overflow of 148 tracks after 30 iterations (M2 62, M4 23, M6 63), at most 2 on an edge
+       (r6: 12 edges over by one)
+     - not routed
+     - 1,274 buffers for 701 slew violations at global route; 4,199 hold buffers at the tree stage
+     - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,

@@ -33,24 +33,34 @@ new. On evenly hashed traffic (each header's slice random) the block misses the 
 1,900 headers per 1,000 cycles at the lowest of seeds 1 to 8 against 1,980, after three forms of the
 ingress; the miss stands in `signoff/pending` (`runs/rtl-repairs.rst`).
 
-Release build r6, a clean clone of fa7b848 with an empty build folder, lays out this RTL. Its slice
-(8 threads) gives `SIGNOFF OPEN wsb_slice`, with the same figures as r4's and r5's: 25 checks pass and
-only the static drop is open, 0.535% at a hold payload register file against 0.5%, since the slice
-grid joins each register file bar with one via to keep the top clear of M4.W.3 (`signoff/pending`).
-The top of r5 (on the floorplan of release 1.0) left a total overflow of 326 tracks at global route,
-over S2's west half, where M6 alone carries the wires that run east and west, and in the band above
-S2. S2 and S3 now stand on the core's south edge, which gives that band 15.3 um of rows in place of
-10.4, and the AHB-Lite pins that lay under S2 stand between plane buffer 3 and S2 (99244e8). r6's top
-(12 threads, its checkout pulled to 99244e8) ended global route with 12 overflowing edges, each over
-by one track. After the repair at global route it read -115.2 ps of setup at SS (an AHB-Lite input
-through three hold buffers, and S3's arrival wires routed around S2) and -15.0 ps of hold at FF, and
-it was in detailed route when this was written (218 violations after the 14th of at most 20 iterations). So the
-top of this RTL is neither routed nor signed off, and the top's rows of the table below and its
-pending rows still give earlier builds, each named there (`runs/rtl-repairs.rst`). The flow changes since release 1.0
-and the builds r2 to r4 that tried them are in `runs/closure-eighth.rst`, `runs/closure-ninth.rst`
-and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the slice views' 320 ps
-transition limit, a soft blockage over the channel between S2 and S3, and a hold stage at the top
-that swaps thresholds on paths short of hold at FF (`make top-hold`).
+**The last layout of the top that finished is release 1.0's (release build r1, 560d7b0), with
+release build r2's top (b1f6eaa) after it; both are of RTL from before these mends, so they still
+commit a request early on a stray acknowledgement and refuse a park after a free.** No top of the
+mended RTL has been routed, so no top or flat figure of it exists yet.
+
+The routed slice's timing views had been written without their wire parasitics (the extraction was
+never read into the timer), so every top laid out and signed off before 668413e, r1 and r2
+included, saw the slices' outputs 60 to 105 ps early on average; the views now read the
+extraction (`runs/rtl-repairs.rst`). The top is now laid out up to its detailed route on the slice's
+tree-stage views, while the slice is routed, and timed on the routed slice's views from its ECO stage
+on and at sign-off (4b09c56), which shortens the chain by the slice's routing (about two hours on
+r8).
+
+Release build r8 lays out this RTL. Its slice (a clean clone of 9bec392, 8 threads) repeats r4's to
+r6's exactly: `SIGNOFF OPEN wsb_slice`, with only the static drop open, 0.535% at a hold payload
+register file against 0.5%, since the slice grid joins each register file bar with one via to keep
+the top clear of M4.W.3 (`signoff/pending`). Its top runs in a second clean clone on the
+slice's tree-stage views: placed it read +55.8 ps of setup at SS, after the tree -39.1 ps with hold
++12.7 ps at SS and +6.7 ps at FF, and its global route ended with a total overflow of 148 tracks
+(at most 2 on an edge) and -372.4 ps at SS before repair, from plane buffer 3's `read_busy` to
+channel port 0's data register across the L. It was in the hold repair at global route when this
+was written, so the top of this RTL is neither routed nor signed off. The
+top's rows of the table below and its pending rows still give earlier builds, each named there. The
+flow changes since release 1.0 and the builds that tried them are in `runs/closure-eighth.rst`,
+`runs/closure-ninth.rst` and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the
+slice views' 320 ps transition limit, a soft blockage over the channel between S2 and S3, S2 and S3 on
+the core's south edge, and a hold stage at the top that swaps thresholds on paths short of hold at
+FF (`make top-hold`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -83,7 +93,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 1,235 s on 15 cores in its last run (1deb6e1), on a clean clone with an empty HOME, beside a top's detailed route at 12 threads |
+| `make ci` | the test command: every check that runs on a landing (below), 1,786 s on 15 cores in its last run (4b09c56), on a clean clone with an empty HOME, beside the slice's detailed route at 8 threads and the top's global route |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
