@@ -414,10 +414,17 @@ edges over by one) and read -372.4 ps at SS (TNS -21,668.6 ps) and hold -62.5 ps
 at FF before repair. The worst paths run from the plane buffers' ``read_busy`` to the channel ports'
 data registers across the L (``plane_unit[3].u_buffer.read_busy`` to
 ``channel_unit[0].u_port.dat[112]``), as on the ninth pass's trials. The repair put in 1,274 buffers
-for 701 slew violations and took setup at SS to +0.3 ps on the estimate, and its hold repair (1,006
-endpoints, -69.8 ps at FF) had printed no progress row after 45 minutes when this was recorded
-(04:10). The top's global-route database had not been written by then, so the second slew repair and
-the detailed route have not run on this top.
+for 701 slew violations and took setup at SS to +0.3 ps on the estimate. Its hold repair (1,006
+endpoints, -69.8 ps at FF) took about 70 minutes for 224 hold buffers and stopped at -27.4 ps
+(RSZ-0064). A stack of the running process (gdb) showed each inserted buffer updating the
+parasitics through an incremental global route of the changed nets, which with overflow left
+checks the usage of every gcell edge; that is where the time went. After the final incremental
+route 126 slew and no capacitance violations were left, and the second slew repair put in 140
+buffers on 77 nets and left 44. After the route of the repaired nets the top read -282.3 ps at SS
+(TNS -28,191.2 ps) and hold +14.9 ps at SS and -16.5 ps at FF, so the congestion iterations of
+that route undid most of the setup repair. Its global-route database was written at about 05:27;
+detailed routing did not start before the session stopped, and the machine was then replaced, so
+r8's top has no routed database.
 
 What was run
 ------------

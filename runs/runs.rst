@@ -933,15 +933,21 @@ scripts that the run used.
        same inputs and stamps); make top-global-route on the slice's tree-stage views from 00:21,
        6 threads, beside the slice
      - ``wagga_sb``
-     - global route: in its hold repair when recorded (04:10)
+     - global route written (about 05:27); detailed route not started, and the build folder went
+       with the machine
      - +55.8 / +281.8 placed; -39.1 / +228.7 after the tree; -372.4 / +75.0 at global route before
-       repair (``plane_unit[3].u_buffer.read_busy`` to ``channel_unit[0].u_port.dat[112]``)
-     - 0 placed; -115.6 after the tree; -21,668.6 at global route before repair
-     - +9.7 / -39.3 placed; +12.7 / +6.7 after the tree; -62.5 / -69.8 at global route before repair
+       repair (``plane_unit[3].u_buffer.read_busy`` to ``channel_unit[0].u_port.dat[112]``); +0.3 at
+       SS after the setup repair, on the estimate; -282.3 at SS after the route of the repaired nets
+     - 0 placed; -115.6 after the tree; -21,668.6 at global route before repair; -28,191.2 after the
+       route of the repaired nets
+     - +9.7 / -39.3 placed; +12.7 / +6.7 after the tree; -62.5 / -69.8 at global route before repair;
+       -27.4 at FF after hold repair (224 hold buffers, RSZ-0064); +14.9 / -16.5 after the route of
+       the repaired nets
      - total overflow of 148 tracks after 30 iterations (M2 62, M4 23, M6 63), at most 2 on an edge
        (r6: 12 edges over by one)
      - not routed
-     - 1,274 buffers for 701 slew violations at global route; 4,199 hold buffers at the tree stage
+     - 1,274 buffers for 701 slew violations at global route, 140 more for the 126 slew violations
+       left after the route of the repaired nets (44 left); 4,199 hold buffers at the tree stage
      - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,

@@ -53,8 +53,10 @@ the top clear of M4.W.3 (`signoff/pending`). Its top runs in a second clean clon
 slice's tree-stage views: placed it read +55.8 ps of setup at SS, after the tree -39.1 ps with hold
 +12.7 ps at SS and +6.7 ps at FF, and its global route ended with a total overflow of 148 tracks
 (at most 2 on an edge) and -372.4 ps at SS before repair, from plane buffer 3's `read_busy` to
-channel port 0's data register across the L. It was in the hold repair at global route when this
-was written, so the top of this RTL is neither routed nor signed off. The
+channel port 0's data register across the L. After its repair and the route of the repaired nets
+it read -282.3 ps at SS and -16.5 ps of hold at FF; its global route was written, but its detailed
+route never started, and its build folder went with the machine, so the top of this RTL is
+neither routed nor signed off. The
 top's rows of the table below and its pending rows still give earlier builds, each named there. The
 flow changes since release 1.0 and the builds that tried them are in `runs/closure-eighth.rst`,
 `runs/closure-ninth.rst` and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the
