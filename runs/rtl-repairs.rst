@@ -426,6 +426,66 @@ that route undid most of the setup repair. Its global-route database was written
 detailed routing did not start before the session stopped, and the machine was then replaced, so
 r8's top has no routed database.
 
+Release build r9
+----------------
+
+Release build r9 is a clean clone of 40d7a69 (the RTL of 3950ea2) with an empty build folder, on
+a new machine. ``make slice-abstract`` (14 threads, 06:27 to 06:37) took the slice to its tree stage
+and wrote its views; ``make slice-final`` (6 threads, 06:37 to 08:38) then routed it beside the top.
+The slice repeated r4's to r8's exactly: 14,009 router violations after the first detailed-route
+iteration and 0 at the end, -13.5 ps at SS and hold +32.8 ps at SS and +9.4 ps at FF on the routing
+stage's extraction, +8.2 ps at SS after the ECO stage. Its sign-off run (``-j 2``, 56 minutes) gives
+SIGNOFF OPEN with 25 checks passed and only the static drop open (0.535% on VDD, 0.526% on VSS, at
+``u_hold.u_payload_high.u_ram``), with the same figures in ``runs/signoff.csv``
+(``runs/excerpts/slice-signoff-r9.txt``); ``make check-scan-slice`` flushed 4 chains of 5,849
+flops. A first ``make top-global-route`` started in the same build folder at the same moment as
+the slice's routing wrote the same stamp files as the slice's make and stopped; started again at
+06:42, alone on the top's stages, it ran at 9 threads on the slice's tree-stage views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - r9 (9 threads)
+     - r8 (6 threads)
+   * - placed, setup SS / FF, hold SS / FF (ps)
+     - +33.7 / +280.7, +9.8 / -39.5
+     - +55.8 / +281.8, +9.7 / -39.3
+   * - after the tree, setup SS, hold SS / FF (ps); hold buffers
+     - -1.4, +10.9 / +4.7; 4,026
+     - -39.1, +12.7 / +6.7; 4,199
+   * - global route: total overflow after 30 iterations
+     - 10 tracks (M2 5, M4 3, M6 2), each edge over by one
+     - 148 tracks (M2 62, M4 23, M6 63)
+   * - global route before repair, setup SS (TNS), hold SS / FF (ps)
+     - -278.3 (-3,916.5), -24.7 / -30.4
+     - -372.4 (-21,668.6), -62.5 / -69.8
+   * - slew repair
+     - 1,267 buffers for 687 slew and 1 capacitance violations, about 75 minutes
+     - 1,274 buffers for 701 slew violations
+   * - hold repair
+     - 406 endpoints, -30.4 to +6.3 ps at FF with 9 hold buffers, 17 minutes
+     - 1,006 endpoints, -69.8 to -27.4 ps with 224 hold buffers, about 70 minutes
+   * - second slew repair, after the route of the repaired nets
+     - 88 violations; 112 buffers on 64 nets; 47 left
+     - 126 violations; 140 buffers on 77 nets; 44 left
+   * - after the route of the repaired nets, setup SS (TNS), hold SS / FF (ps)
+     - -91.9 (-392.3), +14.3 / -14.7
+     - -282.3 (-28,191.2), +14.9 / -16.5
+
+The two tops have the same RTL, scripts and slice views; they differ in the thread count, which
+changes the top's placement (as noted for the sixth pass in ``flow/wagga_sb/cts.tcl``), and
+r9's placement left less congestion at global route. Before its repair, r9's worst path is again
+plane buffer 3's ``read_busy`` to the channel ports' data registers (to
+``channel_unit[1].u_port.dat[13]``: an INVx1 on 40.6 fF with 638 ps of slew), which the slew repair
+buffered. The setup repair left one endpoint, ``scan_out[16]`` (-81.0 ps), which the flow's single
+mode times at the functional clock. After the route of the repaired nets the worst paths run into
+S3's arrival header (``plane_unit[3].u_ingress.arrival_hdr[78]`` to ``u_slice3``, -91.9 ps, and
+``arrival_hdr[48]``, -40.7 ps), then within channel port 2 (issue queue to ``credit_count``, -25.3
+ps); the worst hold at FF is on the AHB-Lite inputs to the register block, as on r6. The global
+route database was written at 10:36, and detailed routing (``make top-final``, 14 threads) began at
+10:37.
+
 What was run
 ------------
 

@@ -949,6 +949,41 @@ scripts that the run used.
      - 1,274 buffers for 701 slew violations at global route, 140 more for the 126 slew violations
        left after the route of the repaired nets (44 left); 4,199 hold buffers at the tree stage
      - L in 429.8 x 224.91 um
+   * - RTL repairs, release build r9, slice
+     - a clean clone of 40d7a69 with an empty build folder, make slice-abstract at 14 threads (06:27 to
+       06:37), then make slice-final at 6 threads (06:37 to 08:38) beside the top; then the sign-off
+       run (``-j 2``, 56 minutes)
+     - ``wsb_slice``
+     - sign-off run: SIGNOFF OPEN, 25 checks passed, only ir open (0.535%), the same figures as r4's
+       to r8's (``runs/excerpts/slice-signoff-r9.txt``); scan: 4 chains, 5,849 flops flushed
+     - -13.5 / +201.1 routed, before the ECO stage; +8.2 at SS after it (as r4 to r8)
+     - -46.5 routed, before the ECO stage
+     - +32.8 / +9.4 routed, before the ECO stage
+     - not read
+     - 14,009 router violations after the first detailed-route iteration, 0 at the end; DRC and LVS
+       pass
+     - as r5's slice
+     - 88.56 x 99.36 um
+   * - RTL repairs, release build r9, top
+     - the same clone, make top-global-route on the slice's tree-stage views, 9 threads, 06:42 to
+       10:36 beside the slice; then make top-final, 14 threads, from 10:37
+     - ``wagga_sb``
+     - detailed route (running when recorded)
+     - +33.7 / +280.7 placed; -1.4 / +231.4 after the tree; -278.3 / +199.1 at global route before
+       repair (``plane_unit[3].u_buffer.read_busy`` to ``channel_unit[1].u_port.dat[13]``); -91.9 /
+       +238.4 after the route of the repaired nets (``plane_unit[3].u_ingress.arrival_hdr[78]`` to
+       ``u_slice3``)
+     - 0 placed; -1.4 after the tree; -3,916.5 at global route before repair; -392.3 after the route
+       of the repaired nets
+     - +9.8 / -39.5 placed; +10.9 / +4.7 after the tree; -24.7 / -30.4 at global route before repair;
+       +6.3 at FF after hold repair (9 hold buffers, RSZ-0064 against the 10 ps margin); +14.3 /
+       -14.7 after the route of the repaired nets
+     - total overflow of 10 tracks after 30 iterations (M2 5, M4 3, M6 2), each edge over by one;
+       27 edges after the routes of the repaired nets
+     - not yet counted
+     - 1,267 buffers for 687 slew violations at global route, 112 more for the 88 left after the
+       route of the repaired nets (47 left); 4,026 hold buffers at the tree stage
+     - L in 429.8 x 224.91 um
 Hold is not repaired before the clock tree, so the fast-corner hold misses of the placement rows
 are expected there. Records: ``trial-synthesis.rst``, ``trial-placement.rst``, ``slice-route.rst``,
 ``workload-throughput.rst``, ``first-pass-slice.rst``, ``first-pass-top.rst``, ``slice-mutants.rst``,

@@ -46,17 +46,18 @@ tree-stage views, while the slice is routed, and timed on the routed slice's vie
 on and at sign-off (4b09c56), which shortens the chain by the slice's routing (about two hours on
 r8).
 
-Release build r8 lays out this RTL. Its slice (a clean clone of 9bec392, 8 threads) repeats r4's to
-r6's exactly: `SIGNOFF OPEN wsb_slice`, with only the static drop open, 0.535% at a hold payload
-register file against 0.5%, since the slice grid joins each register file bar with one via to keep
-the top clear of M4.W.3 (`signoff/pending`). Its top runs in a second clean clone on the
-slice's tree-stage views: placed it read +55.8 ps of setup at SS, after the tree -39.1 ps with hold
-+12.7 ps at SS and +6.7 ps at FF, and its global route ended with a total overflow of 148 tracks
-(at most 2 on an edge) and -372.4 ps at SS before repair, from plane buffer 3's `read_busy` to
-channel port 0's data register across the L. After its repair and the route of the repaired nets
-it read -282.3 ps at SS and -16.5 ps of hold at FF; its global route was written, but its detailed
-route never started, and its build folder went with the machine, so the top of this RTL is
-neither routed nor signed off. The
+Release build r9 lays out this RTL (a clean clone of 40d7a69, on a new machine). Its slice repeats
+r4's to r8's exactly: `SIGNOFF OPEN wsb_slice`, with only the static drop open, 0.535% at a hold
+payload register file against 0.5%, since the slice grid joins each register file bar with one via
+to keep the top clear of M4.W.3 (`signoff/pending`). Its top, on the slice's tree-stage views at 9
+threads, read -1.4 ps of setup at SS with hold +4.7 ps at FF after the tree; its global route ended
+with 10 edges each over by one track, and after the repair at global route and the route of the
+repaired nets it read -91.9 ps at SS (into S3's arrival header) and -14.7 ps of hold at FF. Its
+detailed route was running when this was written, so the top of this RTL is neither routed nor
+signed off yet. Release build r8's top, from the same inputs at 6 threads, placed differently and
+ended its global route with 148 tracks of overflow and -282.3 ps at SS; its build folder went with
+the machine before its detailed route. The top's placement depends on the thread count, so a
+build repeats only at the same `WSB_THREADS` for each stage (`runs/rtl-repairs.rst`). The
 top's rows of the table below and its pending rows still give earlier builds, each named there. The
 flow changes since release 1.0 and the builds that tried them are in `runs/closure-eighth.rst`,
 `runs/closure-ninth.rst` and `runs/rtl-repairs.rst`: among them a tap of its own for the hub, the
