@@ -69,10 +69,14 @@ flow-clean:
 	rm -rf $(SLICE) $(TOP)
 
 # Write a stamp whose date moves only when the content of its inputs changes
+# The new stamp goes to a file named with the shell's process id, so that two makes in one build
+# folder (the slice's routing and the top, started apart) do not remove each other's file: release
+# build r9's first top make stopped on the slice's stamps that way.
 define stamp
 	@mkdir -p $(dir $@)
-	@set -o pipefail; { sha256sum $(filter-out WSB_FORCE,$(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@set -o pipefail; new=$@.new.$$$$; \
+	{ sha256sum $(filter-out WSB_FORCE,$(1)) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Run ORFS for one level
