@@ -439,8 +439,9 @@ SIGNOFF OPEN with 25 checks passed and only the static drop open (0.535% on VDD,
 ``u_hold.u_payload_high.u_ram``), with the same figures in ``runs/signoff.csv``
 (``runs/excerpts/slice-signoff-r9.txt``); ``make check-scan-slice`` flushed 4 chains of 5,849
 flops. A first ``make top-global-route`` started in the same build folder at the same moment as
-the slice's routing wrote the same stamp files as the slice's make and stopped; started again at
-06:42, alone on the top's stages, it ran at 9 threads on the slice's tree-stage views.
+the slice's routing wrote the same stamp files as the slice's make and stopped (each make now
+writes its new stamp to a file of its own, a5ef7d9); started again at 06:42, alone on the top's
+stages, it ran at 9 threads on the slice's tree-stage views.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +485,9 @@ S3's arrival header (``plane_unit[3].u_ingress.arrival_hdr[78]`` to ``u_slice3``
 ``arrival_hdr[48]``, -40.7 ps), then within channel port 2 (issue queue to ``credit_count``, -25.3
 ps); the worst hold at FF is on the AHB-Lite inputs to the register block, as on r6. The global
 route database was written at 10:36, and detailed routing (``make top-final``, 14 threads) began at
-10:37.
+10:37 and left 54,768, 14,920, 12,353, 3,800, 2,036, 1,374, 1,157, 923, 750 and 710 violations after
+its first 10 of at most 20 iterations (13:41, when this was recorded; r6: 51,983 to 724 over the
+same iterations).
 
 What was run
 ------------

@@ -980,7 +980,8 @@ scripts that the run used.
        -14.7 after the route of the repaired nets
      - total overflow of 10 tracks after 30 iterations (M2 5, M4 3, M6 2), each edge over by one;
        27 edges after the routes of the repaired nets
-     - not yet counted
+     - 54,768, 14,920, 12,353, 3,800, 2,036, 1,374, 1,157, 923, 750 and 710 router violations after
+       the first 10 detailed-route iterations (10:37 to 13:41), of at most 20
      - 1,267 buffers for 687 slew violations at global route, 112 more for the 88 left after the
        route of the repaired nets (47 left); 4,026 hold buffers at the tree stage
      - L in 429.8 x 224.91 um

@@ -53,8 +53,8 @@ to keep the top clear of M4.W.3 (`signoff/pending`). Its top, on the slice's tre
 threads, read -1.4 ps of setup at SS with hold +4.7 ps at FF after the tree; its global route ended
 with 10 edges each over by one track, and after the repair at global route and the route of the
 repaired nets it read -91.9 ps at SS (into S3's arrival header) and -14.7 ps of hold at FF. Its
-detailed route was running when this was written, so the top of this RTL is neither routed nor
-signed off yet. Release build r8's top, from the same inputs at 6 threads, placed differently and
+detailed route had 710 violations left after 10 of at most 20 iterations when this was written, so
+the top of this RTL is neither routed nor signed off yet. Release build r8's top, from the same inputs at 6 threads, placed differently and
 ended its global route with 148 tracks of overflow and -282.3 ps at SS; its build folder went with
 the machine before its detailed route. The top's placement depends on the thread count, so a
 build repeats only at the same `WSB_THREADS` for each stage (`runs/rtl-repairs.rst`). The
@@ -96,7 +96,7 @@ um2, and the synthesized area of all levels with scan plus the SRAMs fills 52.9%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that runs on a landing (below), 1,786 s on 15 cores in its last run (4b09c56), on a clean clone with an empty HOME, beside the slice's detailed route at 8 threads and the top's global route |
+| `make ci` | the test command: every check that runs on a landing (below), 1,754 s on 15 cores in its last run (a5ef7d9), on a clean clone with an empty HOME, at the lowest priority beside the top's detailed route at 14 threads |
 | `make test` | bench, design, mutants and lock through `signoff`, the reference model's self-test, and bench traces replayed through the reference model (`make trace-check`, which fails on a non-zero exit, a log without `BENCH PASS` or a log without trace events, and first runs `make trace-check-faults`, four bad inputs that must fail it) |
 | `make flow-ci` | the slice through placement with the floorplan and scan check, and `signoff --early` on both levels |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of one level under `build/flow/` |
